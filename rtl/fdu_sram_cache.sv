@@ -1,0 +1,25 @@
+// ----------------------------------------------------------------------------
+// fdu_sram_cache.sv  Wrapper of one 256x128 cache macro
+// ----------------------------------------------------------------------------
+
+module fdu_sram_cache (
+  input  logic         clk,
+  input  logic         test_mode,
+  input  logic         enable,
+  input  logic         write,
+  input  logic [7:0]   addr,
+  input  logic [127:0] wdata,
+  output logic [127:0] rdata
+);
+
+  // Chip enable held off in test mode
+  fakeram_256x128 u_macro (
+    .clk     (clk),
+    .ce_in   (enable & ~test_mode),
+    .we_in   (write),
+    .addr_in (addr),
+    .wd_in   (wdata),
+    .rd_out  (rdata)
+  );
+
+endmodule

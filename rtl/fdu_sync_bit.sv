@@ -1,0 +1,21 @@
+// ----------------------------------------------------------------------------
+// fdu_sync_bit.sv  Two-stage synchronizer for one bit
+// ----------------------------------------------------------------------------
+
+module fdu_sync_bit (
+  input  logic clk,
+  input  logic d,
+  output logic q
+);
+
+  logic stage1;
+  logic stage2;
+
+  always_ff @(posedge clk) begin
+    stage1 <= d;
+    stage2 <= stage1;
+  end
+
+  assign q = stage2;
+
+endmodule
