@@ -1,0 +1,1064 @@
+=========================================
+Gavia-FDU interface specification
+=========================================
+
+.. sectnum::
+
+Design
+======
+
+The flow owner and director unit (FDU) takes parsed descriptors on its
+descriptor input, decides which card of a cluster of up to 32 cards owns each
+flow, and returns one 128-bit verdict for every descriptor, in descriptor order.
+A descriptor is either a packet, which is looked up, or a configuration
+descriptor, which sets or reads the unit's tables and registers and returns a
+reply as its verdict.
+
+For a packet the unit forms a canonical key, so that both directions of a flow
+give the same result, hashes it to a 32-bit signature and a 16-bit director
+hash, and reads one set of the flow owner cache (4,096 entries, 1,024 sets of
+four ways). On a hit the cached owner decides the verdict. On a miss the
+director table (2,039 slots filled by Maglev population) names the owner, and
+the unit installs an entry for the flow. Owner-change messages arrive on the
+backplane receive link and are applied to the cache in order with the packets
+of their flow. Each applied change is acknowledged on the backplane transmit
+link.
+
+The unit has two clock domains. The core clock ``clk`` (909 ps) runs the
+descriptor input, the verdict output and everything behind them. The backplane
+clock ``bp_clk`` (1280 ps) is asynchronous to ``clk`` and runs the two
+backplane links. Each domain has its own reset.
+
+Ports
+=====
+
+The ports of module ``fdu`` are listed below in the order of the module
+header. Every output is driven by a register, and ``desc_ready`` and
+``bp_rx_credit`` are also gated by the reset of their domain after that
+register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 6 7 10 61
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - clk
+     - in
+     - 1
+     -
+     - Core clock, 909 ps period
+   * - bp_clk
+     - in
+     - 1
+     -
+     - Backplane clock, 1280 ps period, asynchronous to clk
+   * - rst_n
+     - in
+     - 1
+     - async
+     - Core reset, active low
+   * - bp_rst_n
+     - in
+     - 1
+     - async
+     - Link reset, active low
+   * - scan_en
+     - in
+     - 1
+     - static
+     - Scan shift enable, 0 in functional operation
+   * - test_mode
+     - in
+     - 1
+     - static
+     - Test mode, 0 in functional operation
+   * - scan_in
+     - in
+     - 16
+     - static
+     - Scan chain inputs
+   * - scan_out
+     - out
+     - 16
+     -
+     - Scan chain outputs, 0 in the RTL (scan insertion connects them)
+   * - desc_valid
+     - in
+     - 1
+     - clk
+     - Descriptor offered
+   * - desc_ready
+     - out
+     - 1
+     - clk
+     - Unit can accept a descriptor
+   * - desc_key
+     - in
+     - 320
+     - clk
+     - Flow key, or the operand of a configuration descriptor
+   * - desc_meta
+     - in
+     - 64
+     - clk
+     - Metadata, echoed in the verdict
+   * - verdict_valid
+     - out
+     - 1
+     - clk
+     - Verdict offered
+   * - verdict_ready
+     - in
+     - 1
+     - clk
+     - Receiver can take a verdict
+   * - verdict_data
+     - out
+     - 128
+     - clk
+     - Verdict
+   * - bp_rx_valid
+     - in
+     - 1
+     - bp_clk
+     - One received message per cycle high
+   * - bp_rx_data
+     - in
+     - 128
+     - bp_clk
+     - Received message
+   * - bp_rx_credit
+     - out
+     - 1
+     - bp_clk
+     - One receive credit returned per cycle high
+   * - bp_tx_valid
+     - out
+     - 1
+     - bp_clk
+     - One sent message per cycle high
+   * - bp_tx_data
+     - out
+     - 128
+     - bp_clk
+     - Sent message
+   * - bp_tx_credit
+     - in
+     - 1
+     - bp_clk
+     - One transmit credit granted per cycle high
+
+In functional operation scan_en and test_mode are 0 and scan_in is ignored.
+
+Handshakes
+==========
+
+Descriptor and verdict links
+----------------------------
+
+The descriptor link (desc_valid, desc_ready, desc_key, desc_meta) and the
+verdict link (verdict_valid, verdict_ready, verdict_data) are valid/ready
+links. A transfer happens at a rising edge of clk at which valid and ready are
+both 1. While valid is 1 and ready is 0, the source holds valid and its data
+unchanged. A source raises valid without waiting for ready, and ready may
+depend on nothing but the receiver's own state.
+
+desc_ready is a register output, so the unit lowers it one cycle after it
+decides to stop accepting. A two-entry skid buffer at the input takes the
+descriptors offered in that cycle. desc_ready can fall and rise in any cycle
+of functional operation, and the descriptor source must not assume that it
+stays high.
+
+The unit holds verdict_valid and verdict_data while verdict_ready is 0. The
+only exception is a core reset, which drops a waiting verdict (section
+`Resets and the clear sequence`_).
+
+Backplane links
+---------------
+
+Each backplane direction is a credit link of 128-bit messages. On the receive
+link, bp_rx_valid high for one bp_clk cycle carries one message on
+bp_rx_data. The far end sends only while it holds a credit and spends one
+credit per message. The unit's receiver has 8 entries. Each cycle in which
+bp_rx_credit is high returns one credit, and pulses may come in consecutive
+cycles. The far end therefore never has more than 8 messages outstanding.
+The delay from a message's arrival to the return of its credit depends on
+the clock-domain crossing and is free.
+
+The transmit link works the same way in the other direction. The unit keeps a
+credit count from 0 to 8, sends a message (bp_tx_valid high for one cycle)
+only while the count is above 0, and decrements it for each message. Each
+cycle in which bp_tx_credit is high adds one credit. The far end never grants
+more than 8 credits beyond the messages it has received.
+
+After a link reset both credit counts are 0. The start-up of the credits is
+given in section `Link reset`_.
+
+Descriptor
+==========
+
+Key fields
+----------
+
+The fields of desc_key are listed below. An endpoint is a 144-bit value whose
+upper 128 bits are the address and whose lower 16 bits are the port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Field
+     - Bits
+     - Content
+   * - Endpoint A
+     - [143:0]
+     - Address [143:16], port [15:0]
+   * - Endpoint B
+     - [287:144]
+     - Address [287:160], port [159:144]
+   * - Protocol
+     - [295:288]
+     - IP protocol number
+   * - Zone
+     - [319:296]
+     - Zone identifier
+
+Metadata
+--------
+
+desc_meta[63] selects the kind of descriptor. A descriptor with meta[63] = 0
+is a packet, and one with meta[63] = 1 is a configuration descriptor, whose
+opcode is meta[59:56]. All other metadata bits are free for the parser. The
+verdict carries the whole 64-bit metadata back in its upper half.
+
+Canonical key
+-------------
+
+Each packet's key is put into canonical order before hashing. Endpoint A and
+endpoint B are compared as 144-bit unsigned numbers, so the address decides
+and the port breaks a tie. The canonical key ck holds the smaller endpoint in
+ck[143:0], the larger in ck[287:144], and key[319:288] unchanged in
+ck[319:288]. Equal endpoints are not swapped. Configuration descriptors are
+not reordered.
+
+Hashes
+======
+
+Definitions
+-----------
+
+The signature is a keyed Toeplitz hash of the canonical key with the 351-bit
+signature seed S. The director hash is a keyed Toeplitz hash of the
+signature with the 47-bit director seed D. The definitions below are exact,
+with every index counted from bit 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Value
+     - Definition
+   * - Signature sig[31:0]
+     - sig[b] = XOR over i = 0 to 319 of (ck[i] AND S[i+b]), for b = 0 to 31
+   * - Director hash dh[15:0]
+     - dh[b] = XOR over i = 0 to 31 of (sig[i] AND D[i+b]), for b = 0 to 15
+   * - Director index idx
+     - (dh * 2039) >> 16, an integer from 0 to 2038
+   * - Cache set
+     - set = sig[9:0]
+   * - Cache bank
+     - bank = set[1:0]
+   * - Cache row
+     - row = set[9:2]
+
+Seeds
+-----
+
+The seeds take the reset values below with every core reset. Configuration
+opcode 4 writes them (section `Configuration`_).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Seed
+     - Reset value
+   * - S[350:0]
+     - The word W = 64'h9E3779B97F4A7C15 repeated from bit 0 upward and cut to
+       351 bits, so S[64w+63:64w] = W for w = 0 to 4 and S[350:320] = W[30:0]
+   * - D[46:0]
+     - 47'h7F4A7C159E37
+
+Example
+-------
+
+The values below follow from the definitions with the reset seeds. They
+describe a TCP flow (protocol 6, zone 1) between ::ffff:10.0.0.2 port 50000
+and ::ffff:10.0.0.1 port 443, offered with the client as endpoint A. The same
+flow offered with the endpoints exchanged gives the same canonical key.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Value
+     - Hexadecimal or decimal
+   * - desc_key
+     - 320'h0000010600000000000000000000ffff0a00000101bb00000000000000000000ffff0a000002c350
+   * - ck
+     - 320'h0000010600000000000000000000ffff0a000002c35000000000000000000000ffff0a00000101bb
+   * - sig
+     - 32'h73ed5842
+   * - dh
+     - 16'h743a
+   * - idx
+     - 925
+   * - set, bank, row
+     - 66, 2, 16
+
+With ck = 1 the signature is S[31:0] = 32'h7f4a7c15, and with ck = 0 both
+hashes are 0.
+
+Flow owner cache
+================
+
+Organization
+------------
+
+The cache holds 4,096 entries in 1,024 sets of four ways. Bank b holds the
+sets with set[1:0] = b in two macros of 256 rows by 128 bits. Macro 0 of a
+bank holds ways 0 and 1, and macro 1 holds ways 2 and 3. Row r of each macro
+holds the set whose row index is r, with the even way in bits [63:0] and the
+odd way in bits [127:64]. Every write of an entry is a read-modify-write of
+its 128-bit row, and the partner entry in the row is never changed by it.
+
+Entry format
+------------
+
+A cache entry has the 64-bit format below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - Bits
+     - Field
+     - Content
+   * - [63:56]
+     - reserved
+     - 0
+   * - [55]
+     - valid
+     - 1 when the way holds a flow
+   * - [54]
+     - role
+     - 0 owner entry, 1 forwarder stub
+   * - [53]
+     - moved
+     - 1 when the entry was last written by an owner change
+   * - [52:48]
+     - owner
+     - Owner card
+   * - [47:40]
+     - epoch
+     - Epoch of the last applied owner change, 0 for an entry installed by a
+       miss
+   * - [39:32]
+     - age
+     - Install stamp
+   * - [31:0]
+     - signature
+     - Flow signature
+
+Age and victim choice
+---------------------
+
+The unit keeps an 8-bit install counter C, which is 0 after a core reset. An
+install is a write of an entry into a way that did not already hold the same
+signature, by a packet miss or by an owner change. Each install stamps
+age = C and then increments C modulo 256. An update of a way that already
+holds the signature keeps its age and leaves C alone, and so do
+configuration writes.
+
+The age distance of a way is (C - age) mod 256, taken with the value of C
+before the current install. The oldest way of a set is the one with the
+largest distance, and a tie goes to the lowest way number.
+
+When a miss or an owner change must install, the victim is the first way
+found in this list.
+
+1. The way of a stale hit, for a packet miss only (section
+   `Packet lookup`_).
+2. The lowest-numbered invalid way.
+3. The oldest way whose moved bit is 0.
+4. The oldest way.
+
+Each install that overwrites a valid way holding another signature whose
+moved bit is 1 increments the moved-eviction counter (status register 3).
+Rewriting a stale way of the same flow is not an eviction.
+
+Packet lookup
+=============
+
+Every packet reads its set, and the set it sees is corrected by the writes of
+every earlier operation, so the decision always reflects every earlier
+packet, owner change and configuration write. The decision uses the members
+mask M, which is the membership that built the active director table (0 after
+a core reset). The steps are taken in order.
+
+1. **Hit.** A way is valid and holds the packet's signature (at most one
+   such way exists). If M[owner] = 1, the verdict is taken from the entry and
+   nothing is written.
+2. **Stale hit.** If the matching way's owner is not in M, the packet is
+   handled as a miss (step 3) and its way is the victim.
+3. **Miss.** The active director table is read at idx. If that slot is
+   invalid, the verdict is no owner and nothing is installed. Otherwise the
+   slot's card is the owner, and the entry installed is valid, with role 0
+   when the owner is the local card and role 1 otherwise, moved 0, the owner,
+   epoch 0, the age stamp and the signature.
+
+The verdict fields for each outcome are listed below. The local card is the
+value set by configuration opcode 3 (0 after a core reset).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 22 8 16 14 16
+
+   * - Outcome
+     - Kind
+     - Hit
+     - Owner
+     - Role
+     - Epoch
+   * - Hit
+     - local if owner = local card, else redirect
+     - 1
+     - entry
+     - entry
+     - entry
+   * - Miss or stale hit, slot valid
+     - local if owner = local card, else redirect
+     - 0
+     - slot card
+     - 0 if local, else 1
+     - 0
+   * - Miss or stale hit, slot invalid
+     - no owner
+     - 0
+     - 0
+     - 0
+     - 0
+
+A stale way that is rewritten keeps its age, because it already held the
+signature. A stale hit on an invalid director slot writes nothing and leaves
+the stale way in place.
+
+Verdict
+=======
+
+The verdict has the 128-bit format below. Bits not listed are 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 54
+
+   * - Bits
+     - Field
+     - Content
+   * - [127:64]
+     - meta
+     - The descriptor's desc_meta
+   * - [63:61]
+     - kind
+     - 0 local, 1 redirect, 2 no owner, 3 reply, 4 error
+   * - [60]
+     - hit
+     - Packets only, 1 on a hit
+   * - [54]
+     - role
+     - Packets only
+   * - [52:48]
+     - owner
+     - Packets only, owner card
+   * - [47:40]
+     - epoch
+     - Packets only
+   * - [31:0]
+     - signature
+     - Packets only, the packet's signature (also for no owner)
+   * - [55:0]
+     - data
+     - Replies and errors only, reply data or error code
+
+For replies and errors bits [60:56] are 0. Verdicts leave in descriptor order,
+one for every accepted descriptor.
+
+Director
+========
+
+Table format
+------------
+
+The director has two tables, each in one macro of 64 rows by 256 bits. One is
+active and the other is shadow, and a select bit names the active one (0
+after a core reset, so that macro 0 is active). Slot s of a table lives in row
+s[10:5], bits [8*s[4:0]+7 : 8*s[4:0]]. Slots 0 to 2038 are used, and slots
+2039 to 2047 stay invalid. A slot has the 8-bit format below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - Bits
+     - Field
+     - Content
+   * - [7]
+     - valid
+     - 1 when the slot names a card
+   * - [6:5]
+     - reserved
+     - 0
+   * - [4:0]
+     - card
+     - Owner card
+
+Card parameters
+---------------
+
+Each of the 32 cards has an 11-bit offset (reset 0) and an 11-bit skip
+(reset 1). The membership mask has one bit per card (reset 0). The unit
+refuses an offset of 2039 or more and a skip of 0 or of 2039 or more, so each
+member's sequence of candidates visits every slot.
+
+Rebuild
+-------
+
+A membership write (opcode 1) or an accepted card-parameter write (opcode 2)
+starts a rebuild of the shadow table, and restarts a rebuild that is in
+progress. The rebuild first writes all 64 shadow rows invalid, then populates
+the shadow table with the membership last written, as follows.
+
+1. Take the members in ascending card number. Set next_c = 0 for every member
+   c and filled = 0.
+2. For each member c in that order, repeat s = (offset_c + next_c * skip_c)
+   mod 2039 and next_c = next_c + 1 until slot s is not yet taken. Then slot s
+   becomes valid with card c, and filled increases by one.
+3. Stop as soon as filled = 2039, even in the middle of a pass. Otherwise go
+   back to step 2.
+
+An empty membership leaves the shadow table all invalid. When the table is
+complete, the select bit changes, the table epoch (8 bits, 0 after a core
+reset) increments modulo 256, and the membership used becomes the active
+membership M.
+
+With every card at its reset offset 0 and skip 1, slot s holds the
+(s mod n)-th member in ascending card order, where n is the number of
+members. For members 3, 7 and 20 the first slots hold 3, 7, 20, 3, 7, 20, and
+the rebuild takes 6,114 candidates. With all 32 cards at reset parameters it
+takes 64,752 candidates, which is the largest number for 32 cards.
+
+The engine examines two candidates of one card per cycle. A rebuild for 32
+members completes within 40,000 clk cycles of its start for any accepted
+parameters, with no shadow reads during it. Status register 7 gives the
+number of clk cycles that the last completed rebuild took, from the cycle in
+which the configuration operation that started it took effect to the change
+of the select bit.
+
+Owner changes and acknowledgements
+==================================
+
+Messages
+--------
+
+Every backplane message is 128 bits with its type in bits [127:120]. The
+receive link carries owner changes, and the transmit link carries
+acknowledgements and resync messages. The formats are listed below. Bits not
+listed are 0 when sent, and the unit ignores them when received.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 68
+
+   * - Message
+     - Type
+     - Fields
+   * - Owner change (received)
+     - 8'h01
+     - [31:0] signature, [36:32] new owner card, [47:40] epoch, [79:64] tag
+   * - Acknowledgement (sent)
+     - 8'h02
+     - [31:0] signature, [36:32] owner, [47:40] epoch, [79:64] tag, echoed
+       from the change, and [48] applied
+   * - Resync (sent)
+     - 8'h03
+     - No fields
+
+A received message of any type other than 8'h01 is taken from the receiver,
+discarded and counted in status register 6. It gets no acknowledgement.
+
+Epochs
+------
+
+The far end keeps an 8-bit epoch for each flow and increments it for each
+change of that flow. Epochs are compared modulo 256. An epoch E is newer than
+an epoch e when (E - e) mod 256 lies between 1 and 127. An epoch is compared
+only with the epoch of an entry whose moved bit is 1.
+
+Ordering against packets
+------------------------
+
+The unit holds TRACKER_DEPTH tracker entries (a design parameter from 16 to
+48, first set to 32). A change is taken from the receiver only into a free
+tracker entry. When the change is taken, the entry records how many
+descriptors have passed stage P3 (the hash and match stage) so far, and a
+descriptor that passes P3 in the same cycle counts as earlier. The change
+becomes ready once every descriptor counted for it has entered the verdict
+queue.
+
+Every packet at P3 is compared with every tracker entry whose change is not
+yet applied, which gives its match vector. A packet with a match waits before
+issue until every entry in its match vector has been applied. A bit of the
+match vector is cleared for good when that entry's change is applied, so a
+later change that reuses the entry does not hold the packet. Configuration
+descriptors match no entry.
+
+The issue slot goes to packets first. A ready change issues in the next
+cycle with no descriptor to issue, in the next cycle after it has waited 16
+cycles, and in every cycle while all tracker entries hold unapplied changes.
+The oldest ready change goes first, so changes are applied in the order in
+which they were received.
+
+Applying a change
+-----------------
+
+A change with signature S, owner O and epoch E reads its set, corrected by
+every earlier write, and is applied as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 38 20
+
+   * - Set content
+     - Action
+     - Applied bit
+   * - A valid way with signature S, moved 1, E not newer than its epoch
+     - Nothing is written, status register 5 increments
+     - 0
+   * - Any other valid way with signature S
+     - Owner O, epoch E, moved 1, role 0 if O is the local card and 1
+       otherwise, age kept
+     - 1
+   * - No valid way with signature S
+     - Install by the victim rule, valid 1, moved 1, owner O, epoch E, role as
+       above, new age stamp
+     - 1
+
+Every change with applied = 1 increments status register 4. A change is
+applied whatever the membership holds, so a change to a card outside the
+active membership leaves an entry that the next packet sees as a stale hit.
+
+Acknowledgements
+----------------
+
+After a change is applied, its acknowledgement waits in its tracker entry
+until the transmit FIFO takes it, which frees the entry. Acknowledgements
+leave in the order in which their changes were applied. Entries that wait
+only for the transmit FIFO never hold a packet, so a far end that grants no
+credits stops further changes but never stops lookups.
+
+The bound on acknowledgement time is as follows. While verdict_ready is 1,
+transmit credits are available and changes arrive at no more than one per 16
+clk cycles on average, every change's acknowledgement is transferred on
+bp_tx within 200 clk cycles of the change's transfer on bp_rx.
+
+Resync
+------
+
+The unit sends one resync message after every core reset, queued when the
+clear sequence ends. It asks the far end to resend every change that it has
+not seen acknowledged. The resync leaves after every message that was in the
+transmit FIFO when the core reset came, and ahead of every acknowledgement
+queued after it.
+
+Configuration
+=============
+
+Configuration operations
+------------------------
+
+A configuration descriptor has meta[63] = 1, its opcode in meta[59:56] and its
+operand in desc_key[127:0]. Operand bits not listed below are ignored. Every
+configuration descriptor returns one verdict of kind reply (3) with the reply
+data, or of kind error (4) with the error code, and an operation that returns
+an error changes nothing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 16 38 38
+
+   * - Opcode
+     - Name
+     - Operand
+     - Reply data [55:0]
+   * - 1
+     - Membership
+     - [31:0] membership mask
+     - 0
+   * - 2
+     - Card parameters
+     - [4:0] card, [26:16] offset, [42:32] skip
+     - 0, or error 1 if offset >= 2039, skip = 0 or skip >= 2039
+   * - 3
+     - Local card
+     - [4:0] card
+     - 0
+   * - 4
+     - Seed
+     - [2:0] word, [127:64] data
+     - 0, or error 1 for word 7
+   * - 5
+     - Cache read
+     - [11:2] set, [1:0] way
+     - Entry bits [55:0]
+   * - 6
+     - Cache write
+     - [11:2] set, [1:0] way, [119:64] entry bits [55:0]
+     - 0
+   * - 7
+     - Director read
+     - [10:0] slot, [16] table (0 active, 1 shadow)
+     - [7:0] slot entry
+   * - 8
+     - Status
+     - [2:0] register
+     - Register value
+   * - 0, 9 to 15
+     - Unknown
+     -
+     - Error 2
+
+A seed write (opcode 4) sets S[64w+63:64w] from data for word w = 0 to 4,
+S[350:320] from data[30:0] for word 5, and D from data[46:0] for word 6. A
+cache write stores the entry with bits [63:56] at 0 and leaves the install
+counter alone. A membership write always starts a rebuild, even with an
+unchanged mask, and its reply comes once the rebuild has started, not when
+it completes.
+
+Configuration writes must not leave two valid ways of one set with the same
+signature. The outcome of a lookup in such a set is not specified.
+
+Serialization
+-------------
+
+A configuration operation is serializing. It waits at issue until every
+earlier operation has retired and the write queue is empty, then takes
+effect and returns its reply in order. The descriptors behind it wait at the
+input until it has taken effect. Every earlier descriptor therefore sees the
+state before it, and every later descriptor sees the state after it.
+
+Status registers
+================
+
+Status registers are read with opcode 8. All registers are 0 after a core
+reset, and register 6 is also cleared by a link reset. The counters are 32
+bits wide and wrap. The registers are listed below, and bits not listed read
+0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Register
+     - Content
+   * - 0
+     - [0] rebuild busy, [1] select bit, [15:8] table epoch, [20:16] local card
+   * - 1
+     - [31:0] active membership M
+   * - 2
+     - [31:0] membership last written
+   * - 3
+     - Moved evictions
+   * - 4
+     - Owner changes applied
+   * - 5
+     - Owner changes dropped as not newer
+   * - 6
+     - Unknown backplane messages discarded
+   * - 7
+     - Clk cycles of the last completed rebuild
+
+Latency and throughput
+======================
+
+The latency of a descriptor is the number of clk cycles from the edge at
+which it is accepted to the first edge at which its verdict_valid is seen
+high. It is 7 cycles without contention. Every cycle in which the pipeline
+before issue holds adds one cycle. The pipeline holds while a change
+operation takes the issue slot, while a packet waits for a change of its
+flow, while a configuration operation is in the unit, and while the verdict
+queue (8 entries) or the write queue (8 entries) has no slot to reserve.
+
+Latency is measured on packets during which verdict_ready stays 1, no
+configuration descriptor is in the unit and no owner change lies between its
+transfer on bp_rx and its acknowledgement. For every such packet the latency
+is at most 10 cycles. Configuration replies have no latency bound of their
+own.
+
+The throughput figures are listed below, each with verdict_ready held at 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 62 38
+
+   * - Traffic
+     - Verdicts per 1,000 clk cycles
+   * - A hit offered in every cycle
+     - 1,000
+   * - A packet offered in every cycle, one in eight of a new flow, owner
+       changes at no more than one per 16 cycles on average
+     - at least 541
+
+Resets and the clear sequence
+=============================
+
+Synchronizers
+-------------
+
+Each reset port drives a four-stage synchronizer in every domain that it
+resets. The port asserts the first two stages asynchronously, and two plain
+stages follow, so the internal reset both asserts and releases on a clock
+edge of its domain. In test mode the synchronizers pass the port straight
+through.
+
+The timing below counts the rising edges of the domain's clock after the
+port's edge, starting at 1. A port edge that comes inside the setup window
+of edge 1 may take one edge more, which the values in parentheses give. The
+unit guarantees both cases, and which of them occurs is free. Each reset
+port must be held low for at least 8 cycles of every clock that it resets.
+
+Core reset
+----------
+
+A core reset (rst_n) resets the pipeline, the tracker, the verdict queue,
+the configuration and status registers, the seeds and the director
+parameters. It leaves the backplane links running. The timing of its
+assertion and release is listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 62 38
+
+   * - Event
+     - clk edge after the port's edge
+   * - Last edge at which desc_ready can be 1 (assertion)
+     - 2 (3)
+   * - Last edge at which a verdict can be transferred (assertion)
+     - 3 (4)
+   * - First edge at which registers run again (release)
+     - 5 (6)
+   * - First edge at which desc_ready is 1 (release)
+     - 261 (262)
+
+At assertion, every accepted descriptor whose verdict has not been
+transferred by edge 3 (4) is lost, including descriptors accepted at edges 1
+and 2 (3), and no verdict ever appears for it. A verdict waiting with
+verdict_ready at 0 is lost, and verdict_valid falls without a transfer.
+verdict_valid then stays 0 until a descriptor accepted after the reset has
+its verdict.
+
+After release the clear sequence runs for 256 cycles. It writes every cache
+row and both director tables invalid. desc_ready stays 0 from the assertion
+until the clear ends. The first descriptor can be accepted at edge 261 (262)
+and is handled like any other. A packet then gets a no-owner verdict,
+because M is 0 and both tables are invalid.
+
+On the backplane side, the receiver's entries are taken and discarded from
+the assertion until the clear ends, and each returns its credit. Changes in
+the tracker are lost with their acknowledgements. Discarded messages of
+unknown type are not counted. Messages already in the transmit FIFO are
+still sent, and acknowledgements still waiting in tracker entries are lost. When the
+clear ends, the resync message is queued.
+
+Link reset
+----------
+
+A link reset (bp_rst_n) resets both backplane links. The system asserts it at
+both ends of a link together, and the two ends release it within 16 bp_clk
+cycles of each other. It empties both FIFOs in both domains, sets the
+transmit credit count to 0, stops credit pulses and clears status register
+6. Tracker entries already taken are kept and applied, and their
+acknowledgements leave once the transmit FIFO takes them after the link
+reset. A link reset never holds desc_ready low, and descriptors and
+verdicts continue throughout. The timing is listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 62 38
+
+   * - Event
+     - bp_clk edge after the port's edge
+   * - Last edge at which bp_rx_credit can be 1 (assertion)
+     - 2 (3)
+   * - Last edge at which bp_tx_valid can be 1 (assertion)
+     - 3 (4)
+   * - First edge at which a bp_tx_credit pulse is counted (release)
+     - 5 (6)
+   * - First of the 8 credit pulses on bp_rx_credit (release)
+     - 37 (38)
+   * - Last of the 8 credit pulses on bp_rx_credit (release)
+     - 44 (45)
+
+The receiver waits 32 bp_clk cycles after the release of its internal reset,
+then returns its 8 credits in 8 consecutive cycles. This wait is longer than
+the skew allowed between the two ends, so neither end returns credits to the
+other while the other is still in reset. The unit sends nothing until the far
+end's credits arrive.
+
+Every change received before the link reset is either taken into the tracker,
+applied and acknowledged, or lost without an acknowledgement. Which of these
+happens to a change still in the receiver when the port edge comes is free,
+because it depends on the synchronizers. Acknowledgements in the transmit
+FIFO at the assertion may be sent up to edge 3 (4) or lost. No message is
+taken or sent twice. After the link reset the far end resends every change
+that it has not seen acknowledged, and a resent change that was already
+applied is dropped as not newer and acknowledged with applied = 0.
+
+Outcomes where requests meet
+============================
+
+Order of operations
+-------------------
+
+Every outcome of the unit is that of one serial order of operations, each
+applied whole. Descriptors stand in this order in acceptance order, and
+owner changes in the order of their transfer on bp_rx. A change stands after
+every descriptor that passed P3 before it was taken from the receiver, and
+before every packet of its flow that passed P3 after that. Its place among
+other descriptors that passed P3 after it was taken is free. Because the
+moment a change is taken depends on the synchronizers, its place is free
+between two bounds at the ports. It stands after every descriptor whose verdict
+was transferred before the change's transfer on bp_rx, and before every
+descriptor accepted after its acknowledgement was transferred on bp_tx. The
+install counter and the status counters advance in the same order.
+
+Lookup against install on one set
+---------------------------------
+
+Two packets of a new flow offered back to back give one install. The first
+misses and installs, and the second reads the set after the correction by
+the first's write and hits the new entry. The second verdict has hit 1, the
+owner and role of the installed entry and epoch 0, and the install counter
+advances once. When two new flows of one set arrive back to back, the
+second's victim choice sees the first's install.
+
+Owner change against packets of its flow
+----------------------------------------
+
+Packets of the flow that passed P3 before the change was taken see the old
+owner. Every packet of the flow that passes P3 after that waits until the
+change is applied and sees the new owner, or the old one if the change was
+dropped as not newer. At the ports, the verdicts of one flow therefore
+change from the old state to the new one at a single point in descriptor
+order, and that point lies within the bounds of section
+`Order of operations`_.
+
+A change to another flow of the same set can evict the way of a flow that
+has packets in flight. Whether such a packet hits or misses depends on the
+change's place in the serial order, which is free within those bounds.
+
+Two changes to one flow
+-----------------------
+
+Two changes of one flow are applied in the order received and acknowledged
+in that order. Packets between them see the first, and packets after the
+second was taken see both. The second is applied if its epoch is newer than
+the first's and dropped with applied = 0 otherwise. A packet that matched
+both waits for both. A packet waiting on the second change is not held by a
+third change that reuses the tracker entry of the first, so no packet and
+change can wait for each other.
+
+Configuration against traffic
+-----------------------------
+
+A configuration operation takes effect after every earlier descriptor has
+retired and before any later descriptor passes the input. A seed write is
+used by every later descriptor and by no earlier one, so back-to-back packets
+of a new flow after a seed write give one install. A cache write is seen by
+the next packet of its set. A cache read returns the entry after every
+earlier descriptor.
+
+Configuration against owner changes
+-----------------------------------
+
+The order of a configuration operation and an owner change that has not
+been acknowledged is free. Each is applied whole, so a cache read returns
+the entry either before or after the change, and a status read counts the
+change or does not. A change acknowledged before a configuration descriptor
+is accepted is seen by it.
+
+Rebuild against lookups
+-----------------------
+
+Lookups use the active table throughout a rebuild. The select bit changes
+between two issue cycles, so each packet takes its director slot and its
+members mask M from one table. Packets that miss see the old table up to one
+point in descriptor order and the new table after it. Every descriptor
+accepted after a status read that shows the new table epoch sees the new
+table. When M changes at the swap, hits on entries whose owner left the
+membership become stale hits.
+
+Rebuild against configuration
+-----------------------------
+
+A membership or card-parameter write during a rebuild restarts it from the
+invalidation of the shadow table, with the membership last written. The
+table epoch increments once, when the restarted rebuild completes. A read of
+the active table during a rebuild returns the active table. A shadow read
+during a rebuild pauses the engine for that read. Its result is free among
+the slot's value before the rebuild, invalid, and its final value, according
+to the engine's progress. The pause counts in status register 7. After the
+rebuild completes, the shadow table holds the previously active table.
+
+Core reset alone in mid-traffic
+-------------------------------
+
+The descriptors lost, the verdict lost and the timing are those of section
+`Core reset`_. No verdict after the reset comes from a descriptor accepted
+before it, even with verdict_ready at 0 and the pipeline full at the
+assertion. The link keeps running, the credit count of the far end is never
+exceeded, and every change that the far end sends up to the end of the clear
+is discarded without acknowledgement. The first access after the reset is
+the descriptor accepted at edge 261 (262), which behaves as in a unit that
+was never used. The first change taken after the clear is applied normally,
+before or after the resync has been sent.
+
+Link reset alone in mid-traffic
+-------------------------------
+
+Descriptors and verdicts flow without a pause, and the timing is that of
+section `Link reset`_. Packets of a flow whose change was lost with the
+receiver keep the old owner until the far end resends the change. The first
+access after the link reset is the far end's first message after it has
+received credits, and it is taken and applied like any other. The unit's
+first message after the link reset leaves once the far end's first credit
+has been counted.
+
+Both resets together
+--------------------
+
+When both resets are asserted, each acts as given for it. The resync is
+queued when the clear ends and leaves once the transmit link has credits,
+whichever reset ends first.
+
+Modes
+=====
+
+The unit has two modes. In functional mode scan_en and test_mode are 0. In
+shift mode both are 1, both clocks run with a 10 ns period, and the 16 scan
+chains shift from scan_in to scan_out. In test mode the macros' chip enables
+are held off, and the reset synchronizers pass the reset ports straight
+through.
