@@ -1,0 +1,233 @@
+=========================================
+Gavia-FDU design review
+=========================================
+
+.. sectnum::
+
+Plan review
+===========
+
+The plan was reviewed against the statement of work before any design work,
+by reviewers who had no part in it. Each finding below was shown with a
+concrete failing case and is fixed in the plan and the interface
+specification. Bench runs are named by their plusargs. The serious findings
+come first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 31 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+   * - R1
+     - A reset of either domain flushed both FIFOs and restarted the
+       credits. After a core reset the receiver granted 8 fresh credits to a
+       far end that still held 8, so up to 16 messages could reach an
+       8-entry FIFO and be lost. After a link reset alone the unit's own
+       transmit credit count stayed at 0.
+     - serious
+     - A core reset leaves the link running and empties the receiver by
+       popping, which returns each credit. The link reset is asserted at
+       both ends together, and the bench resets its far-end model with it.
+     - test=core_reset, test=link_reset
+   * - R2
+     - Writes enter the queue at P6, two cycles after issue. Ten changes in
+       a row to bank 0 filled the queue while reads kept the bank busy, and
+       the ninth write was dropped after being acknowledged as applied.
+     - serious
+     - Issue reserves a write-queue slot for each operation that may write,
+       counting the operations in flight and one more for the registered
+       stall.
+     - test=one_bank, the write-queue overflow assertion, the pipeline model
+   * - R3
+     - The stall register closed the clock gates of P0 to P4 during reset,
+       so stalled stages missed their synchronous reset and old descriptors
+       came out as the first verdicts after it.
+     - serious
+     - Clock-gate enables are forced on while their domain is in reset, and
+       desc_ready has its own term from reset and clear.
+     - test=core_reset
+   * - R4
+     - Until the first rebuild after reset the director table is invalid. A
+       new flow that missed in that time installed a stub to the invalid
+       slot's card field and stayed misdirected after the swap.
+     - serious
+     - A miss on an invalid slot gives a no-owner verdict and installs
+       nothing.
+     - test=no_director
+   * - R5
+     - With a descriptor in every cycle no issue slot was idle, so ready
+       changes never issued. Acknowledgement slots reserved at the pop and
+       limited by the 8-entry transmit FIFO held the tracker to 8 of its 32
+       entries.
+     - serious
+     - A ready change issues after at most 16 cycles of waiting. Each
+       acknowledgement waits in its own tracker entry, and entries that wait
+       only for the transmit FIFO hold no lookup.
+     - test=workload, test=changes
+   * - R6
+     - With one new flow in eight, each set takes an install about every
+       15,000 cycles, so a flow moved by an owner change was evicted within
+       about 60,000 cycles and fell back to the director's owner.
+     - serious
+     - Entries written by a change carry a moved bit. The victim is an
+       invalid way if there is one, else the oldest unmoved way, else the
+       oldest way. A status counter counts evictions of moved entries.
+     - test=moved
+   * - R7
+     - Bank channels of 15 um left 11 um of row between the 2 um halos.
+       Rows that narrow get no taps, so every channel row was untapped.
+     - serious
+     - Channels are 18 um wide and neighbouring banks abut back to back.
+     - The floorplan check, ``signoff run --early``
+   * - R8
+     - A skip of 0 kept a card probing one taken slot, and an offset of 2,039
+       or more claimed a slot that no lookup reads, so the rebuild never
+       ended or left a stale live slot.
+     - serious
+     - Such offset and skip writes are refused with an error reply.
+     - test=rebuild
+   * - R9
+     - desc_ready and bp_rx_credit came straight from registers, so a
+       transfer completed on the edge at which reset took effect and the
+       descriptor was lost.
+     - minor
+     - Both are gated by the synchronized reset after their registers.
+     - test=core_reset, test=link_reset
+   * - R10
+     - A held bp_rst_n kept desc_ready low, so retraining the link stopped
+       every lookup.
+     - minor
+     - desc_ready follows only the core reset and the clear.
+     - test=link_reset
+   * - R11
+     - A rebuild wrote only the slots it claimed, so an empty membership
+       swapped in a table left from two rebuilds before.
+     - minor
+     - The rebuild first writes all 64 shadow rows invalid.
+     - test=rebuild
+   * - R12
+     - Seeds are used at P2, but a seed write took effect at P4, so the two
+       descriptors behind it were hashed with the old seed.
+     - minor
+     - Configuration is serializing, and later descriptors wait at the input
+       until it has taken effect.
+     - test=config
+   * - R13
+     - A packet that matched two pending changes of its flow was released
+       when the first was applied and missed the second.
+     - minor
+     - The packet waits until every entry of its match vector is applied.
+     - test=changes, the message model
+   * - R14
+     - The scan ports had delays only in shift mode, so scan_out left
+       unconstrained endpoints in functional mode.
+     - minor
+     - Every port is constrained in every mode.
+     - ``signoff run --early``, the flow's check for unconstrained endpoints
+   * - R15
+     - The unit table summed to 56,000 cells, so the sizing rule always
+       chose depth 16, and two units were counted short.
+     - minor
+     - The director hash is a keyed 32 to 16 bit Toeplitz hash of the
+       signature, and the table is restated at 52,500 cells.
+     - The first synthesis, with cells per unit recorded and the tracker
+       depth set from the count
+   * - R16
+     - Pins spread evenly along the north and south edges fell in the strip
+       that the outline reduction removes.
+     - minor
+     - Every north and south pin lies at least 10 um west of the reduced
+       east edge.
+     - The floorplan check
+   * - R17
+     - A 2:1 base outline cut by 12.7% gives a 1.75:1 reduced outline.
+     - minor
+     - The base is about 2.14:1 and the reduced outline about 1.87:1.
+     - The floorplan check
+   * - R18
+     - The platform's cache macro model ORs the write data into the row, and
+       the director macro has no model.
+     - minor
+     - The project's own overwriting models serve both macros in RTL and
+       netlist runs.
+     - Every bench run, and the gate-level runs
+
+Second review
+=============
+
+A second review of the revised plan worked six further cases through it.
+Each case below held for the plan as written and is settled in the interface
+specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 10 30 18
+
+   * - Case
+     - Failing case
+     - Held
+     - Fix in the specification
+     - Covering run
+   * - 1
+     - A packet waits on two tracker entries. The first is applied, freed
+       and taken by a new change, which counts the waiting packet as earlier.
+       If the packet's bit follows the entry's state, the packet waits for
+       the new change and the change waits for the packet.
+     - yes
+     - A bit of the match vector is cleared for good when its entry's change
+       is applied, so a later change in that entry never holds the packet.
+     - test=changes
+   * - 2
+     - The plan drops a change that is not newer than the cached epoch, but
+       gives no scope or wrap for epochs. An entry installed by a miss has
+       epoch 0, so a valid change could be dropped against it, and after 256
+       changes a newer epoch looked older.
+     - yes
+     - Epochs are counted per flow by the far end and compared modulo 256,
+       newer meaning a difference of 1 to 127, and only with entries whose
+       moved bit is 1.
+     - test=changes
+   * - 3
+     - After a card leaves the membership, cached entries that name it keep
+       hitting and send its flows to a card that is no longer a member.
+     - yes
+     - A hit whose owner is not in the active membership is handled as a
+       miss, and its way is the victim.
+     - test=stale
+   * - 4
+     - The internal reset asserted asynchronously, so the forced clock-gate
+       enables and the gated desc_ready changed between clock edges while
+       registers without reset kept running.
+     - yes
+     - Two plain stages follow the synchronizer, so every internal reset
+       asserts and releases on a clock edge of its domain.
+     - test=core_reset, and the reset synchronizer's structure
+   * - 5
+     - A core reset loses the changes held in the tracker and their
+       acknowledgements, and the far end never learns of them. Changes that
+       arrived during the clear would be applied to a cache being cleared.
+     - yes
+     - The receiver discards its entries until the clear ends, and one
+       resync message then asks the far end to resend every change not
+       acknowledged.
+     - test=core_reset
+   * - 6
+     - After a link reset each receiver returned its credits at once, so an
+       end that left reset later lost the credits sent to it and its link
+       stayed without credits.
+     - yes
+     - Each receiver waits 32 bp_clk cycles after its release before
+       returning its 8 credits, and the two ends release within 16 cycles of
+       each other.
+     - test=link_reset
+
+Status
+======
+
+The covering runs and checks are planned with the testbench and the flow.
+None of them has run at the time of writing, so no finding is yet shown
+closed by its run.
