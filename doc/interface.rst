@@ -870,8 +870,9 @@ verdict_ready at 0 is lost, and verdict_valid falls without a transfer.
 verdict_valid then stays 0 until a descriptor accepted after the reset has
 its verdict.
 
-After release the clear sequence runs for 256 cycles. It writes every cache
-row and both director tables invalid. desc_ready stays 0 from the assertion
+After release the clear sequence runs for 256 cycles, which end at edges 5
+to 260 (6 to 261). It writes every cache row and both director tables
+invalid. desc_ready stays 0 from the assertion
 until the clear ends. The first descriptor can be accepted at edge 261 (262)
 and is handled like any other. A packet then gets a no-owner verdict,
 because M is 0 and both tables are invalid.
@@ -1031,7 +1032,10 @@ The descriptors lost, the verdict lost and the timing are those of section
 before it, even with verdict_ready at 0 and the pipeline full at the
 assertion. The link keeps running, the credit count of the far end is never
 exceeded, and every change that the far end sends up to the end of the clear
-is discarded without acknowledgement. The first access after the reset is
+is discarded without acknowledgement. Whether a change that reaches the
+receiver within a few cycles of the end of the clear is discarded or taken
+is free, because the end of the clear crosses into the receiver through a
+synchronizer. The first access after the reset is
 the descriptor accepted at edge 261 (262), which behaves as in a unit that
 was never used. The first change taken after the clear is applied normally,
 before or after the resync has been sent.
