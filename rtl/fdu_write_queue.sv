@@ -1,0 +1,253 @@
+// ----------------------------------------------------------------------------
+// fdu_write_queue.sv  Cache write queue with row coalescing
+// ----------------------------------------------------------------------------
+
+module fdu_write_queue
+  import fdu_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  scan_en,
+
+  // P4 issue
+  input  logic                  issue_read,
+  input  logic [9:0]            issue_set,
+  input  logic [3:0]            read_bank,
+
+  // P6 push
+  input  logic [9:0]            p6_set,
+  input  logic                  p6_same_set,
+  input  logic                  push_valid,
+  input  logic                  push_macro,
+  input  logic [127:0]          push_data,
+
+  // P5 correction rows
+  output logic [1:0]            queued_valid,
+  output logic [1:0][127:0]     queued_row,
+
+  // Clear sequence
+  input  logic                  clear_write,
+  input  logic [7:0]            clear_row,
+
+  // Bank write port
+  output logic [3:0][1:0]       bank_write,
+  output logic [7:0]            write_row,
+  output logic [127:0]          write_data,
+
+  output logic [3:0]            count
+);
+
+  localparam int DEPTH = WRITE_QUEUE_DEPTH;
+
+  logic [DEPTH-1:0]          valid;
+  logic [DEPTH-1:0][9:0]     slot_set;
+  logic [DEPTH-1:0]          slot_macro;
+  logic [DEPTH-1:0][127:0]   slot_data;
+  logic [DEPTH-1:0]          slot_write;
+  logic [DEPTH-1:0]          slot_clk;
+
+  logic [1:0][DEPTH-1:0]     p5_select;
+  logic [1:0][DEPTH-1:0]     p6_select;
+  logic                      last_push;
+  logic                      last_macro;
+  logic [DEPTH-1:0]          last_slot;
+
+  logic [1:0][DEPTH-1:0]     match;
+  logic                      issue_same_set;
+  logic [1:0][DEPTH-1:0]     target;
+  logic [1:0]                target_found;
+  logic [DEPTH-1:0]          free_slot;
+  logic [DEPTH-1:0]          push_slot;
+  logic                      push_allocates;
+
+  logic [3:0]                previous_read;
+  logic [DEPTH-1:0]          eligible;
+  logic [DEPTH-1:0]          candidate;
+  logic [DEPTH-1:0]          drain;
+  logic                      drain_valid;
+  logic [9:0]                drain_set;
+  logic                      drain_macro;
+  logic [127:0]              drain_data;
+
+  // Coalescing target of the P6 operation
+  // The slot just written by the previous operation holds this row if both
+  // operations share a set, and it is not in p6_select, which was formed a
+  // cycle before that write.
+  always_comb begin
+    for (int m = 0; m < 2; m++) begin
+      if (p6_same_set & last_push & (last_macro == m[0])) begin
+        target[m] = last_slot;
+      end else begin
+        target[m] = p6_select[m] & valid;
+      end
+      target_found[m] = |target[m];
+    end
+  end
+
+  // Free slot
+  always_comb begin
+    free_slot = '0;
+    for (int i = DEPTH - 1; i >= 0; i--) begin
+      if (!valid[i]) begin
+        free_slot = '0;
+        free_slot[i] = 1'b1;
+      end
+    end
+  end
+
+  // Push
+  assign push_allocates = push_valid & ~target_found[push_macro];
+  assign push_slot      = target_found[push_macro] ? target[push_macro] : free_slot;
+  assign slot_write     = push_valid ? push_slot : '0;
+
+  // Drain
+  // The slot to drain is chosen from registers alone, avoiding the bank read
+  // in the previous cycle, so that only the write enables wait for this
+  // cycle's read. A choice whose bank is read after all waits a cycle.
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      eligible[i] = valid[i] & ~previous_read[slot_set[i][1:0]];
+    end
+  end
+
+  always_comb begin
+    candidate = '0;
+    for (int i = DEPTH - 1; i >= 0; i--) begin
+      if (eligible[i] || (valid[i] && eligible == '0)) begin
+        candidate = '0;
+        candidate[i] = 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    drain_set   = '0;
+    drain_macro = 1'b0;
+    drain_data  = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      drain_set   = drain_set   | (candidate[i] ? slot_set[i] : '0);
+      drain_macro = drain_macro | (candidate[i] & slot_macro[i]);
+      drain_data  = drain_data  | (candidate[i] ? slot_data[i] : '0);
+    end
+  end
+
+  assign drain_valid = (|candidate) & ~read_bank[drain_set[1:0]];
+  assign drain       = drain_valid ? candidate : '0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      previous_read <= '0;
+    end else begin
+      previous_read <= read_bank;
+    end
+  end
+
+  // Valid bits
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid <= '0;
+    end else begin
+      valid <= (valid & ~drain) | slot_write;
+    end
+  end
+
+  // Slots
+  for (genvar i = 0; i < DEPTH; i++) begin : g_slot
+    fdu_clock_gate u_slot_gate (
+      .clk       (clk),
+      .enable    (slot_write[i] | ~rst_n),
+      .scan_en   (scan_en),
+      .gated_clk (slot_clk[i])
+    );
+
+    logic [9:0]   set;
+    logic         macro;
+    logic [127:0] data;
+
+    always_ff @(posedge slot_clk[i]) begin
+      set   <= p6_set;
+      macro <= push_macro;
+      data  <= push_data;
+    end
+
+    assign slot_set[i]   = set;
+    assign slot_macro[i] = macro;
+    assign slot_data[i]  = data;
+  end
+
+  // Last push
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_push <= 1'b0;
+    end else begin
+      last_push <= push_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    last_macro <= push_macro;
+    last_slot  <= push_slot;
+  end
+
+  // P4 match
+  // The P6 write of this cycle lands after the compare, so its slot joins the
+  // match when it carries the issuing operation's set.
+  assign issue_same_set = issue_set == p6_set;
+
+  always_comb begin
+    for (int m = 0; m < 2; m++) begin
+      for (int i = 0; i < DEPTH; i++) begin
+        match[m][i] = (valid[i] & (slot_set[i] == issue_set) & (slot_macro[i] == m[0]))
+                    | (issue_same_set & slot_write[i] & (push_macro == m[0]));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      p5_select <= '0;
+      p6_select <= '0;
+    end else begin
+      p5_select <= issue_read ? match : '0;
+      p6_select <= p5_select;
+    end
+  end
+
+  // P5 correction rows
+  always_comb begin
+    for (int m = 0; m < 2; m++) begin
+      queued_valid[m] = |p5_select[m];
+      queued_row[m]   = '0;
+      for (int i = 0; i < DEPTH; i++) begin
+        queued_row[m] = queued_row[m] | (p5_select[m][i] ? slot_data[i] : '0);
+      end
+    end
+  end
+
+  // Bank write port
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      for (int m = 0; m < 2; m++) begin
+        bank_write[b][m] = clear_write
+                         | (drain_valid & (drain_set[1:0] == b[1:0]) & (drain_macro == m[0]));
+      end
+    end
+  end
+
+  assign write_row  = clear_write ? clear_row : drain_set[9:2];
+  assign write_data = clear_write ? '0 : drain_data;
+
+  // Occupancy
+  always_comb begin
+    count = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      count = count + {3'b0, valid[i]};
+    end
+  end
+
+  // Checks
+  no_overflow: assert property (@(posedge clk) disable iff (!rst_n) !(push_allocates && (&valid)));
+  no_read_conflict: assert property (@(posedge clk) disable iff (!rst_n)
+    !(drain_valid && read_bank[drain_set[1:0]]));
+
+endmodule
