@@ -1,0 +1,474 @@
+// ----------------------------------------------------------------------------
+// fdu_far_end_pkg.sv  Far end of the backplane links
+// ----------------------------------------------------------------------------
+
+package fdu_far_end_pkg;
+
+  import fdu_model_pkg::*;
+
+  // Descriptor counts kept by the bench for the order bounds of owner changes
+  longint bench_accepted     = 0;
+  longint bench_verdict_head = 0;
+
+  localparam int RECEIVER_DEPTH  = 8;
+  localparam int STARTUP_WAIT    = 32;
+
+  typedef struct {
+    bit [127:0] data;
+    bit         change;
+    int         logical;
+  } message_t;
+
+  typedef struct {
+    int        tag;
+    int        logical;
+    bit [31:0] signature;
+    bit [4:0]  owner;
+    bit [7:0]  epoch;
+    longint    sent;
+    bit        limbo;
+    bit        optional;
+  } copy_t;
+
+  typedef struct {
+    bit [31:0] signature;
+    bit [4:0]  owner;
+    bit [7:0]  epoch;
+    bit        acked;
+    bit        applied;
+    int        queued;
+  } logical_t;
+
+  class fdu_far_end;
+
+    fdu_model     model;
+    random_source random;
+
+    // own link reset and credit start-up toward the unit
+    bit        in_reset;
+    int        startup_wait;
+    int        startup_pulses;
+    longint    bp_edge;
+
+    // receive link of the unit: credits held and messages without their credit back
+    int        rx_credits;
+    int        rx_outstanding;
+
+    // transmit link of the unit
+    int        unit_allowance;
+    longint    return_at [$];
+    bit        withhold;
+    int        messages_received;
+
+    // unit's link reset as seen at its port
+    bit        unit_in_reset;
+    longint    unit_edge;
+    bit        unit_startup;
+    int        unit_pulses;
+    longint    unit_first_pulse;
+
+    // sending
+    message_t  send_queue [$];
+    bit        send_enable;
+    bit        change_enable;
+    int        gap_low;
+    int        gap_high;
+    int        gap_count;
+
+    // changes and their copies
+    logical_t  logical [$];
+    copy_t     copies [$];
+    int        next_tag;
+    bit [7:0]  flow_epoch [bit [31:0]];
+
+    // core reset seen from here
+    int        resync_expected;
+    int        resyncs_received;
+    bit        core_discarding;
+    longint    core_release;
+
+    bit        verbose;
+
+    // figures
+    int        ack_latency_max;
+    int        acks_received;
+    bit [31:0] acked_signatures [$];
+    int        changes_sent;
+    int        unknown_sent;
+
+    function new(fdu_model model_handle, bit [63:0] seed);
+      model = model_handle;
+      random = new(seed ^ 64'hB5AD4ECEDA1CE2A9);
+      in_reset = 1'b1;
+      startup_wait = 0;
+      startup_pulses = 0;
+      bp_edge = 0;
+      rx_credits = 0;
+      rx_outstanding = 0;
+      unit_allowance = 0;
+      withhold = 1'b0;
+      verbose = 1'b0;
+      messages_received = 0;
+      unit_in_reset = 1'b1;
+      unit_edge = 0;
+      unit_startup = 1'b0;
+      unit_pulses = 0;
+      unit_first_pulse = 0;
+      send_enable = 1'b1;
+      change_enable = 1'b1;
+      gap_low = 0;
+      gap_high = 0;
+      gap_count = 0;
+      next_tag = 1;
+      resync_expected = 0;
+      resyncs_received = 0;
+      core_discarding = 1'b0;
+      core_release = 0;
+      ack_latency_max = 0;
+      acks_received = 0;
+      changes_sent = 0;
+      unknown_sent = 0;
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Stimulus
+    // ------------------------------------------------------------------------
+
+    function int queue_change(bit [31:0] signature, bit [4:0] owner, int epoch = -1);
+      logical_t change;
+      message_t message;
+      if (epoch < 0) begin
+        if (!flow_epoch.exists(signature))
+          flow_epoch[signature] = 8'd0;
+        flow_epoch[signature] = flow_epoch[signature] + 8'd1;
+        change.epoch = flow_epoch[signature];
+      end
+      else begin
+        change.epoch = 8'(epoch);
+        flow_epoch[signature] = 8'(epoch);
+      end
+      change.signature = signature;
+      change.owner = owner;
+      change.acked = 1'b0;
+      change.applied = 1'b0;
+      change.queued = 1;
+      logical.push_back(change);
+      message.change = 1'b1;
+      message.logical = logical.size() - 1;
+      message.data = '0;
+      send_queue.push_back(message);
+      return logical.size() - 1;
+    endfunction
+
+    function void queue_unknown();
+      message_t message;
+      bit [7:0] kind;
+      kind = 8'(random.next32());
+      if (kind == MSG_CHANGE)
+        kind = 8'hFF;
+      message.change = 1'b0;
+      message.logical = -1;
+      message.data = {kind, random.next32(), random.next64(), random.next32()};
+      send_queue.push_back(message);
+    endfunction
+
+    function bit idle();
+      return send_queue.size() == 0 && copies.size() == 0;
+    endfunction
+
+    function int unacked();
+      int count;
+      count = 0;
+      foreach (logical[i])
+        if (!logical[i].acked)
+          count++;
+      return count;
+    endfunction
+
+    // Every change not seen acknowledged goes out again, ahead of the queue, under a new tag
+    function void resend_unacked();
+      message_t resend [$];
+      foreach (logical[i])
+        if (!logical[i].acked && logical[i].queued == 0) begin
+          message_t message;
+          message.change = 1'b1;
+          message.logical = i;
+          message.data = '0;
+          logical[i].queued++;
+          resend.push_back(message);
+        end
+      for (int i = resend.size() - 1; i >= 0; i--)
+        send_queue.push_front(resend[i]);
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Resets
+    // ------------------------------------------------------------------------
+
+    // The bench resets this end together with the unit's bp_rst_n
+    function void own_reset(bit asserted);
+      if (verbose)
+        $display("cycle %0d: far end link reset %0d, %0d messages outstanding", bench_cycle, asserted,
+                 rx_outstanding);
+      if (asserted) begin
+        lose_receiver();
+        in_reset = 1'b1;
+        rx_credits = 0;
+        rx_outstanding = 0;
+        unit_allowance = 0;
+        return_at.delete();
+        startup_pulses = 0;
+        startup_wait = 0;
+      end
+      else begin
+        in_reset = 1'b0;
+        startup_wait = STARTUP_WAIT;
+        startup_pulses = RECEIVER_DEPTH;
+        resend_unacked();
+      end
+    endfunction
+
+    // A change not yet acknowledged at a link reset may have been taken or lost
+    function void lose_receiver();
+      foreach (copies[i])
+        copies[i].optional = 1'b1;
+    endfunction
+
+    function void unit_port(bit asserted);
+      unit_in_reset = asserted;
+      unit_edge = 1;
+      unit_startup = !asserted;
+      unit_pulses = 0;
+    endfunction
+
+    function void core_reset_asserted();
+      resync_expected++;
+      core_discarding = 1'b1;
+      foreach (copies[i])
+        copies[i].limbo = 1'b1;
+    endfunction
+
+    function void core_clear_ended(longint release_cycle);
+      core_discarding = 1'b0;
+      core_release = release_cycle;
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Messages from the unit
+    // ------------------------------------------------------------------------
+
+    function void receive(bit [127:0] data);
+      case (data[127:120])
+        MSG_ACK:    receive_ack(data);
+        MSG_RESYNC: receive_resync(data);
+        default:    bench_fail($sformatf("bp_tx message of type %h", data[127:120]));
+      endcase
+    endfunction
+
+    function void receive_ack(bit [127:0] data);
+      int tag;
+      int found;
+      copy_t copy;
+      tag = int'(data[79:64]);
+      if (data[119:80] != 0 || data[63:49] != 0 || data[39:37] != 0)
+        bench_fail($sformatf("acknowledgement with bits set outside its fields: %h", data));
+      found = -1;
+      foreach (copies[i])
+        if (copies[i].tag == tag) begin
+          found = i;
+          break;
+        end
+      if (found < 0) begin
+        bench_fail($sformatf("acknowledgement of tag %0d, which is not outstanding", tag));
+        return;
+      end
+
+      // earlier copies may only be missing where a reset lost them
+      for (int i = 0; i < found; i++) begin
+        if (!copies[i].limbo && !copies[i].optional)
+          bench_fail($sformatf("acknowledgement of tag %0d ahead of tag %0d", tag, copies[i].tag));
+        if (!copies[i].limbo) begin
+          if (verbose)
+            $display("cycle %0d: change tag %0d lost with the link reset", bench_cycle, copies[i].tag);
+          model.change_lost(copies[i].tag);
+        end
+      end
+      copy = copies[found];
+      if (verbose)
+        $display("cycle %0d: acknowledgement tag %0d applied %0d", bench_cycle, tag, data[48]);
+      for (int i = 0; i <= found; i++)
+        void'(copies.pop_front());
+
+      if (data[31:0] != copy.signature || data[36:32] != copy.owner || data[47:40] != copy.epoch)
+        bench_fail($sformatf("acknowledgement of tag %0d echoes %h/%0d/%0d, change was %h/%0d/%0d",
+                             tag, data[31:0], data[36:32], data[47:40], copy.signature, copy.owner,
+                             copy.epoch));
+      logical[copy.logical].acked = 1'b1;
+      logical[copy.logical].applied = data[48];
+      acks_received++;
+      if (!copy.limbo) begin
+        if (data[48])
+          acked_signatures.push_back(copy.signature);
+        model.ack_seen(tag, data[48], bench_accepted);
+        if (int'(bench_cycle - copy.sent) > ack_latency_max)
+          ack_latency_max = int'(bench_cycle - copy.sent);
+      end
+    endfunction
+
+    function void receive_resync(bit [127:0] data);
+      if (data[119:0] != 0)
+        bench_fail($sformatf("resync with bits set: %h", data));
+      if (resync_expected == 0) begin
+        bench_fail("resync without a core reset");
+        return;
+      end
+      if (core_discarding)
+        bench_fail("resync before the clear ended");
+      resync_expected--;
+      resyncs_received++;
+
+      // copies lost with the core reset can no longer be acknowledged
+      for (int i = copies.size() - 1; i >= 0; i--)
+        if (copies[i].limbo) begin
+          logical[copies[i].logical].queued = 0;
+          copies.delete(i);
+        end
+      resend_unacked();
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // One bp_clk cycle, sampled and driven at the falling edge
+    // ------------------------------------------------------------------------
+
+    function void step(input bit tx_valid, input bit [127:0] tx_data, input bit rx_credit,
+                       input bit judging,
+                       output bit rx_valid, output bit [127:0] rx_data, output bit tx_credit);
+      bp_edge++;
+      unit_edge++;
+      rx_valid = 1'b0;
+      rx_data = {random.next64(), random.next64()};
+      tx_credit = 1'b0;
+      if (!judging)
+        return;
+
+      // unit's link reset at its port
+      if (unit_in_reset && unit_edge >= 4 && rx_credit)
+        bench_fail($sformatf("bp_rx_credit high at bp_clk edge %0d of link reset", unit_edge));
+      if (unit_in_reset && unit_edge >= 5 && tx_valid)
+        bench_fail($sformatf("bp_tx_valid high at bp_clk edge %0d of link reset", unit_edge));
+      if (unit_startup) begin
+        if (rx_credit) begin
+          if (unit_pulses == 0) begin
+            unit_first_pulse = unit_edge;
+            if (unit_edge != 37 && unit_edge != 38)
+              bench_fail($sformatf("first start-up credit at bp_clk edge %0d after link reset",
+                                   unit_edge));
+          end
+          else if (unit_edge != unit_first_pulse + unit_pulses)
+            bench_fail("start-up credits not in consecutive cycles");
+          unit_pulses++;
+          if (unit_pulses == RECEIVER_DEPTH)
+            unit_startup = 1'b0;
+        end
+        else if (unit_pulses > 0 || unit_edge > 38) begin
+          bench_fail($sformatf("%0d start-up credits after link reset, %0d expected", unit_pulses,
+                               RECEIVER_DEPTH));
+          unit_startup = 1'b0;
+        end
+      end
+
+      // credits from the unit
+      if (rx_credit) begin
+        if (in_reset)
+          bench_fail("bp_rx_credit while the far end is in link reset");
+        else if (rx_credits >= RECEIVER_DEPTH)
+          bench_fail("bp_rx_credit beyond the depth of the receiver");
+        else begin
+          rx_credits++;
+          if (rx_outstanding > 0)
+            rx_outstanding--;
+        end
+      end
+
+      // messages from the unit
+      if (tx_valid) begin
+        if (in_reset)
+          bench_fail("bp_tx message while the far end is in link reset");
+        else if (unit_allowance <= 0)
+          bench_fail("bp_tx message without a credit");
+        else begin
+          unit_allowance--;
+          messages_received++;
+          return_at.push_back(bp_edge + random.range(1, 4));
+          receive(tx_data);
+        end
+      end
+      if (in_reset)
+        return;
+
+      // credits to the unit
+      if (startup_wait > 0)
+        startup_wait--;
+      else if (startup_pulses > 0) begin
+        startup_pulses--;
+        tx_credit = 1'b1;
+        unit_allowance++;
+      end
+      else if (!withhold && return_at.size() > 0 && return_at[0] <= bp_edge) begin
+        void'(return_at.pop_front());
+        tx_credit = 1'b1;
+        unit_allowance++;
+      end
+
+      // messages to the unit
+      if (gap_count > 0)
+        gap_count--;
+      else if (send_enable && rx_credits > 0 && send_queue.size() > 0
+               && (change_enable || !send_queue[0].change)) begin
+        message_t message;
+        message = send_queue.pop_front();
+        rx_credits--;
+        rx_outstanding++;
+        gap_count = random.range(gap_low, gap_high);
+        if (message.change) begin
+          copy_t copy;
+          logical_t change;
+          change = logical[message.logical];
+          logical[message.logical].queued--;
+          copy.tag = next_tag;
+          copy.logical = message.logical;
+          copy.signature = change.signature;
+          copy.owner = change.owner;
+          copy.epoch = change.epoch;
+          copy.sent = bench_cycle;
+          copy.limbo = core_discarding;
+          copy.optional = 1'b0;
+          copies.push_back(copy);
+          message.data = '0;
+          message.data[127:120] = MSG_CHANGE;
+          message.data[79:64] = 16'(next_tag);
+          message.data[47:40] = change.epoch;
+          message.data[36:32] = change.owner;
+          message.data[31:0] = change.signature;
+          if (verbose)
+            $display("cycle %0d: change tag %0d signature %h owner %0d epoch %0d", bench_cycle,
+                     next_tag, change.signature, change.owner, change.epoch);
+          if (!core_discarding)
+            model.change_sent(next_tag, change.signature, change.owner, change.epoch,
+                              bench_verdict_head);
+          next_tag = next_tag == 65535 ? 1 : next_tag + 1;
+          changes_sent++;
+        end
+        else begin
+          unknown_sent++;
+          if (!core_discarding)
+            model.unknown_sent();
+        end
+        rx_valid = 1'b1;
+        rx_data = message.data;
+      end
+    endfunction
+
+  endclass
+
+endpackage
