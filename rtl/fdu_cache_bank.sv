@@ -43,6 +43,7 @@ module fdu_cache_bank
   logic [3:0]         distance_zero;
   logic [3:0]         distance_max;
   logic [3:0][3:0]    older;
+  logic               holding;
   logic               set_enable;
   logic               set_clk;
 
@@ -113,7 +114,17 @@ module fdu_cache_bank
   end
 
   // Set register
-  assign set_enable = read_done | ~rst_n;
+  // A bank that was not read loads zeros, so the decision takes the set
+  // of the P6 operation as the OR of the four banks, with no select.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      holding <= 1'b0;
+    end else begin
+      holding <= read_done;
+    end
+  end
+
+  assign set_enable = read_done | holding | ~rst_n;
 
   fdu_clock_gate u_set_gate (
     .clk       (clk),
@@ -123,11 +134,11 @@ module fdu_cache_bank
   );
 
   always_ff @(posedge set_clk) begin
-    set_entry         <= entry;
-    set_hit           <= hit;
-    set_distance_zero <= distance_zero;
-    set_distance_max  <= distance_max;
-    set_older         <= older;
+    set_entry         <= read_done ? entry         : '0;
+    set_hit           <= read_done ? hit           : '0;
+    set_distance_zero <= read_done ? distance_zero : '0;
+    set_distance_max  <= read_done ? distance_max  : '0;
+    set_older         <= read_done ? older         : '0;
   end
 
 endmodule

@@ -80,7 +80,6 @@ module fdu_decide
   logic                   p6_change;
   logic                   p6_config;
   logic [31:0]            p6_signature;
-  logic [3:0]             p6_bank;
   logic [1:0]             p6_way;
   logic [63:0]            p6_meta;
   logic [4:0]             p6_owner;
@@ -172,11 +171,6 @@ module fdu_decide
     p6_index     <= p5_index;
   end
 
-  always_comb begin
-    p6_bank = '0;
-    p6_bank[p6_set[1:0]] = 1'b1;
-  end
-
   assign p6_verdict   = p6_lookup | p6_config;
   assign config_at_p6 = p6_config;
 
@@ -188,11 +182,11 @@ module fdu_decide
     set_distance_max  = '0;
     set_older         = '0;
     for (int b = 0; b < 4; b++) begin
-      set_entry         = set_entry         | (p6_bank[b] ? bank_entry[b]         : '0);
-      set_hit           = set_hit           | (p6_bank[b] ? bank_hit[b]           : '0);
-      set_distance_zero = set_distance_zero | (p6_bank[b] ? bank_distance_zero[b] : '0);
-      set_distance_max  = set_distance_max  | (p6_bank[b] ? bank_distance_max[b]  : '0);
-      set_older         = set_older         | (p6_bank[b] ? bank_older[b]         : '0);
+      set_entry         = set_entry         | bank_entry[b];
+      set_hit           = set_hit           | bank_hit[b];
+      set_distance_zero = set_distance_zero | bank_distance_zero[b];
+      set_distance_max  = set_distance_max  | bank_distance_max[b];
+      set_older         = set_older         | bank_older[b];
     end
   end
 
@@ -318,7 +312,7 @@ module fdu_decide
     end else begin
       write           = ~hit_member & director_valid;
       install         = write & ~stale;
-      target          = stale ? hit_way : victim;
+      target          = hit_any ? hit_way : victim;
       new_entry.role  = ~director_local;
       new_entry.owner = director_card;
       new_entry.age   = stale ? hit_entry.age : counter;
