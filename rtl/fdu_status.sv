@@ -25,24 +25,35 @@ module fdu_status (
   output logic [31:0] status_word
 );
 
+  logic        moved_eviction;
+  logic        applied;
+  logic        dropped;
   logic [31:0] moved_evictions;
   logic [31:0] changes_applied;
   logic [31:0] changes_dropped;
 
   // Counters
+  // The counts arrive late in P6 and are taken a cycle later; a status read
+  // comes at least three cycles after the last operation before it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      moved_eviction  <= 1'b0;
+      applied         <= 1'b0;
+      dropped         <= 1'b0;
       moved_evictions <= '0;
       changes_applied <= '0;
       changes_dropped <= '0;
     end else begin
-      if (count_moved_eviction) begin
+      moved_eviction <= count_moved_eviction;
+      applied        <= count_applied;
+      dropped        <= count_dropped;
+      if (moved_eviction) begin
         moved_evictions <= moved_evictions + 32'd1;
       end
-      if (count_applied) begin
+      if (applied) begin
         changes_applied <= changes_applied + 32'd1;
       end
-      if (count_dropped) begin
+      if (dropped) begin
         changes_dropped <= changes_dropped + 32'd1;
       end
     end

@@ -57,10 +57,11 @@ module fdu_tracker
   localparam logic [INDEX_WIDTH-1:0] LAST = INDEX_WIDTH'(DEPTH - 1);
   localparam logic [INDEX_WIDTH:0]   FULL = (INDEX_WIDTH + 1)'(DEPTH);
 
-  logic [INDEX_WIDTH-1:0]        alloc_pointer;
+  logic [DEPTH-1:0]              alloc_slot;
+  logic [DEPTH-1:0]              issue_slot;
+  logic [DEPTH-1:0]              ack_slot;
+  logic [DEPTH-1:0]              second_slot;
   logic [INDEX_WIDTH-1:0]        issue_pointer;
-  logic [INDEX_WIDTH-1:0]        ack_pointer;
-  logic [INDEX_WIDTH-1:0]        head_next;
   logic [INDEX_WIDTH:0]          used_count;
   logic [INDEX_WIDTH:0]          pending_count;
 
@@ -78,6 +79,17 @@ module fdu_tracker
 
   logic [DEPTH-1:0]              allocate;
   logic [DEPTH-1:0]              applied_now;
+  logic [DEPTH-1:0]              ready_next;
+  logic                          ready_current;
+  logic                          ready_second;
+  logic                          current_allocated;
+  logic                          second_allocated;
+  logic [31:0]                   second_signature;
+  logic [4:0]                    second_owner;
+  logic [7:0]                    second_epoch;
+  logic                          result_taken;
+  logic [INDEX_WIDTH-1:0]        result_slot;
+  logic                          result_bit;
   logic                          descriptor_passes;
   logic [2:0]                    in_flight;
   logic [2:0]                    in_flight_next;
@@ -89,12 +101,8 @@ module fdu_tracker
   // Pop into a free entry
   assign rx_pop = rx_valid & (used_count != FULL);
 
-  always_comb begin
-    allocate    = '0;
-    applied_now = '0;
-    allocate[alloc_pointer]    = rx_pop;
-    applied_now[issue_pointer] = change_issue;
-  end
+  assign allocate    = rx_pop ? alloc_slot : '0;
+  assign applied_now = change_issue ? issue_slot : '0;
 
   // Descriptors between P3 and the verdict queue
   // A descriptor that passes P3 in the cycle of a pop counts as earlier, so
@@ -124,6 +132,21 @@ module fdu_tracker
     end
   end
 
+  // The P6 result is taken a cycle late, which only delays the
+  // acknowledgement.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      result_taken <= 1'b0;
+    end else begin
+      result_taken <= result_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    result_slot <= result_index;
+    result_bit  <= result_applied;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pending        <= '0;
@@ -134,10 +157,10 @@ module fdu_tracker
       pending     <= pending_next;
       outstanding <= outstanding_next;
       for (int i = 0; i < DEPTH; i++) begin
-        if (result_valid && result_index == INDEX_WIDTH'(i)) begin
+        if (result_taken && result_slot == INDEX_WIDTH'(i)) begin
           done[i]           <= 1'b1;
-          applied_result[i] <= result_applied;
-        end else if (tx_push && ack_pointer == INDEX_WIDTH'(i)) begin
+          applied_result[i] <= result_bit;
+        end else if (tx_push && ack_slot[i]) begin
           done[i] <= 1'b0;
         end
       end
@@ -172,20 +195,28 @@ module fdu_tracker
   end
 
   // Pointers
+  // One-hot pointers select entries without a decoder; the issue pointer
+  // is also kept as a number for the pipeline.
+  assign second_slot = {issue_slot[DEPTH-2:0], issue_slot[DEPTH-1]};
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      alloc_pointer <= '0;
+      alloc_slot    <= DEPTH'(1);
+      issue_slot    <= DEPTH'(1);
+      ack_slot      <= DEPTH'(1);
       issue_pointer <= '0;
-      ack_pointer   <= '0;
       used_count    <= '0;
       pending_count <= '0;
     end else begin
       if (rx_pop) begin
-        alloc_pointer <= (alloc_pointer == LAST) ? '0 : alloc_pointer + 1'b1;
+        alloc_slot <= {alloc_slot[DEPTH-2:0], alloc_slot[DEPTH-1]};
       end
-      issue_pointer <= head_next;
+      if (change_issue) begin
+        issue_slot    <= second_slot;
+        issue_pointer <= (issue_pointer == LAST) ? '0 : issue_pointer + 1'b1;
+      end
       if (tx_push) begin
-        ack_pointer <= (ack_pointer == LAST) ? '0 : ack_pointer + 1'b1;
+        ack_slot <= {ack_slot[DEPTH-2:0], ack_slot[DEPTH-1]};
       end
       used_count    <= used_count + {{INDEX_WIDTH{1'b0}}, rx_pop} - {{INDEX_WIDTH{1'b0}}, tx_push};
       pending_count <= pending_count + {{INDEX_WIDTH{1'b0}}, rx_pop} - {{INDEX_WIDTH{1'b0}}, change_issue};
@@ -193,29 +224,50 @@ module fdu_tracker
   end
 
   // Oldest unapplied change
-  // The head change is registered from the entry that the issue pointer
-  // names next, so that issue takes its address straight from flops.
-  assign head_next = !change_issue         ? issue_pointer
-                   : (issue_pointer == LAST) ? '0
-                   : issue_pointer + 1'b1;
+  // The head change and the one behind it are selected from flops, and the
+  // issue of this cycle only picks between them, so that issue takes its
+  // address straight from registers.
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      ready_next[i] = pending_next[i] & (outstanding_next[i] == 3'd0);
+    end
+  end
+
+  assign ready_current = |(issue_slot & ready_next);
+  assign ready_second  = |(second_slot & ready_next);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       change_ready <= 1'b0;
     end else begin
-      change_ready <= pending_next[head_next] & (outstanding_next[head_next] == 3'd0);
+      change_ready <= change_issue ? ready_second : ready_current;
     end
   end
 
+  always_comb begin
+    second_signature = '0;
+    second_owner     = '0;
+    second_epoch     = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      second_signature = second_signature | (second_slot[i] ? entry_signature[i] : '0);
+      second_owner     = second_owner     | (second_slot[i] ? entry_owner[i]     : '0);
+      second_epoch     = second_epoch     | (second_slot[i] ? entry_epoch[i]     : '0);
+    end
+  end
+
+  // A change popped into the head entry in this cycle is taken from the port
+  assign current_allocated = rx_pop & |(issue_slot & alloc_slot);
+  assign second_allocated  = rx_pop & |(second_slot & alloc_slot);
+
   always_ff @(posedge clk) begin
-    if (allocate[head_next]) begin
+    if (change_issue && !second_allocated) begin
+      change_signature <= second_signature;
+      change_owner     <= second_owner;
+      change_epoch     <= second_epoch;
+    end else if (change_issue || current_allocated) begin
       change_signature <= rx_signature;
       change_owner     <= rx_owner;
       change_epoch     <= rx_epoch;
-    end else begin
-      change_signature <= entry_signature[head_next];
-      change_owner     <= entry_owner[head_next];
-      change_epoch     <= entry_epoch[head_next];
     end
   end
 
@@ -244,17 +296,27 @@ module fdu_tracker
   end
 
   // Acknowledgement
-  assign tx_push      = done[ack_pointer] & tx_ready;
-  assign tx_signature = entry_signature[ack_pointer];
-  assign tx_owner     = entry_owner[ack_pointer];
-  assign tx_epoch     = entry_epoch[ack_pointer];
-  assign tx_applied   = applied_result[ack_pointer];
-  assign tx_tag       = entry_tag[ack_pointer];
+  always_comb begin
+    tx_signature = '0;
+    tx_owner     = '0;
+    tx_epoch     = '0;
+    tx_applied   = 1'b0;
+    tx_tag       = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      tx_signature = tx_signature | (ack_slot[i] ? entry_signature[i] : '0);
+      tx_owner     = tx_owner     | (ack_slot[i] ? entry_owner[i]     : '0);
+      tx_epoch     = tx_epoch     | (ack_slot[i] ? entry_epoch[i]     : '0);
+      tx_applied   = tx_applied   | (ack_slot[i] & applied_result[i]);
+      tx_tag       = tx_tag       | (ack_slot[i] ? entry_tag[i]       : '0);
+    end
+  end
+
+  assign tx_push = |(ack_slot & done) & tx_ready;
 
   // Checks
   in_flight_bounded: assert property (@(posedge clk) disable iff (!rst_n)
     !(verdict_push && in_flight == 3'd0));
   result_once: assert property (@(posedge clk) disable iff (!rst_n)
-    !(result_valid && done[result_index]));
+    !(result_taken && done[result_slot]));
 
 endmodule

@@ -40,6 +40,8 @@ module fdu_write_queue
   localparam int DEPTH = WRITE_QUEUE_DEPTH;
 
   logic [DEPTH-1:0]          valid;
+  logic [DEPTH-1:0]          valid_next;
+  logic [3:0]                count_next;
   logic [DEPTH-1:0][9:0]     slot_set;
   logic [DEPTH-1:0]          slot_macro;
   logic [DEPTH-1:0][127:0]   slot_data;
@@ -60,14 +62,19 @@ module fdu_write_queue
   logic [DEPTH-1:0]          push_slot;
   logic                      push_allocates;
 
-  logic [3:0]                previous_read;
-  logic [DEPTH-1:0]          eligible;
   logic [DEPTH-1:0]          candidate;
+  logic [9:0]                candidate_set;
+  logic                      candidate_macro;
+  logic [127:0]              candidate_data;
+  logic                      staged_valid;
+  logic [DEPTH-1:0]          staged_slot;
+  logic [9:0]                staged_set;
+  logic                      staged_macro;
+  logic [127:0]              staged_data;
+  logic                      staged_stale;
   logic [DEPTH-1:0]          drain;
+  logic [DEPTH-1:0]          released;
   logic                      drain_valid;
-  logic [9:0]                drain_set;
-  logic                      drain_macro;
-  logic [127:0]              drain_data;
 
   // Coalescing target of the P6 operation
   // The slot just written by the previous operation holds this row if both
@@ -101,19 +108,20 @@ module fdu_write_queue
   assign slot_write     = push_valid ? push_slot : '0;
 
   // Drain
-  // The slot to drain is chosen from registers alone, avoiding the bank read
-  // in the previous cycle, so that only the write enables wait for this
-  // cycle's read. A choice whose bank is read after all waits a cycle.
-  always_comb begin
-    for (int i = 0; i < DEPTH; i++) begin
-      eligible[i] = valid[i] & ~previous_read[slot_set[i][1:0]];
-    end
-  end
+  // The next write is staged in a register, so that the macros take row and
+  // data straight from flops and only the write enables wait for this
+  // cycle's read. The staged slot is never staged twice in a row, so a
+  // write held by reads of its bank lets the others through. A slot stays
+  // valid, and visible to the correction, until its write is done; a slot
+  // merged into after staging stays valid and drains again.
+  assign drain_valid = staged_valid & ~read_bank[staged_set[1:0]];
+  assign drain       = drain_valid ? staged_slot : '0;
+  assign released    = staged_stale ? '0 : drain;
 
   always_comb begin
     candidate = '0;
     for (int i = DEPTH - 1; i >= 0; i--) begin
-      if (eligible[i] || (valid[i] && eligible == '0)) begin
+      if (valid[i] && !staged_slot[i]) begin
         candidate = '0;
         candidate[i] = 1'b1;
       end
@@ -121,25 +129,33 @@ module fdu_write_queue
   end
 
   always_comb begin
-    drain_set   = '0;
-    drain_macro = 1'b0;
-    drain_data  = '0;
+    candidate_set   = '0;
+    candidate_macro = 1'b0;
+    candidate_data  = '0;
     for (int i = 0; i < DEPTH; i++) begin
-      drain_set   = drain_set   | (candidate[i] ? slot_set[i] : '0);
-      drain_macro = drain_macro | (candidate[i] & slot_macro[i]);
-      drain_data  = drain_data  | (candidate[i] ? slot_data[i] : '0);
+      candidate_set   = candidate_set   | (candidate[i] ? slot_set[i] : '0);
+      candidate_macro = candidate_macro | (candidate[i] & slot_macro[i]);
+      candidate_data  = candidate_data  | (candidate[i] ? slot_data[i] : '0);
     end
   end
 
-  assign drain_valid = (|candidate) & ~read_bank[drain_set[1:0]];
-  assign drain       = drain_valid ? candidate : '0;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      previous_read <= '0;
+      staged_valid <= 1'b0;
+      staged_slot  <= '0;
+      staged_stale <= 1'b0;
     end else begin
-      previous_read <= read_bank;
+      staged_valid <= |candidate;
+      staged_slot  <= candidate;
+      staged_stale <= |(candidate & slot_write);
     end
+  end
+
+  // The queue is empty during the clear, so the staged data is zero then
+  always_ff @(posedge clk) begin
+    staged_set   <= candidate_set;
+    staged_macro <= candidate_macro;
+    staged_data  <= candidate_data;
   end
 
   // Valid bits
@@ -147,7 +163,7 @@ module fdu_write_queue
     if (!rst_n) begin
       valid <= '0;
     end else begin
-      valid <= (valid & ~drain) | slot_write;
+      valid <= valid_next;
     end
   end
 
@@ -229,25 +245,36 @@ module fdu_write_queue
     for (int b = 0; b < 4; b++) begin
       for (int m = 0; m < 2; m++) begin
         bank_write[b][m] = clear_write
-                         | (drain_valid & (drain_set[1:0] == b[1:0]) & (drain_macro == m[0]));
+                         | (drain_valid & (staged_set[1:0] == b[1:0]) & (staged_macro == m[0]));
       end
     end
   end
 
-  assign write_row  = clear_write ? clear_row : drain_set[9:2];
-  assign write_data = clear_write ? '0 : drain_data;
+  assign write_row  = clear_write ? clear_row : staged_set[9:2];
+  assign write_data = staged_data;
 
   // Occupancy
   always_comb begin
-    count = '0;
+    valid_next = (valid & ~released) | slot_write;
+    count_next = '0;
     for (int i = 0; i < DEPTH; i++) begin
-      count = count + {3'b0, valid[i]};
+      count_next = count_next + {3'b0, valid_next[i]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      count <= '0;
+    end else begin
+      count <= count_next;
     end
   end
 
   // Checks
   no_overflow: assert property (@(posedge clk) disable iff (!rst_n) !(push_allocates && (&valid)));
+  clear_data_zero: assert property (@(posedge clk) disable iff (!rst_n)
+    !(clear_write && staged_data != '0));
   no_read_conflict: assert property (@(posedge clk) disable iff (!rst_n)
-    !(drain_valid && read_bank[drain_set[1:0]]));
+    !(drain_valid && read_bank[staged_set[1:0]]));
 
 endmodule
