@@ -177,11 +177,13 @@ module fdu_issue
   // Global stall
   assign next_valid  = stall ? p3_valid  : sig_next_valid;
   assign next_config = stall ? p3_config : ~sig_next_packet;
+  // A waiting change never holds a configuration operation, which blocks
+  // changes until it has taken effect.
   assign hold        = match_hold
                      | ~verdict_room
                      | ~write_room
                      | (next_config & ~quiet)
-                     | change_forced;
+                     | (change_forced & ~next_config);
   assign stall_next  = next_valid & hold;
 
   always_ff @(posedge clk) begin
