@@ -1,0 +1,23 @@
+# ----------------------------------------------------------------------------
+# tools.mk  The team's tools and their command lines
+# ----------------------------------------------------------------------------
+
+SYNTH := gatesyn
+PNR   := laypnr
+EQUIV := eqcheck
+SIM   := poppy
+
+TOOL_VERSIONS := $(shell $(SYNTH) --version; $(PNR) --version; $(EQUIV) --version)
+
+# Synthesis of the sources, with RESULTS_DIR, REPORTS_DIR and SDC_FILE
+SYNTH_RUN = $(SYNTH) tools/synth.tcl
+
+# A layout stage: $(call pnr_stage,STAGE,SCRIPT) runs flow/SCRIPT.tcl on four
+# threads. A message of something dropped or guessed, such as a constraint
+# that matches nothing, ends the run with an error, and so does a failed
+# check of those that the hook names for the stage.
+PNR_HOOK  := tools/pnr_stage.tcl
+pnr_stage  = STAGE=$(1) STAGE_SCRIPT=flow/$(2).tcl $(PNR) -threads 4 -no_splash --no-guess -exit $(PNR_HOOK)
+
+# Equivalence of a layout netlist with the RTL: tools/equiv.sh WORK NETLIST STAGES SOURCES..
+EQUIV_RUN = tools/equiv.sh
