@@ -1,0 +1,72 @@
+# ----------------------------------------------------------------------------
+# checks.tcl  Constraints, macros and supplies of a stage's result
+# ----------------------------------------------------------------------------
+
+set block  [ord::get_db_block]
+set faults {}
+
+# Constraints: every endpoint timed, every port with a delay
+set report $::env(REPORTS_DIR)/$::env(STAGE)_check_setup.txt
+check_setup -verbose > $report
+set channel [open $report]
+set text    [string trim [read $channel]]
+close $channel
+if {$text ne ""} {
+  lappend faults "timing constraints incomplete (see $report)"
+}
+
+# Macros: placed and fixed, inside the core, R0 or MY, apart
+set core   [$block getCoreArea]
+set macros {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set name [$inst getName]
+  set box  [$inst getBBox]
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+    lappend faults "macro $name is [$inst getPlacementStatus]"
+  }
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    lappend faults "macro $name lies outside the core"
+  }
+  if {[$inst getOrient] ni {R0 MY}} {
+    lappend faults "macro $name is turned [$inst getOrient]"
+  }
+  foreach other $macros {
+    set them [$other getBBox]
+    if {[$box xMin] < [$them xMax] && [$them xMin] < [$box xMax] && [$box yMin] < [$them yMax] && [$them yMin] < [$box yMax]} {
+      lappend faults "macros $name and [$other getName] overlap"
+    }
+  }
+  lappend macros $inst
+}
+if {[llength $macros] != 10} {
+  lappend faults "[llength $macros] macros, not 10"
+}
+
+# Supplies: every supply pin on its net, each net's grid in one piece
+set open_pins 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr open_pins
+    }
+  }
+}
+if {$open_pins} {
+  lappend faults "$open_pins supply pins on no net"
+}
+foreach net {VDD VSS} {
+  if {[catch {check_power_grid -net $net -floorplanning} message]} {
+    lappend faults "supply $net: $message"
+  }
+}
+
+foreach fault $faults {
+  puts "check failed: $fault"
+}
+if {[llength $faults]} {
+  error "[llength $faults] checks failed"
+}
+puts "checks passed: constraints, [llength $macros] macros, supplies"
