@@ -45,6 +45,7 @@ module fdu
 
   // Front end
   logic                    ready_reg;
+  logic                    desc_transfer;
   logic                    stall;
   logic                    config_done;
   logic                    p1_valid;
@@ -209,8 +210,11 @@ module fdu
   // Ports
   // --------------------------------------------------------------------------
 
-  assign desc_ready = ready_reg & core_rst_n & ~core_clearing;
-  assign scan_out   = 16'b0;
+  // The input unit sees transfers only: its own ready_reg is still high
+  // while the clear holds desc_ready low.
+  assign desc_ready    = ready_reg & core_rst_n & ~core_clearing;
+  assign desc_transfer = desc_valid & desc_ready;
+  assign scan_out      = 16'b0;
 
   // --------------------------------------------------------------------------
   // Front end, P0 to P3
@@ -220,7 +224,7 @@ module fdu
     .clk         (clk),
     .rst_n       (core_rst_n),
     .scan_en     (scan_en),
-    .desc_valid  (desc_valid),
+    .desc_valid  (desc_transfer),
     .desc_key    (desc_key),
     .desc_meta   (desc_meta),
     .ready_reg   (ready_reg),
