@@ -154,9 +154,9 @@ module fdu_decide
       p6_same_set <= 1'b0;
     end else begin
       p6_valid    <= p5_valid;
-      p6_lookup   <= p5_valid & p5_lookup;
-      p6_change   <= p5_valid & p5_change;
-      p6_config   <= p5_valid & p5_config;
+      p6_lookup   <= p5_lookup;
+      p6_change   <= p5_change;
+      p6_config   <= p5_config;
       p6_same_set <= p5_valid & p6_valid & (p5_set == p6_set);
     end
   end
@@ -294,11 +294,10 @@ module fdu_decide
     new_entry.signature = p6_signature;
     write               = 1'b0;
     install             = 1'b0;
-    target              = victim;
+    target              = hit_any ? hit_way : victim;
     if (p6_change) begin
       write           = ~drop;
       install         = ~hit_any;
-      target          = hit_any ? hit_way : victim;
       new_entry.role  = ~change_local;
       new_entry.moved = 1'b1;
       new_entry.owner = p6_owner;
@@ -309,10 +308,9 @@ module fdu_decide
       target    = '0;
       target[p6_way] = 1'b1;
       new_entry = {8'b0, config_entry};
-    end else begin
+    end else if (p6_lookup) begin
       write           = ~hit_member & director_valid;
       install         = write & ~stale;
-      target          = hit_any ? hit_way : victim;
       new_entry.role  = ~director_local;
       new_entry.owner = director_card;
       new_entry.age   = stale ? hit_entry.age : counter;
@@ -324,7 +322,7 @@ module fdu_decide
   assign target_odd   = target[1] | target[3];
   assign partner_low  = target_macro ? entry[2] : entry[0];
   assign partner_high = target_macro ? entry[3] : entry[1];
-  assign push_valid   = p6_valid & write;
+  assign push_valid   = write;
   assign push_macro   = target_macro;
   assign push_data    = target_odd ? {new_entry, partner_low} : {partner_high, new_entry};
 
@@ -341,7 +339,7 @@ module fdu_decide
     if (!rst_n) begin
       counter      <= 8'd0;
       counter_next <= 8'd1;
-    end else if (p6_valid && install) begin
+    end else if (install) begin
       counter      <= counter + 8'd1;
       counter_next <= counter_next + 8'd1;
     end
@@ -354,7 +352,7 @@ module fdu_decide
       last_install <= 1'b0;
     end else begin
       last_push    <= push_valid;
-      last_install <= p6_valid & install;
+      last_install <= install;
     end
   end
 
@@ -386,7 +384,7 @@ module fdu_decide
     end
   end
 
-  assign verdict_push = (p6_valid & p6_lookup) | reply_valid;
+  assign verdict_push = p6_lookup | reply_valid;
 
   always_comb begin
     if (reply_valid) begin
@@ -401,17 +399,17 @@ module fdu_decide
   assign cache_read_entry = entry[p6_way][55:0];
 
   // Change result
-  assign result_valid   = p6_valid & p6_change;
+  assign result_valid   = p6_change;
   assign result_index   = p6_index;
   assign result_applied = ~drop;
 
   // Status counts
-  assign count_moved_eviction = p6_valid & install & target_entry.valid & target_entry.moved;
-  assign count_applied        = p6_valid & p6_change & ~drop;
-  assign count_dropped        = p6_valid & p6_change & drop;
+  assign count_moved_eviction = install & target_entry.valid & target_entry.moved;
+  assign count_applied        = p6_change & ~drop;
+  assign count_dropped        = p6_change & drop;
 
   // Checks
   one_push: assert property (@(posedge clk) disable iff (!rst_n)
-    !(reply_valid && p6_valid && p6_lookup));
+    !(reply_valid && p6_lookup));
 
 endmodule

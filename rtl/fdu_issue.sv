@@ -164,8 +164,8 @@ module fdu_issue
 
   // Reservations for the operation that would issue next cycle
   assign verdicts_in_flight = {2'b0, take_p3}
-                            + {2'b0, p5_valid & (p5_lookup | p5_config)}
-                            + {2'b0, p6_valid & p6_verdict}
+                            + {2'b0, p5_lookup | p5_config}
+                            + {2'b0, p6_verdict}
                             + {2'b0, config_waiting};
   assign writes_in_flight   = {2'b0, issue} + {2'b0, p5_valid} + {2'b0, p6_valid};
   assign verdict_room       = ({1'b0, verdict_count} + {2'b0, verdicts_in_flight}) <= 5'd7;
@@ -175,10 +175,10 @@ module fdu_issue
   assign quiet = ~issue & ~p5_valid & ~p6_valid & (write_count == 4'd0) & ~config_busy;
 
   // Global stall
-  assign next_valid  = stall ? p3_valid  : sig_next_valid;
-  assign next_config = stall ? p3_config : ~sig_next_packet;
   // A waiting change never holds a configuration operation, which blocks
   // changes until it has taken effect.
+  assign next_valid  = stall ? p3_valid  : sig_next_valid;
+  assign next_config = stall ? p3_config : ~sig_next_packet;
   assign hold        = match_hold
                      | ~verdict_room
                      | ~write_room
