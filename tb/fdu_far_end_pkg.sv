@@ -4,14 +4,28 @@
 
 package fdu_far_end_pkg;
 
-  import fdu_model_pkg::*;
+  localparam int       RECEIVER_DEPTH = 8;
+  localparam int       STARTUP_WAIT   = 32;
+  localparam bit [7:0] MSG_CHANGE     = 8'h01;
+  localparam bit [7:0] MSG_ACK        = 8'h02;
+  localparam bit [7:0] MSG_RESYNC     = 8'h03;
 
-  // Descriptor counts kept by the bench for the order bounds of owner changes
-  longint bench_accepted     = 0;
-  longint bench_verdict_head = 0;
+  // ----------------------------------------------------------------------------
+  // What the far end needs from the bench
+  // ----------------------------------------------------------------------------
 
-  localparam int RECEIVER_DEPTH  = 8;
-  localparam int STARTUP_WAIT    = 32;
+  virtual class link_hooks;
+    pure virtual function void fail(string text);
+    pure virtual function longint cycle();
+    pure virtual function bit [63:0] random64();
+    pure virtual function longint accepted();
+    pure virtual function longint verdict_head();
+    pure virtual function void change_sent(int tag, bit [31:0] signature, bit [4:0] owner,
+                                           bit [7:0] epoch, longint lo);
+    pure virtual function void change_lost(int tag);
+    pure virtual function void ack_seen(int tag, bit applied, longint accepted);
+    pure virtual function void unknown_sent();
+  endclass
 
   typedef struct {
     bit [127:0] data;
@@ -41,8 +55,7 @@ package fdu_far_end_pkg;
 
   class fdu_far_end;
 
-    fdu_model     model;
-    random_source random;
+    link_hooks bench;
 
     // own link reset and credit start-up toward the unit
     bit        in_reset;
@@ -96,9 +109,8 @@ package fdu_far_end_pkg;
     int        changes_sent;
     int        unknown_sent;
 
-    function new(fdu_model model_handle, bit [63:0] seed);
-      model = model_handle;
-      random = new(seed ^ 64'hB5AD4ECEDA1CE2A9);
+    function new(link_hooks hooks);
+      bench = hooks;
       in_reset = 1'b1;
       startup_wait = 0;
       startup_pulses = 0;
@@ -128,6 +140,14 @@ package fdu_far_end_pkg;
       acks_received = 0;
       changes_sent = 0;
       unknown_sent = 0;
+    endfunction
+
+    function int range(int low, int high);
+      bit [63:0] value;
+      if (high <= low)
+        return low;
+      value = bench.random64();
+      return low + int'(value[31:0] % (high - low + 1));
     endfunction
 
     // ------------------------------------------------------------------------
@@ -163,12 +183,12 @@ package fdu_far_end_pkg;
     function void queue_unknown();
       message_t message;
       bit [7:0] kind;
-      kind = 8'(random.next32());
+      kind = 8'(bench.random64());
       if (kind == MSG_CHANGE)
         kind = 8'hFF;
       message.change = 1'b0;
       message.logical = -1;
-      message.data = {kind, random.next32(), random.next64(), random.next32()};
+      message.data = {kind, 56'(bench.random64()), bench.random64()};
       send_queue.push_back(message);
     endfunction
 
@@ -208,7 +228,7 @@ package fdu_far_end_pkg;
     // The bench resets this end together with the unit's bp_rst_n
     function void own_reset(bit asserted);
       if (verbose)
-        $display("cycle %0d: far end link reset %0d, %0d messages outstanding", bench_cycle, asserted,
+        $display("cycle %0d: far end link reset %0d, %0d messages outstanding", bench.cycle(), asserted,
                  rx_outstanding);
       if (asserted) begin
         lose_receiver();
@@ -261,7 +281,7 @@ package fdu_far_end_pkg;
       case (data[127:120])
         MSG_ACK:    receive_ack(data);
         MSG_RESYNC: receive_resync(data);
-        default:    bench_fail($sformatf("bp_tx message of type %h", data[127:120]));
+        default:    bench.fail($sformatf("bp_tx message of type %h", data[127:120]));
       endcase
     endfunction
 
@@ -271,7 +291,7 @@ package fdu_far_end_pkg;
       copy_t copy;
       tag = int'(data[79:64]);
       if (data[119:80] != 0 || data[63:49] != 0 || data[39:37] != 0)
-        bench_fail($sformatf("acknowledgement with bits set outside its fields: %h", data));
+        bench.fail($sformatf("acknowledgement with bits set outside its fields: %h", data));
       found = -1;
       foreach (copies[i])
         if (copies[i].tag == tag) begin
@@ -279,51 +299,53 @@ package fdu_far_end_pkg;
           break;
         end
       if (found < 0) begin
-        bench_fail($sformatf("acknowledgement of tag %0d, which is not outstanding", tag));
+        bench.fail($sformatf("acknowledgement of tag %0d, which is not outstanding", tag));
         return;
       end
 
       // earlier copies may only be missing where a reset lost them
       for (int i = 0; i < found; i++) begin
         if (!copies[i].limbo && !copies[i].optional)
-          bench_fail($sformatf("acknowledgement of tag %0d ahead of tag %0d", tag, copies[i].tag));
+          bench.fail($sformatf("acknowledgement of tag %0d ahead of tag %0d", tag, copies[i].tag));
         if (!copies[i].limbo) begin
           if (verbose)
-            $display("cycle %0d: change tag %0d lost with the link reset", bench_cycle, copies[i].tag);
-          model.change_lost(copies[i].tag);
+            $display("cycle %0d: change tag %0d lost with the link reset", bench.cycle(), copies[i].tag);
+          bench.change_lost(copies[i].tag);
         end
       end
       copy = copies[found];
       if (verbose)
-        $display("cycle %0d: acknowledgement tag %0d applied %0d", bench_cycle, tag, data[48]);
+        $display("cycle %0d: acknowledgement tag %0d applied %0d", bench.cycle(), tag, data[48]);
       for (int i = 0; i <= found; i++)
         void'(copies.pop_front());
 
       if (data[31:0] != copy.signature || data[36:32] != copy.owner || data[47:40] != copy.epoch)
-        bench_fail($sformatf("acknowledgement of tag %0d echoes %h/%0d/%0d, change was %h/%0d/%0d",
+        bench.fail($sformatf("acknowledgement of tag %0d echoes %h/%0d/%0d, change was %h/%0d/%0d",
                              tag, data[31:0], data[36:32], data[47:40], copy.signature, copy.owner,
                              copy.epoch));
       logical[copy.logical].acked = 1'b1;
       logical[copy.logical].applied = data[48];
       acks_received++;
+      if (!copy.limbo && resync_expected > 0)
+        bench.fail($sformatf("acknowledgement of tag %0d ahead of the resync", tag));
       if (!copy.limbo) begin
         if (data[48])
           acked_signatures.push_back(copy.signature);
-        model.ack_seen(tag, data[48], bench_accepted);
-        if (int'(bench_cycle - copy.sent) > ack_latency_max)
-          ack_latency_max = int'(bench_cycle - copy.sent);
+        bench.ack_seen(tag, data[48], bench.accepted());
+        if (int'(bench.cycle() - copy.sent) > ack_latency_max)
+          ack_latency_max = int'(bench.cycle() - copy.sent);
       end
     endfunction
 
     function void receive_resync(bit [127:0] data);
       if (data[119:0] != 0)
-        bench_fail($sformatf("resync with bits set: %h", data));
+        bench.fail($sformatf("resync with bits set: %h", data));
       if (resync_expected == 0) begin
-        bench_fail("resync without a core reset");
+        bench.fail("resync without a core reset");
         return;
       end
       if (core_discarding)
-        bench_fail("resync before the clear ended");
+        bench.fail("resync before the clear ended");
       resync_expected--;
       resyncs_received++;
 
@@ -346,43 +368,45 @@ package fdu_far_end_pkg;
       bp_edge++;
       unit_edge++;
       rx_valid = 1'b0;
-      rx_data = {random.next64(), random.next64()};
+      rx_data = {bench.random64(), bench.random64()};
       tx_credit = 1'b0;
       if (!judging)
         return;
 
       // unit's link reset at its port
       if (unit_in_reset && unit_edge >= 4 && rx_credit)
-        bench_fail($sformatf("bp_rx_credit high at bp_clk edge %0d of link reset", unit_edge));
+        bench.fail($sformatf("bp_rx_credit high at bp_clk edge %0d of link reset", unit_edge));
       if (unit_in_reset && unit_edge >= 5 && tx_valid)
-        bench_fail($sformatf("bp_tx_valid high at bp_clk edge %0d of link reset", unit_edge));
+        bench.fail($sformatf("bp_tx_valid high at bp_clk edge %0d of link reset", unit_edge));
       if (unit_startup) begin
         if (rx_credit) begin
           if (unit_pulses == 0) begin
             unit_first_pulse = unit_edge;
             if (unit_edge != 37 && unit_edge != 38)
-              bench_fail($sformatf("first start-up credit at bp_clk edge %0d after link reset",
+              bench.fail($sformatf("first start-up credit at bp_clk edge %0d after link reset",
                                    unit_edge));
           end
           else if (unit_edge != unit_first_pulse + unit_pulses)
-            bench_fail("start-up credits not in consecutive cycles");
+            bench.fail("start-up credits not in consecutive cycles");
           unit_pulses++;
           if (unit_pulses == RECEIVER_DEPTH)
             unit_startup = 1'b0;
         end
         else if (unit_pulses > 0 || unit_edge > 38) begin
-          bench_fail($sformatf("%0d start-up credits after link reset, %0d expected", unit_pulses,
+          bench.fail($sformatf("%0d start-up credits after link reset, %0d expected", unit_pulses,
                                RECEIVER_DEPTH));
           unit_startup = 1'b0;
         end
       end
 
-      // credits from the unit
+      // credits from the unit, lost while this end is in reset
       if (rx_credit) begin
-        if (in_reset)
-          bench_fail("bp_rx_credit while the far end is in link reset");
+        if (in_reset && !(unit_in_reset && unit_edge <= 3))
+          bench.fail("bp_rx_credit while the far end is in link reset");
+        else if (in_reset)
+          ;
         else if (rx_credits >= RECEIVER_DEPTH)
-          bench_fail("bp_rx_credit beyond the depth of the receiver");
+          bench.fail("bp_rx_credit beyond the depth of the receiver");
         else begin
           rx_credits++;
           if (rx_outstanding > 0)
@@ -390,16 +414,18 @@ package fdu_far_end_pkg;
         end
       end
 
-      // messages from the unit
+      // messages from the unit, lost while this end is in reset
       if (tx_valid) begin
-        if (in_reset)
-          bench_fail("bp_tx message while the far end is in link reset");
+        if (in_reset && !(unit_in_reset && unit_edge <= 4))
+          bench.fail("bp_tx message while the far end is in link reset");
+        else if (in_reset)
+          ;
         else if (unit_allowance <= 0)
-          bench_fail("bp_tx message without a credit");
+          bench.fail("bp_tx message without a credit");
         else begin
           unit_allowance--;
           messages_received++;
-          return_at.push_back(bp_edge + random.range(1, 4));
+          return_at.push_back(bp_edge + range(1, 4));
           receive(tx_data);
         end
       end
@@ -429,7 +455,7 @@ package fdu_far_end_pkg;
         message = send_queue.pop_front();
         rx_credits--;
         rx_outstanding++;
-        gap_count = random.range(gap_low, gap_high);
+        gap_count = range(gap_low, gap_high);
         if (message.change) begin
           copy_t copy;
           logical_t change;
@@ -440,7 +466,7 @@ package fdu_far_end_pkg;
           copy.signature = change.signature;
           copy.owner = change.owner;
           copy.epoch = change.epoch;
-          copy.sent = bench_cycle;
+          copy.sent = bench.cycle();
           copy.limbo = core_discarding;
           copy.optional = 1'b0;
           copies.push_back(copy);
@@ -451,18 +477,18 @@ package fdu_far_end_pkg;
           message.data[36:32] = change.owner;
           message.data[31:0] = change.signature;
           if (verbose)
-            $display("cycle %0d: change tag %0d signature %h owner %0d epoch %0d", bench_cycle,
+            $display("cycle %0d: change tag %0d signature %h owner %0d epoch %0d", bench.cycle(),
                      next_tag, change.signature, change.owner, change.epoch);
           if (!core_discarding)
-            model.change_sent(next_tag, change.signature, change.owner, change.epoch,
-                              bench_verdict_head);
+            bench.change_sent(next_tag, change.signature, change.owner, change.epoch,
+                              bench.verdict_head());
           next_tag = next_tag == 65535 ? 1 : next_tag + 1;
           changes_sent++;
         end
         else begin
           unknown_sent++;
           if (!core_discarding)
-            model.unknown_sent();
+            bench.unknown_sent();
         end
         rx_valid = 1'b1;
         rx_data = message.data;

@@ -30,10 +30,6 @@ package fdu_model_pkg;
   localparam bit [3:0] OP_DIRECTOR   = 4'd7;
   localparam bit [3:0] OP_STATUS     = 4'd8;
 
-  localparam bit [7:0] MSG_CHANGE = 8'h01;
-  localparam bit [7:0] MSG_ACK    = 8'h02;
-  localparam bit [7:0] MSG_RESYNC = 8'h03;
-
   localparam bit [63:0] SEED_WORD     = 64'h9E3779B97F4A7C15;
   localparam bit [46:0] DIRECTOR_SEED = 47'h7F4A7C159E37;
 
@@ -43,8 +39,10 @@ package fdu_model_pkg;
   // Error count and time shared by the bench
   // ----------------------------------------------------------------------------
 
-  int unsigned bench_errors = 0;
-  longint      bench_cycle  = 0;
+  int unsigned bench_errors       = 0;
+  longint      bench_cycle        = 0;
+  longint      bench_accepted     = 0;
+  longint      bench_verdict_head = 0;
 
   function automatic void bench_fail(string text);
     bench_errors++;
@@ -1147,6 +1145,10 @@ package fdu_model_pkg;
 
     function int swaps_seen();
       return states[0].swaps_seen;
+    endfunction
+
+    function int install_counter();
+      return int'(states[0].install_counter);
     endfunction
 
     function int state_count();

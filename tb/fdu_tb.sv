@@ -4,11 +4,11 @@
 
 module fdu_tb;
 
-  import fdu_model_pkg::*;
-  import fdu_far_end_pkg::*;
-
   timeunit 1ns;
   timeprecision 1ps;
+
+  import fdu_model_pkg::*;
+  import fdu_far_end_pkg::*;
 
   // ----------------------------------------------------------------------------
   // Clocks
@@ -111,11 +111,60 @@ module fdu_tb;
     bit         timed;
   } accepted_t;
 
+  // Hooks through which the far end reaches the model and the bench
+  class bench_hooks extends link_hooks;
+    fdu_model     model;
+    random_source random;
+
+    function new(fdu_model model_handle, bit [63:0] seed);
+      model = model_handle;
+      random = new(seed);
+    endfunction
+
+    virtual function void fail(string text);
+      bench_fail(text);
+    endfunction
+
+    virtual function longint cycle();
+      return bench_cycle;
+    endfunction
+
+    virtual function bit [63:0] random64();
+      return random.next64();
+    endfunction
+
+    virtual function longint accepted();
+      return bench_accepted;
+    endfunction
+
+    virtual function longint verdict_head();
+      return bench_verdict_head;
+    endfunction
+
+    virtual function void change_sent(int tag, bit [31:0] signature, bit [4:0] owner,
+                                      bit [7:0] epoch, longint lo);
+      model.change_sent(tag, signature, owner, epoch, lo);
+    endfunction
+
+    virtual function void change_lost(int tag);
+      model.change_lost(tag);
+    endfunction
+
+    virtual function void ack_seen(int tag, bit applied, longint accepted);
+      model.ack_seen(tag, applied, accepted);
+    endfunction
+
+    virtual function void unknown_sent();
+      model.unknown_sent();
+    endfunction
+  endclass
+
   localparam int REQUEST_NONE    = 0;
   localparam int REQUEST_ASSERT  = 1;
   localparam int REQUEST_RELEASE = 2;
 
   fdu_model     model;
+  bench_hooks   hooks;
   fdu_far_end   far;
   random_source random;
   string        test_name;
@@ -340,7 +389,8 @@ module fdu_tb;
       record.timed = latency_window;
       inflight.push_back(record);
       if (verbose)
-        $display("cycle %0d: accepted %0d meta %h", bench_cycle, record.id, record.meta);
+        $display("cycle %0d: accepted %0d meta %h operand %h", bench_cycle, record.id, record.meta,
+                 record.key[127:0]);
       bench_accepted++;
       if (offer.meta[63])
         configs_inflight++;
@@ -936,6 +986,16 @@ module fdu_tb;
     drain();
   endtask
 
+  task automatic read_all_slots(bit shadow);
+    bit [127:0] operand;
+    for (int slot = 0; slot < SLOT_SPACE; slot++) begin
+      operand = 128'(slot);
+      operand[16] = shadow;
+      void'(send_config(OP_DIRECTOR, operand));
+    end
+    drain();
+  endtask
+
   task automatic test_rebuild();
     bit [319:0] flows [$];
     int         per_set [SETS];
@@ -985,7 +1045,7 @@ module fdu_tb;
     if (cycles > longest)
       longest = cycles;
     warm(flows);
-    read_director(300, 1'b0);
+    read_all_slots(1'b0);
     read_director(100, 1'b1);
 
     // 31 members, restarted once, with shadow reads during it
@@ -1185,6 +1245,29 @@ module fdu_tb;
     drain();
     for (int number = 0; number < 8; number++)
       read_status(number, status);
+
+    // both resets, the link released well after the clear ends
+    core_request = REQUEST_ASSERT;
+    unit_link_request = REQUEST_ASSERT;
+    far_link_request = REQUEST_ASSERT;
+    @(tick);
+    wait_cycles(14);
+    core_request = REQUEST_RELEASE;
+    @(tick);
+    wait_clear();
+    wait_cycles(100);
+    unit_link_request = REQUEST_RELEASE;
+    far_link_request = REQUEST_RELEASE;
+    wait_link();
+    settle();
+    if (far.resyncs_received != 2)
+      bench_fail($sformatf("%0d resync messages, 2 expected", far.resyncs_received));
+    set_director(32'h000000FF);
+    for (int i = 0; i < 8; i++)
+      void'(far.queue_change(model.signature_of(flows[i]), 5'(i)));
+    for (int i = 0; i < 24; i++)
+      send_packet(flows[i]);
+    settle();
   endtask
 
   // ----------------------------------------------------------------------------
@@ -1356,6 +1439,22 @@ module fdu_tb;
     ready_percent = 100;
     settle();
 
+    // changes taken while a configuration descriptor waits behind a stalled verdict link
+    for (int round = 0; round < 3; round++) begin
+      ready_percent = 0;
+      for (int i = 0; i < 10; i++)
+        send_packet(flows[40 + i]);
+      void'(send_config(OP_STATUS, 128'(round == 2 ? 4 : 0)));
+      send_packet(flows[41]);
+      wait_cycles(30);
+      void'(far.queue_change(model.signature_of(flows[41]), 5'(round + 1)));
+      void'(far.queue_change(model.signature_of(flows[42]), 5'(round + 2)));
+      wait_cycles(60);
+      ready_percent = round == 1 ? 20 : 100;
+      settle();
+      ready_percent = 100;
+    end
+
     // epochs compared modulo 256
     change_and_look(flows[20], 3, 250);
     change_and_look(flows[20], 4, 5);
@@ -1413,6 +1512,14 @@ module fdu_tb;
       configure(OP_CACHE_READ, 128'({10'(set_index), 2'(way)}), verdict);
   endtask
 
+  // Installs flows elsewhere until the install counter reaches the value given
+  task automatic fill_installs(ref bit [319:0] others [$], input int target);
+    while (model.install_counter() != target && others.size() > 0) begin
+      send_packet(others.pop_front());
+      drain();
+    end
+  endtask
+
   task automatic test_moved();
     bit [319:0] members [$];
     bit [319:0] others [$];
@@ -1456,31 +1563,63 @@ module fdu_tb;
     read_set(set_index);
     read_status(3, status);
 
-    // ages compared modulo 256
+    // two new flows of one set back to back
+    set_index = 455;
+    members.delete();
+    for (int i = 0; i < 6; i++)
+      members.push_back(key_in_set(set_index));
+    for (int i = 0; i < 3; i++)
+      look(members[i]);
+    send_packet(members[3]);
+    send_packet(members[4]);
+    send_packet(members[3]);
+    drain();
+    read_set(set_index);
+    for (int i = 0; i < 5; i++)
+      look(members[i]);
+
+    // ages across the wrap of the install counter
+    foreach (per_set[s])
+      per_set[s] = 0;
+    foreach (per_set[s])
+      if (s == 77 || s == 301 || s == 455 || s == 614 || s == 900)
+        per_set[s] = 4;
+    make_flows(others, 600, per_set, 4);
     set_index = 77;
+    members.delete();
+    for (int i = 0; i < 6; i++)
+      members.push_back(key_in_set(set_index));
+    fill_installs(others, 254);
+    look(members[0]);
+    look(members[1]);
+    fill_installs(others, 1);
+    look(members[2]);
+    look(members[3]);
+    fill_installs(others, 20);
+    read_set(set_index);
+    look(members[4]);
+    read_set(set_index);
+    for (int i = 0; i < 5; i++)
+      look(members[i]);
+
+    // an entry 257 installs old looks young again
+    set_index = 900;
     members.delete();
     for (int i = 0; i < 5; i++)
       members.push_back(key_in_set(set_index));
-    foreach (per_set[s])
-      per_set[s] = 0;
-    per_set[77] = 4;
-    per_set[301] = 4;
-    per_set[614] = 4;
-    make_flows(others, 262, per_set, 4);
-    look(members[0]);
-    for (int i = 0; i < 250; i++)
-      send_packet(others[i]);
-    drain();
-    for (int i = 1; i < 4; i++)
-      look(members[i]);
-    for (int i = 250; i < 262; i++)
-      send_packet(others[i]);
-    drain();
+    begin
+      int first_stamp;
+      first_stamp = model.install_counter();
+      for (int i = 0; i < 4; i++)
+        send_packet(members[i]);
+      drain();
+      fill_installs(others, (first_stamp + 1) % 256);
+    end
     read_set(set_index);
     look(members[4]);
+    read_set(set_index);
     for (int i = 0; i < 5; i++)
       look(members[i]);
-    read_set(set_index);
     for (int number = 0; number < 8; number++)
       read_status(number, status);
   endtask
@@ -1785,7 +1924,8 @@ module fdu_tb;
       random = new(mixed);
     end
     model = new();
-    far = new(model, 64'(seed) + 64'h51);
+    hooks = new(model, 64'(seed) ^ 64'hB5AD4ECEDA1CE2A9);
+    far = new(hooks);
     far.verbose = verbose;
     check_hash_example();
 
