@@ -22,6 +22,24 @@ name = "shift"
 sdc  = ["constraints/fdu_shift.sdc"]
 
 # ----------------------------------------------------------------------------
+# Port budgets that the locked limits leave to the implementation
+# ----------------------------------------------------------------------------
+
+# Scan ports in functional mode, against the clock of their chain
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.3]
+output_ns = [0.0, 0.3]
+
+# Every port in shift mode, a fifth of the 10 ns period
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+# ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
 
