@@ -25,37 +25,43 @@ module fdu_status (
   output logic [31:0] status_word
 );
 
-  logic        moved_eviction;
-  logic        applied;
-  logic        dropped;
-  logic [31:0] moved_evictions;
-  logic [31:0] changes_applied;
-  logic [31:0] changes_dropped;
+  // Moved evictions, changes applied, changes dropped
+  localparam int COUNTERS = 3;
+
+  logic [COUNTERS-1:0]       increment;
+  logic [COUNTERS-1:0]       carry;
+  logic [COUNTERS-1:0][15:0] count_low;
+  logic [COUNTERS-1:0][15:0] count_high;
+  logic [COUNTERS-1:0][31:0] count;
 
   // Counters
-  // The counts arrive late in P6 and are taken a cycle later; a status read
-  // comes at least three cycles after the last operation before it.
+  // The counts arrive late in P6 and are taken a cycle later, and the upper
+  // half takes its carry a cycle after the lower half wraps. A status read
+  // comes at least three cycles after the last operation before it, so
+  // neither delay shows.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      moved_eviction  <= 1'b0;
-      applied         <= 1'b0;
-      dropped         <= 1'b0;
-      moved_evictions <= '0;
-      changes_applied <= '0;
-      changes_dropped <= '0;
+      increment  <= '0;
+      carry      <= '0;
+      count_low  <= '0;
+      count_high <= '0;
     end else begin
-      moved_eviction <= count_moved_eviction;
-      applied        <= count_applied;
-      dropped        <= count_dropped;
-      if (moved_eviction) begin
-        moved_evictions <= moved_evictions + 32'd1;
+      increment <= {count_dropped, count_applied, count_moved_eviction};
+      for (int c = 0; c < COUNTERS; c++) begin
+        carry[c] <= increment[c] & (&count_low[c]);
+        if (increment[c]) begin
+          count_low[c] <= count_low[c] + 16'd1;
+        end
+        if (carry[c]) begin
+          count_high[c] <= count_high[c] + 16'd1;
+        end
       end
-      if (applied) begin
-        changes_applied <= changes_applied + 32'd1;
-      end
-      if (dropped) begin
-        changes_dropped <= changes_dropped + 32'd1;
-      end
+    end
+  end
+
+  always_comb begin
+    for (int c = 0; c < COUNTERS; c++) begin
+      count[c] = {count_high[c], count_low[c]};
     end
   end
 
@@ -65,9 +71,9 @@ module fdu_status (
       3'd0:    status_word = {11'b0, local_card, st_epoch, 6'b0, st_select, st_busy};
       3'd1:    status_word = st_active_members;
       3'd2:    status_word = st_members;
-      3'd3:    status_word = moved_evictions;
-      3'd4:    status_word = changes_applied;
-      3'd5:    status_word = changes_dropped;
+      3'd3:    status_word = count[0];
+      3'd4:    status_word = count[1];
+      3'd5:    status_word = count[2];
       3'd6:    status_word = st_unknown;
       default: status_word = st_rebuild_cycles;
     endcase

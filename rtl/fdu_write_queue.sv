@@ -41,7 +41,6 @@ module fdu_write_queue
 
   logic [DEPTH-1:0]          valid;
   logic [DEPTH-1:0]          valid_next;
-  logic [3:0]                count_next;
   logic [DEPTH-1:0][9:0]     slot_set;
   logic [DEPTH-1:0]          slot_macro;
   logic [DEPTH-1:0][127:0]   slot_data;
@@ -74,6 +73,7 @@ module fdu_write_queue
   logic                      staged_stale;
   logic [DEPTH-1:0]          drain;
   logic [DEPTH-1:0]          released;
+  logic                      freed;
   logic                      drain_valid;
 
   // Coalescing target of the P6 operation
@@ -221,18 +221,21 @@ module fdu_write_queue
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      p5_select <= '0;
-      p6_select <= '0;
+      p5_select    <= '0;
+      p6_select    <= '0;
+      queued_valid <= '0;
     end else begin
       p5_select <= issue_read ? match : '0;
       p6_select <= p5_select;
+      for (int m = 0; m < 2; m++) begin
+        queued_valid[m] <= issue_read & (|match[m]);
+      end
     end
   end
 
   // P5 correction rows
   always_comb begin
     for (int m = 0; m < 2; m++) begin
-      queued_valid[m] = |p5_select[m];
       queued_row[m]   = '0;
       for (int i = 0; i < DEPTH; i++) begin
         queued_row[m] = queued_row[m] | (p5_select[m][i] ? slot_data[i] : '0);
@@ -254,24 +257,25 @@ module fdu_write_queue
   assign write_data = staged_data;
 
   // Occupancy
-  always_comb begin
-    valid_next = (valid & ~released) | slot_write;
-    count_next = '0;
-    for (int i = 0; i < DEPTH; i++) begin
-      count_next = count_next + {3'b0, valid_next[i]};
-    end
-  end
+  // A slot released and merged into in one cycle stays valid
+  assign valid_next = (valid & ~released) | slot_write;
+
+  assign freed = |(released & ~slot_write);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       count <= '0;
-    end else begin
-      count <= count_next;
+    end else if (push_allocates && !freed) begin
+      count <= count + 4'd1;
+    end else if (freed && !push_allocates) begin
+      count <= count - 4'd1;
     end
   end
 
   // Checks
   no_overflow: assert property (@(posedge clk) disable iff (!rst_n) !(push_allocates && (&valid)));
+  count_matches: assert property (@(posedge clk) disable iff (!rst_n)
+    count == 4'($countones(valid)));
   clear_data_zero: assert property (@(posedge clk) disable iff (!rst_n)
     !(clear_write && staged_data != '0));
   no_read_conflict: assert property (@(posedge clk) disable iff (!rst_n)
