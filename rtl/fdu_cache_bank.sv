@@ -77,11 +77,16 @@ module fdu_cache_bank
   end
 
   // Correction by queued writes
+  // Every write leaves the reserved bits at 0, so they are not carried on;
+  // the set register, the write queue and the row build drop them.
   always_comb begin
     for (int m = 0; m < 2; m++) begin
       corrected_row[m] = queued_valid[m] ? queued_row[m] : read_data[m];
     end
     entry = corrected_row;
+    for (int w = 0; w < 4; w++) begin
+      entry[w].reserved = '0;
+    end
   end
 
   // Four-way compare
