@@ -21,14 +21,14 @@ module fdu_verdict_queue
 
   // The output register is the first of the eight entries
   localparam int SLOTS = VERDICT_DEPTH - 1;
-  localparam logic [2:0] LAST = 3'(SLOTS - 1);
 
   logic [SLOTS-1:0][127:0] slot_data;
   logic [SLOTS-1:0]        slot_clk;
   logic [SLOTS-1:0]        slot_write;
-  logic [2:0]              head;
-  logic [2:0]              tail;
+  logic [SLOTS-1:0]        head;
+  logic [SLOTS-1:0]        tail;
   logic [2:0]              stored;
+  logic [127:0]            head_data;
 
   logic                    take;
   logic                    output_free;
@@ -51,19 +51,23 @@ module fdu_verdict_queue
     end
   end
 
+  always_comb begin
+    head_data = '0;
+    for (int i = 0; i < SLOTS; i++) begin
+      head_data = head_data | (head[i] ? slot_data[i] : '0);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (from_slots) begin
-      verdict_data <= slot_data[head];
+      verdict_data <= head_data;
     end else if (bypass) begin
       verdict_data <= push_word;
     end
   end
 
   // Slots
-  always_comb begin
-    slot_write = '0;
-    slot_write[tail] = to_slots;
-  end
+  assign slot_write = to_slots ? tail : '0;
 
   for (genvar i = 0; i < SLOTS; i++) begin : g_slot
     fdu_clock_gate u_slot_gate (
@@ -84,15 +88,15 @@ module fdu_verdict_queue
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      head   <= '0;
-      tail   <= '0;
+      head   <= SLOTS'(1);
+      tail   <= SLOTS'(1);
       stored <= '0;
     end else begin
       if (from_slots) begin
-        head <= (head == LAST) ? '0 : head + 3'd1;
+        head <= {head[SLOTS-2:0], head[SLOTS-1]};
       end
       if (to_slots) begin
-        tail <= (tail == LAST) ? '0 : tail + 3'd1;
+        tail <= {tail[SLOTS-2:0], tail[SLOTS-1]};
       end
       stored <= stored + {2'b0, to_slots} - {2'b0, from_slots};
     end
