@@ -40,6 +40,23 @@ for {set bank 0} {$bank < 4} {incr bank} {
 }
 set bank_x1 [expr {$bank_x0 + 4 * $bank_pitch}]
 
+# Each bank's compare and set registers in its channel, beside the macros'
+# pins. The region holds the bank's cells; others may share it.
+set cache_height [ord::dbu_to_microns [$cache_master getHeight]]
+for {set bank 0} {$bank < 4} {incr bank} {
+  set x      [expr {$bank_x0 + $bank * $bank_pitch + $cache_width + $row_halo}]
+  set region [odb::dbRegion_create $block bank$bank]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [ord::microns_to_dbu $x] [ord::microns_to_dbu $core_y0] \
+    [ord::microns_to_dbu [expr {$x + $channel_width - 2 * $row_halo}]] [ord::microns_to_dbu [expr {$core_y0 + $cache_height}]]
+  set group [odb::dbGroup_create $region bank$bank]
+  foreach inst [$block getInsts] {
+    if {[string match "u_bank$bank.*" [$inst getName]] && ![[$inst getMaster] isBlock]} {
+      $group addInst $inst
+    }
+  }
+}
+
 # Director pair above the western banks, flush with the north edge.
 # place_macro moves a macro up until its pins lie on M4 tracks, so the pair
 # is asked for one track pitch (48 nm) lower to stay inside the core.

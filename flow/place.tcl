@@ -17,12 +17,18 @@ estimate_parasitics -placement
 # Scan enable and test mode reach every register. Their case analysis is
 # lifted while slew and load are repaired, so that both get buffer trees.
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design
+repair_design -max_wire_length $max_wire_length
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 repair_timing -setup
 detailed_placement
 improve_placement
+
+# Legalization moves repair buffers out of the bank channels, so the worst
+# paths are repaired once more on the legal placement
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
 check_placement -verbose
 
 estimate_parasitics -placement

@@ -127,4 +127,9 @@ set scan_chains(bp_clk) {15}
 # Placement
 # ----------------------------------------------------------------------------
 
-set place_density 0.60
+set place_density   0.60
+
+# Longest unbuffered wire, just above the length at which repeaters start
+# to cost delay. The scan ports' nets cross the die from the south-west
+# corner to the ends of each chain.
+set max_wire_length 160
