@@ -75,6 +75,16 @@ module fdu_decide
   output logic                   count_dropped
 );
 
+  // Correction by the operation ahead
+  // The operation now at P6 pushes its row after the P5 read of the one
+  // behind it, so the way that it writes is marked here and taken from its
+  // new entry in the next cycle.
+  assign same_set = p5_valid & p6_valid & (p5_set == p6_set);
+
+  always_ff @(posedge clk) begin
+    last_matches <= new_entry.valid & (new_entry.signature == p5_signature);
+  end
+
   // P6 register
   logic                   p6_lookup;
   logic                   p6_change;
@@ -87,8 +97,8 @@ module fdu_decide
   logic [INDEX_WIDTH-1:0] p6_index;
 
   // Previous write
-  logic                   last_push;
-  logic [1:0]             last_way;
+  logic                   same_set;
+  logic                   last_matches;
   logic                   last_install;
   cache_entry_t           last_entry;
 
@@ -99,7 +109,6 @@ module fdu_decide
   logic [3:0]             set_distance_max;
   logic [3:0][3:0]        set_older;
   logic [3:0]             override;
-  logic                   last_matches;
   cache_entry_t [3:0]     entry;
   logic [3:0]             hit;
   logic [3:0]             hit_way;
@@ -152,12 +161,14 @@ module fdu_decide
       p6_change   <= 1'b0;
       p6_config   <= 1'b0;
       p6_same_set <= 1'b0;
+      override    <= '0;
     end else begin
       p6_valid    <= p5_valid;
       p6_lookup   <= p5_lookup;
       p6_change   <= p5_change;
       p6_config   <= p5_config;
-      p6_same_set <= p5_valid & p6_valid & (p5_set == p6_set);
+      p6_same_set <= same_set;
+      override    <= write ? {4{same_set}} & target : '0;
     end
   end
 
@@ -191,13 +202,8 @@ module fdu_decide
   end
 
   // Correction by the previous write
-  // The previous operation pushed its row after this operation's P5 read, so
-  // the one way that it wrote is taken from its new entry here.
-  assign last_matches = last_entry.valid & (last_entry.signature == p6_signature);
-
   always_comb begin
     for (int w = 0; w < 4; w++) begin
-      override[w] = p6_same_set & last_push & (last_way == w[1:0]);
       entry[w]    = override[w] ? last_entry : set_entry[w];
       hit[w]      = override[w] ? last_matches : set_hit[w];
     end
@@ -348,16 +354,13 @@ module fdu_decide
   // Previous write
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      last_push    <= 1'b0;
       last_install <= 1'b0;
     end else begin
-      last_push    <= push_valid;
       last_install <= install;
     end
   end
 
   always_ff @(posedge clk) begin
-    last_way   <= {target_macro, target_odd};
     last_entry <= new_entry;
   end
 

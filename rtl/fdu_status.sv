@@ -27,41 +27,47 @@ module fdu_status (
 
   // Moved evictions, changes applied, changes dropped
   localparam int COUNTERS = 3;
+  localparam int SEGMENTS = 4;
 
-  logic [COUNTERS-1:0]       increment;
-  logic [COUNTERS-1:0]       carry;
-  logic [COUNTERS-1:0][15:0] count_low;
-  logic [COUNTERS-1:0][15:0] count_high;
-  logic [COUNTERS-1:0][31:0] count;
+  logic [COUNTERS-1:0]                increment;
+  logic [COUNTERS-1:0][SEGMENTS-1:1]  carry;
+  logic [COUNTERS-1:0][31:0]          count;
 
   // Counters
-  // The counts arrive late in P6 and are taken a cycle later, and the upper
-  // half takes its carry a cycle after the lower half wraps. A status read
-  // comes at least three cycles after the last operation before it, so
-  // neither delay shows.
+  // The counts arrive late in P6 and are taken a cycle later. Each byte
+  // above the lowest takes its carry a cycle after the lowest byte steps,
+  // judged from all the bytes below it then, so no carry chain runs
+  // through the counter. A status read comes at least four cycles after the
+  // last operation before it, so neither delay shows.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      increment  <= '0;
-      carry      <= '0;
-      count_low  <= '0;
-      count_high <= '0;
+      increment <= '0;
     end else begin
       increment <= {count_dropped, count_applied, count_moved_eviction};
-      for (int c = 0; c < COUNTERS; c++) begin
-        carry[c] <= increment[c] & (&count_low[c]);
-        if (increment[c]) begin
-          count_low[c] <= count_low[c] + 16'd1;
-        end
-        if (carry[c]) begin
-          count_high[c] <= count_high[c] + 16'd1;
-        end
-      end
     end
   end
 
-  always_comb begin
-    for (int c = 0; c < COUNTERS; c++) begin
-      count[c] = {count_high[c], count_low[c]};
+  for (genvar c = 0; c < COUNTERS; c++) begin : g_counter
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        count[c][7:0] <= '0;
+      end else if (increment[c]) begin
+        count[c][7:0] <= count[c][7:0] + 8'd1;
+      end
+    end
+
+    for (genvar k = 1; k < SEGMENTS; k++) begin : g_byte
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          carry[c][k]        <= 1'b0;
+          count[c][8*k +: 8] <= '0;
+        end else begin
+          carry[c][k] <= increment[c] & (&count[c][8*k-1:0]);
+          if (carry[c][k]) begin
+            count[c][8*k +: 8] <= count[c][8*k +: 8] + 8'd1;
+          end
+        end
+      end
     end
   end
 
