@@ -210,8 +210,8 @@ module fdu
   // Ports
   // --------------------------------------------------------------------------
 
-  // The input unit sees transfers only: its own ready_reg is still high
-  // while the clear holds desc_ready low.
+  // The input unit sees transfers only, because its own ready_reg is still
+  // high while the clear holds desc_ready low.
   assign desc_ready    = ready_reg & core_rst_n & ~core_clearing;
   assign desc_transfer = desc_valid & desc_ready;
   assign scan_out      = 16'b0;

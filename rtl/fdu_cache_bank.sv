@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------------
-// fdu_cache_bank.sv  One cache bank: two macros, compare, set register
+// fdu_cache_bank.sv  Cache bank with its macros, compare and set register
 // ----------------------------------------------------------------------------
 
 module fdu_cache_bank
@@ -77,8 +77,8 @@ module fdu_cache_bank
   end
 
   // Correction by queued writes
-  // Every write leaves the reserved bits at 0, so they are not carried on;
-  // the set register, the write queue and the row build drop them.
+  // Every write leaves the reserved bits at 0, so they are not carried on.
+  // The set register, the write queue and the row build drop them.
   always_comb begin
     for (int m = 0; m < 2; m++) begin
       corrected_row[m] = queued_valid[m] ? queued_row[m] : read_data[m];
@@ -98,7 +98,7 @@ module fdu_cache_bank
 
   // Age order
   // A way whose age lies above the counter has wrapped, so it is older than
-  // every way that has not; within each group the smaller age is older.
+  // every way that has not. Within each group the smaller age is older.
   always_comb begin
     for (int w = 0; w < 4; w++) begin
       wrapped[w]       = entry[w].age > counter;

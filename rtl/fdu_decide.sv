@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------------
-// fdu_decide.sv  P6 decision: correction, victim, verdict and write
+// fdu_decide.sv  P6 decision with correction, victim, verdict and write
 // ----------------------------------------------------------------------------
 
 module fdu_decide
@@ -216,8 +216,8 @@ module fdu_decide
 
   // Age order after the previous install
   // An install by the previous operation moved the counter on by one since
-  // the bank compared ages: a way at distance 255 turns into the newest, and
-  // the way just installed sits at distance 1.
+  // the bank compared ages. A way at distance 255 then turns into the
+  // newest, and the way just installed sits at distance 1.
   always_comb begin
     for (int i = 0; i < 4; i++) begin
       for (int j = 0; j < 4; j++) begin

@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------------
-// fdu_issue.sv  P4 issue: arbitration, reservations and global stall
+// fdu_issue.sv  P4 issue, reservations and the global stall
 // ----------------------------------------------------------------------------
 
 module fdu_issue

@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------------
-// fdu_tracker.sv  Owner-change tracker: ordering, match and acknowledgements
+// fdu_tracker.sv  Owner-change tracker with match and acknowledgements
 // ----------------------------------------------------------------------------
 
 module fdu_tracker
@@ -195,7 +195,7 @@ module fdu_tracker
   end
 
   // Pointers
-  // One-hot pointers select entries without a decoder; the issue pointer
+  // One-hot pointers select entries without a decoder. The issue pointer
   // is also kept as a number for the pipeline.
   assign second_slot = {issue_slot[DEPTH-2:0], issue_slot[DEPTH-1]};
 
@@ -218,8 +218,8 @@ module fdu_tracker
       if (tx_push) begin
         ack_slot <= {ack_slot[DEPTH-2:0], ack_slot[DEPTH-1]};
       end
-      used_count    <= used_count + {{INDEX_WIDTH{1'b0}}, rx_pop} - {{INDEX_WIDTH{1'b0}}, tx_push};
-      pending_count <= pending_count + {{INDEX_WIDTH{1'b0}}, rx_pop} - {{INDEX_WIDTH{1'b0}}, change_issue};
+      used_count    <= used_count + (INDEX_WIDTH + 1)'(rx_pop) - (INDEX_WIDTH + 1)'(tx_push);
+      pending_count <= pending_count + (INDEX_WIDTH + 1)'(rx_pop) - (INDEX_WIDTH + 1)'(change_issue);
     end
   end
 

@@ -112,7 +112,7 @@ module fdu_write_queue
   // data straight from flops and only the write enables wait for this
   // cycle's read. The staged slot is never staged twice in a row, so a
   // write held by reads of its bank lets the others through. A slot stays
-  // valid, and visible to the correction, until its write is done; a slot
+  // valid, and visible to the correction, until its write is done. A slot
   // merged into after staging stays valid and drains again.
   assign drain_valid = staged_valid & ~read_bank[staged_set[1:0]];
   assign drain       = drain_valid ? staged_slot : '0;
