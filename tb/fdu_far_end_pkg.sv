@@ -183,12 +183,16 @@ package fdu_far_end_pkg;
     function void queue_unknown();
       message_t message;
       bit [7:0] kind;
+      bit [63:0] low;
+      bit [63:0] high;
       kind = 8'(bench.random64());
       if (kind == MSG_CHANGE)
         kind = 8'hFF;
       message.change = 1'b0;
       message.logical = -1;
-      message.data = {kind, 56'(bench.random64()), bench.random64()};
+      low = bench.random64();
+      high = bench.random64();
+      message.data = {kind, high[55:0], low};
       send_queue.push_back(message);
     endfunction
 
@@ -365,10 +369,14 @@ package fdu_far_end_pkg;
     function void step(input bit tx_valid, input bit [127:0] tx_data, input bit rx_credit,
                        input bit judging,
                        output bit rx_valid, output bit [127:0] rx_data, output bit tx_credit);
+      bit [63:0] low;
+      bit [63:0] high;
       bp_edge++;
       unit_edge++;
       rx_valid = 1'b0;
-      rx_data = {bench.random64(), bench.random64()};
+      low = bench.random64();
+      high = bench.random64();
+      rx_data = {high, low};
       tx_credit = 1'b0;
       if (!judging)
         return;

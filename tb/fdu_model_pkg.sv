@@ -96,8 +96,13 @@ package fdu_model_pkg;
 
     function bit [319:0] key320();
       bit [319:0] key;
-      for (int w = 0; w < 5; w++)
-        key[64*w +: 64] = next64();
+      // Each draw goes through a plain variable, since the simulator may call a function twice
+      // on the right of a part-select
+      for (int w = 0; w < 5; w++) begin
+        bit [63:0] word;
+        word = next64();
+        key[64*w +: 64] = word;
+      end
       return key;
     endfunction
   endclass

@@ -516,6 +516,21 @@ module fdu_tb;
     return sequence_number;
   endfunction
 
+  // Random draws stand alone in their statements, so that every simulator draws them in one order
+  function automatic bit [127:0] card_random(int card);
+    int offset;
+    int skip;
+    offset = random.below(SLOTS);
+    skip = random.range(1, SLOTS - 1);
+    return card_operand(card, offset, skip);
+  endfunction
+
+  function automatic bit [127:0] random128();
+    bit [319:0] value;
+    value = random.key320();
+    return value[127:0];
+  endfunction
+
   function automatic bit [319:0] reverse(bit [319:0] key);
     return {key[319:288], key[143:0], key[287:144]};
   endfunction
@@ -525,7 +540,9 @@ module fdu_tb;
     stimulus_t stimulus;
     bit [31:0] upper;
     upper = random.next32();
-    stimulus.key = random.chance(50) ? reverse(key) : key;
+    if (random.chance(50))
+      key = reverse(key);
+    stimulus.key = key;
     stimulus.meta = {1'b0, upper[30:0], take_sequence()};
     if (front)
       desc_queue.push_front(stimulus);
@@ -539,7 +556,8 @@ module fdu_tb;
     bit [31:0] upper;
     sequence_number = take_sequence();
     upper = random.next32();
-    stimulus.key = {random.next64(), random.next64(), random.next64(), operand};
+    stimulus.key = random.key320();
+    stimulus.key[127:0] = operand;
     stimulus.meta = {1'b1, upper[2:0], opcode, upper[26:3], sequence_number};
     if (front)
       desc_queue.push_front(stimulus);
@@ -652,15 +670,14 @@ module fdu_tb;
     int        count;
     int        rank;
     int        cycles;
-    bit [31:0] last;
     count = $countones(members);
     rank = 0;
     for (int c = 0; c < CARDS; c++)
       if (members[c]) begin
         if (spread)
-          last = send_config(OP_CARD, card_operand(c, rank, count));
+          void'(send_config(OP_CARD, card_operand(c, rank, count)));
         else
-          last = send_config(OP_CARD, card_operand(c, random.below(SLOTS), random.range(1, SLOTS - 1)));
+          void'(send_config(OP_CARD, card_random(c)));
         rank++;
       end
     configure_quiet(OP_MEMBERSHIP, 128'(members));
@@ -673,17 +690,22 @@ module fdu_tb;
 
   function automatic bit [319:0] key_in_set(int set_index);
     bit [319:0] key;
-    do
+    bit [31:0]  signature;
+    do begin
       key = random.key320();
-    while (int'(model.signature_of(key)) % SETS != set_index);
+      signature = model.signature_of(key);
+    end while (int'(signature[9:0]) != set_index);
     return key;
   endfunction
 
+  // Any bank when bank is negative
   function automatic bit [319:0] key_in_bank(int bank);
     bit [319:0] key;
-    do
+    bit [31:0]  signature;
+    do begin
       key = random.key320();
-    while (int'(model.signature_of(key)) % 4 != bank);
+      signature = model.signature_of(key);
+    end while (bank >= 0 && int'(signature[1:0]) != bank);
     return key;
   endfunction
 
@@ -802,7 +824,7 @@ module fdu_tb;
     while (made < count) begin
       bit [319:0] key;
       int set_index;
-      key = bank >= 0 ? key_in_bank(bank) : random.key320();
+      key = key_in_bank(bank);
       set_index = set_of(key);
       if (per_set[set_index] < limit) begin
         per_set[set_index]++;
@@ -896,7 +918,10 @@ module fdu_tb;
           bit [319:0] key;
           int owner;
           key = targets[random.below(targets.size())];
-          owner = random.chance(5) ? random.range(16, 31) : random.range(0, 15);
+          if (random.chance(5))
+            owner = random.range(16, 31);
+          else
+            owner = random.range(0, 15);
           void'(far.queue_change(model.signature_of(key), 5'(owner)));
           if (random.chance(3))
             far.queue_unknown();
@@ -976,10 +1001,13 @@ module fdu_tb;
   endtask
 
   task automatic read_director(int count, bit shadow);
-    bit [127:0] verdict;
     bit [127:0] operand;
+    int         slot;
     for (int i = 0; i < count; i++) begin
-      operand = 128'(i < 9 ? SLOTS + i : random.below(SLOTS));
+      slot = random.below(SLOTS);
+      if (i < 9)
+        slot = SLOTS + i;
+      operand = 128'(slot);
       operand[16] = shadow;
       void'(send_config(OP_DIRECTOR, operand));
     end
@@ -1040,7 +1068,7 @@ module fdu_tb;
 
     // all 32 at random parameters
     for (int c = 0; c < CARDS; c++)
-      void'(send_config(OP_CARD, card_operand(c, random.below(SLOTS), random.range(1, SLOTS - 1))));
+      void'(send_config(OP_CARD, card_random(c)));
     timed_rebuild(32'hFFFFFFFF, cycles);
     if (cycles > longest)
       longest = cycles;
@@ -1314,7 +1342,11 @@ module fdu_tb;
       end
       while (running) begin
         for (int i = 0; i < 10; i++)
-          void'(far.queue_change(model.signature_of(cached[random.below(200)]), 5'(random.range(0, 15))));
+        begin
+          bit [319:0] key;
+          key = cached[random.below(200)];
+          void'(far.queue_change(model.signature_of(key), 5'(random.range(0, 15))));
+        end
         wait_cycles(random.range(100, 200));
       end
       while (running) begin
@@ -1432,7 +1464,9 @@ module fdu_tb;
           wait_cycles(4);
       end
       for (int i = 0; i < 60; i++) begin
-        void'(far.queue_change(model.signature_of(flows[random.below(4)]), 5'(random.range(0, 7))));
+        bit [319:0] key;
+        key = flows[random.below(4)];
+        void'(far.queue_change(model.signature_of(key), 5'(random.range(0, 7))));
         wait_cycles(random.range(6, 14));
       end
     join
@@ -1480,7 +1514,9 @@ module fdu_tb;
       end
       begin
         for (int i = 0; i < 70; i++) begin
-          void'(far.queue_change(model.signature_of(flows[30 + random.below(30)]), 5'(random.range(0, 7))));
+          bit [319:0] key;
+          key = flows[30 + random.below(30)];
+          void'(far.queue_change(model.signature_of(key), 5'(random.range(0, 7))));
           wait_cycles(20);
         end
         counted = verdicts_total;
@@ -1636,6 +1672,7 @@ module fdu_tb;
     bit [127:0] verdict;
     bit [127:0] operand;
     bit [31:0]  signature;
+    bit [63:0]  data;
     int         way;
 
     start_run();
@@ -1652,15 +1689,18 @@ module fdu_tb;
     foreach (flows[i])
       send_packet(flows[i]);
     for (int opcode = 9; opcode < 16; opcode++)
-      void'(send_config(4'(opcode), {random.next64(), random.next64()}));
+      void'(send_config(4'(opcode), random128()));
     void'(send_config(4'd0, 128'h0));
     drain();
 
     // seeds, then back-to-back packets of a new flow
-    operand = {random.next64(), 61'h0, 3'd7};
+    data = random.next64();
+    operand = {data, 61'h0, 3'd7};
     configure(OP_SEED, operand, verdict);
-    for (int word = 0; word < 7; word++)
-      void'(send_config(OP_SEED, {random.next64(), 61'h0, 3'(word)}));
+    for (int word = 0; word < 7; word++) begin
+      data = random.next64();
+      void'(send_config(OP_SEED, {data, 61'h0, 3'(word)}));
+    end
     fresh = random.key320();
     for (int i = 0; i < 4; i++)
       send_packet(fresh);
@@ -1812,7 +1852,10 @@ module fdu_tb;
       begin
         for (int phase = 0; phase < 24; phase++) begin
           offer_percent = random.range(40, 100);
-          ready_percent = random.chance(20) ? random.range(5, 30) : random.range(60, 100);
+          if (random.chance(20))
+            ready_percent = random.range(5, 30);
+          else
+            ready_percent = random.range(60, 100);
           phase_cycles = random.range(200, 800);
           for (int i = 0; i < phase_cycles; i++) begin
             if (desc_queue.size() < 6) begin
@@ -1832,7 +1875,9 @@ module fdu_tb;
               else if (choice < 16) begin
                 bit [127:0] operand;
                 operand = 128'(random.below(SLOT_SPACE));
-                operand[16] = !model.rebuild_pending() && random.chance(30);
+                operand[16] = random.chance(30);
+                if (model.rebuild_pending())
+                  operand[16] = 1'b0;
                 void'(send_config(OP_DIRECTOR, operand));
               end
               else
@@ -1851,7 +1896,7 @@ module fdu_tb;
               added = random.next32() & random.next32();
               for (int c = 0; c < CARDS; c++)
                 if (random.chance(20))
-                  void'(send_config(OP_CARD, card_operand(c, random.below(SLOTS), random.range(1, SLOTS - 1))));
+                  void'(send_config(OP_CARD, card_random(c)));
               members = (members ^ added) | (32'h1 << random.below(CARDS));
               void'(send_config(OP_MEMBERSHIP, 128'(members)));
             end
@@ -1878,15 +1923,18 @@ module fdu_tb;
         bit [319:0] key;
         bit [31:0]  signature;
         int         epoch;
+        int         owner;
         key = seen[random.below(seen.size())];
         signature = model.signature_of(key);
-        if (model.way_of(signature) >= 0 && far.flow_epoch.exists(signature) && random.chance(10))
+        epoch = -1;
+        if (random.chance(10) && model.way_of(signature) >= 0 && far.flow_epoch.exists(signature))
           epoch = int'(far.flow_epoch[signature]) - random.range(0, 3);
+        if (random.chance(80))
+          owner = random.below(CARDS);
         else
-          epoch = -1;
+          owner = random.range(0, 3);
         if (model.way_of(signature) >= 0)
-          void'(far.queue_change(signature, 5'(random.chance(80) ? random.below(CARDS)
-                                                                 : random.range(0, 3)), epoch));
+          void'(far.queue_change(signature, 5'(owner), epoch));
         if (random.chance(5))
           far.queue_unknown();
         far.gap_high = random.range(0, 6);
