@@ -84,9 +84,12 @@ $(BUILD)/4_place.def: $(BUILD)/4_place.odb
 # Equivalence of the globally placed netlist, scan stitched, with the RTL
 equiv: $(BUILD)/equiv/pass
 
-$(BUILD)/equiv/pass: $(BUILD)/3_global_place.v $(BUILD)/1_synth.v
+$(BUILD)/equiv.stamp: $(BUILD)/3_global_place.odb FORCE
+	@scripts/stamp.sh $@ $(BUILD)/equiv/pass $(BUILD)/3_global_place.v $(RTL) $(EQUIV_RUN) flow/settings.tcl
+
+$(BUILD)/equiv/pass: $(BUILD)/equiv.stamp
 	rm -f $@
-	$(EQUIV_RUN) $(BUILD)/equiv $< $(BUILD)/stages $(RTL) 2>&1 | tee $(LOGS)/equiv.log
+	$(EQUIV_RUN) $(BUILD)/equiv $(BUILD)/3_global_place.v $(BUILD)/stages $(RTL) 2>&1 | tee $(LOGS)/equiv.log
 	touch $@
 
 # Floorplan and scan targets on a placed layout (default: the CI's)
