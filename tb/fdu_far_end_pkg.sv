@@ -57,13 +57,13 @@ package fdu_far_end_pkg;
 
     link_hooks bench;
 
-    // own link reset and credit start-up toward the unit
+    // own link reset
     bit        in_reset;
     int        startup_wait;
     int        startup_pulses;
     longint    bp_edge;
 
-    // receive link of the unit: credits held and messages without their credit back
+    // receive link of the unit
     int        rx_credits;
     int        rx_outstanding;
 
@@ -73,7 +73,7 @@ package fdu_far_end_pkg;
     bit        withhold;
     int        messages_received;
 
-    // unit's link reset as seen at its port
+    // unit's link reset
     bit        unit_in_reset;
     longint    unit_edge;
     bit        unit_startup;
@@ -209,7 +209,7 @@ package fdu_far_end_pkg;
       return count;
     endfunction
 
-    // Every change not seen acknowledged goes out again, ahead of the queue, under a new tag
+    // A resent change takes a new tag, so that each acknowledgement names one copy
     function void resend_unacked();
       message_t resend [$];
       foreach (logical[i])
@@ -229,7 +229,7 @@ package fdu_far_end_pkg;
     // Resets
     // ------------------------------------------------------------------------
 
-    // The bench resets this end together with the unit's bp_rst_n
+    // Own link reset
     function void own_reset(bit asserted);
       if (verbose)
         $display("cycle %0d: far end link reset %0d, %0d messages outstanding", bench.cycle(), asserted,
@@ -307,7 +307,7 @@ package fdu_far_end_pkg;
         return;
       end
 
-      // earlier copies may only be missing where a reset lost them
+      // copies lost with a reset
       for (int i = 0; i < found; i++) begin
         if (!copies[i].limbo && !copies[i].optional)
           bench.fail($sformatf("acknowledgement of tag %0d ahead of tag %0d", tag, copies[i].tag));
@@ -353,7 +353,7 @@ package fdu_far_end_pkg;
       resync_expected--;
       resyncs_received++;
 
-      // copies lost with the core reset can no longer be acknowledged
+      // copies lost with the core reset
       for (int i = copies.size() - 1; i >= 0; i--)
         if (copies[i].limbo) begin
           logical[copies[i].logical].queued = 0;
@@ -363,7 +363,7 @@ package fdu_far_end_pkg;
     endfunction
 
     // ------------------------------------------------------------------------
-    // One bp_clk cycle, sampled and driven at the falling edge
+    // One bp_clk cycle
     // ------------------------------------------------------------------------
 
     function void step(input bit tx_valid, input bit [127:0] tx_data, input bit rx_credit,
@@ -407,7 +407,7 @@ package fdu_far_end_pkg;
         end
       end
 
-      // credits from the unit, lost while this end is in reset
+      // credits from the unit
       if (rx_credit) begin
         if (in_reset && !(unit_in_reset && unit_edge <= 3))
           bench.fail("bp_rx_credit while the far end is in link reset");
@@ -422,7 +422,7 @@ package fdu_far_end_pkg;
         end
       end
 
-      // messages from the unit, lost while this end is in reset
+      // messages from the unit
       if (tx_valid) begin
         if (in_reset && !(unit_in_reset && unit_edge <= 4))
           bench.fail("bp_tx message while the far end is in link reset");

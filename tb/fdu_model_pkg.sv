@@ -57,7 +57,7 @@ package fdu_model_pkg;
   // Random numbers
   // ----------------------------------------------------------------------------
 
-  // Own generator, so that a run draws the same stimulus in every simulator
+  // A generator of its own gives every simulator the same stimulus
   class random_source;
     bit [63:0] state;
 
@@ -96,8 +96,8 @@ package fdu_model_pkg;
 
     function bit [319:0] key320();
       bit [319:0] key;
-      // Each draw goes through a plain variable, since the simulator may call a function twice
-      // on the right of a part-select
+      // Each draw goes through a plain variable. The simulator can call a function twice on the
+      // right of a part-select.
       for (int w = 0; w < 5; w++) begin
         bit [63:0] word;
         word = next64();
@@ -170,7 +170,7 @@ package fdu_model_pkg;
     return int'(distance);
   endfunction
 
-  // Victim among ways that need an install: lowest invalid, oldest unmoved, oldest
+  // Victim choice
   function automatic int choose_victim(set_t ways, bit [7:0] counter);
     int best;
     int best_distance;
@@ -339,7 +339,7 @@ package fdu_model_pkg;
   // Owner changes in flight
   // ----------------------------------------------------------------------------
 
-  // lo: first descriptor that may stand after the change, hi: first that must
+  // Descriptors from lo on may stand after the change, and those from hi on must
   typedef struct {
     int        tag;
     bit [31:0] signature;
@@ -356,7 +356,7 @@ package fdu_model_pkg;
     set_t value;
   } journal_t;
 
-  // One order of the changes in flight and of a table swap that gives the verdict seen
+  // Order that explains a verdict
   typedef struct {
     int changes;
     bit swap;
@@ -397,14 +397,14 @@ package fdu_model_pkg;
     longint     rebuild_start;
     int         rebuild_candidates;
 
-    // status counters, and the bounds of status 6 kept by the bench
+    // status counters
     bit [31:0]  moved_evictions;
     bit [31:0]  changes_applied;
     bit [31:0]  changes_dropped;
     bit [31:0]  unknown_low;
     bit [31:0]  unknown_high;
 
-    // owner changes not yet placed in the order, and placed ones awaiting their acknowledgement
+    // owner changes in flight
     change_t    pending [$];
     bit         expected_ack [int];
 
@@ -416,7 +416,7 @@ package fdu_model_pkg;
     bit [31:0]  saved_applied;
     bit [31:0]  saved_dropped;
 
-    // a state that the ports have shown wrong
+    // refuted state
     bit         failed;
     string      failure;
     int         swaps_seen;
@@ -585,7 +585,7 @@ package fdu_model_pkg;
       pending.push_back(change);
     endfunction
 
-    // A change lost with the receiver before the unit took it
+    // Change lost with the receiver
     function void change_lost(int tag);
       foreach (pending[i])
         if (pending[i].tag == tag) begin
@@ -702,8 +702,8 @@ package fdu_model_pkg;
       swaps_seen++;
     endfunction
 
-    // A write while a rebuild is pending restarts it, which the model can follow only while the
-    // earlier rebuild cannot yet have completed
+    // A write during a rebuild restarts it. The model follows only a write that comes before
+    // the earlier rebuild can have completed.
     function void rebuild_guard(longint cycle);
       if (rebuild_pending && cycle - rebuild_start > 56 + rebuild_candidates / 2)
         bench_fail("stimulus: director write while the outcome of a rebuild is unknown");
@@ -722,7 +722,7 @@ package fdu_model_pkg;
                            install_counter);
     endfunction
 
-    // Every order of the changes in flight and the swap that gives the verdict seen
+    // Orders that explain a verdict
     function void packet_choices(longint id, bit [319:0] key, bit [63:0] meta, bit [127:0] seen,
                                  ref choice_t choices [$], output bit [127:0] expected);
       bit [31:0] signature;
@@ -802,8 +802,8 @@ package fdu_model_pkg;
       return swapped ? director[select][slot] : director[!select][slot];
     endfunction
 
-    // Places the fewest changes in flight that give the reply seen, since a read leaves the
-    // state alone and later descriptors may still place the others before them
+    // A read places the fewest changes that explain its reply, because a later descriptor can
+    // still place the others before itself.
     function bit read_after_changes(longint id, bit [3:0] opcode, bit [127:0] operand,
                                     bit [63:0] meta, bit [127:0] seen, output bit [127:0] expected);
       int chosen;
@@ -903,7 +903,7 @@ package fdu_model_pkg;
             expected = seen;
           end
 
-          // a shadow read during a rebuild sees the slot before, invalid, or final
+          // shadow read during a rebuild
           if (rebuild_pending && shadow && slot < SLOTS
               && (seen == reply(meta, KIND_REPLY, {48'h0, shadow_before[slot]})
                   || seen == reply(meta, KIND_REPLY, 56'h0)
@@ -945,7 +945,7 @@ package fdu_model_pkg;
   endclass
 
   // ----------------------------------------------------------------------------
-  // Model: the states that agree with everything the ports have shown
+  // Candidate states of the unit
   // ----------------------------------------------------------------------------
 
   localparam int STATE_LIMIT = 16;
@@ -962,7 +962,7 @@ package fdu_model_pkg;
       limit_noted = 1'b0;
     endfunction
 
-    // Drops the states shown wrong, and reports when none is left
+    // Refuted states
     function void prune();
       fdu_state kept [$];
       foreach (states[i])
@@ -1011,7 +1011,7 @@ package fdu_model_pkg;
       prune();
     endfunction
 
-    // Every change sent so far is known to be applied
+    // Changes known applied
     function void place_all();
       foreach (states[i])
         states[i].place_forced(NEVER);
@@ -1039,8 +1039,8 @@ package fdu_model_pkg;
     // Verdicts
     // ------------------------------------------------------------------------
 
-    // A packet that writes its set while a change of that set may stand before or after it
-    // leaves states that its verdict cannot tell apart, so each is kept
+    // A packet that writes its set while a change of that set may stand on either side of it
+    // can leave states that its verdict does not tell apart. Each of them is kept.
     function bit check_packet(longint id, bit [319:0] key, bit [63:0] meta, bit [127:0] seen,
                               output bit [127:0] expected);
       fdu_state next [$];
@@ -1121,7 +1121,7 @@ package fdu_model_pkg;
     endfunction
 
     // ------------------------------------------------------------------------
-    // Views for the stimulus, taken from the first state
+    // Views for the stimulus
     // ------------------------------------------------------------------------
 
     function bit [31:0] signature_of(bit [319:0] key);

@@ -37,7 +37,7 @@ module fdu_tb;
     end
   end
 
-  // bp_clk starts out of phase with clk and keeps its own period
+  // Backplane clock
   initial begin
     #(0.37);
     forever begin
@@ -111,7 +111,7 @@ module fdu_tb;
     bit         timed;
   } accepted_t;
 
-  // Hooks through which the far end reaches the model and the bench
+  // Far-end hooks
   class bench_hooks extends link_hooks;
     fdu_model     model;
     random_source random;
@@ -267,7 +267,7 @@ module fdu_tb;
     if (head.meta[63])
       replies[head.meta[31:0]] = data;
 
-    // latency of packets that met no stall that the ports can see
+    // latency without contention
     latency = int'(head_first - head.accepted);
     if (latency > latency_max)
       latency_max = latency;
@@ -290,7 +290,7 @@ module fdu_tb;
     if (core_asserted && core_edge >= 5 && valid)
       bench_fail($sformatf("verdict_valid high at clk edge %0d of core reset", core_edge));
 
-    // descriptors and verdicts lost with the reset
+    // descriptors lost with the reset
     if (core_asserted && core_edge == 5) begin
       lost_descriptors += inflight.size();
       inflight.delete();
@@ -402,7 +402,7 @@ module fdu_tb;
       end
     end
 
-    // conditions that exclude a packet from the latency figure
+    // contention seen at the ports
     if (!take)
       ready_low_cycles++;
     if (configs_inflight > 0 || (offer_active && offer.meta[63]))
@@ -516,7 +516,8 @@ module fdu_tb;
     return sequence_number;
   endfunction
 
-  // Random draws stand alone in their statements, so that every simulator draws them in one order
+  // Each random draw stands alone in its statement, which keeps the order of draws the same in
+  // every simulator
   function automatic bit [127:0] card_random(int card);
     int offset;
     int skip;
@@ -535,7 +536,7 @@ module fdu_tb;
     return {key[319:288], key[143:0], key[287:144]};
   endfunction
 
-  // A packet of the flow, offered in either direction
+  // Packet in either direction
   function automatic void send_packet(bit [319:0] key, bit front = 1'b0);
     stimulus_t stimulus;
     bit [31:0] upper;
@@ -606,7 +607,7 @@ module fdu_tb;
     return operand;
   endfunction
 
-  // Waits until no descriptor is queued or outstanding
+  // Descriptor drain
   task automatic drain(int timeout = 40000);
     int waited;
     waited = 0;
@@ -626,7 +627,7 @@ module fdu_tb;
     end
   endtask
 
-  // Waits until every change sent has its acknowledgement
+  // Owner-change settle
   task automatic settle(int timeout = 20000);
     int waited;
     drain();
@@ -645,7 +646,7 @@ module fdu_tb;
     model.unknown_settle();
   endtask
 
-  // Polls status 0 until the rebuild completes, and returns status 7
+  // Rebuild wait
   task automatic wait_rebuild(output int cycles, input int poll = 256, input int timeout = 60000);
     bit [31:0] status;
     int        waited;
@@ -665,7 +666,7 @@ module fdu_tb;
     cycles = int'(status);
   endtask
 
-  // Members spread so that the population takes one candidate per slot
+  // Spread parameters fill each slot at its first candidate, which keeps the rebuild short
   task automatic set_director(bit [31:0] members, bit spread = 1'b1);
     int        count;
     int        rank;
@@ -715,7 +716,7 @@ module fdu_tb;
     return int'(signature[9:0]);
   endfunction
 
-  // Installs each flow with one packet and waits for the verdicts
+  // Flow installs
   task automatic warm(ref bit [319:0] flows [$]);
     foreach (flows[i])
       send_packet(flows[i]);
@@ -743,7 +744,7 @@ module fdu_tb;
     end
   endtask
 
-  // Link reset at both ends, the far end released skew bp_clk cycles after the unit (or before)
+  // Link reset at both ends
   task automatic link_reset(int hold, int skew);
     unit_link_request = REQUEST_ASSERT;
     far_link_request = REQUEST_ASSERT;
@@ -780,7 +781,7 @@ module fdu_tb;
     end
   endtask
 
-  // Both resets are asserted from time zero, so no output is judged before they act
+  // No output is judged before the resets, asserted from time zero, have acted
   task automatic start_run();
     far.core_reset_asserted();
     far.unit_port(1'b1);
@@ -793,7 +794,7 @@ module fdu_tb;
     wait_link();
   endtask
 
-  // Waits until the far end runs out of credits and none come back
+  // Receiver fill
   task automatic fill_receiver(bit [319:0] flows [$], int owner_low, int owner_high);
     int quiet;
     int sent;
@@ -816,7 +817,7 @@ module fdu_tb;
       bench_fail("receiver never filled");
   endtask
 
-  // Flows of distinct sets with room for every flow of the set
+  // Flows with room in their sets
   function automatic void make_flows(ref bit [319:0] flows [$], input int count, ref int per_set [SETS],
                                      input int limit, input int bank = -1);
     int made;
@@ -888,7 +889,7 @@ module fdu_tb;
     peak = int'(verdicts_total - counted);
     drain();
 
-    // one descriptor in eight of a new flow, owner changes from the far end
+    // mixed load with owner changes
     known = warm_flows;
     mixed_cycles = 8000;
     begin
@@ -1037,7 +1038,7 @@ module fdu_tb;
       per_set[s] = 0;
     make_flows(flows, 96, per_set, 4);
 
-    // refused card parameters change nothing
+    // refused card parameters
     configure(OP_CARD, card_operand(5, 2039, 1), verdict);
     configure(OP_CARD, card_operand(5, 0, 0), verdict);
     configure(OP_CARD, card_operand(5, 0, 2039), verdict);
@@ -1049,7 +1050,7 @@ module fdu_tb;
     for (int number = 0; number < 8; number++)
       read_status(number, status);
 
-    // all 32 at equal permutations, with lookups during the rebuild
+    // equal permutations for 32
     foreach (flows[i])
       send_packet(flows[i]);
     fork
@@ -1066,7 +1067,7 @@ module fdu_tb;
     read_director(300, 1'b0);
     read_director(40, 1'b1);
 
-    // all 32 at random parameters
+    // random parameters for 32
     for (int c = 0; c < CARDS; c++)
       void'(send_config(OP_CARD, card_random(c)));
     timed_rebuild(32'hFFFFFFFF, cycles);
@@ -1076,7 +1077,7 @@ module fdu_tb;
     read_all_slots(1'b0);
     read_director(100, 1'b1);
 
-    // 31 members, restarted once, with shadow reads during it
+    // 31 members with a restart
     void'(send_config(OP_MEMBERSHIP, 128'(32'hFFFFFDFF)));
     void'(send_config(OP_CARD, card_operand(9, 100, 3)));
     timed_rebuild(32'hFFFFFDFF, cycles, 1'b1);
@@ -1084,7 +1085,7 @@ module fdu_tb;
       warm(flows);
     read_director(200, 1'b0);
 
-    // no members: every packet gets no owner
+    // no members
     timed_rebuild(32'h0, cycles);
     warm(flows);
     read_director(60, 1'b0);
@@ -1121,7 +1122,7 @@ module fdu_tb;
     make_flows(flows, 64, per_set, 4);
     warm(flows);
 
-    // receiver full behind a tracker whose acknowledgements cannot leave
+    // reset with the receiver full
     far.withhold = 1'b1;
     offer_percent = 80;
     ready_percent = 90;
@@ -1154,7 +1155,7 @@ module fdu_tb;
     if (far.resyncs_received != 2)
       bench_fail($sformatf("%0d resync messages, 2 expected", far.resyncs_received));
 
-    // reset while the pipeline is full behind a stopped verdict link
+    // reset with the pipeline full
     set_director(32'h000000FF);
     ready_percent = 0;
     for (int i = 0; i < 40; i++)
@@ -1168,7 +1169,7 @@ module fdu_tb;
     wait_clear();
     drain();
 
-    // reset in a cycle that transfers a descriptor, then a status read as the first access
+    // reset during a transfer
     set_director(32'h000000FF);
     for (int i = 0; i < 60; i++)
       send_packet(flows[random.below(flows.size())]);
@@ -1217,7 +1218,7 @@ module fdu_tb;
       void'(far.queue_change(model.signature_of(flows[i]), 5'(i)));
     settle();
 
-    // hits keep flowing through a link reset, unit released first
+    // link reset under traffic
     offer_percent = 75;
     traffic = 1'b1;
     fork
@@ -1249,7 +1250,7 @@ module fdu_tb;
     send_packet(flows[10]);
     drain();
 
-    // tracker entries kept over a link reset, far end released first
+    // tracker kept over a link reset
     ready_percent = 0;
     for (int i = 0; i < 48; i++)
       send_packet(flows[i % 24]);
@@ -1274,7 +1275,7 @@ module fdu_tb;
     for (int number = 0; number < 8; number++)
       read_status(number, status);
 
-    // both resets, the link released well after the clear ends
+    // both resets together
     core_request = REQUEST_ASSERT;
     unit_link_request = REQUEST_ASSERT;
     far_link_request = REQUEST_ASSERT;
@@ -1350,7 +1351,7 @@ module fdu_tb;
         wait_cycles(random.range(100, 200));
       end
       while (running) begin
-        // a packet of each acknowledged flow right behind its acknowledgement
+        // packet behind each acknowledgement
         while (far.acked_signatures.size() > 0)
           send_packet(key_of[far.acked_signatures.pop_front()], 1'b1);
         @(tick);
@@ -1391,7 +1392,7 @@ module fdu_tb;
       for (int way = 0; way < 4; way++)
         configure(OP_CACHE_READ, 128'({set_of(flows[i]), 2'(way)}), verdict);
 
-    // lookups go on while the first table is built
+    // lookups during the first rebuild
     traffic = 1'b1;
     fork
       while (traffic) begin
@@ -1437,7 +1438,7 @@ module fdu_tb;
     make_flows(flows, 64, per_set, 4);
     warm(flows);
 
-    // two changes of one flow back to back with packets between
+    // two changes of one flow
     for (int round = 0; round < 6; round++) begin
       bit [319:0] key;
       key = flows[round];
@@ -1455,7 +1456,7 @@ module fdu_tb;
     far.gap_low = 0;
     far.gap_high = 0;
 
-    // packets waiting on changes while the verdict link stalls and tracker entries are reused
+    // tracker reuse under a stall
     ready_percent = 8;
     fork
       for (int i = 0; i < 600; i++) begin
@@ -1473,7 +1474,7 @@ module fdu_tb;
     ready_percent = 100;
     settle();
 
-    // changes taken while a configuration descriptor waits behind a stalled verdict link
+    // changes behind a configuration
     for (int round = 0; round < 3; round++) begin
       ready_percent = 0;
       for (int i = 0; i < 10; i++)
@@ -1503,7 +1504,7 @@ module fdu_tb;
     for (int number = 3; number < 6; number++)
       read_status(number, status);
 
-    // acknowledgements held back by the far end stop no lookup
+    // transmit credits withheld
     far.withhold = 1'b1;
     traffic = 1'b1;
     fork
@@ -1548,7 +1549,7 @@ module fdu_tb;
       configure(OP_CACHE_READ, 128'({10'(set_index), 2'(way)}), verdict);
   endtask
 
-  // Installs flows elsewhere until the install counter reaches the value given
+  // Install counter fill
   task automatic fill_installs(ref bit [319:0] others [$], input int target);
     while (model.install_counter() != target && others.size() > 0) begin
       send_packet(others.pop_front());
@@ -1568,7 +1569,7 @@ module fdu_tb;
     set_director(32'h000000FF);
     set_local(0);
 
-    // a moved flow survives four installs into its set
+    // moved flow against installs
     set_index = 614;
     moved = key_in_set(set_index);
     for (int i = 0; i < 8; i++)
@@ -1599,7 +1600,7 @@ module fdu_tb;
     read_set(set_index);
     read_status(3, status);
 
-    // two new flows of one set back to back
+    // two new flows of a set
     set_index = 455;
     members.delete();
     for (int i = 0; i < 6; i++)
@@ -1614,7 +1615,7 @@ module fdu_tb;
     for (int i = 0; i < 5; i++)
       look(members[i]);
 
-    // ages across the wrap of the install counter
+    // ages across the counter wrap
     foreach (per_set[s])
       per_set[s] = 0;
     foreach (per_set[s])
@@ -1638,7 +1639,7 @@ module fdu_tb;
     for (int i = 0; i < 5; i++)
       look(members[i]);
 
-    // an entry 257 installs old looks young again
+    // entry older than 256 installs
     set_index = 900;
     members.delete();
     for (int i = 0; i < 5; i++)
@@ -1693,7 +1694,7 @@ module fdu_tb;
     void'(send_config(4'd0, 128'h0));
     drain();
 
-    // seeds, then back-to-back packets of a new flow
+    // seeds, then a new flow
     data = random.next64();
     operand = {data, 61'h0, 3'd7};
     configure(OP_SEED, operand, verdict);
@@ -1733,11 +1734,11 @@ module fdu_tb;
       read_set(int'(planted_signature[9:0]));
     end
 
-    // director reads of both tables and of the unused slots
+    // director reads
     read_director(40, 1'b0);
     read_director(20, 1'b1);
 
-    // local card decides local against redirect
+    // local card change
     set_local(5);
     foreach (flows[i])
       send_packet(flows[i]);
@@ -1778,7 +1779,7 @@ module fdu_tb;
     stubs.push_back(flows[1]);
     $display("stale: %0d flows owned by card 3", stubs.size());
 
-    // card 3 leaves; stubs follow the new table after the swap
+    // card 3 leaves
     configure_quiet(OP_MEMBERSHIP, 128'(32'h00000016));
     foreach (stubs[i])
       send_packet(stubs[i]);
@@ -1793,7 +1794,7 @@ module fdu_tb;
     for (int i = 0; i < 4; i++)
       read_set(set_of(stubs[i]));
 
-    // with no members a stale way stays in place
+    // stale ways with no members
     void'(far.queue_change(model.signature_of(stubs[2]), 5'd3));
     settle();
     configure_quiet(OP_MEMBERSHIP, 128'(32'h0));
@@ -1887,7 +1888,7 @@ module fdu_tb;
           end
           ready_percent = 100;
 
-          // configuration that must not meet owner changes or rebuilds
+          // quiet configuration
           if (phase == 8 || phase == 16) begin
             drain();
             wait_rebuild(cycles);
@@ -1918,7 +1919,7 @@ module fdu_tb;
         running = 1'b0;
       end
 
-      // owner changes to flows known to be cached, and unknown messages
+      // owner changes and unknown messages
       while (running) begin
         bit [319:0] key;
         bit [31:0]  signature;
