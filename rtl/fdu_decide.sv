@@ -75,16 +75,6 @@ module fdu_decide
   output logic                   count_dropped
 );
 
-  // Correction by the operation ahead
-  // The operation now at P6 pushes its row after the P5 read of the one
-  // behind it, so the way that it writes is marked here and taken from its
-  // new entry in the next cycle.
-  assign same_set = p5_valid & p6_valid & (p5_set == p6_set);
-
-  always_ff @(posedge clk) begin
-    last_matches <= new_entry.valid & (new_entry.signature == p5_signature);
-  end
-
   // P6 register
   logic                   p6_lookup;
   logic                   p6_change;
@@ -152,6 +142,16 @@ module fdu_decide
   logic                   verdict_role;
   logic [4:0]             verdict_owner;
   logic [7:0]             verdict_epoch;
+
+  // Correction by the operation ahead
+  // The operation now at P6 pushes its row after the P5 read of the one
+  // behind it, so the way that it writes is marked here and taken from its
+  // new entry in the next cycle.
+  assign same_set = p5_valid & p6_valid & (p5_set == p6_set);
+
+  always_ff @(posedge clk) begin
+    last_matches <= new_entry.valid & (new_entry.signature == p5_signature);
+  end
 
   // P6 register
   always_ff @(posedge clk) begin
