@@ -412,7 +412,7 @@ module fdu_decide
   assign count_dropped        = p6_change & drop;
 
   // Checks
-  one_push: assert property (@(posedge clk) disable iff (!rst_n)
+  one_push: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(reply_valid && p6_lookup));
 
 endmodule

@@ -314,9 +314,9 @@ module fdu_tracker
   assign tx_push = |(ack_slot & done) & tx_ready;
 
   // Checks
-  in_flight_bounded: assert property (@(posedge clk) disable iff (!rst_n)
+  in_flight_bounded: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(verdict_push && in_flight == 3'd0));
-  result_once: assert property (@(posedge clk) disable iff (!rst_n)
+  result_once: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(result_taken && done[result_slot]));
 
 endmodule

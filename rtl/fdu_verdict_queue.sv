@@ -105,7 +105,7 @@ module fdu_verdict_queue
   assign count = {3'b0, verdict_valid} + {1'b0, stored};
 
   // Checks
-  no_overflow: assert property (@(posedge clk) disable iff (!rst_n)
+  no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(to_slots && stored == 3'(SLOTS) && !from_slots));
 
 endmodule

@@ -273,12 +273,12 @@ module fdu_write_queue
   end
 
   // Checks
-  no_overflow: assert property (@(posedge clk) disable iff (!rst_n) !(push_allocates && (&valid)));
-  count_matches: assert property (@(posedge clk) disable iff (!rst_n)
+  no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(push_allocates && (&valid)));
+  count_matches: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     count == 4'($countones(valid)));
-  clear_data_zero: assert property (@(posedge clk) disable iff (!rst_n)
+  clear_data_zero: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(clear_write && staged_data != '0));
-  no_read_conflict: assert property (@(posedge clk) disable iff (!rst_n)
+  no_read_conflict: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(drain_valid && read_bank[staged_set[1:0]]));
 
 endmodule
