@@ -865,6 +865,8 @@ module fdu_tb;
     int         mixed_cycles;
     bit         mixing;
     bit [31:0]  status;
+    realtime    traffic_start;
+    realtime    traffic_end;
 
     start_run();
     set_director(32'h0000FFFF);
@@ -880,6 +882,7 @@ module fdu_tb;
     warm(warm_flows);
 
     // hits in every cycle
+    traffic_start = $realtime;
     latency_window = 1'b1;
     for (int i = 0; i < 1300; i++)
       send_packet(warm_flows[random.below(warm_flows.size())]);
@@ -931,6 +934,7 @@ module fdu_tb;
       end
     join
     settle();
+    traffic_end = $realtime;
     if (far.ack_latency_max > 200)
       bench_fail($sformatf("an owner change took %0d cycles to its acknowledgement",
                            far.ack_latency_max));
@@ -950,6 +954,8 @@ module fdu_tb;
     $display("FIGURE peak_lookups_per_kcycle %0d", peak);
     $display("FIGURE lookups_per_kcycle %0d", lookups);
     $display("FIGURE latency_cycles %0d", latency_quiet_max);
+    $display("FIGURE traffic_start_ns %0d", longint'(traffic_start));
+    $display("FIGURE traffic_end_ns %0d", longint'(traffic_end));
     $display("workload: %0d owner changes, longest acknowledgement %0d cycles, %0d packets timed",
              far.changes_sent, far.ack_latency_max, latency_quiet_count);
     if (peak < 1000)
@@ -1999,6 +2005,7 @@ module fdu_tb;
       bench_fail("a core reset ended without its resync message");
     $display("%s: %0d cycles, %0d descriptors, %0d verdicts, longest latency %0d", test_name,
              bench_cycle, bench_accepted, verdicts_total, latency_max);
+    $display("FIGURE cycles %0d", bench_cycle);
     if (bench_errors == 0)
       $display("BENCH PASS");
     else
