@@ -598,6 +598,29 @@ module fdu_tb;
     value = verdict[31:0];
   endtask
 
+  // Operand bits that an opcode does not use, which the unit ignores
+  function automatic bit [127:0] unused_bits(bit [3:0] opcode);
+    bit [127:0] used;
+    case (opcode)
+      OP_MEMBERSHIP:  used = 128'hFFFFFFFF;
+      OP_CARD:        used = 128'h1F | (128'h7FF << 16) | (128'h7FF << 32);
+      OP_LOCAL:       used = 128'h1F;
+      OP_SEED:        used = 128'h7 | (128'hFFFFFFFF_FFFFFFFF << 64);
+      OP_CACHE_READ:  used = 128'hFFF;
+      OP_CACHE_WRITE: used = 128'hFFF | (128'hFF_FFFFFFFF_FFFF << 64);
+      OP_DIRECTOR:    used = 128'h7FF | (128'h1 << 16);
+      OP_STATUS:      used = 128'h7;
+      default:        used = '0;
+    endcase
+    return ~used;
+  endfunction
+
+  function automatic bit [31:0] send_config_noisy(bit [3:0] opcode, bit [127:0] operand);
+    bit [127:0] noise;
+    noise = random128();
+    return send_config(opcode, operand | (noise & unused_bits(opcode)));
+  endfunction
+
   function automatic bit [127:0] card_operand(int card, int offset, int skip);
     bit [127:0] operand;
     operand = '0;
@@ -1740,6 +1763,53 @@ module fdu_tb;
       read_set(int'(planted_signature[9:0]));
     end
 
+    // partner ways kept by a cache write
+    begin
+      bit [319:0] first;
+      bit [319:0] second;
+      bit [31:0]  first_signature;
+      first = random.key320();
+      first_signature = model.signature_of(first);
+      second = key_in_set(int'(first_signature[9:0]));
+      send_packet(first);
+      send_packet(second);
+      drain();
+      operand = '0;
+      operand[11:0] = {first_signature[9:0], 2'(model.way_of(first_signature))};
+      operand[119:64] = {1'b1, 1'b0, 1'b1, 5'd4, 8'd33, 8'd200, first_signature};
+      void'(send_config(OP_CACHE_WRITE, operand));
+      read_set(int'(first_signature[9:0]));
+      send_packet(first);
+      send_packet(second);
+      drain();
+    end
+
+    // operand bits that the opcodes ignore
+    for (int number = 0; number < 8; number++)
+      void'(send_config_noisy(OP_STATUS, 128'(number)));
+    for (int i = 0; i < 8; i++) begin
+      signature = model.signature_of(flows[i]);
+      void'(send_config_noisy(OP_CACHE_READ, 128'({signature[9:0], 2'(i % 4)})));
+      void'(send_config_noisy(OP_DIRECTOR, 128'(random.below(SLOT_SPACE))));
+    end
+    void'(send_config_noisy(OP_LOCAL, 128'(2)));
+    foreach (flows[i])
+      send_packet(flows[i]);
+    drain();
+
+    // canonical order at equal addresses and equal endpoints
+    begin
+      bit [319:0] key;
+      key = random.key320();
+      key[287:160] = key[143:16];
+      send_packet(key);
+      send_packet(key);
+      key[159:144] = key[15:0];
+      send_packet(key);
+      send_packet(key);
+      drain();
+    end
+
     // director reads
     read_director(40, 1'b0);
     read_director(20, 1'b1);
@@ -1877,7 +1947,7 @@ module fdu_tb;
               else if (choice < 15) begin
                 int number;
                 number = random.below(8);
-                void'(send_config(OP_STATUS, 128'(number == 6 ? 0 : number)));
+                void'(send_config_noisy(OP_STATUS, 128'(number)));
               end
               else if (choice < 16) begin
                 bit [127:0] operand;
@@ -1885,7 +1955,7 @@ module fdu_tb;
                 operand[16] = random.chance(30);
                 if (model.rebuild_pending())
                   operand[16] = 1'b0;
-                void'(send_config(OP_DIRECTOR, operand));
+                void'(send_config_noisy(OP_DIRECTOR, operand));
               end
               else
                 send_packet(seen[random.below(seen.size())]);
