@@ -41,6 +41,7 @@ package fdu_far_end_pkg;
     bit [7:0]  epoch;
     longint    sent;
     bit        limbo;
+    bit        discarded;
     bit        optional;
   } copy_t;
 
@@ -268,8 +269,10 @@ package fdu_far_end_pkg;
     function void core_reset_asserted();
       resync_expected++;
       core_discarding = 1'b1;
-      foreach (copies[i])
+      foreach (copies[i]) begin
         copies[i].limbo = 1'b1;
+        copies[i].discarded = 1'b0;
+      end
     endfunction
 
     function void core_clear_ended(longint release_cycle);
@@ -318,6 +321,8 @@ package fdu_far_end_pkg;
         end
       end
       copy = copies[found];
+      if (copy.discarded)
+        bench.fail($sformatf("acknowledgement of tag %0d, sent during a core reset", tag));
       if (verbose)
         $display("cycle %0d: acknowledgement tag %0d applied %0d", bench.cycle(), tag, data[48]);
       for (int i = 0; i <= found; i++)
@@ -476,6 +481,7 @@ package fdu_far_end_pkg;
           copy.epoch = change.epoch;
           copy.sent = bench.cycle();
           copy.limbo = core_discarding;
+          copy.discarded = core_discarding;
           copy.optional = 1'b0;
           copies.push_back(copy);
           message.data = '0;
