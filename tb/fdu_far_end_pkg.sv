@@ -99,13 +99,11 @@ package fdu_far_end_pkg;
     int        resync_expected;
     int        resyncs_received;
     bit        core_discarding;
-    longint    core_release;
 
     bit        verbose;
 
     // figures
     int        ack_latency_max;
-    int        acks_received;
     bit [31:0] acked_signatures [$];
     int        changes_sent;
     int        unknown_sent;
@@ -136,9 +134,7 @@ package fdu_far_end_pkg;
       resync_expected = 0;
       resyncs_received = 0;
       core_discarding = 1'b0;
-      core_release = 0;
       ack_latency_max = 0;
-      acks_received = 0;
       changes_sent = 0;
       unknown_sent = 0;
     endfunction
@@ -275,9 +271,8 @@ package fdu_far_end_pkg;
       end
     endfunction
 
-    function void core_clear_ended(longint release_cycle);
+    function void core_clear_ended();
       core_discarding = 1'b0;
-      core_release = release_cycle;
     endfunction
 
     // ------------------------------------------------------------------------
@@ -334,7 +329,6 @@ package fdu_far_end_pkg;
                              copy.epoch));
       logical[copy.logical].acked = 1'b1;
       logical[copy.logical].applied = data[48];
-      acks_received++;
       if (!copy.limbo && resync_expected > 0)
         bench.fail($sformatf("acknowledgement of tag %0d ahead of the resync", tag));
       if (!copy.limbo) begin

@@ -1156,10 +1156,6 @@ package fdu_model_pkg;
       return int'(states[0].install_counter);
     endfunction
 
-    function int state_count();
-      return states.size();
-    endfunction
-
   endclass
 
 endpackage

@@ -20,7 +20,6 @@ module fdu_tb;
   real  clk_low_ns    = 0.454;
   logic clk           = 1'b0;
   logic bp_clk        = 1'b0;
-  bit   clocks_set    = 1'b0;
 
   initial begin
     string text;
@@ -30,7 +29,6 @@ module fdu_tb;
     period_ps = int'(clk_period_ns * 1000.0);
     clk_high_ns = real'(period_ps / 2) / 1000.0;
     clk_low_ns = real'(period_ps - period_ps / 2) / 1000.0;
-    clocks_set = 1'b1;
     forever begin
       #(clk_low_ns) clk = 1'b1;
       #(clk_high_ns) clk = 1'b0;
@@ -211,8 +209,6 @@ module fdu_tb;
   bit           core_asserted = 1'b1;
   longint       core_edge = 0;
   bit           clear_pending = 1'b0;
-  longint       clear_end_cycle = 0;
-  longint       core_release_cycle = 0;
   int           core_hold_count = 0;
   bit           reset_on_transfer = 1'b0;
   int           lost_descriptors = 0;
@@ -305,14 +301,13 @@ module fdu_tb;
         if (core_edge != 261 && core_edge != 262)
           bench_fail($sformatf("desc_ready first high at clk edge %0d after core reset", core_edge));
         clear_pending = 1'b0;
-        clear_end_cycle = bench_cycle;
-        far.core_clear_ended(core_release_cycle);
+        far.core_clear_ended();
         core_hold_count = 12;
       end
       else if (core_edge > 262) begin
         bench_fail("desc_ready still low at clk edge 262 after core reset");
         clear_pending = 1'b0;
-        far.core_clear_ended(core_release_cycle);
+        far.core_clear_ended();
       end
     end
     if (watch_ready && !ready)
@@ -433,7 +428,6 @@ module fdu_tb;
         core_asserted = 1'b0;
         core_edge = 1;
         clear_pending = 1'b1;
-        core_release_cycle = bench_cycle;
         far.send_enable = 1'b0;
       end
       default: ;
@@ -881,7 +875,6 @@ module fdu_tb;
     bit [319:0] known [$];
     bit [319:0] targets [$];
     int         per_set [SETS];
-    longint     start;
     longint     counted;
     int         peak;
     int         lookups;
@@ -1141,7 +1134,6 @@ module fdu_tb;
     int         per_set [SETS];
     bit [31:0]  status;
     bit         traffic;
-    longint     lost_before;
 
     start_run();
     set_director(32'h000000FF);
@@ -1167,7 +1159,6 @@ module fdu_tb;
         $display("core_reset: %0d changes sent before the receiver filled", far.changes_sent);
         for (int i = 0; i < 12; i++)
           void'(far.queue_change(model.signature_of(flows[random.below(flows.size())]), 5'(i % 8)));
-        lost_before = lost_descriptors;
         core_reset(20);
         traffic = 1'b0;
       end
@@ -1399,7 +1390,6 @@ module fdu_tb;
   task automatic test_no_director();
     bit [319:0] flows [$];
     int         per_set [SETS];
-    int         cycles;
     bit [127:0] verdict;
     bit [31:0]  status;
     bit         traffic;
@@ -1455,7 +1445,6 @@ module fdu_tb;
     bit [319:0] flows [$];
     int         per_set [SETS];
     bit [31:0]  status;
-    bit [127:0] verdict;
     longint     counted;
     bit         traffic;
 
@@ -1833,7 +1822,6 @@ module fdu_tb;
     int         per_set [SETS];
     int         cycles;
     bit [31:0]  status;
-    bit [127:0] verdict;
 
     start_run();
     set_director(32'h0000001E);
