@@ -32,7 +32,22 @@ module fdu_reset_sync (
     hold2 <= hold1;
   end
 
-  // Test mode takes the reset straight from the port
-  assign rst_out_n = test_mode ? rst_in_n : hold2;
+  // Test mode takes the reset straight from the port. The bypass is built
+  // from kit cells, because synthesis otherwise folds the port into a gate
+  // that test_mode does not cut, and the raw reset then reaches registers.
+  logic func_mode;
+
+  INVx1_ASAP7_75t_R u_mode_inv (
+    .A (test_mode),
+    .Y (func_mode)
+  );
+
+  AO22x1_ASAP7_75t_R u_bypass (
+    .A1 (test_mode),
+    .A2 (rst_in_n),
+    .B1 (func_mode),
+    .B2 (hold2),
+    .Y  (rst_out_n)
+  );
 
 endmodule
