@@ -10,8 +10,8 @@ set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set lib_dir      $platform_dir/lib/NLDM
 set lef_dir      $platform_dir/lef
 
-# LVT and SLVT build the logic. Of RVT only the ICG is used, which the
-# clock-gate wrapper instantiates by name.
+# LVT and SLVT build the logic. Of RVT only the cells that the wrappers
+# instantiate by name are used: the ICG and the reset bypass gates.
 set slow_libs [list \
   $lib_dir/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz \
   $lib_dir/asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz \
@@ -24,6 +24,8 @@ set slow_libs [list \
   $lib_dir/asap7sc7p5t_OA_SLVT_SS_nldm_211120.lib.gz     \
   $lib_dir/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib       \
   $lib_dir/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib        \
+  $lib_dir/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz  \
+  $lib_dir/asap7sc7p5t_AO_RVT_SS_nldm_211120.lib.gz      \
 ]
 set macro_libs [list \
   $lib_dir/fakeram_256x128.lib \
@@ -56,19 +58,19 @@ set clock_gate_cell ICGx1_ASAP7_75t_R
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# Core size, from the first synthesis:
-#   cells as synthesized                       9,015 um2
-#   with the scan flip-flops swapped in       10,010 um2 (13,660 flops)
-#   allowance to the routed layout, 11.5 %    11,160 um2 (placement gives 4.4 %,
+# Core size, from the synthesis at tracker depth 16:
+#   cells as synthesized                       8,330 um2
+#   with the scan flip-flops swapped in        9,266 um2 (12,838 flops)
+#   allowance to the routed layout, 11.5 %    10,332 um2 (placement gives 4.4 %,
 #                                             the clock tree, hold buffers at
 #                                             the macro inputs and repair the rest)
 #   taps and macros                           14,556 um2
-#   core at 48 % utilization                  53,575 um2
-# At 2.14:1 that is 338.6 x 158.2 um, which the site and row grid make
-# 338.472 x 158.22 um (6268 sites, 586 rows).
+#   core at 48 % utilization                  51,850 um2
+# At 2.14:1 that is 333.1 x 155.7 um, which the site and row grid make
+# 333.126 x 155.79 um (6169 sites, 577 rows).
 set site         asap7sc7p5t
-set core_width   338.472
-set core_height  158.22
+set core_width   333.126
+set core_height  155.79
 set core_margin  1.08
 
 # The east strip that the reduced outline gives up, as a share of the core

@@ -5,7 +5,7 @@
 package fdu_pkg;
 
   // Sizing
-  localparam int TRACKER_DEPTH     = 32;
+  localparam int TRACKER_DEPTH     = 16;
   localparam int WRITE_QUEUE_DEPTH = 8;
   localparam int VERDICT_DEPTH     = 8;
   localparam int CLEAR_ROWS        = 256;
