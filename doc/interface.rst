@@ -183,17 +183,26 @@ Backplane links
 Each backplane direction is a credit link of 128-bit messages. On the receive
 link, bp_rx_valid high for one bp_clk cycle carries one message on
 bp_rx_data. The far end sends only while it holds a credit and spends one
-credit per message. The unit's receiver has 8 entries. Each cycle in which
-bp_rx_credit is high returns one credit, and pulses may come in consecutive
-cycles. The far end therefore never has more than 8 messages outstanding.
-The delay from a message's arrival to the return of its credit depends on
-the clock-domain crossing and is free.
+credit per message. The unit's receiver stores 8 messages, and a head
+register behind it holds the next message for the tracker. Each cycle in
+which bp_rx_credit is high returns one credit, and pulses may come in
+consecutive cycles. A message's credit returns when the message moves from
+the store into the head register, which can be before its change is taken
+into the tracker. The far end therefore never has more than 8 messages
+outstanding, and the unit holds up to 9. The delay from a message's arrival
+to the return of its credit depends on the clock-domain crossing and is free.
+
+The receiver has no guard against a message sent without a credit. Such a
+message may overwrite a stored one, and the outcome is not specified.
 
 The transmit link works the same way in the other direction. The unit keeps a
 credit count from 0 to 8, sends a message (bp_tx_valid high for one cycle)
 only while the count is above 0, and decrements it for each message. Each
-cycle in which bp_tx_credit is high adds one credit. The far end never grants
-more than 8 credits beyond the messages it has received.
+cycle in which bp_tx_credit is high adds one credit. bp_tx_credit is
+registered at the port, so a pulse sampled at edge n enters the count at edge
+n + 1, and a message waiting for that credit has bp_tx_valid high at edge
+n + 3 at the earliest. The far end never grants more than 8 credits beyond
+the messages it has received.
 
 After a link reset both credit counts are 0. The start-up of the credits is
 given in section `Link reset`_.
@@ -350,7 +359,7 @@ A cache entry has the 64-bit format below.
      - Content
    * - [63:56]
      - reserved
-     - 0
+     - Not stored, read as 0
    * - [55]
      - valid
      - 1 when the way holds a flow
@@ -381,8 +390,8 @@ The unit keeps an 8-bit install counter C, which is 0 after a core reset. An
 install is a write of an entry into a way that did not already hold the same
 signature, by a packet miss or by an owner change. Each install stamps
 age = C and then increments C modulo 256. An update of a way that already
-holds the signature keeps its age and leaves C alone, and so do
-configuration writes.
+holds the signature keeps its age and leaves C alone, and so do the rewrite
+of a stale way and configuration writes.
 
 The age distance of a way is (C - age) mod 256, taken with the value of C
 before the current install. The oldest way of a set is the one with the
@@ -506,8 +515,9 @@ Table format
 The director has two tables, each in one macro of 64 rows by 256 bits. One is
 active and the other is shadow, and a select bit names the active one (0
 after a core reset, so that macro 0 is active). Slot s of a table lives in row
-s[10:5], bits [8*s[4:0]+7 : 8*s[4:0]]. Slots 0 to 2038 are used, and slots
-2039 to 2047 stay invalid. A slot has the 8-bit format below.
+s[10:5], bits [8*s[4:0]+7 : 8*s[4:0]]. Slots 0 to 2038 are used. Slots
+2039 to 2047 stay invalid, and a director read of any of them returns 0. A
+slot has the 8-bit format below.
 
 .. list-table::
    :header-rows: 1
@@ -532,14 +542,16 @@ Card parameters
 Each of the 32 cards has an 11-bit offset (reset 0) and an 11-bit skip
 (reset 1). The membership mask has one bit per card (reset 0). The unit
 refuses an offset of 2039 or more and a skip of 0 or of 2039 or more, so each
-member's sequence of candidates visits every slot.
+member's sequence of candidates visits every slot. A refused write changes no
+parameter and starts no rebuild.
 
 Rebuild
 -------
 
 A membership write (opcode 1) or an accepted card-parameter write (opcode 2)
 starts a rebuild of the shadow table, and restarts a rebuild that is in
-progress. The rebuild first writes all 64 shadow rows invalid, then populates
+progress. An accepted card-parameter write does so also for a card that is not
+a member. The rebuild first writes all 64 shadow rows invalid, then populates
 the shadow table with the membership last written, as follows.
 
 1. Take the members in ascending card number. Set next_c = 0 for every member
@@ -563,10 +575,16 @@ takes 64,752 candidates, which is the largest number for 32 cards.
 
 The engine examines two candidates of one card per cycle. A rebuild for 32
 members completes within 40,000 clk cycles of its start for any accepted
-parameters, with no shadow reads during it. Status register 7 gives the
-number of clk cycles that the last completed rebuild took, from the cycle in
-which the configuration operation that started it took effect to the change
-of the select bit.
+parameters, with no shadow reads during it.
+
+Status register 7 gives the number of clk cycles that the last completed
+rebuild took. The count runs from the cycle in which the write that last
+started or restarted it took effect to the cycle at whose closing edge the
+select bit changes, both included, and it includes the cycles in which
+shadow reads paused the engine. Bit 0 of status register 0 (rebuild busy) is
+1 from the cycle after that write took effect until the select bit changes,
+so a status read behind a membership write shows either busy or the new
+table epoch.
 
 Owner changes and acknowledgements
 ==================================
@@ -577,7 +595,7 @@ Messages
 Every backplane message is 128 bits with its type in bits [127:120]. The
 receive link carries owner changes, and the transmit link carries
 acknowledgements and resync messages. The formats are listed below. Bits not
-listed are 0 when sent, and the unit ignores them when received.
+listed are 0 in every message the unit sends.
 
 .. list-table::
    :header-rows: 1
@@ -597,7 +615,10 @@ listed are 0 when sent, and the unit ignores them when received.
      - 8'h03
      - No fields
 
-A received message of any type other than 8'h01 is taken from the receiver,
+The unit decodes the type from bits [127:120] alone. Of an owner change it
+reads only the fields listed, so bits [119:80], [63:48] and [39:37] are
+ignored and a change with any of them set is applied as if they were 0. A
+received message of any type other than 8'h01 is taken from the receiver,
 discarded and counted in status register 6. It gets no acknowledgement.
 
 Epochs
@@ -611,13 +632,13 @@ only with the epoch of an entry whose moved bit is 1.
 Ordering against packets
 ------------------------
 
-The unit holds TRACKER_DEPTH tracker entries (a design parameter from 16 to
-48, first set to 32). A change is taken from the receiver only into a free
-tracker entry. When the change is taken, the entry records how many
-descriptors have passed stage P3 (the hash and match stage) so far, and a
-descriptor that passes P3 in the same cycle counts as earlier. The change
-becomes ready once every descriptor counted for it has entered the verdict
-queue.
+The unit holds 16 tracker entries. Their number is the design parameter
+TRACKER_DEPTH, which may take any value from 16 to 48. A change is taken from
+the receiver only into a free tracker entry. When the change is taken, the
+entry records how many descriptors have passed stage P3 (the hash and match
+stage) so far, and a descriptor that passes P3 in the same cycle counts as
+earlier. The change becomes ready once every descriptor counted for it has
+entered the verdict queue.
 
 Every packet at P3 is compared with every tracker entry whose change is not
 yet applied, which gives its match vector. A packet with a match waits before
@@ -678,11 +699,14 @@ bp_tx within 200 clk cycles of the change's transfer on bp_rx.
 Resync
 ------
 
-The unit sends one resync message after every core reset, queued when the
-clear sequence ends. It asks the far end to resend every change that it has
-not seen acknowledged. The resync leaves after every message that was in the
-transmit FIFO when the core reset came, and ahead of every acknowledgement
-queued after it.
+The unit sends one resync message after every core reset. It is queued when
+the clear sequence ends, or when the link reset ends if that comes later. It
+asks the far end to resend every change that it has not seen acknowledged.
+The resync leaves after every message that was in the transmit FIFO when the
+core reset came, and ahead of every acknowledgement queued after it. A link
+reset that comes after the resync has been queued and before it has been sent
+loses it, and no other resync replaces it, because the far end resends every
+change not acknowledged after a link reset in any case.
 
 Configuration
 =============
@@ -743,10 +767,11 @@ an error changes nothing.
 
 A seed write (opcode 4) sets S[64w+63:64w] from data for word w = 0 to 4,
 S[350:320] from data[30:0] for word 5, and D from data[46:0] for word 6. A
-cache write stores the entry with bits [63:56] at 0 and leaves the install
-counter alone. A membership write always starts a rebuild, even with an
-unchanged mask, and its reply comes once the rebuild has started, not when
-it completes.
+cache write stores entry bits [55:0], and bits [63:56] read as 0. It leaves
+the install counter alone. A membership write always starts a rebuild, even
+with an unchanged mask, and its reply comes once the rebuild has started, not
+when it completes. A refused card-parameter write (error 1) starts no
+rebuild.
 
 Configuration writes must not leave two valid ways of one set with the same
 signature. The outcome of a lookup in such a set is not specified.
@@ -755,10 +780,28 @@ Serialization
 -------------
 
 A configuration operation is serializing. It waits at issue until every
-earlier operation has retired and the write queue is empty, then takes
-effect and returns its reply in order. The descriptors behind it wait at the
-input until it has taken effect. Every earlier descriptor therefore sees the
-state before it, and every later descriptor sees the state after it.
+earlier operation has retired and the write queue is empty, then takes effect
+and returns its reply in order. The descriptors behind it wait at the input
+until its reply is ready. Every earlier descriptor therefore sees the state
+before it, and every later descriptor sees the state after it.
+
+The clk cycles from the cycle in which an operation takes effect to the
+cycle in which its reply is ready are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Opcode
+     - Cycles after taking effect
+   * - 3 to 6, 8, unknown
+     - 0
+   * - 1, 2
+     - 1
+   * - 7
+     - 3
+   * - 7, a shadow read that meets a row write of the rebuild
+     - 4
 
 Status registers
 ================
@@ -787,7 +830,8 @@ bits wide and wrap. The registers are listed below, and bits not listed read
    * - 5
      - Owner changes dropped as not newer
    * - 6
-     - Unknown backplane messages discarded
+     - Unknown backplane messages discarded, not counting those discarded
+       during a core reset and its clear
    * - 7
      - Clk cycles of the last completed rebuild
 
@@ -796,17 +840,26 @@ Latency and throughput
 
 The latency of a descriptor is the number of clk cycles from the edge at
 which it is accepted to the first edge at which its verdict_valid is seen
-high. It is 7 cycles without contention. Every cycle in which the pipeline
-before issue holds adds one cycle. The pipeline holds while a change
-operation takes the issue slot, while a packet waits for a change of its
-flow, while a configuration operation is in the unit, and while the verdict
-queue (8 entries) or the write queue (8 entries) has no slot to reserve.
+high. It is 7 cycles for a descriptor that finds the input's skid buffer
+empty and meets no hold. Every cycle in which the pipeline before issue
+holds adds one cycle. The pipeline holds while a change operation takes the
+issue slot, while a packet waits for a change of its flow, while a
+configuration operation is in the unit, and while the verdict queue (8
+entries) or the write queue (8 entries) has no slot to reserve.
 
-Latency is measured on packets during which verdict_ready stays 1, no
-configuration descriptor is in the unit and no owner change lies between its
-transfer on bp_rx and its acknowledgement. For every such packet the latency
-is at most 10 cycles. Configuration replies have no latency bound of their
-own.
+After a hold, one descriptor stays in the skid buffer for as long as a
+descriptor is accepted in every cycle, and each descriptor accepted in that
+time has a latency of 8 cycles. The first cycle without a transfer on the
+descriptor link empties the skid buffer, and the latency returns to 7.
+
+The latency bound applies to every packet during which verdict_ready stays 1,
+no configuration descriptor is in the unit, no owner change lies between its
+transfer on bp_rx and its acknowledgement, and the pipeline does not hold for
+want of a write-queue slot. For every such packet the latency is at most 10
+cycles. Write-queue holds come only from writes in quick succession, such as
+new flows offered in consecutive cycles, and the latency of the packets behind
+them is not bounded by this rule. Configuration replies have no latency bound
+of their own.
 
 The throughput figures are listed below, each with verdict_ready held at 1.
 
@@ -881,8 +934,10 @@ On the backplane side, the receiver's entries are taken and discarded from
 the assertion until the clear ends, and each returns its credit. Changes in
 the tracker are lost with their acknowledgements. Discarded messages of
 unknown type are not counted. Messages already in the transmit FIFO are
-still sent, and acknowledgements still waiting in tracker entries are lost. When the
-clear ends, the resync message is queued.
+still sent. The transmit FIFO takes no acknowledgement from clk edge 3 (4)
+of the assertion until the resync has been queued, so acknowledgements still
+waiting in tracker entries are lost. When the clear ends, the resync message
+is queued.
 
 Link reset
 ----------
@@ -906,7 +961,7 @@ verdicts continue throughout. The timing is listed below.
      - 2 (3)
    * - Last edge at which bp_tx_valid can be 1 (assertion)
      - 3 (4)
-   * - First edge at which a bp_tx_credit pulse is counted (release)
+   * - First edge at which a bp_tx_credit pulse is sampled (release)
      - 5 (6)
    * - First of the 8 credit pulses on bp_rx_credit (release)
      - 37 (38)
@@ -914,19 +969,25 @@ verdicts continue throughout. The timing is listed below.
      - 44 (45)
 
 The receiver waits 32 bp_clk cycles after the release of its internal reset,
-then returns its 8 credits in 8 consecutive cycles. This wait is longer than
-the skew allowed between the two ends, so neither end returns credits to the
-other while the other is still in reset. The unit sends nothing until the far
-end's credits arrive.
+with bp_rx_credit at 0, then returns its 8 credits in 8 consecutive cycles.
+This wait is longer than the skew allowed between the two ends, so neither end
+returns credits to the other while the other is still in reset. The unit sends
+nothing until the far end's credits arrive.
 
-Every change received before the link reset is either taken into the tracker,
-applied and acknowledged, or lost without an acknowledgement. Which of these
-happens to a change still in the receiver when the port edge comes is free,
-because it depends on the synchronizers. Acknowledgements in the transmit
-FIFO at the assertion may be sent up to edge 3 (4) or lost. No message is
-taken or sent twice. After the link reset the far end resends every change
-that it has not seen acknowledged, and a resent change that was already
-applied is dropped as not newer and acknowledged with applied = 0.
+Every change received before the link reset has one of the three outcomes
+below.
+
+1. It is taken into the tracker, applied and acknowledged.
+2. It is lost in the receiver without being applied or acknowledged.
+3. It is applied, and its acknowledgement is lost in the transmit FIFO.
+
+Which of the first two happens to a change still in the receiver when the
+port edge comes is free, because it depends on the synchronizers.
+Acknowledgements in the transmit FIFO at the assertion may be sent up to edge
+3 (4) or lost. No message is taken or sent twice. After the link reset the far
+end resends every change that it has not seen acknowledged. A resent change
+that was already applied is dropped as not newer and acknowledged with
+applied = 0, as long as its flow's entry has not been evicted since.
 
 Outcomes where requests meet
 ============================
@@ -995,22 +1056,27 @@ earlier descriptor.
 Configuration against owner changes
 -----------------------------------
 
-The order of a configuration operation and an owner change that has not
-been acknowledged is free. Each is applied whole, so a cache read returns
-the entry either before or after the change, and a status read counts the
-change or does not. A change acknowledged before a configuration descriptor
-is accepted is seen by it.
+No owner change is applied from the cycle after a configuration descriptor
+passes P3 until its reply is ready. Changes applied before then stand before
+the configuration operation in the serial order, and all others after it.
+Changes are still taken from the receiver in that time, up to the number of
+tracker entries. At the ports, the order of a configuration operation and an
+owner change that has not been acknowledged is free. Each is applied whole, so
+a cache read returns the entry either before or after the change, and a status
+read counts the change or does not. A change acknowledged before a
+configuration descriptor is accepted is seen by it, and a change transferred
+on bp_rx after the configuration's verdict has been transferred is not.
 
 Rebuild against lookups
 -----------------------
 
-Lookups use the active table throughout a rebuild. The select bit changes
-between two issue cycles, so each packet takes its director slot and its
-members mask M from one table. Packets that miss see the old table up to one
-point in descriptor order and the new table after it. Every descriptor
-accepted after a status read that shows the new table epoch sees the new
-table. When M changes at the swap, hits on entries whose owner left the
-membership become stale hits.
+Lookups use the active table throughout a rebuild. The select bit may change
+at any clk edge, and each packet takes its director slot and its members mask
+M from the table that was active when it issued. Packets that miss see the old
+table up to one point in descriptor order and the new table after it. Every
+descriptor accepted after a status read that shows the new table epoch sees
+the new table. When M changes at the swap, hits on entries whose owner left
+the membership become stale hits.
 
 Rebuild against configuration
 -----------------------------
@@ -1020,8 +1086,9 @@ invalidation of the shadow table, with the membership last written. The
 table epoch increments once, when the restarted rebuild completes. A read of
 the active table during a rebuild returns the active table. A shadow read
 during a rebuild pauses the engine for that read. Its result is free among
-the slot's value before the rebuild, invalid, and its final value, according
-to the engine's progress. The pause counts in status register 7. After the
+the value that the shadow slot held when the rebuild started or last
+restarted, invalid, and the slot's final value, according to the engine's
+progress. The pause counts in status register 7. After the
 rebuild completes, the shadow table holds the previously active table.
 
 Core reset alone in mid-traffic
@@ -1031,14 +1098,14 @@ The descriptors lost, the verdict lost and the timing are those of section
 `Core reset`_. No verdict after the reset comes from a descriptor accepted
 before it, even with verdict_ready at 0 and the pipeline full at the
 assertion. The link keeps running, the credit count of the far end is never
-exceeded, and every change that the far end sends up to the end of the clear
-is discarded without acknowledgement. Whether a change that reaches the
-receiver within a few cycles of the end of the clear is discarded or taken
-is free, because the end of the clear crosses into the receiver through a
-synchronizer. The first access after the reset is
-the descriptor accepted at edge 261 (262), which behaves as in a unit that
-was never used. The first change taken after the clear is applied normally,
-before or after the resync has been sent.
+exceeded, and every change in the receiver at the assertion or sent by the far
+end after it is discarded without acknowledgement until the clear ends.
+Whether a change that reaches the receiver within a few cycles of the end of
+the clear is discarded or taken is free, because the message crosses into the
+core clock domain through synchronizers. The first access after the reset is
+the descriptor accepted at edge 261 (262), which behaves as in a unit that was
+never used. The first change taken after the clear is applied normally, before
+or after the resync has been sent.
 
 Link reset alone in mid-traffic
 -------------------------------
@@ -1055,8 +1122,10 @@ Both resets together
 --------------------
 
 When both resets are asserted, each acts as given for it. The resync is
-queued when the clear ends and leaves once the transmit link has credits,
-whichever reset ends first.
+queued when the clear ends, or when the link reset ends if that is later,
+and leaves once the transmit link has credits. A link reset asserted after
+the resync has been queued and before it has been sent loses it, as given
+in section `Resync`_.
 
 Modes
 =====
