@@ -10,14 +10,13 @@ Design
 The flow owner and director unit (FDU) sits in each packet pipeline of a
 clustered-firewall line card. It takes parsed descriptors from the parser on
 its west edge, decides which card of the cluster owns each flow, and hands a
-128-bit verdict to the session engine on its east edge. Owner-change
-messages arrive over the backplane on its north edge, and their
-acknowledgements leave there. Clocks, resets and scan enter on the south
-edge. The block is implemented flat in ASAP7 as one sign-off level named
-``fdu`` with top module ``fdu``, at 1.1 GHz, with about 50,000 standard cells
-and 10 SRAM macros. Its ports, formats and behaviour are specified in the
-interface specification, and this document gives the implementation that
-meets it.
+128-bit verdict to the session engine on its east edge. Owner-change messages
+arrive over the backplane on its north edge, and their acknowledgements leave
+there. Clocks, resets and scan enter on the south edge. The block is
+implemented flat in ASAP7 as one sign-off level named ``fdu`` with top module
+``fdu``, at 1.1 GHz, with about 50,000 standard cells planned and 10 SRAM
+macros. Its ports, formats and behaviour are specified in the interface
+specification, and this document gives the implementation that meets it.
 
 A descriptor passes the input stage, which puts the key in canonical order,
 and the hash unit, which forms the 32-bit signature and the 16-bit director
@@ -74,103 +73,277 @@ the registered stall. The write queue and the verdict queue have 8 entries
 each. A queued write goes to its bank in any cycle in which that bank is not
 being read.
 
-Units
-=====
-
-Planned sizes
--------------
-
-The units and their planning sizes are listed below. The core units (cache
-channels, write queue, ordering, control) are split into modules by the
-core's author. Hold buffers at the macro inputs, about 1,600 inputs with up
-to five buffers each, come on top after placement.
+After a stall the skid buffer keeps one descriptor for as long as a
+descriptor arrives in every cycle, so the latency of those descriptors is 8
+cycles until the first cycle without an arrival. The latency figures of the
+workload run are listed below (bench, RTL run).
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 26 50 12
+   :widths: 50 50
+
+   * - Latency
+     - Timed packets
+   * - 7 cycles
+     - 1,320
+   * - 8 cycles
+     - 1,440
+
+A write-queue hold adds its cycles like any other stall. A run of new flows
+in consecutive cycles can hold the pipeline long enough to exceed 10 cycles,
+so the interface specification leaves write-queue holds out of the latency
+bound.
+
+Micro-architecture
+==================
+
+Front end
+---------
+
+The top gives the input unit desc_valid AND desc_ready, so the unit takes
+only transfers and nothing during a reset or the clear, while its own
+registered ready may still be high. An empty P0 takes an arriving descriptor
+during a stall too, and only the move to P1 waits for the stall to end. The
+input unit holds four 384-bit ranks (two skid entries, P0 and P1).
+
+Once a configuration descriptor has moved from P0 to P1, P0 passes nothing
+further until config_done. config_done only clears a register, so the
+descriptor behind a configuration leaves P0 one cycle after the pulse. Seed
+writes take effect no later than the config_done cycle, so that descriptor is
+hashed with the new seeds.
+
+Core
+----
+
+A packet held at P4 by its match vector waits until each change in it has
+been applied, which for this hold means that the change operation has issued
+at P4. The held packet issues in the next cycle at the earliest and sees the
+change through the P6 correction. A change issues only when the write queue
+has room counting the operations at P5 and P6.
+
+A counter counts the cycles that the oldest ready change waits. When it
+reaches 15 without an issue, the stall frees the next slot for the change. A
+forced slot never holds a configuration descriptor in P3, because a
+configuration there blocks changes anyway.
+
+A configuration operation issues only in a cycle in which nothing else
+issues and P5, P6 and the write queue are empty. Cache reads and writes act
+at its P6. Changes are blocked from the cycle in which it reaches the P3
+register until its reply. config_done pulses when the reply enters the
+verdict queue, which for opcodes 1, 2 and 7 waits for the director's
+completion.
+
+The write queue drains one write per cycle. The next write is staged one
+cycle ahead in a register, so the macros take row and data straight from
+flip-flops and only the write enables wait for the cycle's read. Writes to
+one row coalesce in one slot. The reserved bits [63:56] of every entry are
+forced to 0 after the bank correction, so neither the set registers, the
+write-queue slots nor the staged write hold them.
+
+A stale way rewritten by a miss keeps its age, leaves the install counter
+alone and is not a moved eviction. The tracker takes the P6 result a cycle
+late, so an acknowledgement leaves one cycle after its change's decision. The
+status counters also count a cycle late and carry byte by byte. A status read
+comes at least four cycles after the last operation before it, so neither
+delay shows at the ports.
+
+Director
+--------
+
+The rebuild engine examines two candidates of one card per cycle in a
+three-register pipeline. The first register holds the pair whose occupancy
+rows are read, the second the pair being decided, and the third the claimed
+slot's row with its new word. Claims pass through a 4-entry queue of shadow
+row read-modify-writes, each a read cycle followed by a write cycle. After a
+core reset the director writes both tables invalid within the first 64
+cycles of the clear.
+
+The director index is formed at P4 as dh * 2039 = (dh << 11) - (dh << 3) -
+dh, of which bits [26:16] are the slot. The active membership is registered
+alongside the entry read, so that each lookup's entry and members come from
+the table addressed at its P4, and the select bit may change at any edge.
+
+Director configuration writes (opcodes 1 and 2) complete one cycle after
+they take effect. A director read (opcode 7) takes three cycles, or four when
+a shadow row write of the rebuild is due. A refused parameter write starts
+nothing, and an accepted one restarts the rebuild even for a card that is
+not a member. The busy bit of status register 0 is 1 from the cycle after
+the starting write until the swap. Status register 7 is a 32-bit count from
+the cycle in which that write takes effect to the edge at which the select
+bit changes, and it includes the cycles in which shadow reads paused the
+engine. Slots 2039 to 2047 read 0. A shadow read during a rebuild may return
+the slot's old value, invalid, or its final value.
+
+The rebuild times of the rebuild run are listed below (bench, RTL run).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Membership
+     - Candidates
+     - Cycles
+   * - 32 cards, equal parameters
+     - 64,752
+     - 34,484
+   * - 32 cards, random parameters
+     - 13,158
+     - 9,405
+   * - 31 cards, restarted by a parameter write
+     - 12,736
+     - 9,200
+   * - No cards
+     - 0
+     - 67
+
+Backplane
+---------
+
+The receive FIFO stores 69 bits of each message (type, tag, epoch, owner and
+signature) and hands them to a head register in the clk domain, where the
+type is decoded. A credit returns when its entry leaves the FIFO storage for
+the head register, before the tracker takes the change. Only bits [127:120]
+decide the type, and the reserved bits of an owner change are not checked.
+The received bits [119:80], [63:48] and [39:37] are never read. Of the sent
+message, bits [127:121], [119:80], [63:49] and [39:37] are constant, bit 121
+being 1 for both types sent (8'h02 and 8'h03). The sign-off configuration
+lists these bits for the structure check.
+
+The receiver counts 32 bp_clk cycles from its synchronized release, then
+returns its 8 credits on consecutive cycles. bp_tx_credit is registered at
+the port, so each credit counts one cycle later. The write side of the
+receive FIFO has no overflow guard, because the link rule forbids a message
+without a credit. Unknown messages discarded during a core reset and its
+clear are not counted in status register 6.
+
+A resync flag is set by the core reset and queues the resync once the
+discard ends and the link reset is released. A link reset after the resync
+has been queued and before it leaves loses it, because the transmit FIFO is
+emptied. The transmit FIFO refuses acknowledgements while the core reset is
+asserted. A change can be applied with its acknowledgement lost in the
+transmit FIFO by a link reset. The far end resends it after the link reset,
+and the resent change is dropped as not newer and acknowledged with
+applied = 0.
+
+Units
+=====
+
+Cells by unit
+-------------
+
+The units are listed below with their planned cells and the cells of the
+first synthesis, at tracker depth 32. Hold buffers at the macro inputs, about
+1,600 inputs with up to five buffers each, come on top after placement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 11 24 37 14 14
 
    * - Unit
      - Modules
      - Function
-     - Cells
+     - Planned
+     - First synthesis
    * - Input
      - fdu_input
      - Skid buffer, canonical endpoint order, descriptor kind
      - 2,500
+     - 4,817
    * - Hash
-     - fdu_hash
+     - fdu_hash, fdu_hash_seeds
      - Keyed Toeplitz 320 to 32 bits (signature), keyed Toeplitz 32 to 16
        bits (director hash), seed registers
      - 22,000
+     - 19,813
    * - Cache
-     - core
+     - fdu_cache_bank (four), fdu_write_queue
      - Four bank channels with set registers and compare, write queue,
        forwarding
      - 6,000
+     - 6,706
    * - Director
-     - fdu_director, fdu_rebuild
+     - fdu_director, fdu_rebuild, fdu_rebuild_occupancy
      - Active and shadow read, rebuild engine with a 2,048-bit occupancy
        register and two read ports
      - 11,000
+     - 9,216
    * - Ordering
-     - core
-     - Tracker (depth 32), change operations, acknowledgements
+     - fdu_tracker
+     - Tracker, change operations, acknowledgements
      - 5,000
+     - 4,337
    * - Backplane
      - fdu_backplane, fdu_async_fifo
      - Two asynchronous FIFOs of 8 entries, credits, message codec
      - 3,500
+     - 3,175
    * - Control
-     - core
-     - Configuration, decision, verdict queue, reset clear
+     - fdu_issue, fdu_decide, fdu_verdict_queue, fdu_config, fdu_status,
+       fdu_clear, fdu_reset_sync, top level
+     - Issue, decision, verdict queue, configuration, status, reset clear,
+       reset synchronizers
      - 2,500
+     - 8,413
    * - Total
      -
      -
      - 52,500
+     - 56,477
 
-Cells at the first synthesis
-----------------------------
-
-The cells of each unit at the first synthesis are recorded below, together
-with the tracker depth that the count sets. The rows are kept as a set and
-are updated once that synthesis has run.
+The input unit is above its plan because of its four 384-bit ranks. The
+control unit is above its plan because of the verdict queue and the logic
+that synthesis merged into the top level. The modules of the cache,
+ordering and control units at the first synthesis are listed below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 50 50
 
-   * - Unit
+   * - Module
      - Cells at the first synthesis
-   * - Input
-     - to be measured at the first synthesis
-   * - Hash
-     - to be measured at the first synthesis
-   * - Cache
-     - to be measured at the first synthesis
-   * - Director
-     - to be measured at the first synthesis
-   * - Ordering
-     - to be measured at the first synthesis
-   * - Backplane
-     - to be measured at the first synthesis
-   * - Control
-     - to be measured at the first synthesis
-   * - Total
-     - to be measured at the first synthesis
-   * - TRACKER_DEPTH chosen
-     - to be set from the first synthesis
+   * - fdu_tracker, depth 32
+     - 4,337
+   * - Logic merged into the top level
+     - 4,562
+   * - fdu_write_queue
+     - 2,510
+   * - fdu_verdict_queue
+     - 2,311
+   * - fdu_cache_bank, banks 0 to 3
+     - 1,046, 1,050, 1,054, 1,046
+   * - fdu_status
+     - 524
+   * - fdu_decide
+     - 427
+   * - fdu_config
+     - 290
+   * - fdu_issue
+     - 233
+   * - fdu_clear
+     - 45
+   * - fdu_reset_sync, three instances
+     - 7 each
 
 Tracker depth
 -------------
 
 The tracker depth TRACKER_DEPTH is the sizing parameter of the design. It
-may take any value from 16 to 48 and is 32 at the start. After the first
-synthesis it is set to the value that brings the total nearest 50,000 cells.
-The ordering unit's 5,000 planned cells at depth 32 bound the cost of one
-entry at about 156 cells, so the total moves by at most about 2,500 cells
-between depths 16 and 32 and by as much again between 32 and 48. The depth
-also bounds how many owner changes can be outstanding before lookups stall.
+may take any value from 16 to 48, and the tracker is the only unit whose size
+it sets. The first synthesis at depth 32 gave 56,477 cells, above the 50,000
+that the plan aims for, so the depth is set to 16, which comes nearest
+50,000. The depth also bounds how many owner changes can be outstanding
+before lookups stall. The totals are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Synthesis
+     - Cells
+   * - First synthesis, depth 32
+     - 56,477
+   * - Second synthesis, depth 16
+     - XXXXX
 
 Memories
 ========
@@ -239,8 +412,9 @@ The two clocks are listed below. They are asynchronous to each other.
        credit logic
 
 Each FIFO crosses with Gray-coded pointers through two-stage synchronizers
-(fdu_sync_bit). The crossings are bounded by maximum-delay constraints with
-the hold check removed, and the bound is set with the constraints.
+(fdu_sync_bit). The crossings are bounded by maximum-delay constraints that
+ignore clock latency, 909 ps in func and 10 ns in shift, with the hold check
+removed.
 
 Resets
 ------
@@ -274,12 +448,22 @@ reset. The three instances are listed below.
      - clk
      - Core side of both FIFOs, unknown-message counter
 
+The test-mode bypass of each synchronizer is built from two kit cells
+instantiated by name, an INVx1 and an AO22x1 of the RVT library, so that
+test_mode cuts the port's path in a gate of its own. Synthesis had folded the
+bypass multiplexer into a gate with a redundant term, and in the netlist of
+the first synthesis the raw reset reached about 4,200 registers structurally
+with test_mode at 0.
+
 Every clock-gate enable is forced on while its domain is in reset, so that
-stalled stages still take their reset. desc_ready is the registered ready
-ANDed with the core reset and the clear, and bp_rx_credit is its register
-ANDed with the link reset, so that no transfer completes on the edge at which
-a reset takes effect. The reset and clear behaviour at the ports is given in
-the interface specification, section Resets and the clear sequence.
+stalled stages still take their reset. The 16 clock gates of the FIFO
+entries are the exception. Their entries hold no reset state, and forcing
+them on would overwrite a word that the other side may still read as the
+link reset arrives. desc_ready is the registered ready ANDed with the core
+reset and the clear, and bp_rx_credit is its register ANDed with the link
+reset, so that no transfer completes on the edge at which a reset takes
+effect. The reset and clear behaviour at the ports is given in the interface
+specification, section Resets and the clear sequence.
 
 Modes
 -----
@@ -309,10 +493,28 @@ Test
 
 Full scan uses 16 chains, balanced within each clock domain and never mixing
 clk and bp_clk. The chains are stitched by location after the first global
-placement. No chain ends on a synchronizer's first stage. How many of the 16
-chains each domain takes follows from the flip-flop counts of the first
-synthesis, and the bp_clk domain takes at least one. scan_out is tied to 0
-in the RTL, and scan insertion connects the chains to the ports.
+placement, each domain's chains as strips from west to east. A
+synchronizer's first stage travels with its second, so no chain ends on it.
+The first stages of the reset synchronizers keep their asynchronous
+flip-flops and stay out of the chains. scan_out is tied to 0 in the RTL, and
+scan insertion connects the chains to the ports.
+
+The split of the chains follows the flip-flop counts and is listed below,
+with the counts of the placement run of the trial netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 20 56
+
+   * - Chains
+     - Clock
+     - Flip-flops per chain
+   * - 0 to 14
+     - clk
+     - 887 or 888
+   * - 15
+     - bp_clk
+     - 665
 
 Clock gates are ICGx*_ASAP7_75t_R cells behind fdu_clock_gate, with their
 test enable tied to scan_en. In test mode the macros' chip enables are held
@@ -350,53 +552,66 @@ Its target is 48%, so the core area is the final instance area divided by
      - 10
      - 14,348.0
 
-Taps at the kit's 25 um spacing, in about 580 rows, add at most about 9,000
-cells of 0.029 um2, under 1% of the core area. They are counted in the
-utilization.
+Taps at the kit's 25 um spacing, in 586 rows of the trial outline, take
+207.5 um2 in the placement run of the trial netlist, under 1% of the core
+area. They are counted in the utilization.
 
 Outline
 -------
 
 The core is a rectangle of about 2.14:1, so that after the east cut the
-reduced outline is about 1.87:1 and both lie within 7% of 2:1. The outline
-follows from the cell area, which the plan puts at 10,000 to 12,000 um2.
-The derived sizes are listed below.
+reduced outline is about 1.87:1 and both lie within 7% of 2:1. The core area
+is derived from the cell area of a synthesis, with the scan flip-flops swapped
+in and an allowance of 11.5% for the growth to the routed layout. Of that
+allowance placement uses 4.4%, and the rest is kept for the clock tree, the
+hold buffers at the macro inputs and repair. The derivation from the first
+synthesis is listed below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 22 22 22
+   :widths: 60 40
 
-   * - Cell area (um2)
-     - 10,000
-     - 11,000
-     - 12,000
-   * - Core area at 48% (um2)
-     - 50,725
-     - 52,808
-     - 54,892
-   * - Core at 2.14:1 (um)
-     - 329.5 x 154.0
-     - 336.2 x 157.1
-     - 342.7 x 160.2
-   * - Reduced core at 55% (um)
-     - 287.5 x 154.0
-     - 293.4 x 157.1
-     - 299.1 x 160.2
-   * - East cut (um)
-     - 41.9
-     - 42.8
-     - 43.6
-   * - Rows left east of the macros after the cut (um)
-     - 20.1
-     - 19.2
-     - 18.4
+   * - Item
+     - Area (um2)
+   * - Cells as synthesized
+     - 9,015
+   * - With the scan flip-flops swapped in
+     - 10,010
+   * - With the allowance of 11.5%
+     - 11,160
+   * - Taps and macros
+     - 14,556
+   * - Core at 48% utilization
+     - 53,575
+
+At 2.14:1 that area is 338.6 x 158.2 um, which the site and row grid make a
+core of 338.472 x 158.22 um (6,268 sites, 586 rows), with a die margin of
+1.08 um. This is the outline of the trial netlist. The outline for the depth
+chosen is derived again by the same rule from the second synthesis. The
+figures of the trial outline are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Trial outline
+   * - Core
+     - 338.472 x 158.22 um, 2.139:1
+   * - Reduced core at 55%
+     - 295.49 x 158.22 um, 1.868:1
+   * - East cut
+     - 42.99 um
+   * - Rows east of the bank row
+     - 70.71 um
+   * - Rows east of the bank row after the cut
+     - 27.73 um
+   * - Last place for a north or south pin
+     - 285.49 um east of the west core edge
 
 The cut keeps the height and scales the width by 48/55, which removes 12.7%
-of it and gives the reduced aspect ratio 2.14 x 48/55 = 1.87. The bank row
-and the east keep-out set a lower bound of 62 + 205.76 + 62 = 329.8 um on
-the core width, so at the smallest cell area the width is held at 329.8 um
-and utilization falls just below 48%. The final outline is set from the
-area of the first placed netlist.
+of it. The bank row and the east keep-out set a lower bound of 62 + 205.76 +
+62 = 329.8 um on the core width.
 
 Macro placement
 ---------------
@@ -404,8 +619,10 @@ Macro placement
 Macros stay in orientation R0 or MY, so their M4 pins on the long edge face a
 logic channel. Each bank is a facing pair (MY macro, channel, R0 macro). The
 compare, set, address and write-data registers of the bank and the hold
-buffers of its macro inputs sit in its channel. The placement figures are
-listed below.
+buffers of its macro inputs sit in its channel. A placement region over the
+14 um of rows in each channel holds the cells of that bank's module
+(u_bank0 to u_bank3), and other cells may share it. The placement figures
+are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -425,9 +642,10 @@ listed below.
    * - Director pair width
      - 33.25 + 18 + 33.25 = 84.5 um, 46.8 um high
    * - Director pair position
-     - Flush with the north core edge above banks 0 and 1
+     - Above banks 0 and 1, from 62 um to 146.5 um east of the west core
+       edge, one 48 nm track below the north core edge
    * - Band between bank row and director pair
-     - 23.2 to 29.4 um high, for the three outlines above
+     - 27.37 um high in the trial outline
    * - East keep-out
      - No macro within 62 um of the east core edge
 
@@ -441,11 +659,15 @@ east. The read set, 256 bits, travels from the four bank channels to the
 decision logic in the band north of the bank row, which is the densest
 crossing of the floor.
 
+Legalization moves repair buffers out of the bank channels, so the worst
+paths are repaired once more on the legal placement.
+
 Pins
 ----
 
-The pins of each edge are listed below with the edge length they need. M4
-and M5 both have a 48 nm track pitch, so every edge has ample tracks.
+The pins of each edge are listed below. West and east pins lie on M4, and
+north and south pins on M5. Both layers have a 48 nm track pitch, so every
+edge has ample tracks.
 
 .. list-table::
    :header-rows: 1
@@ -467,36 +689,62 @@ and M5 both have a 48 nm track pitch, so every edge has ample tracks.
      - bp_rx_valid, bp_rx_data, bp_rx_credit, bp_tx_valid, bp_tx_data,
        bp_tx_credit
      - 260
-     - Above the FIFOs, east of the director pair
+     - From 2 um east of the director pair to 10 um west of the reduced
+       east edge, above the FIFOs
    * - South
      - clk, bp_clk, rst_n, bp_rst_n, scan_en, test_mode, scan_in,
        scan_out
      - 38
-     - West of the bank row, which is flush with the south edge
+     - All west of the bank row, from 2 um to 60 um east of the west core
+       edge
 
 Every north and south pin lies at least 10 um west of the reduced outline's
-east edge, so that it keeps its coordinates at the cut. For the three
-outlines above, that edge lies at 287.5, 293.4 and 299.1 um, which puts the
-last north pin at 277.5, 283.4 and 289.1 um at most.
+east edge, so that it keeps its coordinates at the cut.
 
 Layers
 ------
 
-Signals route on M1 to M7. M8 and M9 carry power only, and the block's power
-pins are on M9.
+Signals route on M2 to M7 and clocks on M4 to M7. M1 holds the cell pins and
+the rails. M8 and M9 carry power only, and the block's power pins are on M9.
+
+Placed design
+-------------
+
+The figures of the placement run of the trial netlist are listed below. The
+timing is that of the slow corner in func, with ideal clocks and placement
+parasitics.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - Placement run of the trial netlist
+   * - Cells
+     - 61,012, 10,526.5 um2
+   * - Utilization
+     - 46.84%
+   * - Setup WNS
+     - +71.5 ps
+   * - Setup TNS
+     - 0 ps
+   * - SLVT cells
+     - 2.6%
+   * - Global route
+     - No overflow, 12.5% of tracks used
 
 Outline reduction
 =================
 
-After the base closes, an east strip is cut so that utilization rises from
-48% to 55% with the base's cell area. The core width shrinks by 12.7%,
-about 43 um for a core 336 um wide. The scan-inserted netlist is frozen.
-Placement, clock tree, routing, sizing and buffering may change. West, north
-and south pins keep their coordinates, and east pins move with the edge in
-the same order. The 62 um keep-out leaves at least 18 um of rows beside the
-macros after the cut. The reduced layout is a variant ``reduced`` of the
-same sign-off configuration with a frozen table, and it is proved equivalent
-to the frozen netlist.
+After the base closes, an east strip is cut so that utilization rises from 48%
+to 55% with the base's cell area. The core width shrinks by 12.7%, 42.99 um
+for the trial outline. The scan-inserted netlist is frozen. Placement, clock
+tree, routing, sizing and buffering may change. West, north and south pins
+keep their coordinates, and east pins move with the edge in the same order.
+The rows east of the bank row, 70.71 um wide in the trial outline, keep 27.73
+um after the cut. The reduced layout is a variant ``reduced`` of the same
+sign-off configuration with a frozen table, and it is proved equivalent to the
+frozen netlist.
 
 Timing budgets
 ==============
@@ -584,6 +832,37 @@ Every port path therefore starts or ends at a register at its edge, with at
 most an AND gate (desc_ready, bp_rx_credit) or a short enable (verdict_ready
 at the verdict queue head) between.
 
+Test and reset ports
+--------------------
+
+The constraints of the scan, test and reset ports and of the crossings are
+listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Ports or paths
+     - func
+     - shift
+   * - scan_in, scan_out
+     - 300 ps external delay against the chain's clock (clk for chains 0 to
+       14, bp_clk for chain 15)
+     - 2 ns
+   * - scan_en, test_mode
+     - Held at 0, 300 ps external delay against clk
+     - Held at 1, 2 ns
+   * - rst_n, bp_rst_n
+     - 0 ps input delay, bounded to 909 ps by a maximum delay that ignores
+       clock latency, no hold check
+     - 2 ns, timed as inputs
+   * - Other ports
+     - The budgets above
+     - 2 ns
+   * - clk to bp_clk and back
+     - 909 ps maximum delay, no hold check
+     - 10 ns maximum delay, no hold check
+
 Macro paths
 -----------
 
@@ -613,14 +892,47 @@ Power grid and IR drop
 
 The grid has M1 and M2 rails, M5 straps that also land on the macros' M4 pins,
 and straps on M6 to M9. M8 and M9 carry power only, and the block's power pins
-are on M9. The strap widths and pitches are set with the grid script once
-the IR analysis of the first placed design is available.
+are on M9. The rails and straps are listed below. The M5 straps keep 0.6 um
+clear of the macros' pin ends, so that each crossing over a macro gets a
+whole via.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Layer
+     - Width (um)
+     - Pitch (um)
+     - Use
+   * - M1, M2
+     - 0.018
+     - 0.54
+     - Rails along the rows
+   * - M5
+     - 0.12
+     - 5.4
+     - Straps, macro pins
+   * - M6
+     - 0.288
+     - 5.4
+     - Straps
+   * - M7
+     - 0.544
+     - 10.8
+     - Straps
+   * - M8, M9
+     - 1.6
+     - 21.6
+     - Straps, power pins on M9
+
+No IR analysis has run on this grid yet.
 
 The static IR drop is at most 3% of the supply on each rail, which is 21 mV
 at the typical 0.7 V at which the drop is analysed. The drop of the block is
 measured from its M9 pins, and the chip-level grid from the bumps to those
 pins adds its own. The block's grid is therefore designed to half the limit,
-1.5% (10.5 mV) per rail, which leaves the other half to the chip level. The
+1.5% (10.5 mV) per rail, which leaves the other 1.5% to the chip grid above
+the block's M9 pins. The
 sign-off holds the block to the full 3%. The power figures for the analysis
 are listed below.
 
@@ -705,41 +1017,48 @@ most in the simulator.
    * - test=random +seed=2
      - The same with another seed
 
-The bench counts credits against the FIFO depth in every cycle and asserts
-that the write queue never overflows.
+The far-end model counts credits against the receiver depth in every cycle.
+The write queue, the verdict queue and the tracker carry assertions of their
+own, against overflow among others, which every bench run checks.
 
 Figures
 -------
 
 The bench prints the figures below as FIGURE lines, and the sign-off limits
-hold them as goals.
+hold them as goals. The last column gives the values of the bench, RTL run.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 14 42 16
+   :widths: 24 11 37 14 14
 
    * - FIGURE line
      - Run
      - Meaning
      - Bound
+     - Bench, RTL run
    * - peak_lookups_per_kcycle
      - workload
      - Verdicts per 1,000 cycles while a hit is offered in every cycle and
        verdict_ready is high
      - at least 1,000
+     - 1,000
    * - lookups_per_kcycle
      - workload
      - Verdicts per 1,000 cycles while a descriptor is offered in every
        cycle, one in eight of a new flow, with owner changes on the backplane
      - at least 541 (595 Mpps)
+     - 950
    * - latency_cycles
      - workload
-     - Largest acceptance-to-verdict count of packets that met no stall
+     - Largest acceptance-to-verdict count of packets that met no
+       contention
      - at most 10
+     - 8
    * - rebuild_cycles
      - rebuild
      - Longest rebuild with 32 members, equal permutations included
      - at most 40,000
+     - 34,484
 
 Rebuild bound
 -------------
@@ -752,7 +1071,9 @@ examines two candidates of one card per cycle, so a claim that takes k
 candidates takes k/2 cycles rounded up, and the 2,039 claims take at most
 (65,248 + 2,039) / 2 = 33,644 cycles. The shadow invalidation takes 64
 cycles, and the row writes of two macro cycles each overlap the probing, so
-the worst case stays below 38,000 cycles against the limit of 40,000.
+the worst case stays below 38,000 cycles against the limit of 40,000. The
+rebuild run measures 34,484 cycles for 32 cards with equal parameters
+(bench, RTL run).
 
 Other checks
 ------------
@@ -791,14 +1112,19 @@ The other checks are listed below.
 Open items
 ==========
 
-The items below are not yet decided. No synthesis, layout or bench run has
-been made, so every figure in this document is a planning figure.
+All twelve bench runs pass in the bench, RTL run. The flow has run from
+synthesis through detailed placement of the trial netlist, the floorplan
+check passes on its placed design, and the early sign-off passes its lock,
+placement, sdc, constrained and exceptions groups. The items below are still
+open.
 
-* Cells per unit and the tracker depth, from the first synthesis.
-* The final outline, from the area of the first placed netlist.
-* The split of the 16 scan chains between the two domains.
-* The director pair's exact position above banks 0 and 1, and the pin
-  layers.
-* The maximum-delay bound on the clock-domain crossings.
-* Strap widths and pitches of the grid, and the standard-cell power.
-* The sizes at which the two protocol models run, and what each leaves out.
+* The clock tree, with its insertion delay and skew.
+* Routing with the router, and utilization on the routed database.
+* Hold timing, and timing at the fast corner.
+* The IR drop of the grid, with the standard-cell power from the workload
+  run's activity.
+* Coverage and the mutant runs of the bench.
+* The gate-level runs on the synthesized and the final netlist, the scan
+  shift simulation and the four-state run.
+* The crossing and structure checks on the final netlist.
+* The outline reduction and its equivalence proof.
