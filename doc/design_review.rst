@@ -82,7 +82,7 @@ come first.
        Rows that narrow get no taps, so every channel row was untapped.
      - serious
      - Channels are 18 um wide and neighbouring banks abut back to back.
-     - The floorplan check, ``signoff run --early``
+     - The floorplan check, the early sign-off (``signoff run --early``)
    * - R8
      - A skip of 0 kept a card probing one taken slot, and an offset of 2,039
        or more claimed a slot that no lookup reads, so the rebuild never
@@ -121,13 +121,13 @@ come first.
        when the first was applied and missed the second.
      - minor
      - The packet waits until every entry of its match vector is applied.
-     - test=changes, the message model
+     - test=changes, the pipeline model
    * - R14
      - The scan ports had delays only in shift mode, so scan_out left
        unconstrained endpoints in functional mode.
      - minor
      - Every port is constrained in every mode.
-     - ``signoff run --early``, the flow's check for unconstrained endpoints
+     - The early sign-off, the flow's check for unconstrained endpoints
    * - R15
      - The unit table summed to 56,000 cells, so the sizing rule always
        chose depth 16, and two units were counted short.
@@ -205,7 +205,7 @@ specification.
      - yes
      - Two plain stages follow the synchronizer, so every internal reset
        asserts and releases on a clock edge of its domain.
-     - test=core_reset, and the reset synchronizer's structure
+     - test=core_reset, the structure check
    * - 5
      - A core reset loses the changes held in the tracker and their
        acknowledgements, and the far end never learns of them. Changes that
@@ -228,6 +228,81 @@ specification.
 Status
 ======
 
-The covering runs and checks are planned with the testbench and the flow.
-None of them has run at the time of writing, so no finding is yet shown
-closed by its run.
+The status of each covering run is listed below. All twelve bench runs
+(test=workload, test=rebuild, test=core_reset, test=link_reset,
+test=one_bank, test=no_director, test=changes, test=moved, test=config,
+test=stale, test=random +seed=1 and test=random +seed=2) pass in the bench,
+RTL run, with the project's macro models and with the assertions of the RTL
+checked in every run. The floorplan check passes on the placed design of the
+trial netlist. The early sign-off (``signoff run --early``) gives PARTIAL,
+with its lock, placement, sdc, constrained and exceptions groups passing and
+every other group not run. The runs of the two protocol models are reported
+in Protocol model results and are not judged here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Finding
+     - Status
+   * - R1
+     - test=core_reset and test=link_reset pass
+   * - R2
+     - test=one_bank passes, and the write-queue overflow assertion holds in
+       every bench run
+   * - R3
+     - test=core_reset passes
+   * - R4
+     - test=no_director passes
+   * - R5
+     - test=workload and test=changes pass. The longest acknowledgement in
+       test=workload takes 42 cycles against the bound of 200 (bench, RTL
+       run)
+   * - R6
+     - test=moved passes
+   * - R7
+     - The floorplan check passes, and the early sign-off's placement group,
+       which judges the taps, passes
+   * - R8
+     - test=rebuild passes
+   * - R9
+     - test=core_reset and test=link_reset pass
+   * - R10
+     - test=link_reset passes
+   * - R11
+     - test=rebuild passes
+   * - R12
+     - test=config passes
+   * - R13
+     - test=changes passes
+   * - R14
+     - The early sign-off's constrained, sdc and exceptions groups pass. The
+       flow's check for unconstrained endpoints passes after global
+       placement and after detailed placement of the trial netlist
+   * - R15
+     - The first synthesis has run. It gave 56,477 cells at tracker depth 32,
+       above the restated 52,500, and the depth is set to 16. The cells per
+       unit are recorded in the implementation plan, section Units
+   * - R16
+     - The floorplan check passes
+   * - R17
+     - The floorplan check passes, with aspect ratios of 2.139 and 1.868 for
+       the trial outline
+   * - R18
+     - Every bench run passes with the project's macro models. The gate-level
+       runs have not run
+   * - Case 1
+     - test=changes passes
+   * - Case 2
+     - test=changes passes
+   * - Case 3
+     - test=stale passes
+   * - Case 4
+     - test=core_reset passes. The structure check has not run. The test-mode
+       bypass of the reset synchronizer is now built from kit cells, because
+       synthesis had folded it into a gate through which the raw reset
+       reached registers with test_mode at 0
+   * - Case 5
+     - test=core_reset passes
+   * - Case 6
+     - test=link_reset passes
