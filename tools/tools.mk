@@ -21,3 +21,6 @@ pnr_stage  = STAGE=$(1) STAGE_SCRIPT=flow/$(2).tcl $(PNR) -threads 4 -no_splash 
 
 # Equivalence of a layout netlist with the RTL: tools/equiv.sh WORK NETLIST STAGES SOURCES..
 EQUIV_RUN = tools/equiv.sh
+
+# Bench runs in the four-state simulator: tools/sim.sh OUT [RUN..]
+SIM_RUN = tools/sim.sh
