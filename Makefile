@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------------
 
 include tools/tools.mk
+include murphi/model.mk
 
 SHELL       := /bin/bash
 .SHELLFLAGS := -o pipefail -c
@@ -24,7 +25,7 @@ export STAMP_TEXT  := $(TOOL_VERSIONS)
 LAYOUT_SETUP := flow/settings.tcl flow/libraries.tcl $(FUNC_SDC) $(PNR_HOOK)
 
 .PHONY: all synth floorplan global_place place ci-flow equiv check-floorplan \
-        check-floorplan-fails image clean FORCE
+        check-floorplan-fails image clean FORCE sim function early ci
 
 all: place
 
@@ -116,6 +117,30 @@ ci-flow: $(BUILD)/3_global_place.def
 	$(MAKE) equiv
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-fails
+
+# ----------------------------------------------------------------------------
+# Bench and sign-off
+# ----------------------------------------------------------------------------
+
+SIGNOFF_CONFIG := signoff/fdu.toml
+SIGNOFF_CORES  := 8
+
+# Every bench run in the four-state simulator
+sim:
+	$(SIM_RUN) build/sim
+
+# Lock, design, bench and mutants; each run gets its own folder, since a
+# run empties the one it writes
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants \
+	  --out build/signoff/function -j $(SIGNOFF_CORES)
+
+# Constraints and taps in every mode on the globally placed layout
+early: $(BUILD)/3_global_place.def
+	signoff run $(SIGNOFF_CONFIG) --early $< --out build/signoff/early -j $(SIGNOFF_CORES)
+
+# The landing checks
+ci: sim function ci-flow early
 
 # ----------------------------------------------------------------------------
 # Picture of the placed layout

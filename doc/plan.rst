@@ -343,7 +343,7 @@ before lookups stall. The totals are listed below.
    * - First synthesis, depth 32
      - 56,477
    * - Second synthesis, depth 16
-     - XXXXX
+     - 52,212
 
 Memories
 ========
@@ -564,50 +564,63 @@ reduced outline is about 1.87:1 and both lie within 7% of 2:1. The core area
 is derived from the cell area of a synthesis, with the scan flip-flops swapped
 in and an allowance of 11.5% for the growth to the routed layout. Of that
 allowance placement uses 4.4%, and the rest is kept for the clock tree, the
-hold buffers at the macro inputs and repair. The derivation from the first
-synthesis is listed below.
+hold buffers at the macro inputs and repair. The derivation from the
+synthesis at each depth is listed below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 40
+   :widths: 50 25 25
 
    * - Item
-     - Area (um2)
+     - Trial, depth 32
+     - Depth 16
    * - Cells as synthesized
      - 9,015
+     - 8,330
    * - With the scan flip-flops swapped in
      - 10,010
+     - 9,266
    * - With the allowance of 11.5%
      - 11,160
+     - 10,332
    * - Taps and macros
+     - 14,556
      - 14,556
    * - Core at 48% utilization
      - 53,575
+     - 51,850
 
-At 2.14:1 that area is 338.6 x 158.2 um, which the site and row grid make a
-core of 338.472 x 158.22 um (6,268 sites, 586 rows), with a die margin of
-1.08 um. This is the outline of the trial netlist. The outline for the depth
-chosen is derived again by the same rule from the second synthesis. The
-figures of the trial outline are listed below.
+At 2.14:1 the depth-16 area is 333.1 x 155.7 um, which the site and row grid
+make a core of 333.126 x 155.79 um (6,169 sites, 577 rows), with a die margin
+of 1.08 um. The trial netlist at depth 32 was placed on a core of 338.472 x
+158.22 um (6,268 sites, 586 rows). The figures of both outlines are listed
+below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 40
+   :widths: 50 25 25
 
    * - Item
-     - Trial outline
+     - Trial, depth 32
+     - Depth 16
    * - Core
      - 338.472 x 158.22 um, 2.139:1
+     - 333.126 x 155.79 um, 2.138:1
    * - Reduced core at 55%
      - 295.49 x 158.22 um, 1.868:1
+     - 290.82 x 155.79 um, 1.867:1
    * - East cut
      - 42.99 um
+     - 42.31 um
    * - Rows east of the bank row
      - 70.71 um
+     - 65.37 um
    * - Rows east of the bank row after the cut
      - 27.73 um
+     - 23.06 um
    * - Last place for a north or south pin
      - 285.49 um east of the west core edge
+     - 280.82 um east of the west core edge
 
 The cut keeps the height and scales the width by 48/55, which removes 12.7%
 of it. The bank row and the east keep-out set a lower bound of 62 + 205.76 +
