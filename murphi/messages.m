@@ -112,7 +112,7 @@ var
   cache         : array [flow_t] of view_r;
   resync_due    : boolean;
 
-  -- Reference state: what the next packet of a flow must see, and the
+  -- Reference state, what the next packet of a flow must see and the
   -- newest change acknowledged since the last core reset
   flow_view     : array [flow_t] of view_r;
   confirmed     : array [flow_t] of view_r;
@@ -272,7 +272,7 @@ begin
 end;
 
 -- ----------------------------------------------------------------------------
--- Unit: receiver and tracker
+-- Unit receiver and tracker
 -- ----------------------------------------------------------------------------
 
 procedure rx_pop();
@@ -362,7 +362,7 @@ begin
 end;
 
 -- ----------------------------------------------------------------------------
--- Unit: packets
+-- Unit packets
 -- ----------------------------------------------------------------------------
 
 ruleset f : flow_t do
@@ -410,7 +410,7 @@ begin
 end;
 
 -- ----------------------------------------------------------------------------
--- Unit: transmitter
+-- Unit transmitter
 -- ----------------------------------------------------------------------------
 
 rule "resync queued"

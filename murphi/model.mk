@@ -9,7 +9,8 @@ MODEL_TIMEOUT := 300
 MODEL_CFLAGS  := -std=c11 -O2 -mcx16
 MODEL_LOGS    :=
 
-# One run: name, model, constant settings (name=value), expected line.
+# One run takes a name, a model, constant settings (name=value) and the
+# expected line.
 # Runs with a rule removed must find their counterexample, which shows that
 # the check fails on a bad design. They search on one thread, so that the
 # search order and the counterexample found are the same in every run. The

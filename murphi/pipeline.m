@@ -114,8 +114,8 @@ type
     macro         : row_t;
     verdict_count : 0..VERDICT_DEPTH;
 
-    -- Reference state: the view each flow's next packet must get, and the
-    -- set as every decided operation left it
+    -- Reference state, the view that each flow's next packet must get and
+    -- the set as every decided operation left it
     flow_view     : array [flow_t] of view_r;
     logical       : row_t;
   end;
@@ -146,7 +146,8 @@ begin
   return WAYS;
 end;
 
--- Ages are left out: a consistent set of two flows in two ways never evicts
+-- Ages are left out, as a consistent set of two flows in two ways never
+-- evicts
 function victim(row : row_t) : way_t;
 begin
   for w : way_t do
@@ -435,7 +436,7 @@ begin
     u.verdict_count := u.verdict_count + 1;
   end;
 
-  -- Tracker: issue, waiting and counts
+  -- Tracker issue, waiting and counts
   if change_issue then
     u.tracker[candidate].state := issued;
     undefine u.tracker[candidate].ahead;
