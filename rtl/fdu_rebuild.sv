@@ -340,11 +340,17 @@ module fdu_rebuild (
       port_due <= read_issue;
   end
 
+  // Decode the slot's byte rather than write a variable part select. The
+  // flattened netlist gives that write a negative select base, which the
+  // simulator takes as zero, so every entry but byte 0 was lost there.
   always_comb begin
     port_wdata = '0;
     if (port_due) begin
       port_wdata = shadow_rdata;
-      port_wdata[8*head_claim[4:0] +: 8] = {1'b1, 2'b00, head_claim[15:11]};
+      for (int b = 0; b < 32; b++) begin
+        if (head_claim[4:0] == 5'(b))
+          port_wdata[8*b +: 8] = {1'b1, 2'b00, head_claim[15:11]};
+      end
     end
   end
 
