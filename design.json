@@ -59,7 +59,7 @@
   "model": "tb/fdu_model_pkg.sv",
   "macros": ["fakeram_256x128", "fakeram7_64x256"],
   "platform": "asap7",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/fdu_func.sdc", "constraints/fdu_shift.sdc"]},
+  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/fdu_func.sdc"]},
   "goal": {"figure": null, "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

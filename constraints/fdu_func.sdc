@@ -97,12 +97,6 @@ set_max_delay 909 -ignore_clock_latency -from $resets
 # No hold check on an asynchronous reset
 set_false_path -hold -from $resets
 
-# With test_mode at 0, desc_ready and bp_rx_credit take their reset gate from
-# the last register of a synchronizer, never from the port. The bypass mux
-# that test mode selects is mapped to gates with a consensus term, which
-# leaves a path from the port that case analysis cannot cut.
-set_false_path -from $resets -to [get_ports {desc_ready bp_rx_credit}]
-
 # ----------------------------------------------------------------------------
 # South, scan
 # ----------------------------------------------------------------------------
