@@ -147,6 +147,38 @@ status counters also count a cycle late and carry byte by byte. A status read
 comes at least four cycles after the last operation before it, so neither
 delay shows at the ports.
 
+The pipeline model found seven rules that the pipeline needs, each shown by
+a counterexample when the rule is taken out (the protocol model results,
+section Pipeline model). The design follows them as listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Rule
+     - How the design meets it
+   * - The P6 correction sees every write queued, including the one going to
+       the bank while the operation is at P5
+     - The issuing operation records at P4 which queue slots hold its row.
+       A slot stays valid until the cycle in which it drains, and no write
+       drains to a bank in the cycle it is read, so the row is replaced at
+       P5 from the slot or is already in the macro
+   * - Issue reserves queue space for the operations at P5 and P6, the one
+       issuing and the registered stall, counting every lookup as a writer
+     - The stall is set from those counts
+   * - A descriptor passing P3 in a pop cycle counts as earlier
+     - The tracker records the count after that cycle's descriptor
+   * - The P3 match leaves out an entry applied in the same cycle
+     - Bits of entries applied in that cycle are cleared on the way into P4
+   * - Match-vector bits are cleared in every cycle, stalled or not
+     - The vector registers are outside the stall's clock gate
+   * - The stall is computed for the lookup that P4 holds in the next cycle
+     - The hold term looks at the P3 register when P4 moves
+   * - A vector bit clears when its entry is applied, not from the entry's
+       later state
+     - The applied pulse clears the bit for good (case 1 of the second
+       review)
+
 Director
 --------
 
@@ -1100,10 +1132,12 @@ The other checks are listed below.
    * - Check
      - Content
    * - Protocol models
-     - Two Murphi models run before the ordering RTL: one of the owner-change
-       and acknowledgement messages, and one of the pipeline from P3 to P7
-       with the tracker and the write queue. They check ownership, data,
-       order and deadlock and run outside CI
+     - Two Murphi models, one of the owner-change and acknowledgement
+       messages and one of the pipeline from P3 to P7 with the tracker and
+       the write queue. They check ownership, data, order and deadlock and
+       run outside CI. They were written in parallel with the RTL, and the
+       tracker and write queue RTL was committed before their results, which
+       were then held against it (section Core)
    * - Gate-level runs
      - Every bench run on the synthesized and the final netlist, with the
        project's macro models
@@ -1136,8 +1170,11 @@ open.
 * Hold timing, and timing at the fast corner.
 * The IR drop of the grid, with the standard-cell power from the workload
   run's activity.
-* Coverage and the mutant runs of the bench.
+* Coverage of the bench. The mutant check passes (26 of 30 caught over all
+  modules, 18 of 20 in control logic); its six survivors still need better
+  tests.
 * The gate-level runs on the synthesized and the final netlist, the scan
   shift simulation and the four-state run.
-* The crossing and structure checks on the final netlist.
+* The crossing and structure checks pass on the placed netlist of the
+  trial, and must run again on the routed one.
 * The outline reduction and its equivalence proof.
