@@ -5,11 +5,20 @@
 # Under --no-guess laypnr ends each run with its own checks. A stage is held
 # to those that its result can meet: the scan inputs are open until the
 # chains are stitched, the cells overlap until detailed placement, and hold
-# is not yet repaired.
+# is not yet repaired. The clock tree stage reads the constraints again
+# behind the tree, and their port delays then replace those of the first
+# reading (STA-9738). From then on check_setup lists unread input ports
+# as unconstrained endpoints (STA-9764), which flow/checks.tcl sorts out.
+# Routing faults are left to the sign-off's count, so that a routed layout
+# with faults still reaches the GDS.
 switch $::env(STAGE) {
   2_floorplan    { check_run clocked }
   3_global_place { check_run {clocked timed} }
   4_place        { check_run {placement clocked timed} }
+  5_cts          { check_run -allow {STA-9738 STA-9764} {placement clocked timed} }
+  6_global_route { check_run -allow STA-9764 {placement clocked timed} }
+  7_route        { check_run -allow STA-9764 {placement routed clocked timed} }
+  8_final        { check_run -allow STA-9764 {placement routed clocked timed} }
 }
 
 source $::env(STAGE_SCRIPT)
