@@ -24,3 +24,8 @@ EQUIV_RUN = tools/equiv.sh
 
 # Bench runs in the four-state simulator: tools/sim.sh OUT [RUN..]
 SIM_RUN = tools/sim.sh
+
+# Scan shift through every chain, and the four-state reset check, in the
+# simulator: $(SCAN_SIM) FILES TOP PLUSARG.., $(XCHECK_RUN) OUT NETLIST [PLUSARG..]
+SCAN_SIM   = tools/scan_sim.sh
+XCHECK_RUN = tools/xcheck.sh
