@@ -24,7 +24,8 @@ export STAMP_TEXT  := $(TOOL_VERSIONS)
 
 LAYOUT_SETUP := flow/settings.tcl flow/libraries.tcl $(FUNC_SDC) $(PNR_HOOK)
 
-.PHONY: all synth floorplan global_place place ci-flow equiv check-floorplan \
+.PHONY: all synth floorplan global_place place cts global_route route final ci-flow \
+        scan-shift scan-shift-fails xcheck xcheck-fails equiv check-floorplan \
         check-floorplan-fails image clean FORCE sim function early ci
 
 all: place
@@ -78,6 +79,55 @@ $(BUILD)/4_place.odb: $(BUILD)/4_place.stamp
 
 $(BUILD)/4_place.def: $(BUILD)/4_place.odb
 
+cts: $(BUILD)/5_cts.odb
+
+$(BUILD)/5_cts.stamp: $(BUILD)/4_place.odb FORCE
+	@scripts/stamp.sh $@ $(BUILD)/5_cts.odb $< $(LAYOUT_SETUP) flow/corners.tcl \
+	  flow/cts.tcl flow/checks.tcl flow/reports.tcl
+
+$(BUILD)/5_cts.odb: $(BUILD)/5_cts.stamp
+	$(call pnr_stage,5_cts,cts) 2>&1 | tee $(LOGS)/5_cts.log
+
+$(BUILD)/5_cts.def $(BUILD)/5_cts.v: $(BUILD)/5_cts.odb
+
+global_route: $(BUILD)/6_global_route.odb
+
+$(BUILD)/6_global_route.stamp: $(BUILD)/5_cts.odb FORCE
+	@scripts/stamp.sh $@ $(BUILD)/6_global_route.odb $< $(LAYOUT_SETUP) flow/corners.tcl \
+	  flow/global_route.tcl flow/checks.tcl flow/reports.tcl
+
+$(BUILD)/6_global_route.odb: $(BUILD)/6_global_route.stamp
+	$(call pnr_stage,6_global_route,global_route) 2>&1 | tee $(LOGS)/6_global_route.log
+
+route: $(BUILD)/7_route.odb
+
+$(BUILD)/7_route.stamp: $(BUILD)/6_global_route.odb FORCE
+	@scripts/stamp.sh $@ $(BUILD)/7_route.odb $< $(LAYOUT_SETUP) flow/corners.tcl \
+	  flow/detail_route.tcl
+
+$(BUILD)/7_route.odb: $(BUILD)/7_route.stamp
+	$(call pnr_stage,7_route,detail_route) 2>&1 | tee $(LOGS)/7_route.log
+
+final: $(BUILD)/8_final.gds
+
+$(BUILD)/8_final.stamp: $(BUILD)/7_route.odb FORCE
+	@scripts/stamp.sh $@ $(BUILD)/8_final.odb $< $(LAYOUT_SETUP) flow/corners.tcl \
+	  flow/finish.tcl flow/checks.tcl flow/reports.tcl
+
+$(BUILD)/8_final.odb: $(BUILD)/8_final.stamp
+	$(call pnr_stage,8_final,finish) 2>&1 | tee $(LOGS)/8_final.log
+
+$(BUILD)/8_final.def $(BUILD)/8_final.v: $(BUILD)/8_final.odb
+
+# GDS of the final DEF with the cells' layouts; the SRAMs stay black boxes
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+
+$(BUILD)/8_final.gds: $(BUILD)/8_final.def scripts/gds_merge.py
+	$(PYTHON_EXE) scripts/gds_merge.py --def $< --lyt $(PLATFORM)/KLayout/asap7.lyt \
+	  $(addprefix --lef ,$(PLATFORM)/lef/asap7_tech_1x_201209.lef $(LEFS)) \
+	  $(addprefix --gds ,$(wildcard $(PLATFORM)/gds/asap7sc7p5t_28_[LR]_220121a.gds $(PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds)) \
+	  --black-box fakeram_256x128 --black-box fakeram7_64x256 --out $@
+
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
@@ -108,6 +158,37 @@ check-floorplan-fails: $(CHECK_DEF)
 	grep -q "pin bp_tx_data\[0\] .* reduced east edge" $(LOGS)/check_floorplan_fails.log
 	grep -q "chain .*: 0 scan inputs" $(LOGS)/check_floorplan_fails.log
 
+# Scan shift through every chain, and known outputs after reset, on the
+# netlist of the last stage that CI reaches, or on SCAN_NETLIST
+SCAN_NETLIST ?= $(BUILD)/3_global_place.v
+SCAN_BUILD   := build/scan-sim
+
+scan-shift: $(SCAN_NETLIST)
+	mkdir -p $(SCAN_BUILD)
+	python3 scripts/scan_shift.py $< --out $(SCAN_BUILD)/shift --simulator $(SCAN_SIM) 2>&1 | tee $(SCAN_BUILD)/shift.log
+
+# The shift check must fail on a netlist with cut, swapped and disabled chains
+scan-shift-fails: $(SCAN_NETLIST)
+	mkdir -p $(SCAN_BUILD)
+	! python3 scripts/scan_shift.py $< --out $(SCAN_BUILD)/faults --faults tests/cases/scan_faults.txt \
+	  --simulator $(SCAN_SIM) 2>&1 | tee $(SCAN_BUILD)/faults.log
+	grep -q "chain 3 is open after 399 flops" $(SCAN_BUILD)/faults.log
+	grep -q "chain 2 of clk holds .* of 'bp_clk' at flop 100" $(SCAN_BUILD)/faults.log
+	grep -q "FAIL chain 2: .* bits wrong" $(SCAN_BUILD)/faults.log
+	grep -q "FAIL chain 7: .* bits wrong, [1-9][0-9]* of them X or Z" $(SCAN_BUILD)/faults.log
+	grep -q "FAIL chain 15: .* bits wrong" $(SCAN_BUILD)/faults.log
+
+xcheck: $(SCAN_NETLIST)
+	mkdir -p $(SCAN_BUILD)
+	$(XCHECK_RUN) $(SCAN_BUILD)/xcheck $< 2>&1 | tee $(SCAN_BUILD)/xcheck.log
+
+# The reset check must fail when the core reset is never asserted
+xcheck-fails: $(SCAN_NETLIST)
+	mkdir -p $(SCAN_BUILD)
+	! $(XCHECK_RUN) $(SCAN_BUILD)/xcheck-no-reset $< +no_core_reset 2>&1 | tee $(SCAN_BUILD)/xcheck_fails.log
+	grep -q "^unknown desc_ready" $(SCAN_BUILD)/xcheck_fails.log
+	grep -q "^unknown verdict_valid" $(SCAN_BUILD)/xcheck_fails.log
+
 # ----------------------------------------------------------------------------
 # CI: synthesis, floorplan and global placement with their checks, the placed
 # DEF for the early sign-off, equivalence and the floorplan check
@@ -117,6 +198,10 @@ ci-flow: $(BUILD)/3_global_place.def
 	$(MAKE) equiv
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-fails
+	$(MAKE) scan-shift
+	$(MAKE) scan-shift-fails
+	$(MAKE) xcheck
+	$(MAKE) xcheck-fails
 
 # ----------------------------------------------------------------------------
 # Bench and sign-off

@@ -497,6 +497,52 @@ reset, so that no transfer completes on the edge at which a reset takes
 effect. The reset and clear behaviour at the ports is given in the interface
 specification, section Resets and the clear sequence.
 
+Clock trees
+-----------
+
+Each clock gets one tree, built after detailed placement at the slow corner,
+with the fast corner loaded for hold repair. The clk tree has about 12,200
+register and clock-gate sinks and the bp_clk tree about 670. Both roots are
+the clock pins on the south edge, west of the bank row, so the trunk of each
+tree runs north from there into the floor. The plan of the trees is listed
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Plan
+   * - Buffers
+     - SLVT BUFx4, BUFx8, BUFx12f and BUFx16f, with a BUFx24 at the root.
+       The LVT set gave 372 to 392 ps of insertion at the slow corner, over
+       the 350 ps limit, and the SLVT buffers, about 1,000 cells, keep the
+       SLVT share far under its limit.
+   * - Wires
+     - Estimated on M5 and routed on M4 to M7 with the root levels at
+       double spacing
+   * - Skew aim
+     - 50 ps inside each tree, which leaves 30 ps of the 80 ps limit to
+       routing and the derates
+   * - Clock gates
+     - Sinks of the tree. Their branches are balanced against the ungated
+       registers.
+   * - Macros
+     - The ten macro clock pins leave the clock net while the tree is
+       built, and each joins the leaf net of the ungated clk tree whose
+       buffer is nearest its pin. The macros are then clocked with the
+       channel registers that read them, which the 80 ps skew allowance of
+       the macro read path assumes.
+   * - Limits
+     - Insertion delay at most 350 ps and skew at most 80 ps in each domain,
+       at the slow and the fast corner. Insertion is the latest clock arrival
+       at a register clock pin, and skew the spread of arrivals over the
+       register clock pins of the domain, both without derates.
+
+The tree is followed by setup and hold repair at both corners. Scan enable is
+left free during hold repair, so that the shift paths between neighbours in
+a chain are padded too.
+
 Modes
 -----
 

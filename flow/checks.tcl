@@ -11,8 +11,25 @@ check_setup -verbose > $report
 set channel [open $report]
 set text    [string trim [read $channel]]
 close $channel
-if {$text ne ""} {
-  lappend faults "timing constraints incomplete (see $report)"
+
+# Behind the clock tree, the input delays count from a reference pin, and
+# the timer then lists an input port that drives nothing as an unconstrained
+# endpoint. The unread message bits are such ports, and are left out here.
+set left {}
+foreach line [split $text "\n"] {
+  set name [string trim $line]
+  if {[regexp {^Warning: There are \d+ unconstrained endpoints\.$} $name]
+      || [string match {\[WARNING STA-9764\]*} $name]} {
+    continue
+  }
+  set bterm [$block findBTerm $name]
+  if {$bterm ne "NULL" && [$bterm getIoType] eq "INPUT" && [llength [[$bterm getNet] getITerms]] == 0} {
+    continue
+  }
+  lappend left $line
+}
+if {[llength $left]} {
+  lappend faults "timing constraints incomplete at [string trim [lindex $left 0]] (see $report)"
 }
 
 # Macros: placed and fixed, inside the core, R0 or MY, apart

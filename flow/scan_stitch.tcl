@@ -107,6 +107,7 @@ foreach domain [array names scan_chains] {
 }
 
 # Stitch: scan_in to the first SI, each QN to the next SI, the last QN to scan_out
+set scan_out_gate AND2x2_ASAP7_75t_L
 foreach chain [lsort -integer [array names chain_flops]] {
   set path [set chain_flops($chain)]
   set scan_in [$block findBTerm "scan_in\[$chain\]"]
@@ -120,14 +121,28 @@ foreach chain [lsort -integer [array names chain_flops]] {
     set net [pin_net $flop QN]
   }
 
-  # scan_out leaves its tie-off for the last flop
+  # scan_out leaves its tie-off for the last flop, through an AND with
+  # scan_en. The last flop of a chain may have no reset, and without the
+  # gate its unknown state would reach the port in functional mode, where
+  # the RTL holds scan_out at 0.
   set scan_out [$block findBTerm "scan_out\[$chain\]"]
   set old      [$scan_out getNet]
+  set gate     [odb::dbInst_create $block [[ord::get_db] findMaster $scan_out_gate] "scan_out_gate_$chain"]
   $scan_out disconnect
-  $scan_out connect $net
+  set out_net [odb::dbNet_create $block "scan_out_gate_${chain}_y"]
+  [$gate findITerm A] connect $net
+  [$gate findITerm B] connect [[$block findBTerm scan_en] getNet]
+  [$gate findITerm Y] connect $out_net
+  $scan_out connect $out_net
+  lassign [[lindex $path end] getLocation] x y
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
   if {$old ne "NULL" && [llength [$old getBTerms]] == 0 && [llength [$old getITerms]] == 1} {
     odb::dbInst_destroy [[lindex [$old getITerms] 0] getInst]
     odb::dbNet_destroy $old
   }
   puts "scan chain $chain: [llength $path] flops"
 }
+
+# Supplies of the scan_out gates
+global_connect

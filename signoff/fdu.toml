@@ -7,7 +7,8 @@ design  = "design.json"
 
 [files]
 synth = "build/fdu/1_synth.v"
-def   = "build/fdu/4_place.def"
+def   = "build/fdu/8_final.def"
+gds   = "build/fdu/8_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
