@@ -12,8 +12,8 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
+# The global routes travel in the database
 set_routing_layers -signal $signal_layers -clock $clock_layers
-read_guides $::env(RESULTS_DIR)/6_global_route.guide
 
 detailed_route \
   -output_drc           $::env(REPORTS_DIR)/7_route_drc.rpt \
