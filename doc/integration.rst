@@ -1,0 +1,136 @@
+=========================================
+Gavia-FDU integration guide
+=========================================
+
+.. sectnum::
+
+Block
+=====
+
+The flow owner and director unit (FDU) is delivered as one flat hard block,
+``fdu``, in ASAP7, for a 909 ps clock (clk) and a 1280 ps backplane clock
+(bp_clk). It holds about 56,000 standard cells and 10 SRAM macros
+(fakeram_256x128 and fakeram7_64x256). Its function, ports and formats are
+given in the interface specification, and its implementation in the
+implementation plan. This guide gives what the chip around the block must
+provide and what the block hands over. The block is not signed off yet. The
+open items are listed in section `Status`_.
+
+Hand-off views
+==============
+
+The views that the flow builds are listed below. Each is rebuilt by make
+from the repository, and none is kept in it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - View
+     - Contents
+   * - build/fdu/8_final.gds
+     - Layout, with the kit's cell layouts merged. The SRAMs are black
+       boxes, placed as instances of their library names.
+   * - build/fdu/8_final.def
+     - Placed and routed design with fill
+   * - build/fdu/8_final.v
+     - Netlist of the routed design, without taps and fill
+   * - constraints/fdu_func.sdc, constraints/fdu_shift.sdc
+     - Constraints of the two modes
+   * - rtl/, models/
+     - RTL of the block and the models of both SRAMs
+
+A timing view and an abstract LEF of the block are not built yet.
+
+Physical interface
+==================
+
+Outline and layers
+------------------
+
+The core is 333.126 um wide and 155.79 um high, with a 1.08 um margin to
+the die edge on every side. An east strip of 12.7% of the core width is cut
+at the outline reduction, and the east pins move with that edge. The block
+routes signals on M2 to M7. M8 and M9 carry its power grid, and its supply
+pins, VDD and VSS, are straps on M9 at a 21.6 um pitch. The chip's grid
+joins them from above, and the supply points of the chip's grid should lie
+on these straps.
+
+Pins
+----
+
+Pins lie on M4 on the west and east edges and on M5 on the north and south
+edges. The edge of each port group is listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Edge
+     - Ports
+   * - West
+     - desc_valid, desc_ready, desc_key, desc_meta
+   * - East
+     - verdict_valid, verdict_ready, verdict_data
+   * - North
+     - bp_rx_valid, bp_rx_data, bp_rx_credit, bp_tx_valid, bp_tx_data,
+       bp_tx_credit
+   * - South
+     - clk, bp_clk, rst_n, bp_rst_n, scan_en, test_mode, scan_in, scan_out
+
+Every port is budgeted for a BUFx4_ASAP7_75t_L driver and a 5 fF load. The
+external delays that the block's budgets assume are those of the sign-off
+limits, listed in the implementation plan, section Timing budgets.
+
+Clocks, resets and system rules
+===============================
+
+The two clocks are asynchronous to each other, and every crossing is
+synchronized inside the block. The block's clock trees start at its clk and
+bp_clk pins, and the chip balances its own registers at the block's ports
+against the block's mean clock arrival.
+
+The chip must keep the rules below. The interface specification, sections
+Backplane links and Resets and the clear sequence, gives their timing.
+
+1. Each reset port is held low for at least 8 cycles of every clock that it
+   resets, and both clocks run while it is low.
+2. bp_rst_n is asserted at both ends of a backplane link together, and the
+   two ends release it within 16 bp_clk cycles of each other.
+3. The far end sends an owner change only while it holds a credit, and after
+   a link reset or a resync message it resends every change that it has not
+   seen acknowledged.
+4. The epochs of one flow's changes advance by less than 128 between a
+   change and the last one applied, so that the modulo-256 comparison
+   orders them.
+5. A core reset (rst_n) alone empties the flow owner cache and the tracker.
+   Owner changes that were acknowledged before it do not survive it, and
+   their flows go to the owner that the director names until they are moved
+   again.
+
+Test
+====
+
+The block has 16 scan chains of its own, stitched by location. Chains 0 to
+14 hold the clk registers and chain 15 the bp_clk registers, so no chain
+mixes the clocks. Scan is entered with test_mode and scan_en at 1, and both
+clocks at a 10 ns period. In test mode the reset synchronizers pass the
+reset ports straight through, and every clock gate is enabled by scan_en.
+ASAP7's scan flip-flop has only an inverting output, so a chain may invert
+between flip-flops; a test program takes the inversions of each chain from
+the netlist.
+
+Power
+=====
+
+The macro powers for the drop analysis are those of the sign-off limits,
+6.0 mW for each cache macro and 4.0 mW for each director macro. These rest
+on the SRAMs' typical-only views and are estimates.
+
+Status
+======
+
+The block has been taken through placement, clock trees and routing, and the
+whole sign-off has not yet passed. The runs record in runs/ gives the figures
+of each run and the items still open, and the sign-off's open items are the
+rows of signoff/pending.
