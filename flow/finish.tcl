@@ -13,18 +13,28 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 
-# Fillers and decaps of the primary threshold, largest first
-filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L
-                  DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L
-                  FILLERxp5_ASAP7_75t_L}
+# Fillers and decaps of every threshold flavour, largest first, since the
+# placer fills each gap with cells of its neighbours' flavour
+set fillers {}
+foreach flavor {L SL R} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fillers ${cell}_ASAP7_75t_$flavor
+  }
+}
+filler_placement $fillers
 global_connect
 check_placement -verbose
-
-estimate_parasitics -placement
-source $flow_dir/checks.tcl
 
 write_db      $::env(RESULTS_DIR)/8_final.odb
 write_def     $::env(RESULTS_DIR)/8_final.def
 write_verilog -remove_cells [list $tap_cell FILLER* DECAP*] $::env(RESULTS_DIR)/8_final.v
 
+# Checks and reports on extracted wires, after the views are written, since
+# the extraction drops the router's patches
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $::env(RESULTS_DIR)/8_final.spef
+read_spef -corner slow $::env(RESULTS_DIR)/8_final.spef
+read_spef -corner fast $::env(RESULTS_DIR)/8_final.spef
+source $flow_dir/checks.tcl
 source $flow_dir/reports.tcl

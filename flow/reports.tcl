@@ -26,6 +26,8 @@ foreach inst [$block getInsts] {
     dict set areas macros [expr {[dict get $areas macros] + $area}]
   } elseif {[$master getName] eq $tap_cell} {
     dict set areas taps [expr {[dict get $areas taps] + $area}]
+  } elseif {[regexp {^(FILLER|DECAP)} [$master getName]]} {
+    continue
   } else {
     dict set areas cells [expr {[dict get $areas cells] + $area}]
     regexp {_ASAP7_75t_(\w+)$} [$master getName] -> flavor
