@@ -25,7 +25,8 @@ export STAMP_TEXT  := $(TOOL_VERSIONS)
 LAYOUT_SETUP := flow/settings.tcl flow/libraries.tcl $(FUNC_SDC) $(PNR_HOOK)
 
 .PHONY: all synth floorplan global_place place cts global_route route final ci-flow \
-        scan-shift scan-shift-fails xcheck xcheck-fails equiv check-floorplan \
+        scan-shift scan-shift-fails xcheck xcheck-fails check-clocks check-clocks-fails \
+        signoff equiv check-floorplan \
         check-floorplan-fails image clean FORCE sim function early ci
 
 all: place
@@ -157,6 +158,20 @@ check-floorplan-fails: $(CHECK_DEF)
 	grep -q "bank 3 channel is 22.000 um" $(LOGS)/check_floorplan_fails.log
 	grep -q "pin bp_tx_data\[0\] .* reduced east edge" $(LOGS)/check_floorplan_fails.log
 	grep -q "chain .*: 0 scan inputs" $(LOGS)/check_floorplan_fails.log
+	grep -q "SLVT cells are .* over 28 %" $(LOGS)/check_floorplan_fails.log
+
+# Clock trees at the slow and the fast corner, on the clock tree stage's
+# layout with estimated wires, or on CLOCK_DEF with the SPEF files of SPEF_DIR
+CLOCK_DEF ?= $(BUILD)/5_cts.def
+
+check-clocks: $(CLOCK_DEF)
+	DEF_FILE=$(CLOCK_DEF) openroad -no_splash -exit scripts/check_clocks.tcl 2>&1 | tee $(LOGS)/check_clocks.log
+
+# The check must fail on a tree with a known fault
+check-clocks-fails: $(CLOCK_DEF)
+	! DEF_FILE=$(CLOCK_DEF) FAULTS=tests/cases/clock_faults.tcl \
+	  openroad -no_splash -exit scripts/check_clocks.tcl 2>&1 | tee $(LOGS)/check_clocks_fails.log
+	grep -q "clk skew is .* at the fast corner, over 80 ps" $(LOGS)/check_clocks_fails.log
 
 # Scan shift through every chain, and known outputs after reset, on the
 # netlist of the last stage that CI reaches, or on SCAN_NETLIST
@@ -227,11 +242,24 @@ early: $(BUILD)/3_global_place.def
 # The landing checks
 ci: sim function ci-flow early
 
+# The whole sign-off of the routed layout, then the project's own checks on
+# it. Every part runs, and the target fails if any of them failed.
+SIGNOFF_OUT := build/signoff/fdu
+
+signoff: $(BUILD)/8_final.gds
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_CORES) 2>&1 | tee $(LOGS)/signoff.log || status=1; \
+	$(MAKE) check-floorplan CHECK_DEF=$(BUILD)/8_final.def || status=1; \
+	$(MAKE) check-clocks CLOCK_DEF=$(BUILD)/8_final.def SPEF_DIR=$(SIGNOFF_OUT)/parasitics || status=1; \
+	$(MAKE) scan-shift SCAN_NETLIST=$(BUILD)/8_final.v || status=1; \
+	$(MAKE) xcheck SCAN_NETLIST=$(BUILD)/8_final.v || status=1; \
+	exit $$status
+
 # ----------------------------------------------------------------------------
-# Picture of the placed layout
+# Picture of the routed layout
 # ----------------------------------------------------------------------------
 
-image: $(BUILD)/4_place.def
+image: $(BUILD)/8_final.def
 	DEF_FILE=$< IMAGE_FILE=$(BUILD)/layout.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit scripts/layout_image.tcl
 

@@ -72,6 +72,44 @@ if {$utilization > $util_target + 0.5 || $utilization < $util_target - $util_gro
 }
 
 # ----------------------------------------------------------------------------
+# Threshold flavours
+# ----------------------------------------------------------------------------
+
+# Standard cells by the flavour that ends their master's name, without
+# taps, fill and decap
+set slvt_limit 28.0
+set flavours   [dict create L 0 SL 0 R 0]
+set unflavoured 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} {
+    continue
+  }
+  if {[regexp {_ASAP7_75t_(L|SL|R)$} [$master getName] -> flavour]} {
+    dict incr flavours $flavour
+  } else {
+    incr unflavoured
+  }
+}
+set cells [tcl::mathop::+ {*}[dict values $flavours]]
+if {$unflavoured} {
+  fault "$unflavoured cells have no threshold flavour in their master's name"
+}
+if {$cells == 0} {
+  fault "no standard cells found"
+} else {
+  set shares {}
+  dict for {flavour count} $flavours {
+    dict set shares $flavour [expr {100.0 * $count / $cells}]
+  }
+  lappend figures [format "thresholds       SLVT %.1f %%, LVT %.1f %%, RVT %.1f %% of %d cells" \
+    [dict get $shares SL] [dict get $shares L] [dict get $shares R] $cells]
+  if {[dict get $shares SL] > $slvt_limit} {
+    fault [format "SLVT cells are %.1f %% of cells, over %.0f %%" [dict get $shares SL] $slvt_limit]
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
 
@@ -338,15 +376,51 @@ proc loads_through_buffers {net pin} {
   return $found
 }
 
+# Whether a net is scan_en, straight or through buffers and pairs of
+# inverters, as repair leaves its tree
+proc from_scan_enable {net} {
+  set inverted 0
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      return [expr {[$bterm getName] eq "scan_en" && !$inverted}]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|HB|INV|CKINV)} [[$driver getMaster] getName] -> kind]} {
+      return 0
+    }
+    if {$kind in {INV CKINV}} {
+      set inverted [expr {!$inverted}]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
+# Ports reached from a net through buffers, and through the AND with scan_en
+# that holds each scan_out at 0 in functional mode
 proc ports_through_buffers {net} {
   set found {}
   foreach bterm [$net getBTerms] {
     lappend found [$bterm getName]
   }
   foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {![$iterm isOutputSignal] && [regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
+    set inst   [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    if {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
       lappend found {*}[ports_through_buffers [[$inst findITerm Y] getNet]]
+    } elseif {[string match AND2* $master]} {
+      set other [$inst findITerm [expr {[[$iterm getMTerm] getName] eq "A" ? "B" : "A"}]]
+      if {[from_scan_enable [$other getNet]]} {
+        lappend found {*}[ports_through_buffers [[$inst findITerm Y] getNet]]
+      }
     }
   }
   return $found

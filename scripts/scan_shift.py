@@ -177,12 +177,12 @@ def reach(net):
 
 
 def from_scan_enable(net):
-    """Whether a net is scan_en, directly or through buffers."""
-    seen = set()
+    """Whether a net is scan_en, directly or through buffers and pairs of inverters."""
+    seen, inverted = set(), False
     while net not in seen:
         seen.add(net)
         if net == "scan_en":
-            return True
+            return not inverted
         source = driver.get(net)
         if source is None:
             return False
@@ -191,8 +191,9 @@ def from_scan_enable(net):
             net = pin
             continue
         cell = instances[name]["cell"]
-        if not re.match(r"(BUF|HB)", cell) or "A" not in instances[name]["pins"]:
+        if not buffer(cell) or "A" not in instances[name]["pins"]:
             return False
+        inverted ^= cell.startswith(("INV", "CKINV"))
         net = instances[name]["pins"]["A"]
     return False
 

@@ -41,3 +41,16 @@ foreach inst [$block getInsts] {
   }
 }
 [[lindex $flops 99] findITerm SI] disconnect
+
+# Every third LVT cell swapped for its SLVT twin, which takes SLVT over its
+# share of the cells
+set lvt 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] ne "CORE" || ![regsub {_L$} [$master getName] _SL twin]} {
+    continue
+  }
+  if {[incr lvt] % 3 == 0} {
+    $inst swapMaster [[ord::get_db] findMaster $twin]
+  }
+}

@@ -1,0 +1,277 @@
+# ----------------------------------------------------------------------------
+# check_clocks.tcl  Insertion delay and skew of the clock trees
+# ----------------------------------------------------------------------------
+
+# Each corner runs in a session of its own, because with both corners loaded
+# the timer mixes their clock latencies.
+if {![info exists ::env(CORNER)]} {
+  set failed {}
+  foreach corner {slow fast} {
+    set ::env(CORNER) $corner
+    flush stdout
+    if {[catch {exec openroad -no_splash -exit [info script] >@ stdout 2>@ stderr}]} {
+      lappend failed $corner
+    }
+  }
+  if {[llength $failed] == 1} {
+    puts "clocks: FAIL at the $failed corner"
+    exit 1
+  } elseif {[llength $failed]} {
+    puts "clocks: FAIL at the [join $failed { and }] corners"
+    exit 1
+  }
+  puts "clocks: PASS"
+  exit 0
+}
+
+set script_dir [file dirname [info script]]
+set flow_dir   $script_dir/../flow
+source $flow_dir/settings.tcl
+set corner $::env(CORNER)
+
+set faults  {}
+set figures {}
+proc fault {text} {
+  lappend ::faults $text
+}
+proc stop {text} {
+  puts "check failed: $text"
+  puts "clocks $::corner: the check cannot run"
+  exit 1
+}
+
+# ----------------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------------
+
+# The clock tree stage's corner file also loads both corners, so only its
+# list of fast libraries is taken from it
+if {$corner eq "slow"} {
+  set libs $slow_libs
+} elseif {$corner eq "fast"} {
+  set channel [open $flow_dir/corners.tcl]
+  set command ""
+  foreach line [split [read $channel] "\n"] {
+    if {$command ne "" || [string match "set fast_libs *" $line]} {
+      append command $line "\n"
+      if {[info complete $command]} {
+        break
+      }
+    }
+  }
+  close $channel
+  eval $command
+  set libs $fast_libs
+} else {
+  stop "corner '$corner' is neither slow nor fast"
+}
+
+# The macros' one typical view serves both corners
+set libs [concat $libs $macro_libs]
+
+if {![info exists ::env(DEF_FILE)]} {
+  stop "DEF_FILE is not set"
+}
+set sdc_file $script_dir/../constraints/fdu_func.sdc
+foreach file [concat $libs $tech_lef $cell_lefs $macro_lefs $::env(DEF_FILE) $sdc_file] {
+  if {![file readable $file]} {
+    stop "$file is missing"
+  }
+}
+
+# Parasitics from the sign-off's extraction when SPEF_DIR is set, else
+# estimated from the placement
+set spef_names [dict create slow SS fast FF]
+if {[info exists ::env(SPEF_NAMES)]} {
+  set spef_names $::env(SPEF_NAMES)
+}
+set spef_file ""
+if {[info exists ::env(SPEF_DIR)]} {
+  if {![dict exists $spef_names $corner]} {
+    stop "SPEF_NAMES gives no file for the $corner corner"
+  }
+  set spef_file $::env(SPEF_DIR)/[dict get $spef_names $corner].spef
+  if {![file readable $spef_file]} {
+    stop "$spef_file is missing"
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+
+foreach lib $libs {
+  read_liberty $lib
+}
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+read_def $::env(DEF_FILE)
+
+set block [ord::get_db_block]
+if {[info exists ::env(FAULTS)]} {
+  source $::env(FAULTS)
+}
+
+if {abs([sta::time_sta_ui 1e-12] - 1.0) > 1e-6} {
+  stop "the libraries' time unit is not 1 ps"
+}
+
+# Port budgets count from the tree's mean arrival once the tree is built
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+
+# The limits count without derates
+unset_timing_derate
+
+if {$spef_file ne ""} {
+  read_spef $spef_file
+  lappend figures "parasitics       $spef_file"
+} else {
+  source $platform_dir/setRC.tcl
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+  lappend figures "parasitics       estimated from the placement, so every figure is an estimate"
+}
+
+# Every net of the clock network carries parasitics. Unread input ports
+# and unloaded outputs have none, and are no concern here.
+set clock_ports {}
+foreach item [all_clocks] {
+  foreach source [get_property $item sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+with_output_to_variable report {report_parasitic_annotation -report_unannotated}
+set bare {}
+foreach line [lrange [split $report "\n"] 1 end] {
+  set name [string trim $line]
+  if {$name eq ""} {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if {$name in $clock_ports || ([llength $pin] && [sta::is_clock $pin])} {
+    lappend bare $name
+  }
+}
+if {[llength $bare]} {
+  fault "[llength $bare] clock nets have no parasitics, first the one driven by [lindex $bare 0]"
+}
+
+# ----------------------------------------------------------------------------
+# Arrivals
+# ----------------------------------------------------------------------------
+
+# Early arrivals lie a few ps under the late ones even without derates,
+# because the libraries give pin capacitances as ranges. Every pin is taken
+# at its late arrival of the clock's rising edge.
+proc arrival {pin} {
+  set value [get_property $pin arrival_max_rise]
+  if {![string is double -strict $value] || abs($value) > 1e6} {
+    fault "[get_full_name $pin] has the arrival '$value'"
+    return ""
+  }
+  return $value
+}
+
+# Register clock pins are those of the flip-flops (SDFH and DFF). A clock
+# gate is no register, so its pin is left out, while the registers behind
+# it count. The macros are measured apart.
+proc register {pin} {
+  set master [get_property [$pin instance] ref_name]
+  expr {[string match SDFH* $master] || [string match DFF* $master]}
+}
+
+set registers 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match SDFH* $master] || [string match DFF* $master]} {
+    incr registers
+  }
+}
+
+set insertion_limit 350.0
+set skew_limit      80.0
+set found {}
+array unset means
+foreach clock [lsort [lmap item [all_clocks] {get_name $item}]] {
+  set times {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    if {![register $pin]} {
+      continue
+    }
+    dict set found [get_full_name $pin] 1
+    set time [arrival $pin]
+    if {$time ne ""} {
+      lappend times $time
+    }
+  }
+  if {![llength $times]} {
+    fault "$clock reaches no register clock pin"
+    continue
+  }
+  set latest   [tcl::mathfunc::max {*}$times]
+  set earliest [tcl::mathfunc::min {*}$times]
+  set skew     [expr {$latest - $earliest}]
+  set means($clock) [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  lappend figures [format "%-6s %-4s     insertion %5.1f ps, earliest %5.1f ps, skew %5.1f ps, %d sinks" \
+    $clock $corner $latest $earliest $skew [llength $times]]
+  if {$latest > $insertion_limit} {
+    fault [format "%s insertion delay is %.1f ps at the %s corner, over %.0f ps" $clock $latest $corner $insertion_limit]
+  }
+  if {$skew > $skew_limit} {
+    fault [format "%s skew is %.1f ps at the %s corner, over %.0f ps" $clock $skew $corner $skew_limit]
+  }
+}
+if {[dict size $found] != $registers} {
+  fault "[expr {$registers - [dict size $found]}] of $registers registers are clocked by no clock"
+}
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+# The SRAMs hang on the clk tree, and their read paths allow for the same
+# skew as the registers
+set macros 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  incr macros
+  set pin [get_pins -quiet [$inst getName]/clk]
+  if {![llength $pin]} {
+    fault "macro [$inst getName] has no clk pin"
+    continue
+  }
+  set time [arrival $pin]
+  if {$time eq "" || ![info exists means(clk)]} {
+    continue
+  }
+  set offset [expr {$time - $means(clk)}]
+  lappend figures [format "macro  %-4s     %-30s %5.1f ps, %+5.1f ps from the clk mean" $corner [$inst getName] $time $offset]
+  if {abs($offset) > $skew_limit} {
+    fault [format "macro %s is clocked %+.1f ps from the clk mean at the %s corner, beyond %.0f ps" [$inst getName] $offset $corner $skew_limit]
+  }
+}
+if {$macros != 10} {
+  fault "found $macros macros, not 10"
+}
+
+# ----------------------------------------------------------------------------
+# Verdict
+# ----------------------------------------------------------------------------
+
+foreach line $figures {
+  puts $line
+}
+foreach text $faults {
+  puts "check failed: $text"
+}
+if {[llength $faults]} {
+  puts "clocks $corner: [llength $faults] checks failed"
+  exit 1
+}
+puts "clocks $corner: every check passed"
