@@ -52,7 +52,17 @@ package fdu_far_end_pkg;
     bit        acked;
     bit        applied;
     int        queued;
+    int        first_tag;
+    longint    sent;
+    longint    acked_at;
   } logical_t;
+
+  typedef struct {
+    int     tag;
+    int     logical;
+    bit     applied;
+    longint cycle;
+  } ack_record_t;
 
   class fdu_far_end;
 
@@ -98,15 +108,19 @@ package fdu_far_end_pkg;
     // core reset seen from here
     int        resync_expected;
     int        resyncs_received;
+    longint    resync_at;
     bit        core_discarding;
+    bit        late_clear;
 
     bit        verbose;
 
     // figures
-    int        ack_latency_max;
-    bit [31:0] acked_signatures [$];
-    int        changes_sent;
-    int        unknown_sent;
+    int          ack_latency_max;
+    bit [31:0]   acked_signatures [$];
+    int          changes_sent;
+    int          unknown_sent;
+    int          credit_pulses;
+    ack_record_t acks [$];
 
     function new(link_hooks hooks);
       bench = hooks;
@@ -133,7 +147,10 @@ package fdu_far_end_pkg;
       next_tag = 1;
       resync_expected = 0;
       resyncs_received = 0;
+      resync_at = 0;
       core_discarding = 1'b0;
+      late_clear = 1'b0;
+      credit_pulses = 0;
       ack_latency_max = 0;
       changes_sent = 0;
       unknown_sent = 0;
@@ -169,6 +186,9 @@ package fdu_far_end_pkg;
       change.acked = 1'b0;
       change.applied = 1'b0;
       change.queued = 1;
+      change.first_tag = 0;
+      change.sent = 0;
+      change.acked_at = 0;
       logical.push_back(change);
       message.change = 1'b1;
       message.logical = logical.size() - 1;
@@ -329,6 +349,8 @@ package fdu_far_end_pkg;
                              copy.epoch));
       logical[copy.logical].acked = 1'b1;
       logical[copy.logical].applied = data[48];
+      logical[copy.logical].acked_at = bench.cycle();
+      acks.push_back('{tag, copy.logical, data[48], bench.cycle()});
       if (!copy.limbo && resync_expected > 0)
         bench.fail($sformatf("acknowledgement of tag %0d ahead of the resync", tag));
       if (!copy.limbo) begin
@@ -351,6 +373,7 @@ package fdu_far_end_pkg;
         bench.fail("resync before the clear ended");
       resync_expected--;
       resyncs_received++;
+      resync_at = bench.cycle();
 
       // copies lost with the core reset
       for (int i = copies.size() - 1; i >= 0; i--)
@@ -408,6 +431,7 @@ package fdu_far_end_pkg;
 
       // credits from the unit
       if (rx_credit) begin
+        credit_pulses++;
         if (in_reset && !(unit_in_reset && unit_edge <= 3))
           bench.fail("bp_rx_credit while the far end is in link reset");
         else if (in_reset)
@@ -466,17 +490,24 @@ package fdu_far_end_pkg;
         if (message.change) begin
           copy_t copy;
           logical_t change;
+          bit discarding;
           change = logical[message.logical];
           logical[message.logical].queued--;
+          if (logical[message.logical].first_tag == 0)
+            logical[message.logical].first_tag = next_tag;
+          logical[message.logical].sent = bench.cycle();
+
+          // A change sent in the last cycles of the clear may be discarded or taken
+          discarding = core_discarding && !late_clear;
           copy.tag = next_tag;
           copy.logical = message.logical;
           copy.signature = change.signature;
           copy.owner = change.owner;
           copy.epoch = change.epoch;
           copy.sent = bench.cycle();
-          copy.limbo = core_discarding;
-          copy.discarded = core_discarding;
-          copy.optional = 1'b0;
+          copy.limbo = discarding;
+          copy.discarded = discarding;
+          copy.optional = core_discarding && late_clear;
           copies.push_back(copy);
           message.data = '0;
           message.data[127:120] = MSG_CHANGE;
@@ -487,7 +518,7 @@ package fdu_far_end_pkg;
           if (verbose)
             $display("cycle %0d: change tag %0d signature %h owner %0d epoch %0d", bench.cycle(),
                      next_tag, change.signature, change.owner, change.epoch);
-          if (!core_discarding)
+          if (!discarding)
             bench.change_sent(next_tag, change.signature, change.owner, change.epoch,
                               bench.verdict_head());
           next_tag = next_tag == 65535 ? 1 : next_tag + 1;

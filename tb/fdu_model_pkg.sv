@@ -585,13 +585,17 @@ package fdu_model_pkg;
       pending.push_back(change);
     endfunction
 
-    // Change lost with the receiver
+    // Change lost with the receiver, or applied with its acknowledgement lost in the transmit FIFO
     function void change_lost(int tag);
       foreach (pending[i])
         if (pending[i].tag == tag) begin
           pending.delete(i);
           return;
         end
+      if (expected_ack.exists(tag)) begin
+        expected_ack.delete(tag);
+        return;
+      end
       refute($sformatf("change of tag %0d is never acknowledged, but packets saw it applied", tag));
     endfunction
 
@@ -1154,6 +1158,21 @@ package fdu_model_pkg;
 
     function int install_counter();
       return int'(states[0].install_counter);
+    endfunction
+
+    function set_t cache_set(int index);
+      return states[0].cache[index];
+    endfunction
+
+    // Card of the active director slot, or -1 for an invalid slot
+    function int director_card(bit [31:0] signature);
+      bit [7:0] entry;
+      entry = states[0].director[states[0].select][states[0].slot_of(signature)];
+      return entry[7] ? int'(entry[4:0]) : -1;
+    endfunction
+
+    function bit [31:0] active_members();
+      return states[0].active_members;
     endfunction
 
   endclass

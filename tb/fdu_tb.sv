@@ -18,6 +18,8 @@ module fdu_tb;
   real  bp_period_ns  = 1.28;
   real  clk_high_ns   = 0.455;
   real  clk_low_ns    = 0.454;
+  int   clk_period_ps = 909;
+  int   clk_low_ps    = 455;
   logic clk           = 1'b0;
   logic bp_clk        = 1'b0;
 
@@ -29,6 +31,8 @@ module fdu_tb;
     period_ps = int'(clk_period_ns * 1000.0);
     clk_high_ns = real'(period_ps / 2) / 1000.0;
     clk_low_ns = real'(period_ps - period_ps / 2) / 1000.0;
+    clk_period_ps = period_ps;
+    clk_low_ps = period_ps - period_ps / 2;
     forever begin
       #(clk_low_ns) clk = 1'b1;
       #(clk_high_ns) clk = 1'b0;
@@ -109,6 +113,31 @@ module fdu_tb;
     bit         timed;
   } accepted_t;
 
+  typedef struct {
+    longint     accepted;
+    longint     seen;
+    bit [127:0] data;
+  } outcome_t;
+
+  typedef struct {
+    bit [31:0] signature;
+    int        owner;
+    int        epoch;
+  } timed_change_t;
+
+  typedef struct {
+    bit [319:0] key;
+    int         offset;
+  } timed_packet_t;
+
+  typedef struct {
+    bit [319:0] key;
+    bit [31:0]  signature;
+    int         old_owner;
+    int         new_owner;
+    int         epoch;
+  } moved_flow_t;
+
   // Far-end hooks
   class bench_hooks extends link_hooks;
     fdu_model     model;
@@ -187,6 +216,7 @@ module fdu_tb;
 
   // verdict sink
   int           ready_percent = 100;
+  int           ready_period = 0;
   bit           previous_valid = 1'b0;
   bit           previous_ready = 1'b0;
   bit [127:0]   previous_data = '0;
@@ -218,6 +248,13 @@ module fdu_tb;
   int           unit_link_request = REQUEST_NONE;
   int           far_link_request = REQUEST_NONE;
   bit           watch_ready = 1'b0;
+
+  // directed cases
+  outcome_t     outcomes [bit [31:0]];
+  bit           idle_watch = 1'b0;
+  longint       idle_verdicts [$];
+  longint       clear_end = 0;
+  bit           claimed [int];
 
   // ----------------------------------------------------------------------------
   // Verdict descriptions
@@ -262,6 +299,8 @@ module fdu_tb;
                            describe(expected)));
     if (head.meta[63])
       replies[head.meta[31:0]] = data;
+    else
+      outcomes[head.meta[31:0]] = '{head.accepted, head_first, data};
 
     // latency without contention
     latency = int'(head_first - head.accepted);
@@ -301,6 +340,7 @@ module fdu_tb;
         if (core_edge != 261 && core_edge != 262)
           bench_fail($sformatf("desc_ready first high at clk edge %0d after core reset", core_edge));
         clear_pending = 1'b0;
+        clear_end = bench_cycle;
         far.core_clear_ended();
         core_hold_count = 12;
       end
@@ -322,7 +362,10 @@ module fdu_tb;
     return random.chance(offer_percent);
   endfunction
 
+  // With a period set, verdict_ready is high in one cycle of each period
   function automatic bit ready_now();
+    if (ready_period > 0)
+      return bench_cycle % ready_period == 0;
     if (ready_percent >= 100)
       return 1'b1;
     if (ready_percent <= 0)
@@ -352,6 +395,8 @@ module fdu_tb;
       head_seen = 1'b1;
       head_first = bench_cycle;
     end
+    if (idle_watch && !valid)
+      idle_verdicts.push_back(bench_cycle);
     take = ready_now();
     verdict_ready = take;
     if (valid && take) begin
@@ -866,6 +911,175 @@ module fdu_tb;
   endtask
 
   // ----------------------------------------------------------------------------
+  // Directed case helpers
+  // ----------------------------------------------------------------------------
+
+  // Simulation time in ps. The time goes through a variable, because one simulator scales
+  // $realtime to whole units inside an expression.
+  function automatic longint now_ps();
+    realtime moment;
+    moment = $realtime;
+    return longint'(moment * 1000.0);
+  endfunction
+
+  function automatic bit [31:0] send_recorded(bit [319:0] key);
+    bit [31:0] sequence_number;
+    sequence_number = next_sequence;
+    send_packet(key);
+    return sequence_number;
+  endfunction
+
+  task automatic outcome_of(bit [31:0] sequence_number, output outcome_t outcome);
+    int waited;
+    waited = 0;
+    while (!outcomes.exists(sequence_number)) begin
+      @(tick);
+      waited++;
+      if (waited > 20000) begin
+        bench_fail($sformatf("no verdict for the packet of sequence number %0d", sequence_number));
+        outcome = '{0, 0, '0};
+        return;
+      end
+    end
+    outcome = outcomes[sequence_number];
+  endtask
+
+  // New flow in a set that holds nothing and that no other case uses
+  function automatic bit [319:0] fresh_key();
+    bit [319:0] key;
+    set_t       ways;
+    int         set_index;
+    forever begin
+      key = random.key320();
+      set_index = set_of(key);
+      ways = model.cache_set(set_index);
+      if (!claimed.exists(set_index) && !ways[0][55] && !ways[1][55] && !ways[2][55] && !ways[3][55])
+        break;
+    end
+    claimed[set_index] = 1'b1;
+    return key;
+  endfunction
+
+  // Next card of the active membership after card
+  function automatic int other_card(int card);
+    bit [31:0] members;
+    members = model.active_members();
+    for (int step = 1; step <= CARDS; step++)
+      if (members[(card + step + CARDS) % CARDS])
+        return (card + step + CARDS) % CARDS;
+    return 0;
+  endfunction
+
+  function automatic bit shows(bit [127:0] verdict, bit hit, int owner, int epoch);
+    return verdict[63:61] <= KIND_REDIRECT && verdict[60] == hit && int'(verdict[52:48]) == owner
+           && int'(verdict[47:40]) == epoch;
+  endfunction
+
+  // Flow moved from its director card to the next member
+  function automatic moved_flow_t moved_flow(bit [319:0] key);
+    moved_flow_t flow;
+    flow.key = key;
+    flow.signature = model.signature_of(key);
+    flow.old_owner = model.director_card(flow.signature);
+    flow.new_owner = other_card(flow.old_owner);
+    flow.epoch = random.range(1, 127);
+    return flow;
+  endfunction
+
+  task automatic look_moved(string label, moved_flow_t flow);
+    bit [31:0] number;
+    outcome_t  seen;
+    number = send_recorded(flow.key);
+    drain();
+    outcome_of(number, seen);
+    if (!shows(seen.data, 1'b1, flow.new_owner, flow.epoch))
+      bench_fail($sformatf("%s: packet after the acknowledgement shows %s, expected a hit on owner %0d epoch %0d",
+                           label, describe(seen.data), flow.new_owner, flow.epoch));
+  endtask
+
+  // Age is not checked when negative
+  task automatic expect_entry(string label, bit [31:0] signature, int way, int owner, int epoch,
+                              bit moved, int age = -1);
+    bit [127:0] verdict;
+    configure(OP_CACHE_READ, 128'({signature[9:0], 2'(way)}), verdict);
+    if (!verdict[55] || verdict[31:0] != signature || verdict[53] != moved
+        || int'(verdict[52:48]) != owner || int'(verdict[47:40]) != epoch
+        || (age >= 0 && int'(verdict[39:32]) != age))
+      bench_fail($sformatf("%s: way %0d of set %0d holds %h, expected signature %h owner %0d epoch %0d moved %0d age %0d",
+                           label, way, signature[9:0], verdict[55:0], signature, owner, epoch, moved, age));
+  endtask
+
+  task automatic expect_applied(string label, int logical, bit applied);
+    if (!far.logical[logical].acked || far.logical[logical].applied != applied)
+      bench_fail($sformatf("%s: change to signature %h epoch %0d acknowledged %0d with applied %0d, expected applied %0d",
+                           label, far.logical[logical].signature, far.logical[logical].epoch,
+                           far.logical[logical].acked, far.logical[logical].applied, applied));
+  endtask
+
+  // The changes are queued so that the first reaches bp_rx at least 100 ps from a clk edge. The
+  // reference is the first clk edge after that transfer, given as the bench cycle at which a
+  // descriptor that the edge accepts is recorded. Each packet is accepted offset cycles after
+  // the reference if desc_ready allows, and the offsets must rise.
+  task automatic timed_send(timed_change_t changes [$], timed_packet_t packets [$],
+                            output int logicals [$], output bit [31:0] numbers [$],
+                            output longint reference);
+    longint start_ps;
+    longint bp_ps;
+    longint transfer_ps;
+    longint phase_ps;
+    longint reference_ps;
+    int     lead;
+    int     earliest;
+    logicals.delete();
+    numbers.delete();
+    bp_ps = longint'(bp_period_ns * 1000.0);
+    earliest = 0;
+    foreach (packets[i])
+      if (packets[i].offset < earliest)
+        earliest = packets[i].offset;
+
+    // queueing edge
+    @(bp_tick);
+    start_ps = now_ps();
+    lead = 0;
+    do begin
+      lead++;
+      transfer_ps = start_ps + (lead + 1) * bp_ps + bp_ps / 2;
+      phase_ps = (transfer_ps - clk_low_ps) % clk_period_ps;
+      reference_ps = transfer_ps - phase_ps + clk_period_ps;
+    end while (phase_ps < 100 || phase_ps > clk_period_ps - 100
+               || reference_ps + (earliest - 1) * clk_period_ps - clk_low_ps < start_ps + clk_period_ps);
+
+    fork
+      begin
+        repeat (lead) @(bp_tick);
+        if (far.send_queue.size() > 0 || far.rx_credits == 0 || far.gap_count > 0 || !far.send_enable)
+          bench_fail("stimulus: a timed change waits behind the link");
+        foreach (changes[i])
+          logicals.push_back(far.queue_change(changes[i].signature, 5'(changes[i].owner),
+                                              changes[i].epoch));
+      end
+      begin
+        foreach (packets[i]) begin
+          longint push_ps;
+          push_ps = reference_ps + (packets[i].offset - 1) * clk_period_ps - clk_low_ps;
+          while (now_ps() < push_ps)
+            @(tick);
+          if (now_ps() != push_ps)
+            bench_fail("stimulus: a timed packet missed its cycle");
+          reference = bench_cycle + 1 - packets[i].offset;
+          numbers.push_back(send_recorded(packets[i].key));
+        end
+        if (packets.size() == 0) begin
+          while (now_ps() < reference_ps - clk_low_ps)
+            @(tick);
+          reference = bench_cycle;
+        end
+      end
+    join
+  endtask
+
+  // ----------------------------------------------------------------------------
   // Test: workload
   // ----------------------------------------------------------------------------
 
@@ -1213,7 +1427,367 @@ module fdu_tb;
       read_status(number, status);
     if (far.resyncs_received != 4)
       bench_fail($sformatf("%0d resync messages, 4 expected", far.resyncs_received));
+
+    // model test cases
+    reset_with_link_idle();
+    $display("TC-11 done");
+    reset_with_receiver_full(flows);
+    $display("TC-12 done");
+    change_in_reset("TC-14", 100);
+    $display("TC-14 done");
+    change_in_reset("TC-15", -1);
+    $display("TC-15 done");
+
+    // first change after a core reset, and its entry reused
+    core_reset(12);
+    wait_clear();
+    settle();
+    set_director(32'h000000FF);
+    held_behind_first_change("first change after a core reset");
+    for (int i = 0; i < 15; i++)
+      void'(far.queue_change(model.signature_of(fresh_key()), 5'(other_card(i)), 1));
+    settle();
+    held_behind_first_change("first tracker entry reused");
+
+    // victims after a core reset
+    core_reset(12);
+    wait_clear();
+    settle();
+    set_director(32'h000000FF);
+    victims_after_reset("victim choice after a core reset");
+    planted_victims("victim choice over planted ages");
+    change_onto_unmoved("TC-10");
+    $display("TC-10 done");
+
+    begin
+      bit [319:0] blockers [$];
+      bit [319:0] last_key;
+      moved_flow_t flow;
+      for (int i = 0; i < 24; i++)
+        blockers.push_back(fresh_key());
+      resent_older_change("TC-9", 244, 259, blockers, last_key);
+      set_director(32'h000000FF);
+      flow = '{last_key, model.signature_of(last_key), 0, 5, 2};
+      look_moved("TC-9", flow);
+      $display("TC-9 done");
+    end
     $display("core_reset: %0d descriptors lost with the resets", lost_descriptors);
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Model test cases: core reset
+  // ----------------------------------------------------------------------------
+
+  // Core reset with the link idle, the unit holding all 8 transmit credits and the far end all 8
+  // receive credits
+  task automatic reset_with_link_idle();
+    int         pulses;
+    int         resyncs;
+    int         logical;
+    bit [319:0] key;
+    settle();
+    wait_bp(20);
+    if (far.unit_allowance != RECEIVER_DEPTH || far.rx_credits != RECEIVER_DEPTH)
+      bench_fail($sformatf("stimulus: the link is not idle, the unit holds %0d credits and the far end %0d",
+                           far.unit_allowance, far.rx_credits));
+    pulses = far.credit_pulses;
+    resyncs = far.resyncs_received;
+    core_reset(12);
+    wait_clear();
+
+    // far end kept quiet while the credit pulses are counted
+    core_hold_count = 0;
+    wait_cycles(60);
+    if (far.credit_pulses != pulses)
+      bench_fail($sformatf("TC-12: %0d credit pulses after a core reset with the receiver empty",
+                           far.credit_pulses - pulses));
+    far.send_enable = 1'b1;
+    settle();
+    if (far.resyncs_received != resyncs + 1)
+      bench_fail("TC-11: no resync after a core reset with all transmit credits held");
+    key = fresh_key();
+    logical = far.queue_change(model.signature_of(key), 5'd3, 9);
+    settle();
+    expect_applied("TC-11", logical, 1'b1);
+  endtask
+
+  // Core reset with the receiver full and the far end holding no credit
+  task automatic reset_with_receiver_full(bit [319:0] flows [$]);
+    int pulses;
+    settle();
+    far.withhold = 1'b1;
+    fill_receiver(flows, 0, 7);
+    far.send_enable = 1'b0;
+    wait_bp(20);
+    if (far.rx_credits != 0)
+      bench_fail($sformatf("stimulus: the far end still holds %0d credits with the receiver full",
+                           far.rx_credits));
+    pulses = far.credit_pulses;
+    core_reset(12);
+    wait_clear();
+    core_hold_count = 0;
+    wait_cycles(60);
+    far.withhold = 1'b0;
+    if (far.credit_pulses - pulses != RECEIVER_DEPTH)
+      bench_fail($sformatf("TC-12: %0d credit pulses after a core reset with the receiver full, %0d expected",
+                           far.credit_pulses - pulses, RECEIVER_DEPTH));
+    far.send_enable = 1'b1;
+    settle();
+  endtask
+
+  // Change discarded in a core reset, sent delay cycles into the clear, or while rst_n is low for a
+  // negative delay
+  task automatic change_in_reset(string label, int delay);
+    bit [319:0] key;
+    bit [31:0]  signature;
+    int         logical;
+    int         resyncs;
+    settle();
+    key = fresh_key();
+    signature = model.signature_of(key);
+    resyncs = far.resyncs_received;
+    core_request = REQUEST_ASSERT;
+    @(tick);
+    if (delay < 0) begin
+      wait_cycles(2);
+      logical = far.queue_change(signature, 5'd4, 17);
+      wait_cycles(10);
+    end
+    else
+      wait_cycles(12);
+    core_request = REQUEST_RELEASE;
+    @(tick);
+    if (delay >= 0) begin
+      wait_cycles(delay);
+      logical = far.queue_change(signature, 5'd4, 17);
+      far.send_enable = 1'b1;
+    end
+    wait_clear();
+    settle();
+    if (far.resyncs_received != resyncs + 1)
+      bench_fail($sformatf("%s: %0d resync messages after one core reset", label,
+                           far.resyncs_received - resyncs));
+    else if (far.resync_at <= clear_end)
+      bench_fail($sformatf("%s: resync at cycle %0d, desc_ready rose at cycle %0d", label, far.resync_at,
+                           clear_end));
+    expect_applied(label, logical, 1'b1);
+    foreach (far.acks[i])
+      if (far.acks[i].tag == far.logical[logical].first_tag)
+        bench_fail($sformatf("%s: the copy sent during the reset was acknowledged", label));
+    expect_cached(label, signature, 4, 17, 1'b1);
+  endtask
+
+  // First change after a reset, with packets of its flow behind a full verdict queue. A change is
+  // taken within the 200 cycles that bound its acknowledgement, so packets offered 250 cycles
+  // after its transfer must wait for it.
+  task automatic held_behind_first_change(string label);
+    moved_flow_t flow;
+    int          logical;
+    bit [31:0]   numbers [$];
+    flow = moved_flow(fresh_key());
+    ready_percent = 0;
+    for (int i = 0; i < 8; i++)
+      send_packet(fresh_key());
+    for (int i = 0; i < 3; i++)
+      send_packet(flow.key);
+    wait_cycles(40);
+    logical = far.queue_change(flow.signature, 5'(flow.new_owner), flow.epoch);
+    wait_cycles(250);
+    for (int i = 0; i < 6; i++)
+      numbers.push_back(send_recorded(flow.key));
+    wait_cycles(10);
+    ready_percent = 100;
+    settle();
+    foreach (numbers[i]) begin
+      outcome_t seen;
+      outcome_of(numbers[i], seen);
+      if (!shows(seen.data, 1'b1, flow.new_owner, flow.epoch))
+        bench_fail($sformatf("%s: packet offered after the change was taken shows %s, expected owner %0d epoch %0d",
+                             label, describe(seen.data), flow.new_owner, flow.epoch));
+    end
+    expect_applied(label, logical, 1'b1);
+  endtask
+
+  // Flows of one new set, the first in the set of a fresh key
+  function automatic void flows_in_set(ref bit [319:0] keys [$], input int count);
+    keys.delete();
+    keys.push_back(fresh_key());
+    for (int i = 1; i < count; i++)
+      keys.push_back(key_in_set(set_of(keys[0])));
+  endfunction
+
+  task automatic expect_installed(string label, bit [319:0] key, int way, int age);
+    bit [31:0] signature;
+    signature = model.signature_of(key);
+    expect_entry(label, signature, way, model.director_card(signature), 0, 1'b0, (age % 256 + 256) % 256);
+  endtask
+
+  // One install into each of 170 sets whose four ways are planted by cache writes, unmoved for
+  // the first 85 and moved for the others. The oldest way sits at an age distance of 255, and the
+  // other three take the distances from 0 to 254 in turn.
+  task automatic planted_victims(string label);
+    for (int test = 0; test < 170; test++) begin
+      bit [319:0] key;
+      bit [31:0]  signature;
+      int         set_index;
+      int         oldest;
+      int         counter;
+      int         distance;
+      key = fresh_key();
+      signature = model.signature_of(key);
+      set_index = set_of(key);
+      oldest = test % 4;
+      counter = model.install_counter();
+      distance = 3 * (test % 85);
+      for (int way = 0; way < 4; way++) begin
+        bit [127:0] operand;
+        bit [31:0]  planted;
+        int         age;
+        do begin
+          planted = random.next32();
+          planted[9:0] = 10'(set_index);
+        end while (planted == signature);
+        if (way == oldest)
+          age = counter + 1;
+        else begin
+          age = counter - distance;
+          distance++;
+        end
+        operand = '0;
+        operand[11:0] = {10'(set_index), 2'(way)};
+        operand[119:64] = {1'b1, 1'b1, test >= 85, 5'(other_card(way)), 8'(test), 8'(age), planted};
+        void'(send_config(OP_CACHE_WRITE, operand));
+      end
+      look(key);
+      expect_installed(label, key, oldest, counter);
+    end
+  endtask
+
+  // Victim choice right after a core reset and across the wrap of the install counter
+  task automatic victims_after_reset(string label);
+    bit [319:0] keys [$];
+    int         base;
+    int         logical;
+
+    // five flows of one set, the fifth replaces way 0
+    flows_in_set(keys, 5);
+    base = model.install_counter();
+    foreach (keys[i])
+      look(keys[i]);
+    expect_installed(label, keys[4], 0, base + 4);
+    for (int way = 1; way < 4; way++)
+      expect_installed(label, keys[way], way, base + way);
+
+    // eight flows of one set, the replacements rotate through the ways
+    flows_in_set(keys, 8);
+    base = model.install_counter();
+    foreach (keys[i])
+      look(keys[i]);
+    for (int way = 0; way < 4; way++)
+      expect_installed(label, keys[4 + way], way, base + 4 + way);
+
+    // the oldest unmoved way goes before a moved way 0
+    flows_in_set(keys, 5);
+    base = model.install_counter();
+    for (int i = 0; i < 4; i++)
+      look(keys[i]);
+    logical = far.queue_change(model.signature_of(keys[0]), 5'd6, 40);
+    settle();
+    expect_applied(label, logical, 1'b1);
+    look(keys[4]);
+    expect_entry(label, model.signature_of(keys[0]), 0, 6, 40, 1'b1, base);
+    expect_installed(label, keys[4], 1, base + 4);
+
+    // way 3 at an age distance of 255 goes before the ways installed ahead of it
+    flows_in_set(keys, 5);
+    for (int i = 0; i < 4; i++)
+      look(keys[i]);
+    base = (model.install_counter() + 252) % 256;
+    for (int i = 0; i < 254; i++)
+      send_packet(fresh_key());
+    drain();
+    if (model.install_counter() != (base + 258) % 256)
+      bench_fail("stimulus: the fill installs missed the install counter's target");
+    look(keys[4]);
+    expect_installed(label, keys[4], 3, base + 258);
+    for (int way = 0; way < 3; way++)
+      expect_installed(label, keys[way], way, base + way);
+  endtask
+
+  // Change with epoch 200 onto an unmoved entry
+  task automatic change_onto_unmoved(string label);
+    moved_flow_t flow;
+    int          logical;
+    bit [31:0]   number;
+    outcome_t    seen;
+    flow = moved_flow(fresh_key());
+    flow.epoch = 200;
+    number = send_recorded(flow.key);
+    drain();
+    outcome_of(number, seen);
+    if (!shows(seen.data, 1'b0, flow.old_owner, 0))
+      bench_fail($sformatf("%s: first packet shows %s", label, describe(seen.data)));
+    expect_cached(label, flow.signature, flow.old_owner, 0, 1'b0);
+    logical = far.queue_change(flow.signature, 5'(flow.new_owner), flow.epoch);
+    settle();
+    expect_applied(label, logical, 1'b1);
+    look_moved(label, flow);
+  endtask
+
+  // Two changes of a flow around a core reset, the second sent first to last cycles after the
+  // release. The first is kept unready by the stopped verdict link, so that the reset loses it.
+  task automatic resent_older_change(string label, int first, int last, bit [319:0] blockers [$],
+                                     output bit [319:0] key);
+    int taken;
+    taken = 0;
+    for (int delay = first; delay <= last; delay++) begin
+      bit [31:0] signature;
+      int        first_logical;
+      int        second_logical;
+      longint    released;
+      bit        second_taken;
+      key = fresh_key();
+      signature = model.signature_of(key);
+      settle();
+      ready_percent = 0;
+      foreach (blockers[i])
+        send_packet(blockers[i]);
+      wait_cycles(40);
+      first_logical = far.queue_change(signature, 5'd3, 1);
+      wait_cycles(60);
+      core_request = REQUEST_ASSERT;
+      @(tick);
+      wait_cycles(12);
+      ready_percent = 100;
+      core_request = REQUEST_RELEASE;
+      @(tick);
+      released = bench_cycle;
+      second_logical = far.queue_change(signature, 5'd5, 2);
+      while (bench_cycle < released + delay)
+        @(tick);
+      far.late_clear = 1'b1;
+      far.send_enable = 1'b1;
+      wait_clear();
+      far.late_clear = 1'b0;
+      settle();
+
+      second_taken = 1'b0;
+      foreach (far.acks[i])
+        if (far.acks[i].tag == far.logical[second_logical].first_tag) begin
+          second_taken = 1'b1;
+          if (!far.acks[i].applied)
+            bench_fail($sformatf("%s: the second change, taken after the clear, has applied = 0", label));
+        end
+      if (second_taken) begin
+        taken++;
+        expect_applied(label, first_logical, 1'b0);
+      end
+      expect_cached(label, signature, 5, 2, 1'b1);
+    end
+    if (taken == 0)
+      bench_fail($sformatf("%s: the second change was never taken after the clear", label));
+    $display("%s: the second change was taken after the clear in %0d of %0d trials", label, taken,
+             last - first + 1);
   endtask
 
   // ----------------------------------------------------------------------------
@@ -1317,6 +1891,92 @@ module fdu_tb;
     for (int i = 0; i < 24; i++)
       send_packet(flows[i]);
     settle();
+
+    // model test cases
+    link_released_apart("TC-13", flows);
+    $display("TC-13 done");
+    acknowledgements_lost("TC-9", flows);
+    $display("TC-9 done");
+
+    // first change after a link reset
+    settle();
+    link_reset(12, 8);
+    wait_link();
+    settle();
+    held_behind_first_change("first change after a link reset");
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Model test cases: link reset
+  // ----------------------------------------------------------------------------
+
+  // Link reset with the unit released 16 bp_clk cycles before the far end
+  task automatic link_released_apart(string label, bit [319:0] flows [$]);
+    int logicals [$];
+    settle();
+    link_reset(12, 16);
+    wait_link();
+    wait_bp(10);
+    if (far.rx_credits != RECEIVER_DEPTH || far.unit_allowance != RECEIVER_DEPTH)
+      bench_fail($sformatf("%s: after the link reset the far end holds %0d credits and the unit %0d",
+                           label, far.rx_credits, far.unit_allowance));
+    for (int i = 0; i < 4; i++)
+      logicals.push_back(far.queue_change(model.signature_of(flows[i]), 5'(other_card(i))));
+    settle();
+    foreach (logicals[i])
+      expect_applied(label, logicals[i], 1'b1);
+  endtask
+
+  // Acknowledgements of two changes lost in the transmit FIFO by a link reset. Withheld credits
+  // alone leave the unit its 8, so eight other changes spend them first.
+  task automatic acknowledgements_lost(string label, bit [319:0] flows [$]);
+    moved_flow_t flow;
+    int          first_logical;
+    int          second_logical;
+    int          waited;
+    bit          seen_second;
+    flow = moved_flow(fresh_key());
+    settle();
+
+    // the unit spends its credits
+    far.withhold = 1'b1;
+    for (int i = 0; i < RECEIVER_DEPTH; i++)
+      void'(far.queue_change(model.signature_of(flows[i]), 5'(other_card(i))));
+    waited = 0;
+    while ((far.unit_allowance > 0 || far.copies.size() > 0) && waited < 2000) begin
+      @(tick);
+      waited++;
+    end
+    if (far.unit_allowance > 0 || far.copies.size() > 0)
+      bench_fail($sformatf("stimulus: the unit still holds %0d transmit credits", far.unit_allowance));
+
+    // both changes applied, seen by a packet
+    first_logical = far.queue_change(flow.signature, 5'(flow.new_owner), 1);
+    second_logical = far.queue_change(flow.signature, 5'(other_card(flow.new_owner)), 2);
+    flow.new_owner = other_card(flow.new_owner);
+    flow.epoch = 2;
+    seen_second = 1'b0;
+    for (int i = 0; i < 50 && !seen_second; i++) begin
+      bit [31:0] number;
+      outcome_t  seen;
+      wait_cycles(20);
+      number = send_recorded(flow.key);
+      drain();
+      outcome_of(number, seen);
+      seen_second = shows(seen.data, 1'b1, flow.new_owner, 2);
+    end
+    if (!seen_second)
+      bench_fail($sformatf("%s: the second change never showed with transmit credits withheld", label));
+    if (far.logical[first_logical].acked || far.logical[second_logical].acked)
+      bench_fail($sformatf("%s: an acknowledgement left with transmit credits withheld", label));
+
+    far.withhold = 1'b0;
+    link_reset(12, 4);
+    wait_link();
+    settle();
+    expect_applied(label, first_logical, 1'b0);
+    expect_applied(label, second_logical, 1'b0);
+    look_moved(label, flow);
   endtask
 
   // ----------------------------------------------------------------------------
@@ -1380,7 +2040,101 @@ module fdu_tb;
     settle();
     for (int number = 3; number < 6; number++)
       read_status(number, status);
+
+    // model test cases
+    begin
+      bit [319:0] newcomers [$];
+      bit [319:0] batch [$];
+      bit [319:0] changed [$];
+      bit         used [int];
+      make_flows(newcomers, 120, per_set, 4, 0);
+      verdict_queue_full("TC-2", cached, newcomers, 0);
+      verdict_queue_full("TC-2", cached, newcomers, 3);
+      $display("TC-2 done");
+      for (int i = 0; i < 200 && changed.size() < 16; i++)
+        if (!used.exists(set_of(cached[i]))) begin
+          used[set_of(cached[i])] = 1'b1;
+          changed.push_back(cached[i]);
+        end
+      for (int i = 0; i < 48 && newcomers.size() > 0; i++)
+        batch.push_back(newcomers.pop_front());
+      write_queue_full("TC-3", changed, batch);
+      $display("TC-3 done");
+    end
     $display("one_bank: %0d owner changes, longest latency %0d cycles", far.changes_sent, latency_max);
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Model test cases: full queues
+  // ----------------------------------------------------------------------------
+
+  task automatic expect_cached(string label, bit [31:0] signature, int owner, int epoch, bit moved);
+    if (model.way_of(signature) < 0)
+      bench_fail($sformatf("%s: signature %h is not in the cache", label, signature));
+    else
+      expect_entry(label, signature, model.way_of(signature), owner, epoch, moved);
+  endtask
+
+  // Descriptors in every cycle against held verdicts, until desc_ready has been low for 20 cycles.
+  // With a period, verdict_ready is high in one cycle of each.
+  task automatic verdict_queue_full(string label, bit [319:0] cached [$], ref bit [319:0] fresh [$],
+                                    input int period);
+    longint accepted_before;
+    longint verdicts_before;
+    int     after;
+    drain();
+    accepted_before = bench_accepted;
+    verdicts_before = verdicts_total;
+    if (period > 0)
+      ready_period = period;
+    else
+      ready_percent = 0;
+    after = -1;
+    while (after < 20) begin
+      if (desc_queue.size() == 0) begin
+        if (random.below(4) == 0 && fresh.size() > 0)
+          send_packet(fresh.pop_front());
+        else
+          send_packet(cached[random.below(cached.size())]);
+      end
+      @(tick);
+      if (after < 0 && !desc_ready)
+        after = 0;
+      if (after >= 0)
+        after++;
+      else if (bench_accepted - accepted_before > 300) begin
+        bench_fail($sformatf("%s: desc_ready still high after 300 descriptors with verdicts held back",
+                             label));
+        break;
+      end
+    end
+    ready_period = 0;
+    ready_percent = 100;
+    drain();
+    if (verdicts_total - verdicts_before != bench_accepted - accepted_before)
+      bench_fail($sformatf("%s: %0d verdicts for %0d accepted descriptors", label,
+                           verdicts_total - verdicts_before, bench_accepted - accepted_before));
+    $display("%s: %0d descriptors accepted with verdicts held back", label,
+             bench_accepted - accepted_before);
+  endtask
+
+  // Changes and new flows on bank 0
+  task automatic write_queue_full(string label, bit [319:0] changed [$], bit [319:0] newcomers [$]);
+    int logicals [$];
+    foreach (newcomers[i])
+      send_packet(newcomers[i]);
+    wait_cycles(6);
+    foreach (changed[i])
+      logicals.push_back(far.queue_change(model.signature_of(changed[i]), 5'(random.range(0, 15))));
+    settle();
+    foreach (changed[i]) begin
+      expect_applied(label, logicals[i], 1'b1);
+      expect_cached(label, model.signature_of(changed[i]), far.logical[logicals[i]].owner,
+                    far.logical[logicals[i]].epoch, 1'b1);
+    end
+    foreach (newcomers[i])
+      expect_cached(label, model.signature_of(newcomers[i]),
+                    model.director_card(model.signature_of(newcomers[i])), 0, 1'b0);
   endtask
 
   // ----------------------------------------------------------------------------
@@ -1550,6 +2304,298 @@ module fdu_tb;
     settle();
     for (int number = 3; number < 6; number++)
       read_status(number, status);
+
+    // model test cases
+    begin
+      bit [319:0] ahead [$];
+      bit [319:0] others [$];
+      bit [319:0] stream [$];
+      int         boundary;
+      int         unused;
+      for (int i = 0; i < 8; i++)
+        ahead.push_back(flows[i]);
+      for (int i = 0; i < 14; i++)
+        others.push_back(flows[44 + i]);
+      for (int i = 0; i < 20; i++)
+        stream.push_back(flows[i]);
+
+      // The wide first sweep finds the take, around which the others center theirs
+      sweep_single("TC-7", -8, 23, boundary);
+      $display("changes: a lone packet counts as later than the change from offset %0d", boundary);
+      $display("TC-7 done");
+      sweep_single("TC-5", boundary - 8, boundary + 7, unused);
+      $display("TC-5 done");
+      sweep_pair("TC-8", boundary - 9, boundary + 6, 1'b0);
+      $display("TC-8 done");
+      changes_into_one_set("TC-1", 12);
+      sweep_pair("TC-1", boundary - 9, boundary + 6, 1'b1);
+      $display("TC-1 done");
+      stream_against_change("TC-4", 4);
+      $display("TC-4 done");
+      reused_entry("TC-6", boundary - 12, boundary + 3, ahead, others);
+      $display("TC-6 done");
+      change_waits_for_slot("change behind hits", 4, stream, flows[60]);
+    end
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Model test cases: owner changes against packets
+  // ----------------------------------------------------------------------------
+
+  // Lone packet against a change of its flow. The boundary is the first offset from which the
+  // packet counts as later than the change and hits the moved entry.
+  task automatic sweep_single(string label, int first, int last, output int boundary);
+    bit later [$];
+    int offsets [$];
+    for (int offset = first; offset <= last; offset++) begin
+      moved_flow_t   flow;
+      timed_change_t changes [$];
+      timed_packet_t packets [$];
+      int            logicals [$];
+      bit [31:0]     numbers [$];
+      longint        reference;
+      outcome_t      seen;
+      int            actual;
+      flow = moved_flow(fresh_key());
+      changes.push_back('{flow.signature, flow.new_owner, flow.epoch});
+      packets.push_back('{flow.key, offset});
+      timed_send(changes, packets, logicals, numbers, reference);
+      settle();
+      outcome_of(numbers[0], seen);
+      actual = int'(seen.accepted - reference);
+      offsets.push_back(actual);
+      if (shows(seen.data, 1'b1, flow.new_owner, flow.epoch))
+        later.push_back(1'b1);
+      else if (shows(seen.data, 1'b0, flow.old_owner, 0))
+        later.push_back(1'b0);
+      else begin
+        later.push_back(1'b0);
+        bench_fail($sformatf("%s: packet at offset %0d shows %s, expected owner %0d or %0d", label, actual,
+                             describe(seen.data), flow.old_owner, flow.new_owner));
+      end
+      expect_applied(label, logicals[0], 1'b1);
+      look_moved(label, flow);
+    end
+
+    // boundary
+    boundary = offsets[offsets.size() - 1] + 1;
+    for (int i = offsets.size() - 1; i >= 0 && later[i]; i--)
+      boundary = offsets[i];
+    if (boundary == offsets[0] || boundary > offsets[offsets.size() - 1])
+      bench_fail($sformatf("%s: the sweep from offset %0d to %0d does not span the change's take", label,
+                           first, last));
+  endtask
+
+  // Two packets in consecutive cycles against a change of their flow. With partner set, another
+  // flow holds way 0, so that the change installs into the other half of that row.
+  task automatic sweep_pair(string label, int first, int last, bit partner);
+    int splits;
+    splits = 0;
+    for (int offset = first; offset <= last; offset++) begin
+      moved_flow_t   flow;
+      moved_flow_t   other;
+      timed_change_t changes [$];
+      timed_packet_t packets [$];
+      int            logicals [$];
+      bit [31:0]     numbers [$];
+      longint        reference;
+      outcome_t      first_seen;
+      outcome_t      second_seen;
+      bit            first_later;
+      bit            second_later;
+      flow = moved_flow(fresh_key());
+      if (partner) begin
+        other = moved_flow(key_in_set(set_of(flow.key)));
+        look(other.key);
+      end
+      changes.push_back('{flow.signature, flow.new_owner, flow.epoch});
+      packets.push_back('{flow.key, offset});
+      packets.push_back('{flow.key, offset + 1});
+      timed_send(changes, packets, logicals, numbers, reference);
+      settle();
+      outcome_of(numbers[0], first_seen);
+      outcome_of(numbers[1], second_seen);
+      first_later = shows(first_seen.data, 1'b1, flow.new_owner, flow.epoch);
+      second_later = shows(second_seen.data, 1'b1, flow.new_owner, flow.epoch);
+      if (!first_later && !shows(first_seen.data, 1'b0, flow.old_owner, 0))
+        bench_fail($sformatf("%s: first packet at offset %0d shows %s", label, offset, describe(first_seen.data)));
+      if (!second_later && !shows(second_seen.data, 1'b1, flow.old_owner, 0))
+        bench_fail($sformatf("%s: second packet at offset %0d shows %s", label, offset + 1,
+                             describe(second_seen.data)));
+      if (first_later && !second_later)
+        bench_fail($sformatf("%s: the second packet shows the old owner after the first showed the change",
+                             label));
+      if (!first_later && second_later)
+        splits++;
+      expect_applied(label, logicals[0], 1'b1);
+      expect_entry(label, flow.signature, partner ? 1 : 0, flow.new_owner, flow.epoch, 1'b1);
+      if (partner)
+        expect_entry(label, other.signature, 0, other.old_owner, 0, 1'b0);
+      look_moved(label, flow);
+    end
+    if (splits == 0)
+      bench_fail($sformatf("%s: no offset from %0d to %0d put the change between the two packets", label,
+                           first, last));
+    $display("%s: the change fell between the two packets at %0d of %0d offsets", label, splits,
+             last - first + 1);
+  endtask
+
+  // Changes for two new flows of one set, 0 to 3 idle bp_clk cycles apart, with no descriptors
+  task automatic changes_into_one_set(string label, int rounds);
+    for (int round = 0; round < rounds; round++) begin
+      moved_flow_t first;
+      moved_flow_t second;
+      int          first_logical;
+      int          second_logical;
+      first = moved_flow(fresh_key());
+      second = moved_flow(key_in_set(set_of(first.key)));
+      far.gap_low = round % 4;
+      far.gap_high = round % 4;
+      first_logical = far.queue_change(first.signature, 5'(first.new_owner), first.epoch);
+      second_logical = far.queue_change(second.signature, 5'(second.new_owner), second.epoch);
+      settle();
+      far.gap_low = 0;
+      far.gap_high = 0;
+      expect_applied(label, first_logical, 1'b1);
+      expect_applied(label, second_logical, 1'b1);
+      expect_entry(label, first.signature, 0, first.new_owner, first.epoch, 1'b1);
+      expect_entry(label, second.signature, 1, second.new_owner, second.epoch, 1'b1);
+    end
+  endtask
+
+  // Packets of a new flow in every cycle for 40 cycles from the transfer of its change
+  task automatic stream_against_change(string label, int rounds);
+    for (int round = 0; round < rounds; round++) begin
+      moved_flow_t   flow;
+      timed_change_t changes [$];
+      timed_packet_t packets [$];
+      int            logicals [$];
+      bit [31:0]     numbers [$];
+      longint        reference;
+      longint        acknowledged;
+      flow = moved_flow(fresh_key());
+      changes.push_back('{flow.signature, flow.new_owner, flow.epoch});
+      for (int offset = 0; offset < 40; offset++)
+        packets.push_back('{flow.key, offset});
+      timed_send(changes, packets, logicals, numbers, reference);
+      settle();
+      expect_applied(label, logicals[0], 1'b1);
+      acknowledged = far.logical[logicals[0]].acked_at;
+      foreach (numbers[i]) begin
+        outcome_t seen;
+        outcome_of(numbers[i], seen);
+        if (seen.seen > (seen.accepted > acknowledged ? seen.accepted : acknowledged) + 10)
+          bench_fail($sformatf("%s: packet accepted at cycle %0d has its verdict at %0d, the acknowledgement came at %0d",
+                               label, seen.accepted, seen.seen, acknowledged));
+        if (seen.accepted > acknowledged && !shows(seen.data, 1'b1, flow.new_owner, flow.epoch))
+          bench_fail($sformatf("%s: packet accepted after the acknowledgement shows %s", label,
+                               describe(seen.data)));
+      end
+    end
+  endtask
+
+  // Packet waiting on two changes of its flow behind a full verdict queue. The third change of
+  // the flow reaches the first one's entry only after changes of other flows have taken the
+  // other 14 entries, so 14 such changes come between.
+  task automatic reused_entry(string label, int first, int last, bit [319:0] ahead [$],
+                              bit [319:0] others [$]);
+    int covered;
+    covered = 0;
+    for (int start = first; start <= last; start++) begin
+      bit [319:0]    key;
+      bit [31:0]     signature;
+      int            owners [3];
+      int            third;
+      timed_change_t changes [$];
+      timed_packet_t packets [$];
+      int            logicals [$];
+      bit [31:0]     numbers [$];
+      longint        reference;
+      outcome_t      seen;
+      key = fresh_key();
+      signature = model.signature_of(key);
+      owners[0] = other_card(model.director_card(signature));
+      owners[1] = other_card(owners[0]);
+      owners[2] = other_card(owners[1]);
+      changes.push_back('{signature, owners[0], 1});
+      changes.push_back('{signature, owners[1], 2});
+      for (int i = 0; i < 8; i++)
+        packets.push_back('{ahead[i], start + i});
+      packets.push_back('{key, start + 8});
+      ready_percent = 0;
+      timed_send(changes, packets, logicals, numbers, reference);
+      wait_cycles(4);
+      for (int i = 0; i < 14; i++)
+        void'(far.queue_change(model.signature_of(others[i]), 5'(other_card(i))));
+      third = far.queue_change(signature, 5'(owners[2]), 3);
+      wait_cycles(150);
+      ready_percent = 100;
+      settle();
+
+      outcome_of(numbers[8], seen);
+      if (shows(seen.data, 1'b1, owners[2], 3))
+        bench_fail($sformatf("%s: the waiting packet shows the third change, which was taken after it passed P3",
+                             label));
+      else if (shows(seen.data, 1'b1, owners[1], 2))
+        covered++;
+      else if (!shows(seen.data, 1'b1, owners[0], 1)
+               && !shows(seen.data, 1'b0, model.director_card(signature), 0))
+        bench_fail($sformatf("%s: the waiting packet shows %s", label, describe(seen.data)));
+      expect_applied(label, logicals[0], 1'b1);
+      expect_applied(label, logicals[1], 1'b1);
+      expect_applied(label, third, 1'b1);
+      begin
+        moved_flow_t flow;
+        flow = '{key, signature, 0, owners[2], 3};
+        look_moved(label, flow);
+      end
+    end
+    if (covered == 0)
+      bench_fail($sformatf("%s: in no trial did the packet wait on both changes", label));
+    $display("%s: the packet waited on both changes in %0d of %0d trials", label, covered,
+             last - first + 1);
+  endtask
+
+  // Hits in every cycle and one change of another flow, which takes the issue slot only after
+  // waiting 16 cycles and leaves the first cycle without a verdict. The bound counts from the first
+  // clk edge after the transfer. Its margin is the synchronizers, the wait for readiness and the
+  // stages after issue, which can only delay the gap.
+  task automatic change_waits_for_slot(string label, int rounds, bit [319:0] stream [$],
+                                       bit [319:0] target);
+    for (int round = 0; round < rounds; round++) begin
+      timed_change_t changes [$];
+      timed_packet_t packets [$];
+      int            logicals [$];
+      bit [31:0]     numbers [$];
+      longint        reference;
+      longint        gap;
+      changes.push_back('{model.signature_of(target), other_card(round), -1});
+      for (int offset = -40; offset <= 60; offset++)
+        packets.push_back('{stream[random.below(stream.size())], offset});
+      idle_verdicts.delete();
+      idle_watch = 1'b1;
+      timed_send(changes, packets, logicals, numbers, reference);
+      settle();
+      idle_watch = 1'b0;
+      gap = -1;
+      foreach (idle_verdicts[i])
+        if (idle_verdicts[i] > reference - 25 && idle_verdicts[i] < reference + 66) begin
+          gap = idle_verdicts[i];
+          break;
+        end
+      if (gap < 0)
+        bench_fail($sformatf("%s: no cycle without a verdict while the change was applied", label));
+      else if (gap < reference + 16)
+        bench_fail($sformatf("%s: the change took the issue slot within %0d cycles of its transfer, before it had waited 16 cycles",
+                             label, gap - reference));
+      else
+        $display("changes: first cycle without a verdict %0d cycles after the change's transfer",
+                 gap - reference);
+      expect_applied(label, logicals[0], 1'b1);
+      if (far.logical[logicals[0]].acked_at - far.logical[logicals[0]].sent > 200)
+        bench_fail($sformatf("%s: acknowledgement %0d cycles after the change", label,
+                             far.logical[logicals[0]].acked_at - far.logical[logicals[0]].sent));
+    end
   endtask
 
   // ----------------------------------------------------------------------------
@@ -2045,7 +3091,7 @@ module fdu_tb;
     case (test_name)
       "workload":    begin cycle_limit = 60000;  test_workload();    end
       "rebuild":     begin cycle_limit = 120000; test_rebuild();     end
-      "core_reset":  begin cycle_limit = 60000;  test_core_reset();  end
+      "core_reset":  begin cycle_limit = 150000; test_core_reset();  end
       "link_reset":  begin cycle_limit = 60000;  test_link_reset();  end
       "one_bank":    begin cycle_limit = 60000;  test_one_bank();    end
       "no_director": begin cycle_limit = 60000;  test_no_director(); end
