@@ -13,6 +13,16 @@ source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# The clock gates, RVT as the wrapper instantiates them, become SLVT. With
+# the RVT gates the registers behind them came 342 ps after the clock
+# port at the slow corner on the routed layout, 8 ps inside the 350 ps
+# limit, and the SLVT gates take about 40 ps off that.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_R"} {
+    $inst swapMaster [[ord::get_db] findMaster ICGx1_ASAP7_75t_SL]
+  }
+}
+
 # The tree's wires are estimated on M5, where the tree is routed, in place
 # of the platform's value for the lowest layers
 set_wire_rc -clock -layer M5

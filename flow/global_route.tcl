@@ -25,13 +25,22 @@ global_route \
   -congestion_report_file $::env(REPORTS_DIR)/6_global_route_congestion.rpt \
   -verbose
 
-# Repair on the routed estimate, with the changed nets routed again
+# Repair on the routed estimate, with the changed nets routed again. As in
+# placement, scan enable and test mode are free while slew is repaired, so
+# that their trees are repaired too.
+#
+# Margins for extraction: at 5 ps of hold margin two macro inputs missed
+# hold by 1.3 ps at the fast corner in sign-off, and the scan enable tree
+# ended 5 ps over the 320 ps slew limit at two clock-gate pins
 set setup_margin 5
-set hold_margin  5
+set hold_margin  10
+set slew_margin  10
 
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin $slew_margin
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin $setup_margin
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin

@@ -16,7 +16,10 @@ estimate_parasitics -placement
 
 # Scan enable and test mode reach every register. Their case analysis is
 # lifted while slew and load are repaired, so that both get buffer trees.
+# Every port then meets a buffer of its own before any logic, scan_out too,
+# which scan_en at 0 would make a constant that gets none.
 unset_case_analysis [get_ports {scan_en test_mode}]
+buffer_ports
 repair_design -max_wire_length $max_wire_length
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
