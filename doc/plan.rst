@@ -837,6 +837,41 @@ um after the cut. The reduced layout is a variant ``reduced`` of the same
 sign-off configuration with a frozen table, and it is proved equivalent to the
 frozen netlist.
 
+RTL freeze
+==========
+
+The RTL is frozen at commit 5794ea4, the last commit that changed rtl/ or
+models/. Any later change to either needs its reason from a report, a review
+finding or a failing test, and is recorded in the run that shows it.
+
+The outline is set at the freeze from the routed layout of run r04, whose
+instance area is listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Area (um2)
+   * - Standard cells, with clock tree, repair and hold buffers
+     - 10,823
+   * - Taps
+     - 205
+   * - Macros
+     - 14,348
+   * - Instances
+     - 25,376
+   * - Core at 48% utilization
+     - 52,867
+
+At 2.14:1 that area is 336.4 x 157.2 um, which the site and row grid make a
+core of 336.474 x 157.14 um (6,231 sites, 582 rows), 2.141:1. With the
+1.08 um margin the die is 338.634 x 159.30 um, or 53,944 um2. The reduced
+core at 55% is 293.76 x 157.14 um (5,440 sites), 1.869:1, after an east cut
+of 42.71 um. The routed layout took 16.8% over the scan-inserted synthesis
+area, where the trial outline allowed 11.5%, and most of the difference is
+hold buffers.
+
 Timing budgets
 ==============
 

@@ -58,19 +58,20 @@ set clock_gate_cell ICGx1_ASAP7_75t_R
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# Core size, from the synthesis at tracker depth 16:
-#   cells as synthesized                       8,330 um2
-#   with the scan flip-flops swapped in        9,266 um2 (12,838 flops)
-#   allowance to the routed layout, 11.5 %    10,332 um2 (placement gives 4.4 %,
-#                                             the clock tree, hold buffers at
-#                                             the macro inputs and repair the rest)
-#   taps and macros                           14,556 um2
-#   core at 48 % utilization                  51,850 um2
-# At 2.14:1 that is 333.1 x 155.7 um, which the site and row grid make
-# 333.126 x 155.79 um (6169 sites, 577 rows).
+# Core size, from the routed layout of run r04 at the RTL freeze:
+#   cells, with clock tree, repair and hold buffers  10,823 um2
+#   taps                                               205 um2
+#   macros                                          14,348 um2
+#   instances                                       25,376 um2
+#   core at 48 % utilization                        52,867 um2
+# At 2.14:1 that is 336.4 x 157.2 um, which the site and row grid make
+# 336.474 x 157.14 um (6231 sites, 582 rows), 47.99 % of it used.
+# The trial netlist's core, 333.126 x 155.79 um, came from the synthesized
+# area with an allowance of 11.5 % to the routed layout; the routed layout
+# took 16.8 %, most of it in hold buffers.
 set site         asap7sc7p5t
-set core_width   333.126
-set core_height  155.79
+set core_width   336.474
+set core_height  157.14
 set core_margin  1.08
 
 # The east strip that the reduced outline gives up, as a share of the core
