@@ -55,6 +55,8 @@ package fdu_far_end_pkg;
     int        first_tag;
     longint    sent;
     longint    acked_at;
+    longint    sent_edge;
+    longint    acked_edge;
   } logical_t;
 
   typedef struct {
@@ -81,6 +83,8 @@ package fdu_far_end_pkg;
     // transmit link of the unit
     int        unit_allowance;
     longint    return_at [$];
+    int        credit_delay_low;
+    int        credit_delay_high;
     bit        withhold;
     int        messages_received;
 
@@ -131,6 +135,8 @@ package fdu_far_end_pkg;
       rx_credits = 0;
       rx_outstanding = 0;
       unit_allowance = 0;
+      credit_delay_low = 1;
+      credit_delay_high = 4;
       withhold = 1'b0;
       verbose = 1'b0;
       messages_received = 0;
@@ -189,6 +195,8 @@ package fdu_far_end_pkg;
       change.first_tag = 0;
       change.sent = 0;
       change.acked_at = 0;
+      change.sent_edge = 0;
+      change.acked_edge = 0;
       logical.push_back(change);
       message.change = 1'b1;
       message.logical = logical.size() - 1;
@@ -350,6 +358,7 @@ package fdu_far_end_pkg;
       logical[copy.logical].acked = 1'b1;
       logical[copy.logical].applied = data[48];
       logical[copy.logical].acked_at = bench.cycle();
+      logical[copy.logical].acked_edge = bp_edge;
       acks.push_back('{tag, copy.logical, data[48], bench.cycle()});
       if (!copy.limbo && resync_expected > 0)
         bench.fail($sformatf("acknowledgement of tag %0d ahead of the resync", tag));
@@ -456,7 +465,7 @@ package fdu_far_end_pkg;
         else begin
           unit_allowance--;
           messages_received++;
-          return_at.push_back(bp_edge + range(1, 4));
+          return_at.push_back(bp_edge + range(credit_delay_low, credit_delay_high));
           receive(tx_data);
         end
       end
@@ -496,6 +505,7 @@ package fdu_far_end_pkg;
           if (logical[message.logical].first_tag == 0)
             logical[message.logical].first_tag = next_tag;
           logical[message.logical].sent = bench.cycle();
+          logical[message.logical].sent_edge = bp_edge;
 
           // A change sent in the last cycles of the clear may be discarded or taken
           discarding = core_discarding && !late_clear;

@@ -959,11 +959,17 @@ package fdu_model_pkg;
     fdu_state states [$];
     bit       limit_noted;
 
+    // A packet install and a change install in another set give the same verdicts in either
+    // order but stamp different ages. While this is set, both orders are kept for the cache reads
+    // to decide.
+    bit       install_order_free;
+
     function new();
       fdu_state first;
       first = new();
       states.push_back(first);
       limit_noted = 1'b0;
+      install_order_free = 1'b0;
     endfunction
 
     // Refuted states
@@ -1065,7 +1071,8 @@ package fdu_model_pkg;
         for (int c = 1; c < choices.size(); c++)
           if (choices[c].changes > choices[taken[taken.size() - 1]].changes
               && (choices[0].writes || choices[c].writes)
-              && states[i].changes_touch_set(choices[0].changes, choices[c].changes, set_index))
+              && (install_order_free
+                  || states[i].changes_touch_set(choices[0].changes, choices[c].changes, set_index)))
             taken.push_back(c);
         foreach (taken[t]) begin
           fdu_state branch;
@@ -1173,6 +1180,10 @@ package fdu_model_pkg;
 
     function bit [31:0] active_members();
       return states[0].active_members;
+    endfunction
+
+    function bit [4:0] local_card();
+      return states[0].local_card;
     endfunction
 
   endclass

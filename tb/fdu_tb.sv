@@ -255,6 +255,8 @@ module fdu_tb;
   longint       idle_verdicts [$];
   longint       clear_end = 0;
   bit           claimed [int];
+  bit [319:0]   fill_flows [$];
+  int           fill_next = 0;
 
   // ----------------------------------------------------------------------------
   // Verdict descriptions
@@ -1456,6 +1458,8 @@ module fdu_tb;
     set_director(32'h000000FF);
     victims_after_reset("victim choice after a core reset");
     planted_victims("victim choice over planted ages");
+    packets_back_to_back("back-to-back installs");
+    change_between_packets("change between two installs");
     change_onto_unmoved("TC-10");
     $display("TC-10 done");
 
@@ -1712,6 +1716,357 @@ module fdu_tb;
     expect_installed(label, keys[4], 3, base + 258);
     for (int way = 0; way < 3; way++)
       expect_installed(label, keys[way], way, base + way);
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Installs in consecutive cycles
+  // ----------------------------------------------------------------------------
+
+  // Five flows of one set miss in turn, so each packet installs and the counter steps by one
+  task automatic advance_counter(int target);
+    int steps;
+    if (fill_flows.size() == 0)
+      flows_in_set(fill_flows, 5);
+    steps = (target - model.install_counter() + 256) % 256;
+    for (int i = 0; i < steps; i++) begin
+      send_packet(fill_flows[fill_next]);
+      fill_next = (fill_next + 1) % 5;
+    end
+    drain();
+    if (model.install_counter() != target % 256)
+      bench_fail($sformatf("stimulus: the install counter is %0d, not %0d", model.install_counter(),
+                           target % 256));
+  endtask
+
+  function automatic bit [31:0] signature_in_set(int set_index, ref bit [31:0] used [$]);
+    bit [31:0] signature;
+    bit        taken;
+    do begin
+      signature = random.next32();
+      signature[9:0] = 10'(set_index);
+      taken = 1'b0;
+      foreach (used[i])
+        if (used[i] == signature)
+          taken = 1'b1;
+    end while (taken);
+    used.push_back(signature);
+    return signature;
+  endfunction
+
+  function automatic bit [63:0] missed_entry(bit [31:0] signature, int age);
+    int owner;
+    owner = model.director_card(signature);
+    return make_entry(5'(owner) != model.local_card(), 1'b0, 5'(owner), 8'd0, 8'(age), signature);
+  endfunction
+
+  function automatic bit [63:0] changed_entry(bit [31:0] signature, int owner, int epoch, int age);
+    return make_entry(5'(owner) != model.local_card(), 1'b1, 5'(owner), 8'(epoch), 8'(age), signature);
+  endfunction
+
+  // Unmoved ways planted around the counter of one install. The way at position newest takes that
+  // counter as its age, so the install sees it at distance 0 and an install one earlier at 255.
+  // The other ways take spread distances, and one of them 255 with oldest set. The way at
+  // position empty stays invalid, and the way at position twin takes the counter as its age too.
+  function automatic set_t planted_set(int set_index, int counter, int newest, int empty, int twin,
+                                       int trial, bit oldest, ref bit [31:0] used [$]);
+    int   distances [3];
+    int   ages [WAYS];
+    int   rank;
+    set_t ways;
+    distances[0] = 3 + trial * 5 % 30;
+    distances[1] = 70 + trial * 11 % 50;
+    distances[2] = oldest ? 255 : 150 + trial * 17 % 90;
+    rank = 0;
+    for (int step = 0; step < WAYS; step++) begin
+      int way;
+      way = (newest + step) % WAYS;
+      if (step == 0 || way == twin)
+        ages[way] = counter;
+      else if (way != empty) begin
+        ages[way] = counter - distances[(rank + trial) % 3];
+        rank++;
+      end
+    end
+    ways = '0;
+    for (int way = 0; way < WAYS; way++)
+      if (way != empty) begin
+        bit [31:0] signature;
+        int        owner;
+        signature = signature_in_set(set_index, used);
+        owner = random.below(CARDS);
+        ways[way] = make_entry(1'b1, 1'b0, 5'(other_card(owner)), 8'd0,
+                               8'((ages[way] % 256 + 256) % 256), signature);
+      end
+    return ways;
+  endfunction
+
+  task automatic plant(int set_index, set_t ways);
+    for (int way = 0; way < WAYS; way++) begin
+      bit [127:0] operand;
+      operand = '0;
+      operand[11:0] = {10'(set_index), 2'(way)};
+      operand[119:64] = ways[way][55:0];
+      void'(send_config(OP_CACHE_WRITE, operand));
+    end
+    drain();
+  endtask
+
+  // Victim of an install, checked to differ from the victim of a counter one install behind
+  function automatic int install_into(ref set_t ways, input bit [63:0] entry, input int counter,
+                                      input bit second, input string label);
+    int victim;
+    victim = choose_victim(ways, 8'(counter));
+    if (second && choose_victim(ways, 8'(counter - 1)) == victim)
+      bench_fail($sformatf("stimulus: %s: the planted ages do not tell the counter from the one before",
+                           label));
+    ways[victim] = entry;
+    return victim;
+  endfunction
+
+  task automatic expect_set(string label, int set_index, set_t ways);
+    bit [127:0] verdict;
+    for (int way = 0; way < WAYS; way++) begin
+      configure(OP_CACHE_READ, 128'({10'(set_index), 2'(way)}), verdict);
+      if (ways[way][55] ? verdict[55:0] != ways[way][55:0] : verdict[55])
+        bench_fail($sformatf("%s: way %0d of set %0d holds %h, expected %h", label, way, set_index,
+                             verdict[55:0], ways[way][55:0]));
+    end
+  endtask
+
+  // Two new flows offered in consecutive cycles, the second into a planted set. The first goes
+  // to an empty set, to the invalid way of the second's set, or to the lower of two ways of that
+  // set that share the newest age. The counter steps through the wrap.
+  task automatic packets_back_to_back(string label);
+    int targets [$];
+    targets = '{60, 127, 190, 249, 252, 255, 1, 4, 7, 10, 13, 16};
+    foreach (targets[trial]) begin
+      bit [319:0] first;
+      bit [319:0] second;
+      bit [31:0]  first_signature;
+      bit [31:0]  second_signature;
+      bit [31:0]  used [$];
+      bit [31:0]  first_number;
+      bit [31:0]  second_number;
+      outcome_t   first_seen;
+      outcome_t   second_seen;
+      set_t       empty_set;
+      set_t       ways;
+      set_t       planted;
+      int         kind;
+      int         newest;
+      int         counter;
+      int         first_way;
+      int         second_way;
+      int         stale_way;
+      kind = trial % 3;
+      newest = trial % 4;
+      advance_counter(targets[trial]);
+      counter = model.install_counter();
+
+      first = fresh_key();
+      second = kind == 0 ? fresh_key() : key_in_set(set_of(first));
+      first_signature = model.signature_of(first);
+      second_signature = model.signature_of(second);
+      used.push_back(first_signature);
+      used.push_back(second_signature);
+      case (kind)
+        0: planted = planted_set(set_of(second), counter + 1, newest, -1, -1, trial, trial % 2, used);
+        1: planted = planted_set(set_of(second), counter + 1, newest, (newest + 2) % 4, -1, trial, trial % 2,
+                                 used);
+        default: planted = planted_set(set_of(second), counter + 1, newest, -1, (newest + 3) % 4, trial,
+                                       trial % 2, used);
+      endcase
+
+      // expected ways
+      empty_set = '0;
+      ways = planted;
+      if (kind == 0)
+        first_way = install_into(empty_set, missed_entry(first_signature, counter), counter, 1'b0, label);
+      else
+        first_way = install_into(ways, missed_entry(first_signature, counter), counter, 1'b0, label);
+      stale_way = choose_victim(ways, 8'(counter));
+      second_way = install_into(ways, missed_entry(second_signature, counter + 1), counter + 1, 1'b1,
+                                label);
+
+      plant(set_of(second), planted);
+      wait_cycles(4);
+      first_number = send_recorded(first);
+      second_number = send_recorded(second);
+      drain();
+      outcome_of(first_number, first_seen);
+      outcome_of(second_number, second_seen);
+      if (second_seen.accepted != first_seen.accepted + 1 || first_seen.seen - first_seen.accepted != 7
+          || second_seen.seen - second_seen.accepted != 7)
+        bench_fail($sformatf("%s: packets accepted at cycles %0d and %0d with latencies %0d and %0d did not issue in consecutive cycles",
+                             label, first_seen.accepted, second_seen.accepted,
+                             first_seen.seen - first_seen.accepted, second_seen.seen - second_seen.accepted));
+      if (kind == 0)
+        expect_set(label, set_of(first), empty_set);
+      expect_set($sformatf("%s at counter %0d, second install due in way %0d (way %0d by the earlier counter)",
+                           label, counter, second_way, stale_way), set_of(second), ways);
+    end
+  endtask
+
+  // Hits at every offset of the stream, except that flows first and second take the offsets
+  // first_offset and first_offset + 1. The gap is the single cycle of the stream without a
+  // verdict, or -1, and the cycles in gap and seen count from the reference.
+  localparam int STREAM_FIRST = -20;
+  localparam int STREAM_LAST  = 36;
+
+  task automatic stream_with_change(bit [319:0] hits [$], timed_change_t change, int first_offset,
+                                    bit [319:0] first, bit [319:0] second, output int logical,
+                                    output longint gap, output outcome_t seen [$]);
+    timed_change_t changes [$];
+    timed_packet_t packets [$];
+    int            logicals [$];
+    bit [31:0]     numbers [$];
+    longint        reference;
+    int            gaps;
+    changes.push_back(change);
+    for (int offset = STREAM_FIRST; offset <= STREAM_LAST; offset++)
+      if (offset == first_offset)
+        packets.push_back('{first, offset});
+      else if (offset == first_offset + 1)
+        packets.push_back('{second, offset});
+      else
+        packets.push_back('{hits[(offset - STREAM_FIRST) % hits.size()], offset});
+    idle_verdicts.delete();
+    idle_watch = 1'b1;
+    timed_send(changes, packets, logicals, numbers, reference);
+    settle();
+    idle_watch = 1'b0;
+    logical = logicals[0];
+
+    seen.delete();
+    foreach (numbers[i]) begin
+      outcome_t outcome;
+      outcome_of(numbers[i], outcome);
+      outcome.accepted -= reference;
+      outcome.seen -= reference;
+      seen.push_back(outcome);
+    end
+    gap = -1;
+    gaps = 0;
+    foreach (idle_verdicts[i])
+      if (idle_verdicts[i] - reference > seen[0].seen
+          && idle_verdicts[i] - reference < seen[seen.size() - 1].seen) begin
+        gap = idle_verdicts[i] - reference;
+        gaps++;
+      end
+    if (gaps != 1)
+      gap = -1;
+  endtask
+
+  // Hits in every cycle keep a change of a new flow waiting until it takes the issue slot after
+  // 16 cycles, which leaves one cycle without a verdict. A probe finds the packets on either side
+  // of that cycle, and the trials make them new flows, so that a packet, the change and a packet
+  // install in consecutive cycles. The change goes to a set of its own, to the first packet's set
+  // or to the second packet's.
+  task automatic change_between_packets(string label);
+    bit [319:0]    hits [$];
+    int            targets [$];
+    int            first_offset;
+    int            logical;
+    longint        gap;
+    outcome_t      seen [$];
+    timed_change_t change;
+    for (int i = 0; i < 6; i++)
+      hits.push_back(fresh_key());
+    warm(hits);
+
+    // probe
+    change = '{model.signature_of(fresh_key()), other_card(0), 1};
+    stream_with_change(hits, change, STREAM_FIRST - 2, hits[0], hits[0], logical, gap, seen);
+    first_offset = STREAM_FIRST - 2;
+    foreach (seen[i])
+      if (seen[i].seen == gap - 1 && i + 1 < seen.size() && seen[i + 1].seen == gap + 1)
+        first_offset = int'(seen[i].accepted);
+    if (gap < 0 || first_offset < STREAM_FIRST)
+      bench_fail($sformatf("stimulus: %s: no single cycle without a verdict in the stream", label));
+    else
+      $display("%s: the change takes the issue slot between the packets at offsets %0d and %0d", label,
+               first_offset, first_offset + 1);
+
+    targets = '{60, 150, 237, 240, 243, 246, 249, 252, 255, 2, 5, 8};
+    foreach (targets[trial]) begin
+      bit [319:0] first;
+      bit [319:0] second;
+      bit [31:0]  first_signature;
+      bit [31:0]  second_signature;
+      bit [31:0]  used [$];
+      set_t       planted [int];
+      set_t       expected [int];
+      set_t       ways;
+      int         kind;
+      int         newest;
+      int         counter;
+      int         change_set;
+      int         victims [3];
+      kind = trial % 3;
+      newest = trial % 4;
+      advance_counter(targets[trial]);
+      counter = model.install_counter();
+
+      first = fresh_key();
+      second = fresh_key();
+      first_signature = model.signature_of(first);
+      second_signature = model.signature_of(second);
+      used.push_back(first_signature);
+      used.push_back(second_signature);
+      case (kind)
+        0:       change_set = set_of(fresh_key());
+        1:       change_set = set_of(first);
+        default: change_set = set_of(second);
+      endcase
+      change = '{signature_in_set(change_set, used), other_card(trial), 1 + trial};
+
+      // planted sets
+      case (kind)
+        0: planted[change_set] = planted_set(change_set, counter + 1, newest, -1, -1, trial, trial % 2,
+                                             used);
+        1: planted[change_set] = planted_set(change_set, counter + 1, newest, (newest + 2) % 4, -1, trial,
+                                             trial % 2, used);
+        default: ;
+      endcase
+      if (kind == 2)
+        planted[set_of(second)] = planted_set(set_of(second), counter + 2, newest, (newest + 2) % 4, -1,
+                                              trial, trial % 2, used);
+      else
+        planted[set_of(second)] = planted_set(set_of(second), counter + 2, (newest + 1) % 4, -1, -1,
+                                              trial + 1, (trial + 1) % 2, used);
+
+      // expected ways
+      expected = planted;
+      if (!expected.exists(set_of(first)))
+        expected[set_of(first)] = '0;
+      if (!expected.exists(change_set))
+        expected[change_set] = '0;
+      ways = expected[set_of(first)];
+      victims[0] = install_into(ways, missed_entry(first_signature, counter), counter, 1'b0, label);
+      expected[set_of(first)] = ways;
+      ways = expected[change_set];
+      victims[1] = install_into(ways, changed_entry(change.signature, change.owner, change.epoch,
+                                                    counter + 1), counter + 1, kind != 2, label);
+      expected[change_set] = ways;
+      ways = expected[set_of(second)];
+      victims[2] = install_into(ways, missed_entry(second_signature, counter + 2), counter + 2, 1'b1, label);
+      expected[set_of(second)] = ways;
+
+      foreach (planted[index])
+        plant(index, planted[index]);
+      model.install_order_free = 1'b1;
+      stream_with_change(hits, change, first_offset, first, second, logical, gap, seen);
+      model.install_order_free = 1'b0;
+      if (gap < 0 || seen[first_offset - STREAM_FIRST].seen != gap - 1
+          || seen[first_offset - STREAM_FIRST + 1].seen != gap + 1)
+        bench_fail($sformatf("%s: the change did not issue between the two new flows (gap %0d, their verdicts %0d and %0d)",
+                             label, gap, seen[first_offset - STREAM_FIRST].seen,
+                             seen[first_offset - STREAM_FIRST + 1].seen));
+      expect_applied(label, logical, 1'b1);
+      foreach (expected[index])
+        expect_set($sformatf("%s at counter %0d, installs due in ways %0d, %0d and %0d", label, counter,
+                             victims[0], victims[1], victims[2]), index, expected[index]);
+    end
   endtask
 
   // Change with epoch 200 onto an unmoved entry
@@ -2336,6 +2691,7 @@ module fdu_tb;
       $display("TC-6 done");
       change_waits_for_slot("change behind hits", 4, stream, flows[60]);
     end
+    change_intake("change intake");
   endtask
 
   // ----------------------------------------------------------------------------
@@ -2596,6 +2952,53 @@ module fdu_tb;
         bench_fail($sformatf("%s: acknowledgement %0d cycles after the change", label,
                              far.logical[logicals[0]].acked_at - far.logical[logicals[0]].sent));
     end
+  endtask
+
+  // Changes of 64 new flows sent as fast as 8 credits allow, with transmit credits returned at
+  // once. At one message per bp_clk cycle the 64 span 63 cycles. A unit that takes a change only
+  // every second clk cycle returns the 56 credits after the first 8 at least 1818 ps apart, which
+  // spans 55 * 1818 / 1280 = 78 cycles or more, so the bound of 70 lies between the two.
+  localparam int INTAKE_CHANGES = 64;
+  localparam int INTAKE_BOUND   = 70;
+
+  task automatic change_intake(string label);
+    int     logicals [$];
+    int     waited;
+    longint first_sent;
+    longint last_sent;
+    longint last_ack;
+    settle();
+    waited = 0;
+    while ((far.rx_credits != RECEIVER_DEPTH || far.unit_allowance != RECEIVER_DEPTH)
+           && waited < 200) begin
+      @(bp_tick);
+      waited++;
+    end
+    if (far.rx_credits != RECEIVER_DEPTH || far.unit_allowance != RECEIVER_DEPTH)
+      bench_fail($sformatf("stimulus: the link is not idle, the unit holds %0d credits and the far end %0d",
+                           far.unit_allowance, far.rx_credits));
+    far.credit_delay_low = 0;
+    far.credit_delay_high = 0;
+    far.gap_low = 0;
+    far.gap_high = 0;
+    for (int i = 0; i < INTAKE_CHANGES; i++)
+      logicals.push_back(far.queue_change(model.signature_of(fresh_key()), 5'(other_card(i)), 1));
+    settle();
+    far.credit_delay_low = 1;
+    far.credit_delay_high = 4;
+    first_sent = far.logical[logicals[0]].sent_edge;
+    last_sent = far.logical[logicals[INTAKE_CHANGES - 1]].sent_edge;
+    last_ack = 0;
+    foreach (logicals[i]) begin
+      expect_applied(label, logicals[i], 1'b1);
+      if (far.logical[logicals[i]].acked_edge > last_ack)
+        last_ack = far.logical[logicals[i]].acked_edge;
+    end
+    $display("%s: %0d changes sent in %0d bp_clk cycles, the last acknowledged %0d cycles after the first change",
+             label, INTAKE_CHANGES, last_sent - first_sent, last_ack - first_sent);
+    if (last_sent - first_sent > INTAKE_BOUND)
+      bench_fail($sformatf("%s: %0d changes took %0d bp_clk cycles to send, more than %0d", label,
+                           INTAKE_CHANGES, last_sent - first_sent, INTAKE_BOUND));
   endtask
 
   // ----------------------------------------------------------------------------
