@@ -229,10 +229,10 @@ SIGNOFF_CORES  := 8
 sim:
 	$(SIM_RUN) build/sim
 
-# Lock, design, bench and mutants; each run gets its own folder, since a
+# Lock, design, bench, mutants and coverage; each run gets its own folder, since a
 # run empties the one it writes
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants \
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage \
 	  --out build/signoff/function -j $(SIGNOFF_CORES)
 
 # Constraints and taps in every mode on the globally placed layout
