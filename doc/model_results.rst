@@ -580,6 +580,39 @@ TC-15, resync timing (messages_resync_at_reset)
    after the resync is applied. Prevented by section 7 (the resync is queued
    when the clear sequence ends).
 
+Bench runs of the cases
+-----------------------
+
+Every case above is a directed phase of a bench run and prints its name
+when it has run. The runs that hold them are listed below. All pass in the
+bench run of the testbench commit that added them, in Verilator and in the
+four-state simulator.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Run
+     - Cases
+   * - test=changes
+     - TC-1, TC-4, TC-5, TC-6, TC-7 and TC-8
+   * - test=one_bank
+     - TC-2 and TC-3
+   * - test=core_reset
+     - TC-9 (first form), TC-10, TC-11, TC-12, TC-14 and TC-15
+   * - test=link_reset
+     - TC-9 (second form) and TC-13
+
+Four cases differ from the text above. TC-6 sends 14 other changes between
+the second and third change, since the design has 16 tracker entries where
+the model has two, and the third change must reach the first one's entry.
+The second form of TC-9 first spends the unit's 8 transmit credits with
+other changes, because withholding bp_tx_credit alone does not keep the
+acknowledgements in the unit. The first form of TC-9 keeps the first change
+unready behind a stopped verdict link, so that the core reset surely loses
+it. TC-7 sweeps 32 offsets instead of 16, because it also locates the cycle
+in which the change is taken, on which the other sweeps centre.
+
 Left out
 --------
 

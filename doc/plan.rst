@@ -1201,6 +1201,45 @@ the worst case stays below 38,000 cycles against the limit of 40,000. The
 rebuild run measures 34,484 cycles for 32 cards with equal parameters
 (bench, RTL run).
 
+Mutants
+-------
+
+The mutation check of the sign-off draws 30 mutants over all modules and 20
+in control logic. Its survivors and the answer to each are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Survivor
+     - Answer
+   * - Tracker entry 0 never holds a packet
+     - Caught since the bench checks the first change after each reset and
+       the reuse of its entry
+   * - A ready change always takes the issue slot at once
+     - Caught since the bench checks the 16-cycle wait of a change behind
+       packets
+   * - The install counter's companion value (C + 1) starts wrong after a
+       core reset
+     - It matters only for the second of two installs in consecutive
+       cycles. The bench now plants ages around the increment and installs
+       back to back (test=core_reset)
+   * - The receiver's head register refills one cycle late after a pop
+     - The specification promised no intake rate. The unit takes changes at
+       the full link rate, and test=changes now requires 64 changes to leave
+       the far end within 70 bp_clk cycles, which an intake of one change per
+       two clk cycles cannot meet (78 cycles at least)
+   * - The set register's clock gate of bank 0 always enabled
+     - No output can differ. The register loads zeros in every cycle
+       without a read, as it does anyway in the cycle after a read and in
+       reset, so its value is the same in every cycle. The proof of the
+       check did not finish within its time and it stays a survivor
+   * - The chip enable of director table 1 always on
+     - No output can differ. Every write to the table comes with its
+       enable, and each read's data is used only in the cycle after that
+       read, when the enable was on anyway. The proof of the check did not
+       finish within its time and it stays a survivor
+
 Other checks
 ------------
 
