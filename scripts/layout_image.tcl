@@ -11,7 +11,7 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 read_def $::env(DEF_FILE)
 
 # Cells and macros, without the power grid that covers them
-save_image -resolution 0.25 \
+save_image -resolution 0.5 \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   $::env(IMAGE_FILE)
