@@ -864,11 +864,12 @@ instance area is listed below.
    * - Core at 48% utilization
      - 52,867
 
-At 2.14:1 that area is 336.4 x 157.2 um, which the site and row grid make a
-core of 336.474 x 157.14 um (6,231 sites, 582 rows), 2.141:1. With the
-1.08 um margin the die is 338.634 x 159.30 um, or 53,944 um2. The reduced
-core at 55% is 293.76 x 157.14 um (5,440 sites), 1.869:1, after an east cut
-of 42.71 um. The routed layout took 16.8% over the scan-inserted synthesis
+At 2.14:1 that area is 336.4 x 157.2 um. The site and row grid make a core
+of 335.88 x 157.41 um (6,220 sites, 583 rows), 2.134:1. The nearest grid
+point, 336.474 x 157.14 um, is 2.141:1, which lies 7.05% from 2:1 and failed
+the floorplan check. With the 1.08 um margin the die is 338.04 x 159.57 um,
+or 53,941 um2. The reduced core at 55% is 293.22 x 157.41 um (5,430 sites),
+1.863:1, after an east cut of 42.66 um. The routed layout took 16.8% over the scan-inserted synthesis
 area, where the trial outline allowed 11.5%, and most of the difference is
 hold buffers.
 

@@ -64,14 +64,15 @@ set clock_gate_cell ICGx1_ASAP7_75t_R
 #   macros                                          14,348 um2
 #   instances                                       25,376 um2
 #   core at 48 % utilization                        52,867 um2
-# At 2.14:1 that is 336.4 x 157.2 um, which the site and row grid make
-# 336.474 x 157.14 um (6231 sites, 582 rows), 47.99 % of it used.
+# At 2.14:1 that is 336.4 x 157.2 um. The site and row grid make it
+# 335.88 x 157.41 um (6220 sites, 583 rows), 2.134:1, 48.0 % of it used.
+# The nearer grid point, 336.474 x 157.14 um, is 2.141:1, 7.05 % from 2:1.
 # The trial netlist's core, 333.126 x 155.79 um, came from the synthesized
 # area with an allowance of 11.5 % to the routed layout; the routed layout
 # took 16.8 %, most of it in hold buffers.
 set site         asap7sc7p5t
-set core_width   336.474
-set core_height  157.14
+set core_width   335.88
+set core_height  157.41
 set core_margin  1.08
 
 # The east strip that the reduced outline gives up, as a share of the core
