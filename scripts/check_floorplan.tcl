@@ -339,16 +339,22 @@ lappend figures [format "pins             %d, north and south west of %.3f um" $
 if {[lindex [split $signal_layers -] end] ne $top_signal_layer || [lindex [split $clock_layers -] end] ne $top_signal_layer} {
   fault "signals may route above $top_signal_layer ($signal_layers, clocks $clock_layers)"
 }
-set high 0
+set high    0
+set segments [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]
 foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+  set wire [$net getWire]
+  if {[$net isSpecial] || $wire eq "NULL"} {
     continue
   }
-  foreach layer [[$net getWire] getLayers] {
-    if {[$layer getRoutingLevel] > 7} {
-      incr high
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set above 0
+  for {set op [$decoder next]} {$op != $odb::dbWireDecoder_END_DECODE} {set op [$decoder next]} {
+    if {$op in $segments && [[$decoder getLayer] getRoutingLevel] > 7} {
+      set above 1
     }
   }
+  incr high $above
 }
 if {$high} {
   fault "$high signal nets route on M8 or M9"
