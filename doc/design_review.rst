@@ -233,11 +233,10 @@ The status of each covering run is listed below. All twelve bench runs
 test=one_bank, test=no_director, test=changes, test=moved, test=config,
 test=stale, test=random +seed=1 and test=random +seed=2) pass in the bench,
 RTL run, with the project's macro models and with the assertions of the RTL
-checked in every run. The floorplan check passes on the placed design of the
-trial netlist. The early sign-off (``signoff run --early``) gives PARTIAL,
-with its lock, placement, sdc, constrained and exceptions groups passing and
-every other group not run. The runs of the two protocol models are reported
-in Protocol model results and are not judged here.
+checked in every run, and they now hold the fifteen test cases of the
+protocol models. The whole sign-off has run on the routed layouts r03 and
+r05, and the runs records give its results. The runs of the two protocol
+models are reported in Protocol model results and are not judged here.
 
 .. list-table::
    :header-rows: 1
@@ -261,8 +260,8 @@ in Protocol model results and are not judged here.
    * - R6
      - test=moved passes
    * - R7
-     - The floorplan check passes, and the early sign-off's placement group,
-       which judges the taps, passes
+     - The floorplan check passes, and the sign-off's placement group, which
+       judges the taps, passes on the routed layouts r03 and r05
    * - R8
      - test=rebuild passes
    * - R9
@@ -276,9 +275,9 @@ in Protocol model results and are not judged here.
    * - R13
      - test=changes passes
    * - R14
-     - The early sign-off's constrained, sdc and exceptions groups pass. The
-       flow's check for unconstrained endpoints passes after global
-       placement and after detailed placement of the trial netlist
+     - The sign-off's constrained, sdc and exceptions checks pass on the
+       routed layouts r03 and r05. The flow's check for unconstrained
+       endpoints passes after every stage
    * - R15
      - The first synthesis has run. It gave 56,477 cells at tracker depth 32,
        above the restated 52,500, and the depth is set to 16. The cells per
@@ -286,23 +285,26 @@ in Protocol model results and are not judged here.
    * - R16
      - The floorplan check passes
    * - R17
-     - The floorplan check passes, with aspect ratios of 2.139 and 1.868 for
-       the trial outline
+     - The floorplan check passes, with aspect ratios of 2.141 and 1.869 for
+       the frozen outline
    * - R18
      - Every bench run passes with the project's macro models. The gate-level
-       runs have not run
+       runs are the sign-off's gatesim check of r05
    * - Case 1
-     - test=changes passes
+     - test=changes passes, with model test case TC-6
    * - Case 2
-     - test=changes passes
+     - test=changes and test=core_reset pass, with model test cases TC-9 and
+       TC-10
    * - Case 3
      - test=stale passes
    * - Case 4
-     - test=core_reset passes. The structure check has not run. The test-mode
-       bypass of the reset synchronizer is now built from kit cells, because
-       synthesis had folded it into a gate through which the raw reset
-       reached registers with test_mode at 0
+     - test=core_reset passes, and the sign-off's structure and crossings
+       checks pass on the routed layouts r03 and r05. The test-mode bypass of
+       the reset synchronizer is built from kit cells, because synthesis had
+       folded it into a gate through which the raw reset reached registers
+       with test_mode at 0
    * - Case 5
-     - test=core_reset passes
+     - test=core_reset passes, with model test cases TC-11, TC-12, TC-14 and
+       TC-15
    * - Case 6
-     - test=link_reset passes
+     - test=link_reset passes, with model test case TC-13

@@ -1280,22 +1280,16 @@ The other checks are listed below.
 Open items
 ==========
 
-All twelve bench runs pass in the bench, RTL run. The flow has run from
-synthesis through detailed placement of the trial netlist, the floorplan
-check passes on its placed design, and the early sign-off passes its lock,
-placement, sdc, constrained and exceptions groups. The items below are still
-open.
+The RTL is frozen, and the layout of the frozen outline (run r06) has been
+taken through clock trees, routing, fill and the GDS. Its whole sign-off and
+the project's own checks are recorded in the runs records, and every miss of
+the sign-off stands in signoff/pending. The items below are still open.
 
-* The clock tree, with its insertion delay and skew.
-* Routing with the router, and utilization on the routed database.
-* Hold timing, and timing at the fast corner.
-* The IR drop of the grid, with the standard-cell power from the workload
-  run's activity.
-* Coverage of the bench. The mutant check passes (26 of 30 caught over all
-  modules, 18 of 20 in control logic); its six survivors still need better
-  tests.
-* The gate-level runs on the synthesized and the final netlist, the scan
-  shift simulation and the four-state run.
-* The crossing and structure checks pass on the placed netlist of the
-  trial, and must run again on the routed one.
-* The outline reduction and its equivalence proof.
+* The outline reduction, its variant of the sign-off configuration with a
+  frozen table, and its equivalence proof.
+* Two surviving mutants, whose difference reaches no output (section
+  Mutants). The check's proof did not finish on them.
+* The hold buffers, about 10,000 cells, which take most of the growth from
+  synthesis to the routed layout. Utilization of r06 is 48.5%, at the edge
+  of the floorplan check's tolerance.
+* A timing view and an abstract of the block for chip integration.
