@@ -8,10 +8,15 @@ Runs
 ====
 
 Each layout run of the FDU is listed below with the stage it reached and its
-figures. Timing is setup at the slow corner (SS, 0.63 V, 100 C) in mode func,
-with scan flip-flops, clock gates, 5% derates, 10% on the macros and 27 ps of
-uncertainty, on ideal clocks and placement parasitics. Hold, DRC and the
-routed area are not measured before routing, so those columns are empty.
+figures. Timing is setup at the slow corner (SS, 0.63 V, 100 C) in mode func
+and hold at the fast corner, with scan flip-flops, clock gates, 5% derates,
+10% on the macros and 27 ps of setup and 8 ps of hold uncertainty. For r01
+and r02 it is on ideal clocks and placement parasitics, and from r03 on it is
+the sign-off's, on extracted wires. Overflow is that of global routing, and
+DRC that of the sign-off's router check and rule deck. Global routing of
+every run from r03 on left 100 to 215 tracks over the 25% derated capacity,
+all on edges with free tracks, so no edge was short of tracks, and detailed
+routing ended with no violation.
 
 .. list-table::
    :header-rows: 1
@@ -44,6 +49,42 @@ routed area are not measured before routing, so those columns are empty.
      -
      -
      - 9,703
+   * - r03
+     - GDS, sign-off
+     - 16
+     - +35.2
+     - 0
+     - 0
+     - -1.3
+     - 0
+     - 10,918
+   * - r04
+     - GDS, sign-off stopped
+     - 16
+     - +37.5 (flow)
+     - 0
+     - 0
+     - met
+     - not run
+     - 10,823
+   * - r05
+     - GDS, sign-off stopped
+     - 16
+     - +73.6
+     - 0
+     - 0
+     - +4.4
+     - not run
+     - 10,933
+   * - r06
+     - GDS, sign-off
+     - 16
+     - +38.8
+     - 0
+     - 0
+     - +2.1
+     - 0 (router)
+     - 11,086
 
 Records
 =======
@@ -52,3 +93,10 @@ Records
   tracker depth.
 - `r02_depth16.rst`: synthesis and placement at tracker depth 16, the
   trial netlist's result.
+- `r03_first_pass.rst`: the first routed layout and its sign-off, with the
+  clock tree and hold findings.
+- `r04_port_buffers.rst`: the fixes of r03's misses, whose routed area set
+  the frozen outline.
+- `r05_frozen_outline.rst`: the first frozen outline, stopped for its aspect
+  ratio.
+- `r06_frozen_outline.rst`: the frozen outline and its whole sign-off.

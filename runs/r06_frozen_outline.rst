@@ -1,0 +1,92 @@
+====================================================
+r06: the frozen outline, 335.88 x 157.41 um
+====================================================
+
+Run
+===
+
+The frozen RTL (commit 5794ea4) on the core of the RTL freeze, 335.88 x
+157.41 um, through the whole flow to the GDS, then ``signoff run`` whole and
+the project's own checks on the routed layout.
+
+Layout
+======
+
+.. code-block:: text
+
+   core           335.880 x 157.410 um, 52871 um2
+   cells          71657, 11086.2 um2
+   taps           206.8 um2
+   macros         14348.0 um2
+   utilization    48.50 %
+   threshold SL   2800 cells, 3.9 %
+
+Utilization came out 0.5 points over the 48% target, because this placement
+took more hold buffers (11,086 um2 of cells against r04's 10,823 um2). The
+floorplan check's tolerance ends at 48.5%, and it passes.
+
+The project's clock check, on the flow's own extraction of this layout, reads
+as follows. Every figure is within 350 ps of insertion and 80 ps of skew.
+
+.. code-block:: text
+
+   bp_clk slow     insertion 226.0 ps, earliest 213.6 ps, skew  12.4 ps, 667 sinks
+   clk    slow     insertion 310.9 ps, earliest 275.1 ps, skew  35.8 ps, 12177 sinks
+   bp_clk fast     insertion 156.3 ps, earliest 150.8 ps, skew   5.4 ps, 667 sinks
+   clk    fast     insertion 202.1 ps, earliest 179.8 ps, skew  22.2 ps, 12177 sinks
+
+Global routing left 213 tracks over the derated capacity on 212 gcell
+edges, all with free tracks. The tightest spot, at (180, 71) um in the band
+between the bank row and the director pair where the read sets cross to the
+decision logic, reached 103% of what detailed routing can fill, and no part
+of the die was over 100%. Detailed routing ended with no violation. The
+picture of this layout is the one in the README.
+
+Sign-off
+========
+
+The worst slack of each mode and corner, from the sign-off's timing reports,
+is listed below in ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Mode
+     - Setup SS
+     - Setup FF
+     - Hold SS
+     - Hold FF
+   * - func
+     - +38.8
+     - +252.7
+     - +14.9
+     - +2.1
+   * - shift
+     - +5345
+     - +5620
+     - +14.9
+     - +2.1
+
+The checks that had reported when this record was written are below. The
+run had not ended, and the checks missing from the list (bench, coverage,
+mutants, gate simulation, crossings, rtl, macros, routing, power, drop, DRC
+and the project checks) had not reported on this layout. On r05, whose
+layout differs only by the core's last row and column of sites, all of them
+but mutants, drop and DRC had passed.
+
+.. code-block:: text
+
+   PASS  lock, size, placement, structure, design, grid, lvs, electrical,
+         parasitics, slack, corners, equiv
+   N/A   frozen, rebuilt, antenna
+
+What to fix first
+=================
+
+1. Read the end of this run, and list any miss in signoff/pending.
+2. Hold buffers: about 10,000, two per endpoint, most on input ports against
+   the mean clock arrival, on shift paths and on SRAM data inputs. They
+   hold utilization at the edge of its tolerance.
+3. The outline reduction, whose east strip leaves 25.5 um of rows east of
+   the bank row.
