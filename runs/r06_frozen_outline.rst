@@ -69,16 +69,17 @@ is listed below in ps.
      - +2.1
 
 The checks that had reported when this record was written are below. The
-run had not ended, and the checks missing from the list (bench, coverage,
-mutants, gate simulation, crossings, rtl, macros, routing, power, drop, DRC
-and the project checks) had not reported on this layout. On r05, whose
-layout differs only by the core's last row and column of sites, all of them
-but mutants, drop and DRC had passed.
+run had not ended, and mutants, drop, DRC, the goals and the remaining
+constraint checks (exceptions, clocks, constrained, sdc) had not reported on
+this layout. On r05, whose layout differs only by the core's last row and
+column of sites, exceptions, clocks, constrained and sdc had passed, and on
+r03 drop (1.01%) and DRC (no marker beyond a stock block's) had passed.
 
 .. code-block:: text
 
    PASS  lock, size, placement, structure, design, grid, lvs, electrical,
-         parasitics, slack, corners, equiv
+         parasitics, slack, corners, equiv, macros, crossings, bench,
+         routing, coverage, rtl, power, gatesim
    N/A   frozen, rebuilt, antenna
 
 What to fix first
