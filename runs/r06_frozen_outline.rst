@@ -69,17 +69,18 @@ is listed below in ps.
      - +2.1
 
 The checks that had reported when this record was written are below. The
-run had not ended, and mutants, drop, DRC, the goals and the remaining
+run had not ended, and mutants, DRC, the goals and the remaining
 constraint checks (exceptions, clocks, constrained, sdc) had not reported on
-this layout. On r05, whose layout differs only by the core's last row and
+this layout. The static drop, fed over the 16 M9 pin shapes of each rail,
+was 6.46 mV on VDD (0.92%) and 5.27 mV on VSS. On r05, whose layout differs only by the core's last row and
 column of sites, exceptions, clocks, constrained and sdc had passed, and on
-r03 drop (1.01%) and DRC (no marker beyond a stock block's) had passed.
+r03 DRC (no marker beyond a stock block's) had passed.
 
 .. code-block:: text
 
    PASS  lock, size, placement, structure, design, grid, lvs, electrical,
          parasitics, slack, corners, equiv, macros, crossings, bench,
-         routing, coverage, rtl, power, gatesim
+         routing, coverage, rtl, power, gatesim, ir
    N/A   frozen, rebuilt, antenna
 
 What to fix first
