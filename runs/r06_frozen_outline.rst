@@ -68,25 +68,28 @@ is listed below in ps.
      - +14.9
      - +2.1
 
-The checks that had reported when this record was written are below. The
-run had not ended, and mutants, DRC, the goals and the remaining
-constraint checks (exceptions, clocks, constrained, sdc) had not reported on
-this layout. The static drop, fed over the 16 M9 pin shapes of each rail,
-was 6.46 mV on VDD (0.92%) and 5.27 mV on VSS. On r05, whose layout differs only by the core's last row and
-column of sites, exceptions, clocks, constrained and sdc had passed, and on
-r03 DRC (no marker beyond a stock block's) had passed.
+The run's verdict and figures are below. Every check passed but record,
+which needs runs/signoff.csv, the record of the main figures that a run
+with ``--record`` writes.
 
 .. code-block:: text
 
    PASS  lock, size, placement, structure, design, grid, lvs, electrical,
          parasitics, slack, corners, equiv, macros, crossings, bench,
-         routing, coverage, rtl, power, gatesim, ir
-   N/A   frozen, rebuilt, antenna
+         routing, coverage, rtl, power, gatesim, ir, drc, mutants,
+         exceptions, constrained, clocks, sdc, goals
+   FAIL  record  runs/signoff.csv has no row for fdu: run once with --record
+   figures: die_area_um2=53941 core_area_um2=52871 cell_area_um2=11086
+            power_mw=108.52 setup_slack_ns=0.038806 hold_slack_ns=0.002134
+   SIGNOFF FAIL fdu (not signed off): 28 passed; failed: record
+
+The static drop, fed over the 16 M9 pin shapes of each rail, was 6.46 mV on
+VDD (0.92%) and 5.27 mV on VSS.
 
 What to fix first
 =================
 
-1. Read the end of this run, and list any miss in signoff/pending.
+1. A whole run with ``--record``, and runs/signoff.csv committed.
 2. Hold buffers: about 10,000, two per endpoint, most on input ports against
    the mean clock arrival, on shift paths and on SRAM data inputs. They
    hold utilization at the edge of its tolerance.
