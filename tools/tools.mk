@@ -29,3 +29,9 @@ SIM_RUN = tools/sim.sh
 # simulator: $(SCAN_SIM) FILES TOP PLUSARG.., $(XCHECK_RUN) OUT NETLIST [PLUSARG..]
 SCAN_SIM   = tools/scan_sim.sh
 XCHECK_RUN = tools/xcheck.sh
+
+# Timing view of one corner, SS or FF, and with SS the abstract:
+# $(call pnr_views,CORNER). The timing model leaves out the exceptions
+# written with -to, the clock crossing bounds, so its arcs are tighter than
+# the block's and the warning (LPN-0006) may pass.
+pnr_views = VIEW_CORNER=$(1) $(PNR) -threads 4 -no_splash --no-guess --allow LPN-0006 -exit flow/views.tcl
