@@ -27,7 +27,8 @@ LAYOUT_SETUP := flow/settings.tcl flow/libraries.tcl $(FUNC_SDC) $(PNR_HOOK)
 .PHONY: all synth floorplan global_place place cts global_route route final ci-flow \
         scan-shift scan-shift-fails xcheck xcheck-fails check-clocks check-clocks-fails \
         signoff equiv check-floorplan \
-        check-floorplan-fails image clean FORCE sim function early ci
+        check-floorplan-fails image clean FORCE sim function early ci views check-views \
+        check-views-fails
 
 all: place
 
@@ -253,7 +254,41 @@ signoff: $(BUILD)/8_final.gds
 	$(MAKE) check-clocks CLOCK_DEF=$(BUILD)/8_final.def SPEF_DIR=$(SIGNOFF_OUT)/parasitics || status=1; \
 	$(MAKE) scan-shift SCAN_NETLIST=$(BUILD)/8_final.v || status=1; \
 	$(MAKE) xcheck SCAN_NETLIST=$(BUILD)/8_final.v || status=1; \
+	$(MAKE) views || status=1; \
+	$(MAKE) check-views-fails || status=1; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Hand-off views: abstract, timing views at SS and FF, netlist, parasitics,
+# constraints and GDS. Each timing view is written in a session of its own.
+# ----------------------------------------------------------------------------
+
+VIEWS := build/views
+
+views: $(VIEWS)/fdu.lef $(VIEWS)/fdu_SS.lib $(VIEWS)/fdu_FF.lib $(BUILD)/8_final.gds
+	cp $(BUILD)/8_final.gds $(VIEWS)/fdu.gds
+	cp $(BUILD)/8_final.v $(VIEWS)/fdu.v
+	cp $(BUILD)/8_final.spef $(VIEWS)/fdu.spef
+	cp $(FUNC_SDC) constraints/fdu_shift.sdc $(VIEWS)/
+	$(MAKE) check-views
+
+$(VIEWS)/fdu_%.lib: $(BUILD)/8_final.odb flow/views.tcl $(FUNC_SDC) | $(LOGS)
+	VIEWS_DIR=$(VIEWS) $(call pnr_views,$*) 2>&1 | tee $(LOGS)/views_$*.log
+
+$(VIEWS)/fdu.lef: $(VIEWS)/fdu_SS.lib
+
+check-views:
+	python3 scripts/check_views.py --def $(BUILD)/8_final.def --lef $(VIEWS)/fdu.lef \
+	  --slow $(VIEWS)/fdu_SS.lib --fast $(VIEWS)/fdu_FF.lib
+
+# The check must fail on an abstract that lacks a pin and on a fast view
+# that holds the slow corner's delays
+check-views-fails:
+	sed '/^ *PIN desc_valid$$/,/^ *END desc_valid$$/d' $(VIEWS)/fdu.lef > $(VIEWS)/fault.lef
+	! python3 scripts/check_views.py --def $(BUILD)/8_final.def --lef $(VIEWS)/fault.lef \
+	  --slow $(VIEWS)/fdu_SS.lib --fast $(VIEWS)/fdu_SS.lib 2>&1 | tee $(LOGS)/check_views_fails.log
+	grep -q "pin desc_valid is missing from the abstract" $(LOGS)/check_views_fails.log
+	grep -q "outputs are not faster in the fast view" $(LOGS)/check_views_fails.log
 
 # ----------------------------------------------------------------------------
 # Picture of the routed layout

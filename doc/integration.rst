@@ -9,7 +9,7 @@ Block
 
 The flow owner and director unit (FDU) is delivered as one flat hard block,
 ``fdu``, in ASAP7, for a 909 ps clock (clk) and a 1280 ps backplane clock
-(bp_clk). It holds about 56,000 standard cells and 10 SRAM macros
+(bp_clk). It holds about 72,000 standard cells, clock tree and buffers included, and 10 SRAM macros
 (fakeram_256x128 and fakeram7_64x256). Its function, ports and formats are
 given in the interface specification, and its implementation in the
 implementation plan. This guide gives what the chip around the block must
@@ -19,28 +19,39 @@ open items are listed in section `Status`_.
 Hand-off views
 ==============
 
-The views that the flow builds are listed below. Each is rebuilt by make
-from the repository, and none is kept in it.
+``make views`` builds the views below from the routed layout into
+build/views, and checks them against it. None is kept in the repository.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 24 76
 
    * - View
      - Contents
-   * - build/fdu/8_final.gds
+   * - fdu.gds
      - Layout, with the kit's cell layouts merged. The SRAMs are black
        boxes, placed as instances of their library names.
-   * - build/fdu/8_final.def
-     - Placed and routed design with fill
-   * - build/fdu/8_final.v
+   * - fdu.lef
+     - Abstract: outline, pins and the blockages of every used layer
+   * - fdu_SS.lib, fdu_FF.lib
+     - Timing views of the functional mode at the slow and the fast
+       corner, each written in a session with that corner alone
+   * - fdu.v
      - Netlist of the routed design, without taps and fill
-   * - constraints/fdu_func.sdc, constraints/fdu_shift.sdc
+   * - fdu.spef
+     - Parasitics of the routed design from the flow's extraction
+   * - fdu_func.sdc, fdu_shift.sdc
      - Constraints of the two modes
-   * - rtl/, models/
-     - RTL of the block and the models of both SRAMs
 
-A timing view and an abstract LEF of the block are not built yet.
+The timing views include the block's clock insertion delay in every arc,
+so the chip's tree is balanced against them. They are written without the
+ports' driving cell, since the chip's own driver adds its delay. They
+leave out the clock-crossing bounds of the constraints, so their arcs
+between clk and bp_clk are tighter than the block's. Their SRAM arcs rest
+on typical-only views and are estimates. The view check compares the
+abstract's size and pins with the layout, the pins of both timing views with
+the layout's ports, and requires every clock-to-output delay of the fast
+view to be at least 10% below the slow one's.
 
 Physical interface
 ==================
@@ -48,9 +59,10 @@ Physical interface
 Outline and layers
 ------------------
 
-The core is 333.126 um wide and 155.79 um high, with a 1.08 um margin to
-the die edge on every side. An east strip of 12.7% of the core width is cut
-at the outline reduction, and the east pins move with that edge. The block
+The core is 335.88 um wide and 157.41 um high, with a 1.08 um margin to
+the die edge on every side, so the die is 338.04 x 159.57 um. An east strip
+of 42.66 um (12.7% of the core width) is cut at the outline reduction, and
+the east pins move with that edge. The block
 routes signals on M2 to M7. M8 and M9 carry its power grid, and its supply
 pins, VDD and VSS, are straps on M9 at a 21.6 um pitch. The chip's grid
 joins them from above, and the supply points of the chip's grid should lie
