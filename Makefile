@@ -10,7 +10,9 @@ SHELL       := /bin/bash
 .DELETE_ON_ERROR:
 
 DESIGN   := fdu
-BUILD    := build/$(DESIGN)
+VARIANT  ?= base
+BASE     := build/$(DESIGN)
+BUILD    := $(BASE)$(if $(filter reduced,$(VARIANT)),_reduced)
 REPORTS  := $(BUILD)/reports
 LOGS     := $(BUILD)/logs
 RTL      := $(shell python3 scripts/rtl_files.py)
@@ -27,7 +29,7 @@ LAYOUT_SETUP := flow/settings.tcl flow/libraries.tcl $(FUNC_SDC) $(PNR_HOOK)
 .PHONY: all synth floorplan global_place place cts global_route route final ci-flow \
         scan-shift scan-shift-fails xcheck xcheck-fails check-clocks check-clocks-fails \
         signoff equiv check-floorplan \
-        check-floorplan-fails image clean FORCE sim function early ci views check-views \
+        check-floorplan-fails check-reduced-fails image clean FORCE sim function early ci views check-views \
         check-views-fails
 
 all: place
@@ -50,23 +52,40 @@ $(BUILD)/1_synth.v: $(BUILD)/1_synth.stamp | $(LOGS) $(REPORTS)
 	$(SYNTH_RUN) $(RTL) 2>&1 | tee $(LOGS)/1_synth.log
 	python3 scripts/unit_cells.py $@ $(LEFS) | tee $(REPORTS)/1_synth_units.txt
 
+# The reduced outline starts from the base's frozen netlist, stitched at
+# its global placement, and takes the base's pins from the same layout
+ifeq ($(VARIANT),reduced)
+export VARIANT
+export FROZEN_NETLIST := $(BASE)/3_global_place.v
+export BASE_DEF       := $(BASE)/3_global_place.def
+FLOORPLAN_INPUTS := $(FROZEN_NETLIST) $(BASE_DEF) $(LAYOUT_SETUP) flow/reduced.tcl \
+                    flow/reduced_floorplan.tcl flow/macros.tcl flow/grid.tcl
+FLOORPLAN_SCRIPT := reduced_floorplan
+PLACE_INPUTS     := flow/reduced_global_place.tcl flow/checks.tcl
+PLACE_SCRIPT     := reduced_global_place
+else
+FLOORPLAN_INPUTS := $(BUILD)/1_synth.v $(LAYOUT_SETUP) flow/floorplan.tcl flow/macros.tcl \
+                    flow/pins.tcl flow/grid.tcl flow/scan_swap.tcl
+FLOORPLAN_SCRIPT := floorplan
+PLACE_INPUTS     := flow/global_place.tcl flow/scan_stitch.tcl flow/checks.tcl
+PLACE_SCRIPT     := global_place
+endif
+
 floorplan: $(BUILD)/2_floorplan.odb
 
-$(BUILD)/2_floorplan.stamp: $(BUILD)/1_synth.v FORCE
-	@scripts/stamp.sh $@ $(BUILD)/2_floorplan.odb $< $(LAYOUT_SETUP) \
-	  flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/grid.tcl flow/scan_swap.tcl
+$(BUILD)/2_floorplan.stamp: $(firstword $(FLOORPLAN_INPUTS)) FORCE
+	@scripts/stamp.sh $@ $(BUILD)/2_floorplan.odb $(FLOORPLAN_INPUTS)
 
-$(BUILD)/2_floorplan.odb: $(BUILD)/2_floorplan.stamp
-	$(call pnr_stage,2_floorplan,floorplan) 2>&1 | tee $(LOGS)/2_floorplan.log
+$(BUILD)/2_floorplan.odb: $(BUILD)/2_floorplan.stamp | $(LOGS) $(REPORTS)
+	$(call pnr_stage,2_floorplan,$(FLOORPLAN_SCRIPT)) 2>&1 | tee $(LOGS)/2_floorplan.log
 
 global_place: $(BUILD)/3_global_place.odb
 
 $(BUILD)/3_global_place.stamp: $(BUILD)/2_floorplan.odb FORCE
-	@scripts/stamp.sh $@ $(BUILD)/3_global_place.odb $< $(LAYOUT_SETUP) \
-	  flow/global_place.tcl flow/scan_stitch.tcl flow/checks.tcl
+	@scripts/stamp.sh $@ $(BUILD)/3_global_place.odb $< $(LAYOUT_SETUP) $(PLACE_INPUTS)
 
 $(BUILD)/3_global_place.odb: $(BUILD)/3_global_place.stamp
-	$(call pnr_stage,3_global_place,global_place) 2>&1 | tee $(LOGS)/3_global_place.log
+	$(call pnr_stage,3_global_place,$(PLACE_SCRIPT)) 2>&1 | tee $(LOGS)/3_global_place.log
 
 $(BUILD)/3_global_place.def $(BUILD)/3_global_place.v: $(BUILD)/3_global_place.odb
 
@@ -160,6 +179,15 @@ check-floorplan-fails: $(CHECK_DEF)
 	grep -q "pin bp_tx_data\[0\] .* reduced east edge" $(LOGS)/check_floorplan_fails.log
 	grep -q "chain .*: 0 scan inputs" $(LOGS)/check_floorplan_fails.log
 	grep -q "SLVT cells are .* over 28 %" $(LOGS)/check_floorplan_fails.log
+
+# The reduced outline's pins must fail against the base's when a north pin
+# has moved and two east pins have traded places
+check-reduced-fails: $(CHECK_DEF)
+	! DEF_FILE=$(CHECK_DEF) FAULTS=tests/cases/reduced_faults.tcl \
+	  openroad -no_splash -exit scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_reduced_fails.log
+	grep -q "pin bp_rx_data\[5\] lies at" $(LOGS)/check_reduced_fails.log
+	grep -q "pin verdict_data\[0\] lies at" $(LOGS)/check_reduced_fails.log
+	grep -q "pin verdict_data\[1\] lies at" $(LOGS)/check_reduced_fails.log
 
 # Clock trees at the slow and the fast corner, on the clock tree stage's
 # layout with estimated wires, or on CLOCK_DEF with the SPEF files of SPEF_DIR

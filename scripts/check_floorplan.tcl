@@ -4,6 +4,9 @@
 
 set flow_dir [file dirname [info script]]/../flow
 source $flow_dir/settings.tcl
+if {[info exists ::env(VARIANT)] && $::env(VARIANT) eq "reduced"} {
+  source $flow_dir/reduced.tcl
+}
 
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
@@ -331,6 +334,49 @@ foreach bterm [$block getBTerms] {
   incr pins
 }
 lappend figures [format "pins             %d, north and south west of %.3f um" $pins $pin_east]
+
+# The reduced outline keeps the base layout's west, north and south pins
+# where they were, and moves the east pins with the edge
+if {[info exists ::env(BASE_DEF)]} {
+  set channel [open $::env(BASE_DEF)]
+  set text    [read $channel]
+  close $channel
+  regexp {UNITS DISTANCE MICRONS (\d+)} $text -> base_units
+  regexp {DIEAREA \( \S+ \S+ \) \( (\S+) \S+ \)} $text -> base_east
+  regexp {\nPINS \d+ ;(.*?)\nEND PINS} $text -> base_pins
+  set shift [expr {$base_east / double($base_units) - [um [$die xMax]]}]
+  set compared 0
+  set moved    0
+  foreach entry [split [string map {"\n    - " "\x01"} $base_pins] "\x01"] {
+    if {![regexp {^(\S+) \+ NET .*\+ USE SIGNAL.*\+ LAYER (\S+) \( (\S+) (\S+) \) \( (\S+) (\S+) \)\s+\+ PLACED \( (\S+) (\S+) \) N ;} $entry \
+          -> name layer x0 y0 x1 y1 x y]} {
+      continue
+    }
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      fault "base pin $name is missing"
+      continue
+    }
+    set dx  [expr {$x + $x1 >= $base_east ? $shift : 0.0}]
+    set box [$bterm getBBox]
+    set was [list [expr {($x + $x0) / double($base_units) - $dx}] [expr {($y + $y0) / double($base_units)}] \
+                  [expr {($x + $x1) / double($base_units) - $dx}] [expr {($y + $y1) / double($base_units)}]]
+    set now [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+    foreach a $was b $now {
+      if {abs($a - $b) > 0.0005} {
+        fault [format "pin %s lies at (%.3f, %.3f), the base's (%.3f, %.3f) less %.3f um" $name \
+          [lindex $now 0] [lindex $now 1] [expr {[lindex $was 0] + $dx}] [lindex $was 1] $dx]
+        incr moved
+        break
+      }
+    }
+    incr compared
+  }
+  lappend figures [format "base pins        %d compared, %d moved otherwise than the east edge by %.3f um" $compared $moved $shift]
+  if {$compared != $pins} {
+    fault "$compared base pins compared, for $pins pins"
+  }
+}
 
 # ----------------------------------------------------------------------------
 # Routing layers
