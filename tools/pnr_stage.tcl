@@ -25,4 +25,12 @@ switch $::env(STAGE) {
   8_final        { check_run -allow {STA-1556 STA-9764} {placement routed clocked} }
 }
 
+# The reduced outline keeps the frozen netlist's logic. Repair may size and
+# buffer, but it rebuilds no cone of logic and swaps no pins: without this,
+# setup repair rebuilt 1,186 cones of the reduced layout. The setting needs
+# a design, so it follows each stage's read_db.
+if {[info exists ::env(VARIANT)] && $::env(VARIANT) eq "reduced"} {
+  trace add execution read_db leave {apply {args {set_opt_config -keep_logic 1}}}
+}
+
 source $::env(STAGE_SCRIPT)
