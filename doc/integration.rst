@@ -13,14 +13,16 @@ The flow owner and director unit (FDU) is delivered as one flat hard block,
 (fakeram_256x128 and fakeram7_64x256). Its function, ports and formats are
 given in the interface specification, and its implementation in the
 implementation plan. This guide gives what the chip around the block must
-provide and what the block hands over. The block is not signed off yet. The
-open items are listed in section `Status`_.
+provide and what the block hands over. The status of its sign-off is given in
+section `Status`_.
 
 Hand-off views
 ==============
 
 ``make views`` builds the views below from the routed layout into
-build/views, and checks them against it. None is kept in the repository.
+build/fdu/views, and ``make views VARIANT=reduced`` those of the reduced
+outline into build/fdu_reduced/views. Both are checked against their
+layout, and none is kept in the repository.
 
 .. list-table::
    :header-rows: 1
@@ -142,7 +144,7 @@ on the SRAMs' typical-only views and are estimates.
 Status
 ======
 
-The block has been taken through placement, clock trees and routing, and the
-whole sign-off has not yet passed. The runs record in runs/ gives the figures
-of each run and the items still open, and the sign-off's open items are the
-rows of signoff/pending.
+The base outline is signed off: the whole sign-off of its routed layout
+(run r06) ended SIGNOFF PASS. The reduced outline is not signed off yet. The
+runs records in runs/ give the figures of each run and the items still
+open.

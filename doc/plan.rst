@@ -526,7 +526,9 @@ below.
        routing and the derates
    * - Clock gates
      - Sinks of the tree. Their branches are balanced against the ungated
-       registers.
+       registers. A gated branch whose first buffer lies more than 30 um
+       from its gate has that buffer moved beside the gate, since the gate's
+       X1 output can't drive such a wire within the tree's slew.
    * - Macros
      - The ten macro clock pins leave the clock net while the tree is
        built, and each joins the leaf net of the ungated clk tree whose
@@ -1280,16 +1282,14 @@ The other checks are listed below.
 Open items
 ==========
 
-The RTL is frozen, and the layout of the frozen outline (run r06) has been
-taken through clock trees, routing, fill and the GDS. Its whole sign-off and
-the project's own checks are recorded in the runs records, and every miss of
-the sign-off stands in signoff/pending. The items below are still open.
+The RTL is frozen, and the layout of the frozen outline (run r06) is signed
+off: its whole sign-off ended SIGNOFF PASS, and the project's own checks on
+it passed. The items below are still open.
 
-* The outline reduction, its variant of the sign-off configuration with a
-  frozen table, and its equivalence proof.
+* The outline reduction's sign-off and its equivalence with the frozen
+  netlist.
 * Two surviving mutants, whose difference reaches no output (section
   Mutants). The check's proof did not finish on them.
 * The hold buffers, about 10,000 cells, which take most of the growth from
   synthesis to the routed layout. Utilization of r06 is 48.5%, at the edge
   of the floorplan check's tolerance.
-* A timing view and an abstract of the block for chip integration.

@@ -77,7 +77,7 @@ routing ended with no violation.
      - not run
      - 10,933
    * - r06
-     - GDS, sign-off
+     - GDS, sign-off PASS
      - 16
      - +38.8
      - 0
@@ -99,4 +99,5 @@ Records
   the frozen outline.
 - `r05_frozen_outline.rst`: the first frozen outline, stopped for its aspect
   ratio.
-- `r06_frozen_outline.rst`: the frozen outline and its whole sign-off.
+- `r06_frozen_outline.rst`: the frozen outline and its whole sign-off,
+  SIGNOFF PASS with the record of its figures.

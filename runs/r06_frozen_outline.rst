@@ -68,20 +68,39 @@ is listed below in ps.
      - +14.9
      - +2.1
 
-The run's verdict and figures are below. Every check passed but record,
-which needs runs/signoff.csv, the record of the main figures that a run
-with ``--record`` writes.
+The first whole run's verdict is below. Every check passed but record,
+which needs runs/signoff.csv, the record of the main figures.
 
 .. code-block:: text
 
-   PASS  lock, size, placement, structure, design, grid, lvs, electrical,
-         parasitics, slack, corners, equiv, macros, crossings, bench,
-         routing, coverage, rtl, power, gatesim, ir, drc, mutants,
-         exceptions, constrained, clocks, sdc, goals
    FAIL  record  runs/signoff.csv has no row for fdu: run once with --record
+   SIGNOFF FAIL fdu (not signed off): 28 passed; failed: record
+
+A second whole run of the same layout with ``--record`` wrote
+runs/signoff.csv and ended as below. Its figures equal the first run's.
+
+.. code-block:: text
+
+   PASS  lock, size, placement, structure, design, grid, crossings, lvs,
+         equiv, electrical, parasitics, slack, corners, rtl, power, ir,
+         coverage, bench, macros, exceptions, clocks, constrained, routing,
+         sdc, gatesim, drc, mutants, goals
+   N/A   record  20 figures were written to runs/signoff.csv, not compared
    figures: die_area_um2=53941 core_area_um2=52871 cell_area_um2=11086
             power_mw=108.52 setup_slack_ns=0.038806 hold_slack_ns=0.002134
-   SIGNOFF FAIL fdu (not signed off): 28 passed; failed: record
+   SIGNOFF PASS fdu: 28 passed; not applicable: frozen, antenna, rebuilt,
+         levels, faults, record
+
+The project's clock check on the sign-off's own parasitics of this run
+(``make check-clocks`` with SPEF_DIR at its parasitics folder) passed at
+both corners.
+
+.. code-block:: text
+
+   bp_clk slow     insertion 229.6 ps, earliest 219.7 ps, skew   9.9 ps, 667 sinks
+   clk    slow     insertion 317.3 ps, earliest 280.3 ps, skew  37.0 ps, 12177 sinks
+   bp_clk fast     insertion 159.7 ps, earliest 155.7 ps, skew   4.1 ps, 667 sinks
+   clk    fast     insertion 211.0 ps, earliest 183.2 ps, skew  27.8 ps, 12177 sinks
 
 The static drop, fed over the 16 M9 pin shapes of each rail, was 6.46 mV on
 VDD (0.92%) and 5.27 mV on VSS.
@@ -89,7 +108,7 @@ VDD (0.92%) and 5.27 mV on VSS.
 What to fix first
 =================
 
-1. A whole run with ``--record``, and runs/signoff.csv committed.
+1. Done: the whole run with ``--record``, and runs/signoff.csv committed.
 2. Hold buffers: about 10,000, two per endpoint, most on input ports against
    the mean clock arrival, on shift paths and on SRAM data inputs. They
    hold utilization at the edge of its tolerance.

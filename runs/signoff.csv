@@ -1,0 +1,21 @@
+name,figure,value
+fdu,bench_cycles,15853
+fdu,bench_latency_cycles,8
+fdu,bench_lookups_per_kcycle,950
+fdu,bench_peak_lookups_per_kcycle,1000
+fdu,bench_rebuild_cycles,34484
+fdu,bench_traffic_end_ns,13789
+fdu,bench_traffic_start_ns,4801
+fdu,cell_area_um2,11086.2
+fdu,core_area_um2,52870.9
+fdu,die_area_um2,53941
+fdu,excepted_endpoints,860
+fdu,exceptions,12
+fdu,hold_slack_ns,0.002134
+fdu,max_delays_ns,10.909
+fdu,period_ns,0.909
+fdu,power_mw,108.516
+fdu,setup_slack_ns,0.038806
+fdu,synth_cells,52229
+fdu,timed_endpoints,55231
+fdu,wire_length_um,633313
