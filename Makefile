@@ -30,7 +30,7 @@ LAYOUT_SETUP := flow/settings.tcl flow/libraries.tcl $(FUNC_SDC) $(PNR_HOOK)
         scan-shift scan-shift-fails xcheck xcheck-fails check-clocks check-clocks-fails \
         signoff equiv check-floorplan \
         check-floorplan-fails check-reduced-fails image clean FORCE sim function early ci views check-views \
-        check-views-fails
+        check-views-fails signoff-outline ci-reduced
 
 all: place
 
@@ -87,7 +87,7 @@ $(BUILD)/3_global_place.stamp: $(BUILD)/2_floorplan.odb FORCE
 $(BUILD)/3_global_place.odb: $(BUILD)/3_global_place.stamp
 	$(call pnr_stage,3_global_place,$(PLACE_SCRIPT)) 2>&1 | tee $(LOGS)/3_global_place.log
 
-$(BUILD)/3_global_place.def $(BUILD)/3_global_place.v: $(BUILD)/3_global_place.odb
+$(BUILD)/3_global_place.def $(BUILD)/3_global_place.v: $(BUILD)/3_global_place.odb ;
 
 place: $(BUILD)/4_place.odb
 
@@ -98,7 +98,7 @@ $(BUILD)/4_place.stamp: $(BUILD)/3_global_place.odb FORCE
 $(BUILD)/4_place.odb: $(BUILD)/4_place.stamp
 	$(call pnr_stage,4_place,place) 2>&1 | tee $(LOGS)/4_place.log
 
-$(BUILD)/4_place.def: $(BUILD)/4_place.odb
+$(BUILD)/4_place.def: $(BUILD)/4_place.odb ;
 
 cts: $(BUILD)/5_cts.odb
 
@@ -109,7 +109,7 @@ $(BUILD)/5_cts.stamp: $(BUILD)/4_place.odb FORCE
 $(BUILD)/5_cts.odb: $(BUILD)/5_cts.stamp
 	$(call pnr_stage,5_cts,cts) 2>&1 | tee $(LOGS)/5_cts.log
 
-$(BUILD)/5_cts.def $(BUILD)/5_cts.v: $(BUILD)/5_cts.odb
+$(BUILD)/5_cts.def $(BUILD)/5_cts.v: $(BUILD)/5_cts.odb ;
 
 global_route: $(BUILD)/6_global_route.odb
 
@@ -138,7 +138,7 @@ $(BUILD)/8_final.stamp: $(BUILD)/7_route.odb FORCE
 $(BUILD)/8_final.odb: $(BUILD)/8_final.stamp
 	$(call pnr_stage,8_final,finish) 2>&1 | tee $(LOGS)/8_final.log
 
-$(BUILD)/8_final.def $(BUILD)/8_final.v: $(BUILD)/8_final.odb
+$(BUILD)/8_final.def $(BUILD)/8_final.v: $(BUILD)/8_final.odb ;
 
 # GDS of the final DEF with the cells' layouts; the SRAMs stay black boxes
 PLATFORM := $(FLOW_HOME)/platforms/asap7
@@ -205,7 +205,7 @@ check-clocks-fails: $(CLOCK_DEF)
 # Scan shift through every chain, and known outputs after reset, on the
 # netlist of the last stage that CI reaches, or on SCAN_NETLIST
 SCAN_NETLIST ?= $(BUILD)/3_global_place.v
-SCAN_BUILD   := build/scan-sim
+SCAN_BUILD   := $(BUILD)/scan-sim
 
 scan-shift: $(SCAN_NETLIST)
 	mkdir -p $(SCAN_BUILD)
@@ -251,8 +251,14 @@ ci-flow: $(BUILD)/3_global_place.def
 # Bench and sign-off
 # ----------------------------------------------------------------------------
 
-SIGNOFF_CONFIG := signoff/fdu.toml
 SIGNOFF_CORES  := 8
+ifeq ($(VARIANT),reduced)
+SIGNOFF_CONFIG := signoff/fdu_reduced.toml
+SIGNOFF_OUT    := build/signoff/fdu_reduced
+else
+SIGNOFF_CONFIG := signoff/fdu.toml
+SIGNOFF_OUT    := build/signoff/fdu
+endif
 
 # Every bench run in the four-state simulator
 sim:
@@ -268,14 +274,25 @@ function:
 early: $(BUILD)/3_global_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $< --out build/signoff/early -j $(SIGNOFF_CORES)
 
+# The reduced outline's floorplan and global placement with its checks
+ci-reduced: $(BUILD)/3_global_place.def
+	$(MAKE) global_place VARIANT=reduced
+	$(MAKE) check-floorplan VARIANT=reduced
+	$(MAKE) check-reduced-fails VARIANT=reduced
+
 # The landing checks
-ci: sim function ci-flow early
+ci: sim function ci-flow ci-reduced early
 
-# The whole sign-off of the routed layout, then the project's own checks on
-# it. Every part runs, and the target fails if any of them failed.
-SIGNOFF_OUT := build/signoff/fdu
+# The whole sign-off of both outlines' routed layouts, each followed by the
+# project's own checks on it. Every part runs, and the target fails if any
+# of them failed.
+signoff:
+	status=0; \
+	$(MAKE) signoff-outline || status=1; \
+	$(MAKE) signoff-outline VARIANT=reduced || status=1; \
+	exit $$status
 
-signoff: $(BUILD)/8_final.gds
+signoff-outline: $(BUILD)/8_final.gds
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_CORES) 2>&1 | tee $(LOGS)/signoff.log || status=1; \
 	$(MAKE) check-floorplan CHECK_DEF=$(BUILD)/8_final.def || status=1; \
@@ -291,7 +308,7 @@ signoff: $(BUILD)/8_final.gds
 # constraints and GDS. Each timing view is written in a session of its own.
 # ----------------------------------------------------------------------------
 
-VIEWS := build/views
+VIEWS := $(BUILD)/views
 
 views: $(VIEWS)/fdu.lef $(VIEWS)/fdu_SS.lib $(VIEWS)/fdu_FF.lib $(BUILD)/8_final.gds
 	cp $(BUILD)/8_final.gds $(VIEWS)/fdu.gds

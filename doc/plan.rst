@@ -830,13 +830,24 @@ Outline reduction
 =================
 
 After the base closes, an east strip is cut so that utilization rises from 48%
-to 55% with the base's cell area. The core width shrinks by 12.7%, 42.99 um
-for the trial outline. The scan-inserted netlist is frozen. Placement, clock
-tree, routing, sizing and buffering may change. West, north and south pins
-keep their coordinates, and east pins move with the edge in the same order.
-The rows east of the bank row, 70.71 um wide in the trial outline, keep 27.73
-um after the cut. The reduced layout is a variant ``reduced`` of the same
-sign-off configuration with a frozen table, and it is proved equivalent to the
+to 55% with the base's instance area. The core keeps its height and loses
+12.7% of its width on the site grid, 790 of 6,220 sites, which leaves 293.22
+um (5,430 sites) and 1.863:1. The die is then 295.38 x 159.57 um.
+
+The scan-inserted netlist is frozen. It is the base's netlist after global
+placement, whose scan chains were stitched by location in the base outline,
+and the reduced layout starts from it, not from synthesis. Placement, clock
+tree, routing, sizing and buffering may change, but repair rebuilds no cone
+of logic and swaps no pins. The macros keep their places, which all lie
+inside the reduced core with 25.46 um of rows east of the bank row. West,
+north and south pins keep their coordinates, and east pins move 42.66 um
+west with the edge, in the same order, as copied from the base's placed
+layout. The floorplan check compares every pin with the base's.
+
+The reduced layout is the variant ``reduced`` of the flow, built under its
+own folder, and it has a sign-off configuration of its own with the same
+limits and modes. Its frozen table holds the ports and logic of the frozen
+netlist, and its equivalence check proves the routed netlist equal to the
 frozen netlist.
 
 RTL freeze

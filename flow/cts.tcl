@@ -141,6 +141,43 @@ foreach pair $macro_pins {
   puts [format "macro %s clock from %s, beside %s %.1f um away" [$inst getName] [$source getName] [$leaf getName] [ord::dbu_to_microns $best_dist]]
   incr index
 }
+
+# A gated tree's first buffer that lies far from its clock gate moves beside
+# the gate, into the gate's region if it has one. The builder can leave it
+# at the north end of a bank channel while the gate sits low in the
+# channel, and the gate's X1 output then drives the whole length: in the
+# reduced outline that was 61 um with a 119 ps slew, which made bank 2's
+# set registers the latest sinks of clk and its skew 88 ps on the routed
+# layout. The builder balances shorter gate wires, so only longer ones
+# move: moving bank 3's 22 um wire in the base outline (66 ps slew) raised
+# the routed skew from 36 to 55 ps. Outside the region's group,
+# legalization puts the buffer back at the channel's end.
+set gate_reach 30.0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set loads {}
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads [$iterm getInst]
+    }
+  }
+  if {[llength $loads] != 1 || ![string match BUF* [[[lindex $loads 0] getMaster] getName]]} {
+    continue
+  }
+  set buffer [lindex $loads 0]
+  lassign [$inst getLocation] x y
+  lassign [$buffer getLocation] buffer_x buffer_y
+  set dist [ord::dbu_to_microns [expr {abs($buffer_x - $x) + abs($buffer_y - $y)}]]
+  if {$dist > $gate_reach} {
+    if {[$inst getGroup] ne "NULL"} {
+      [$inst getGroup] addInst $buffer
+    }
+    $buffer setLocation $x $y
+    puts [format "gated tree %s moved %.1f um to its gate %s" [$buffer getName] $dist [$inst getName]]
+  }
+}
 global_connect
 detailed_placement
 
