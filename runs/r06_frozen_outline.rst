@@ -105,6 +105,15 @@ both corners.
 The static drop, fed over the 16 M9 pin shapes of each rail, was 6.46 mV on
 VDD (0.92%) and 5.27 mV on VSS.
 
+The project's other checks on the routed layout (``make signoff`` after the
+sign-off) pass: floorplan, pins and SLVT share, scan shift through all 16
+chains, the four-state reset check, and the hand-off views with their check.
+The scan shift check first failed on the routed netlist, with every chain
+open at its end: it found a scan_out port only behind an assign statement,
+and the routed netlist drives each scan_out straight from its output
+buffer. With that fixed it passes on the placed and the routed netlists,
+and its faulty case still fails as it must.
+
 What to fix first
 =================
 

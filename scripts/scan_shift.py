@@ -117,6 +117,9 @@ for found in instance_pattern.finditer(text):
         pins[pin] = net_name(net) if net and not net.startswith("{") else net
     instances[name] = {"cell": cell, "token": found.group(2), "pins": pins, "span": found.span()}
 input_ports = set(re.findall(r"^\s*input\s+([A-Za-z_]\w*)\s*;", text, re.M))
+scan_outputs = set()
+for high, low in re.findall(r"^\s*output\s+\[(\d+):(\d+)\]\s+scan_out\s*;", text, re.M):
+    scan_outputs.update(f"scan_out[{bit}]" for bit in range(int(low), int(high) + 1))
 assigns = [(net_name(left), net_name(right)) for left, right in assign_pattern.findall(text)]
 
 # ----------------------------------------------------------------------------
@@ -158,6 +161,9 @@ def reach(net):
         if net in seen:
             continue
         seen.add(net)
+        # A port that a cell drives straight, as an output buffer does
+        if net in scan_outputs:
+            ports.append((net, inverted))
         for port in port_loads.get(net, ()):
             if port.startswith("scan_out["):
                 ports.append((port, inverted))
