@@ -30,7 +30,8 @@ LAYOUT_SETUP := flow/settings.tcl flow/libraries.tcl $(FUNC_SDC) $(PNR_HOOK)
         scan-shift scan-shift-fails xcheck xcheck-fails check-clocks check-clocks-fails \
         signoff equiv check-floorplan \
         check-floorplan-fails check-reduced-fails image clean FORCE sim function early ci views check-views \
-        check-views-fails signoff-outline ci-reduced
+        check-views-fails signoff-outline ci-reduced pin-order check-pin-order \
+        check-pin-order-fails
 
 all: place
 
@@ -290,6 +291,8 @@ signoff:
 	status=0; \
 	$(MAKE) signoff-outline || status=1; \
 	$(MAKE) signoff-outline VARIANT=reduced || status=1; \
+	$(MAKE) check-pin-order || status=1; \
+	$(MAKE) check-pin-order-fails || status=1; \
 	exit $$status
 
 signoff-outline: $(BUILD)/8_final.gds
@@ -334,6 +337,27 @@ check-views-fails:
 	  --slow $(VIEWS)/fdu_SS.lib --fast $(VIEWS)/fdu_SS.lib 2>&1 | tee $(LOGS)/check_views_fails.log
 	grep -q "pin desc_valid is missing from the abstract" $(LOGS)/check_views_fails.log
 	grep -q "outputs are not faster in the fast view" $(LOGS)/check_views_fails.log
+
+# ----------------------------------------------------------------------------
+# Pin order of both outlines, committed as doc/pin_order.txt. The check
+# writes it again from the routed layouts and compares.
+# ----------------------------------------------------------------------------
+
+PIN_ORDER_DEFS = --base $(BASE)/8_final.def --reduced $(BASE)_reduced/8_final.def
+
+pin-order:
+	python3 scripts/pin_order.py $(PIN_ORDER_DEFS) --out doc/pin_order.txt
+
+check-pin-order:
+	python3 scripts/pin_order.py $(PIN_ORDER_DEFS) --out $(BASE)/pin_order.txt
+	diff doc/pin_order.txt $(BASE)/pin_order.txt
+
+# The comparison must fail when two east pins trade places
+check-pin-order-fails:
+	sed -e 's/ verdict_data\[97\] / verdict_data[X] /; s/ verdict_data\[98\] / verdict_data[97] /; s/ verdict_data\[X\] / verdict_data[98] /' \
+	  doc/pin_order.txt > $(BASE)/pin_order_fault.txt
+	python3 scripts/pin_order.py $(PIN_ORDER_DEFS) --out $(BASE)/pin_order.txt
+	! diff $(BASE)/pin_order_fault.txt $(BASE)/pin_order.txt
 
 # ----------------------------------------------------------------------------
 # Picture of the routed layout

@@ -92,6 +92,12 @@ edges. The edge of each port group is listed below.
    * - South
      - clk, bp_clk, rst_n, bp_rst_n, scan_en, test_mode, scan_in, scan_out
 
+The order of the pins along each edge, with their coordinates in both
+outlines, is given in doc/pin_order.txt, which ``make pin-order`` writes
+from the routed layouts. West, north and south pins have the same
+coordinates in both outlines, and east pins lie 42.66 um further west in the
+reduced one, in the same order.
+
 Every port is budgeted for a BUFx4_ASAP7_75t_L driver and a 5 fF load. The
 external delays that the block's budgets assume are those of the sign-off
 limits, listed in the implementation plan, section Timing budgets.
