@@ -526,9 +526,12 @@ below.
        routing and the derates
    * - Clock gates
      - Sinks of the tree. Their branches are balanced against the ungated
-       registers. A gated branch whose first buffer lies more than 30 um
-       from its gate has that buffer moved beside the gate, since the gate's
-       X1 output can't drive such a wire within the tree's slew.
+       registers.
+   * - Bank channels
+     - A tree buffer whose loads all belong to one bank and lie inside its
+       channel region joins the bank's group at its loads' centre, since
+       legalization keeps other cells out of the region and would leave the
+       buffer at the channel's end, up to 84 um from its registers.
    * - Macros
      - The ten macro clock pins leave the clock net while the tree is
        built, and each joins the leaf net of the ungated clk tree whose

@@ -142,40 +142,69 @@ foreach pair $macro_pins {
   incr index
 }
 
-# A gated tree's first buffer that lies far from its clock gate moves beside
-# the gate, into the gate's region if it has one. The builder can leave it
-# at the north end of a bank channel while the gate sits low in the
-# channel, and the gate's X1 output then drives the whole length: in the
-# reduced outline that was 61 um with a 119 ps slew, which made bank 2's
-# set registers the latest sinks of clk and its skew 88 ps on the routed
-# layout. The builder balances shorter gate wires, so only longer ones
-# move: moving bank 3's 22 um wire in the base outline (66 ps slew) raised
-# the routed skew from 36 to 55 ps. Outside the region's group,
-# legalization puts the buffer back at the channel's end.
-set gate_reach 30.0
-foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set loads {}
-  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
-    if {![$iterm isOutputSignal]} {
-      lappend loads [$iterm getInst]
+# Tree buffers go into the bank channels whose registers they drive. The
+# builder places a buffer at its loads, but legalization keeps every cell
+# that is not in a bank's group out of the bank's region, so the buffers of
+# registers placed in a channel end up stacked at the channel's north end.
+# In the reduced outline bank 1's leaves drove their registers from there
+# over up to 84 um, with 71 ps of clock slew at the typical corner (the limit
+# is 60), and bank 2's clock gate drove 61 um to its tree. Each buffer whose
+# loads all belong to one bank and lie on average inside its region, while
+# the buffer lies outside, joins that bank's group at its loads' centre.
+# Leaves move first, then the levels above them.
+proc in_region {group x y} {
+  foreach box [[$group getRegion] getBoundaries] {
+    if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+      return 1
     }
   }
-  if {[llength $loads] != 1 || ![string match BUF* [[[lindex $loads 0] getMaster] getName]]} {
-    continue
-  }
-  set buffer [lindex $loads 0]
-  lassign [$inst getLocation] x y
-  lassign [$buffer getLocation] buffer_x buffer_y
-  set dist [ord::dbu_to_microns [expr {abs($buffer_x - $x) + abs($buffer_y - $y)}]]
-  if {$dist > $gate_reach} {
-    if {[$inst getGroup] ne "NULL"} {
-      [$inst getGroup] addInst $buffer
+  return 0
+}
+
+set moved 1
+while {$moved} {
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]] || [$inst getGroup] ne "NULL"} {
+      continue
     }
-    $buffer setLocation $x $y
-    puts [format "gated tree %s moved %.1f um to its gate %s" [$buffer getName] $dist [$inst getName]]
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set group  NULL
+    set count  0
+    set sum_x  0
+    set sum_y  0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set load [[$iterm getInst] getGroup]
+      if {$load eq "NULL" || ($group ne "NULL" && [$load getName] ne [$group getName])} {
+        set group NULL
+        break
+      }
+      set group $load
+      lassign [[$iterm getInst] getLocation] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      incr count
+    }
+    if {$group eq "NULL" || $count == 0} {
+      continue
+    }
+    set x [expr {$sum_x / $count}]
+    set y [expr {$sum_y / $count}]
+    lassign [$inst getLocation] buffer_x buffer_y
+    if {![in_region $group $x $y] || [in_region $group $buffer_x $buffer_y]} {
+      continue
+    }
+    $group addInst $inst
+    $inst setLocation $x $y
+    puts [format "clock buffer %s into %s, %.1f um to its loads" [$inst getName] [$group getName] \
+      [ord::dbu_to_microns [expr {abs($buffer_x - $x) + abs($buffer_y - $y)}]]]
+    incr moved
   }
 }
 global_connect
