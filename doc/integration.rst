@@ -150,7 +150,8 @@ on the SRAMs' typical-only views and are estimates.
 Status
 ======
 
-The base outline is signed off: the whole sign-off of its routed layout
-(run r06) ended SIGNOFF PASS. The reduced outline is not signed off yet. The
+Both outlines are signed off: the whole sign-off of the base layout (run
+r06) and of the reduced layout (run r07) each ended SIGNOFF PASS, and the
+reduced netlist is proved equal to the frozen scan-inserted netlist. The
 runs records in runs/ give the figures of each run and the items still
 open.

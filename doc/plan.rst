@@ -1296,12 +1296,14 @@ The other checks are listed below.
 Open items
 ==========
 
-The RTL is frozen, and the layout of the frozen outline (run r06) is signed
-off: its whole sign-off ended SIGNOFF PASS, and the project's own checks on
-it passed. The items below are still open.
+The RTL is frozen, and both outlines are signed off: the whole sign-off of
+the base layout (run r06) and of the reduced layout (run r07) each ended
+SIGNOFF PASS, the reduced netlist is proved equal to the frozen netlist, and
+the project's own checks on both passed. The items below are still open.
 
-* The outline reduction's sign-off and its equivalence with the frozen
-  netlist.
+* The reduced outline's clk tree has 63 ps of skew and 329 ps of insertion
+  at the slow corner, because the bank channels' tree buffers are moved
+  after the tree is balanced.
 * Two surviving mutants, whose difference reaches no output (section
   Mutants). The check's proof did not finish on them.
 * The hold buffers, about 10,000 cells, which take most of the growth from

@@ -86,6 +86,31 @@ routing ended with no violation.
      - 0 (router)
      - 11,086
 
+The reduced outline's run is listed below with the same figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 12 10 10 12 10 10 10
+
+   * - Run
+     - Stage reached
+     - Outline
+     - WNS (ps)
+     - TNS (ps)
+     - Overflow
+     - Hold (ps)
+     - DRC
+     - Cell area (um2)
+   * - r07
+     - GDS, sign-off PASS
+     - reduced
+     - +56.8
+     - 0
+     - 0
+     - +6.9
+     - 0 (router)
+     - 11,047
+
 Records
 =======
 
@@ -101,3 +126,5 @@ Records
   ratio.
 - `r06_frozen_outline.rst`: the frozen outline and its whole sign-off,
   SIGNOFF PASS with the record of its figures.
+- `r07_reduced_outline.rst`: the reduced outline from the frozen netlist,
+  its clock tree fixes and its whole sign-off.
