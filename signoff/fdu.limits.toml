@@ -97,3 +97,13 @@ max    = 10
 [[goal]]
 figure = "bench_rebuild_cycles"
 max    = 40000
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+# Die of the RTL freeze, 338.04 x 159.57 um, sized for 48% utilization
+[[goal]]
+figure = "die_area_um2"
+min    = 53900
+max    = 53950

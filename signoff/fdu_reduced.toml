@@ -2,7 +2,7 @@
 # fdu_reduced.toml  Sign-off configuration of the reduced outline
 # ----------------------------------------------------------------------------
 
-include = ["signoff/fdu.limits.toml", "signoff/fdu_setup.toml"]
+include = ["signoff/fdu_reduced.limits.toml", "signoff/fdu_setup.toml"]
 design  = "design.json"
 
 # The routed netlist is compared with the frozen scan-inserted netlist
