@@ -24,7 +24,7 @@ export REPORTS_DIR := $(REPORTS)
 export SDC_FILE    := $(FUNC_SDC)
 export STAMP_TEXT  := $(TOOL_VERSIONS)
 
-LAYOUT_SETUP := flow/settings.tcl flow/libraries.tcl $(FUNC_SDC) $(PNR_HOOK)
+LAYOUT_SETUP := flow/settings.tcl flow/reduced.tcl flow/libraries.tcl $(FUNC_SDC) $(PNR_HOOK)
 
 .PHONY: all synth floorplan global_place place cts global_route route final ci-flow \
         scan-shift scan-shift-fails xcheck xcheck-fails check-clocks check-clocks-fails \
@@ -59,26 +59,20 @@ ifeq ($(VARIANT),reduced)
 export VARIANT
 export FROZEN_NETLIST := $(BASE)/3_global_place.v
 export BASE_DEF       := $(BASE)/3_global_place.def
-FLOORPLAN_INPUTS := $(FROZEN_NETLIST) $(BASE_DEF) $(LAYOUT_SETUP) flow/reduced.tcl \
-                    flow/reduced_floorplan.tcl flow/macros.tcl flow/grid.tcl
-FLOORPLAN_SCRIPT := reduced_floorplan
-PLACE_INPUTS     := flow/reduced_global_place.tcl flow/checks.tcl
-PLACE_SCRIPT     := reduced_global_place
+FLOORPLAN_INPUTS := $(FROZEN_NETLIST) $(BASE_DEF) flow/reduced_pins.tcl
 else
-FLOORPLAN_INPUTS := $(BUILD)/1_synth.v $(LAYOUT_SETUP) flow/floorplan.tcl flow/macros.tcl \
-                    flow/pins.tcl flow/grid.tcl flow/scan_swap.tcl
-FLOORPLAN_SCRIPT := floorplan
-PLACE_INPUTS     := flow/global_place.tcl flow/scan_stitch.tcl flow/checks.tcl
-PLACE_SCRIPT     := global_place
+FLOORPLAN_INPUTS := $(BUILD)/1_synth.v flow/pins.tcl flow/scan_swap.tcl
 endif
+PLACE_INPUTS := flow/global_place.tcl flow/scan_stitch.tcl flow/checks.tcl
 
 floorplan: $(BUILD)/2_floorplan.odb
 
 $(BUILD)/2_floorplan.stamp: $(firstword $(FLOORPLAN_INPUTS)) FORCE
-	@scripts/stamp.sh $@ $(BUILD)/2_floorplan.odb $(FLOORPLAN_INPUTS)
+	@scripts/stamp.sh $@ $(BUILD)/2_floorplan.odb $(FLOORPLAN_INPUTS) $(LAYOUT_SETUP) \
+	  flow/floorplan.tcl flow/macros.tcl flow/grid.tcl
 
 $(BUILD)/2_floorplan.odb: $(BUILD)/2_floorplan.stamp | $(LOGS) $(REPORTS)
-	$(call pnr_stage,2_floorplan,$(FLOORPLAN_SCRIPT)) 2>&1 | tee $(LOGS)/2_floorplan.log
+	$(call pnr_stage,2_floorplan,floorplan) 2>&1 | tee $(LOGS)/2_floorplan.log
 
 global_place: $(BUILD)/3_global_place.odb
 
@@ -86,7 +80,7 @@ $(BUILD)/3_global_place.stamp: $(BUILD)/2_floorplan.odb FORCE
 	@scripts/stamp.sh $@ $(BUILD)/3_global_place.odb $< $(LAYOUT_SETUP) $(PLACE_INPUTS)
 
 $(BUILD)/3_global_place.odb: $(BUILD)/3_global_place.stamp
-	$(call pnr_stage,3_global_place,$(PLACE_SCRIPT)) 2>&1 | tee $(LOGS)/3_global_place.log
+	$(call pnr_stage,3_global_place,global_place) 2>&1 | tee $(LOGS)/3_global_place.log
 
 $(BUILD)/3_global_place.def $(BUILD)/3_global_place.v: $(BUILD)/3_global_place.odb ;
 

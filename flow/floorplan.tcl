@@ -7,7 +7,13 @@ source $flow_dir/settings.tcl
 source $flow_dir/libraries.tcl
 set_thread_count 4
 
-read_verilog $::env(RESULTS_DIR)/1_synth.v
+# The reduced outline starts from the base's scan-inserted netlist, frozen
+# with its chains stitched
+if {$outline eq "reduced"} {
+  read_verilog $::env(FROZEN_NETLIST)
+} else {
+  read_verilog $::env(RESULTS_DIR)/1_synth.v
+}
 link_design fdu
 read_sdc $::env(SDC_FILE)
 source $platform_dir/setRC.tcl
@@ -29,13 +35,19 @@ tapcell -tapcell_master $tap_cell -endcap_master $tap_cell -distance $tap_distan
   -halo_width_x $row_halo -halo_width_y $row_halo
 
 # Pins
-source $flow_dir/pins.tcl
+if {$outline eq "reduced"} {
+  source $flow_dir/reduced_pins.tcl
+} else {
+  source $flow_dir/pins.tcl
+}
 
 # Power grid
 source $flow_dir/grid.tcl
 
 # Scan flip-flops
-source $flow_dir/scan_swap.tcl
+if {$outline eq "base"} {
+  source $flow_dir/scan_swap.tcl
+}
 global_connect
 
 report_design_area

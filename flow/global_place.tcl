@@ -15,9 +15,12 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 global_placement -timing_driven -density $place_density
 
-# Chains follow the first placement, then the cells settle around them
-source $flow_dir/scan_stitch.tcl
-global_placement -incremental -timing_driven -density $place_density
+# Chains follow the first placement, then the cells settle around them.
+# The frozen netlist keeps the chains that the base stitched.
+if {$outline eq "base"} {
+  source $flow_dir/scan_stitch.tcl
+  global_placement -incremental -timing_driven -density $place_density
+}
 
 source $flow_dir/checks.tcl
 

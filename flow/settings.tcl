@@ -137,3 +137,15 @@ set place_density   0.60
 # to cost delay. The scan ports' nets cross the die from the south-west
 # corner to the ends of each chain.
 set max_wire_length 160
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+# The reduced outline, with VARIANT=reduced, changes the floorplan's
+# settings above
+set outline base
+if {[info exists ::env(VARIANT)] && $::env(VARIANT) eq "reduced"} {
+  set outline reduced
+  source [file dirname [info script]]/reduced.tcl
+}

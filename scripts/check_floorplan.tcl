@@ -4,9 +4,6 @@
 
 set flow_dir [file dirname [info script]]/../flow
 source $flow_dir/settings.tcl
-if {[info exists ::env(VARIANT)] && $::env(VARIANT) eq "reduced"} {
-  source $flow_dir/reduced.tcl
-}
 
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
