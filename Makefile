@@ -31,7 +31,7 @@ LAYOUT_SETUP := flow/settings.tcl flow/reduced.tcl flow/libraries.tcl $(FUNC_SDC
         signoff equiv check-floorplan \
         check-floorplan-fails check-reduced-fails image clean FORCE sim function early ci views check-views \
         check-views-fails signoff-outline ci-reduced pin-order check-pin-order \
-        check-pin-order-fails
+        check-pin-order-fails hold-buffers
 
 all: place
 
@@ -289,15 +289,22 @@ signoff:
 	$(MAKE) check-pin-order-fails || status=1; \
 	exit $$status
 
+# Hold buffers of the routed layout by the class of pin that they pad, with
+# each class's hold slack at the fast corner without them
+hold-buffers: $(BUILD)/8_final.def
+	DEF_FILE=$< REPORT=$(REPORTS)/hold_buffers.txt \
+	  openroad -no_splash -exit scripts/hold_buffers.tcl 2>&1 | tee $(LOGS)/hold_buffers.log
+
 signoff-outline: $(BUILD)/8_final.gds
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_CORES) 2>&1 | tee $(LOGS)/signoff.log || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_CORES) --record 2>&1 | tee $(LOGS)/signoff.log || status=1; \
 	$(MAKE) check-floorplan CHECK_DEF=$(BUILD)/8_final.def || status=1; \
 	$(MAKE) check-clocks CLOCK_DEF=$(BUILD)/8_final.def SPEF_DIR=$(SIGNOFF_OUT)/parasitics || status=1; \
 	$(MAKE) scan-shift SCAN_NETLIST=$(BUILD)/8_final.v || status=1; \
 	$(MAKE) xcheck SCAN_NETLIST=$(BUILD)/8_final.v || status=1; \
 	$(MAKE) views || status=1; \
 	$(MAKE) check-views-fails || status=1; \
+	$(MAKE) hold-buffers || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
