@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# cts.tcl  Clock trees, then setup and hold repair at both corners
+# cts.tcl  Clock trees, then setup repair at both corners
 # ----------------------------------------------------------------------------
 
 set flow_dir [file dirname [info script]]
@@ -42,6 +42,26 @@ foreach inst [$block getInsts] {
     lappend macro_pins [list $iterm [[$iterm getNet] getName]]
     $iterm disconnect
   }
+}
+
+# ----------------------------------------------------------------------------
+# Bank fences
+# ----------------------------------------------------------------------------
+
+# The bank regions come down before the tree is built, since legalization
+# keeps every cell outside a bank's group out of its region. The tree
+# buffers of registers placed in a channel were pushed to the channel's end
+# after the tree had been balanced for their places among the registers, and
+# moving them back after the tree was built left the reduced outline's clk
+# skew at 63 ps. The banks' cells are placed by now.
+foreach region [$block getRegions] {
+  foreach group [$region getGroups] {
+    foreach inst [$group getInsts] {
+      $group removeInst $inst
+    }
+    odb::dbGroup_destroy $group
+  }
+  odb::dbRegion_destroy $region
 }
 
 # ----------------------------------------------------------------------------
@@ -142,71 +162,6 @@ foreach pair $macro_pins {
   incr index
 }
 
-# Tree buffers go into the bank channels whose registers they drive. The
-# builder places a buffer at its loads, but legalization keeps every cell
-# that is not in a bank's group out of the bank's region, so the buffers of
-# registers placed in a channel end up stacked at the channel's north end.
-# In the reduced outline bank 1's leaves drove their registers from there
-# over up to 84 um, with 71 ps of clock slew at the typical corner (the limit
-# is 60), and bank 2's clock gate drove 61 um to its tree. Each buffer whose
-# loads all belong to one bank and lie on average inside its region, while
-# the buffer lies outside, joins that bank's group at its loads' centre.
-# Leaves move first, then the levels above them.
-proc in_region {group x y} {
-  foreach box [[$group getRegion] getBoundaries] {
-    if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
-      return 1
-    }
-  }
-  return 0
-}
-
-set moved 1
-while {$moved} {
-  set moved 0
-  foreach inst [$block getInsts] {
-    if {![string match BUF* [[$inst getMaster] getName]] || [$inst getGroup] ne "NULL"} {
-      continue
-    }
-    set net [[$inst findITerm Y] getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
-      continue
-    }
-    set group  NULL
-    set count  0
-    set sum_x  0
-    set sum_y  0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        continue
-      }
-      set load [[$iterm getInst] getGroup]
-      if {$load eq "NULL" || ($group ne "NULL" && [$load getName] ne [$group getName])} {
-        set group NULL
-        break
-      }
-      set group $load
-      lassign [[$iterm getInst] getLocation] x y
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
-      incr count
-    }
-    if {$group eq "NULL" || $count == 0} {
-      continue
-    }
-    set x [expr {$sum_x / $count}]
-    set y [expr {$sum_y / $count}]
-    lassign [$inst getLocation] buffer_x buffer_y
-    if {![in_region $group $x $y] || [in_region $group $buffer_x $buffer_y]} {
-      continue
-    }
-    $group addInst $inst
-    $inst setLocation $x $y
-    puts [format "clock buffer %s into %s, %.1f um to its loads" [$inst getName] [$group getName] \
-      [ord::dbu_to_microns [expr {abs($buffer_x - $x) + abs($buffer_y - $y)}]]]
-    incr moved
-  }
-}
 global_connect
 detailed_placement
 
@@ -220,17 +175,10 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Margins in ps, for the routed wires to come
+# Setup margin in ps, for the routed wires to come. Hold waits for the
+# routed estimate in the global routing stage.
 set setup_margin 10
-set hold_margin  5
-
 repair_timing -setup -setup_margin $setup_margin
-
-# Scan enable is free during hold repair, so that the shift paths between
-# neighbours in a chain are padded too.
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $hold_margin
-set_case_analysis 0 [get_ports scan_en]
 
 detailed_placement
 check_placement -verbose

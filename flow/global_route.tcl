@@ -29,9 +29,11 @@ global_route \
 # placement, scan enable and test mode are free while slew is repaired, so
 # that their trees are repaired too.
 #
-# Margins for extraction: at 5 ps of hold margin two macro inputs missed
-# hold by 1.3 ps at the fast corner in sign-off, and the scan enable tree
-# ended 5 ps over the 320 ps slew limit at two clock-gate pins
+# Margins for extraction: at 5 ps of hold margin a register missed by less
+# than 1 ps of its margin at the fast corner in sign-off, and a macro input
+# missed hold outright, so registers keep 10 ps and macro inputs 15. The
+# scan enable tree ended 5 ps over the 320 ps slew limit at two clock-gate
+# pins without the slew margin.
 set setup_margin 5
 set hold_margin  10
 set slew_margin  10
@@ -42,9 +44,29 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin $slew_margin
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin $setup_margin
+
+# Hold is repaired here alone, on the routed estimate. Repair behind the
+# tree, on the placement's wires, padded about 1,200 endpoints whose hold
+# slack on the routed placement was 10 ps or more without them.
+#
+# The delay cells, barred elsewhere with the other fractional drives, give
+# more delay for their area than a buffer, but they are slower at the slow
+# corner for the same delay at the fast one. The first pass pads with them
+# only where 40 ps of setup slack remains, and the second pads what is left
+# with buffers down to 20 ps. With delay cells alone, in run r08, the
+# padding of the verdict_ready input cost 36 ps of setup at sign-off.
+set macro_hold_margin 5
+set hold_uncertainty  8
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set macro_clock_pins [get_pins -of_objects [get_cells -filter "is_memory"] -filter "direction == input && name == clk"]
+set_clock_uncertainty -hold [expr {$hold_uncertainty + $macro_hold_margin}] $macro_clock_pins
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $hold_margin
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin -setup_margin 40
+set_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin -setup_margin 20
 set_case_analysis 0 [get_ports scan_en]
+set_clock_uncertainty -hold $hold_uncertainty $macro_clock_pins
 detailed_placement
 global_route -end_incremental \
   -guide_file             $::env(RESULTS_DIR)/6_global_route.guide \
