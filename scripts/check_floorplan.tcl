@@ -67,8 +67,8 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {100.0 * ($cell_area + $tap_area + $macro_area) / ($width * $height)}]
 lappend figures [format "utilization      %.2f %% (cells %.0f, taps %.0f, macros %.0f um2)" $utilization $cell_area $tap_area $macro_area]
-if {$utilization > $util_target + 0.5 || $utilization < $util_target - $util_growth} {
-  fault [format "utilization %.2f %% lies outside %.1f to %.1f %%" $utilization [expr {$util_target - $util_growth}] [expr {$util_target + 0.5}]]
+if {$utilization > $util_target || $utilization < $util_target - $util_growth} {
+  fault [format "utilization %.2f %% lies outside %.1f to %.1f %%" $utilization [expr {$util_target - $util_growth}] $util_target]
 }
 
 # ----------------------------------------------------------------------------
