@@ -31,7 +31,7 @@ LAYOUT_SETUP := flow/settings.tcl flow/reduced.tcl flow/libraries.tcl $(FUNC_SDC
         signoff equiv check-floorplan \
         check-floorplan-fails check-reduced-fails image clean FORCE sim function early ci views check-views \
         check-views-fails signoff-outline ci-reduced pin-order check-pin-order \
-        check-pin-order-fails hold-buffers
+        check-pin-order-fails hold-buffers release
 
 all: place
 
@@ -281,12 +281,33 @@ ci: sim function ci-flow ci-reduced early
 # The whole sign-off of both outlines' routed layouts, each followed by the
 # project's own checks on it. Every part runs, and the target fails if any
 # of them failed.
-signoff:
+# Both outlines side by side once the base's frozen netlist is placed, each
+# with half the cores, then the pin order of both
+SIGNOFF_SIDE_CORES := 7
+
+signoff: $(BASE)/3_global_place.v
+	mkdir -p $(BASE)_reduced
 	status=0; \
-	$(MAKE) signoff-outline || status=1; \
-	$(MAKE) signoff-outline VARIANT=reduced || status=1; \
+	$(MAKE) signoff-outline SIGNOFF_CORES=$(SIGNOFF_SIDE_CORES) > $(BASE)/signoff-outline.log 2>&1 & base=$$!; \
+	$(MAKE) signoff-outline VARIANT=reduced SIGNOFF_CORES=$(SIGNOFF_SIDE_CORES) \
+	  > $(BASE)_reduced/signoff-outline.log 2>&1 || status=1; \
+	wait $$base || status=1; \
+	tail -n 40 $(BASE)/signoff-outline.log $(BASE)_reduced/signoff-outline.log; \
 	$(MAKE) check-pin-order || status=1; \
 	$(MAKE) check-pin-order-fails || status=1; \
+	exit $$status
+
+# The release bars on both routed outlines, after make signoff has recorded
+# their figures
+release:
+	mkdir -p build/signoff
+	status=0; \
+	signoff run signoff/fdu.toml --release --out build/signoff/release/fdu -j $(SIGNOFF_SIDE_CORES) \
+	  > build/signoff/release-fdu.log 2>&1 & base=$$!; \
+	signoff run signoff/fdu_reduced.toml --release --out build/signoff/release/fdu_reduced -j $(SIGNOFF_SIDE_CORES) \
+	  > build/signoff/release-fdu_reduced.log 2>&1 || status=1; \
+	wait $$base || status=1; \
+	tail -n 40 build/signoff/release-fdu.log build/signoff/release-fdu_reduced.log; \
 	exit $$status
 
 # Hold buffers of the routed layout by the class of pin that they pad, with
