@@ -170,11 +170,14 @@ array set buffers   {}
 array set endpoints {}
 array set pins      {}
 set hold_insts {}
+set hold_area  0.0
 foreach inst [$block getInsts] {
   if {![hold_buffer $inst]} {
     continue
   }
   lappend hold_insts $inst
+  set master [$inst getMaster]
+  set hold_area [expr {$hold_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
   set source [chain_source $inst]
   set sinks  [chain_sinks $inst]
   if {![llength $sinks]} {
@@ -279,7 +282,7 @@ foreach {name names} [array get buffer_pins] {
 set lines {}
 lappend lines "layout    $::env(DEF_FILE)"
 lappend lines "corner    fast, func mode, hold slack with the hold buffers taken out"
-lappend lines [format "removed   %d of %d hold buffers" [expr {[llength $hold_insts] - $left}] [llength $hold_insts]]
+lappend lines [format "removed   %d of %d hold buffers, %.1f um2" [expr {[llength $hold_insts] - $left}] [llength $hold_insts] $hold_area]
 lappend lines ""
 # Padded endpoints by their slack before repair, in ps
 set bands {0 5 10}
