@@ -50,11 +50,11 @@ repair_timing -setup -setup_margin $setup_margin
 # slack on the routed placement was 10 ps or more without them.
 #
 # The delay cells, barred elsewhere with the other fractional drives, give
-# more delay for their area than a buffer, but they are slower at the slow
-# corner for the same delay at the fast one. The first pass pads with them
-# only where 40 ps of setup slack remains, and the second pads what is left
-# with buffers down to 20 ps. With delay cells alone, in run r08, the
-# padding of the verdict_ready input cost 36 ps of setup at sign-off.
+# more delay for their area than a buffer. The first pass pads with them only
+# where 40 ps of setup slack remains, and the second pads what is left with
+# buffers down to 20 ps. With delay cells alone and no setup reserve, in run
+# r08, the padding of the verdict_ready input took that path 36 ps below
+# r07's setup slack.
 set macro_hold_margin 5
 set hold_uncertainty  8
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
