@@ -246,7 +246,9 @@ ci-flow: $(BUILD)/3_global_place.def
 # Bench and sign-off
 # ----------------------------------------------------------------------------
 
-SIGNOFF_CORES  := 8
+# Every core of the machine, since a sign-off run is the only job. Mutants
+# are most of CI's time and share the cores out run by run.
+SIGNOFF_CORES  := $(shell nproc)
 ifeq ($(VARIANT),reduced)
 SIGNOFF_CONFIG := signoff/fdu_reduced.toml
 SIGNOFF_OUT    := build/signoff/fdu_reduced
