@@ -71,18 +71,10 @@ proc hold_buffer {inst} {
   expr {[string match hold* [$inst getName]] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]}
 }
 
-proc output_net {inst} {
+# Net on the instance's output, or on its input
+proc signal_net {inst output} {
   foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getNet]
-    }
-  }
-  return NULL
-}
-
-proc input_net {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal]} {
+    if {$output ? [$iterm isOutputSignal] : [$iterm isInputSignal]} {
       return [$iterm getNet]
     }
   }
@@ -101,7 +93,7 @@ proc net_driver {net} {
 # Sinks of a buffer chain: {instance pin} pairs, or {port name}
 proc chain_sinks {inst} {
   set sinks {}
-  set net [output_net $inst]
+  set net [signal_net $inst 1]
   if {$net eq "NULL"} {
     return {}
   }
@@ -125,7 +117,7 @@ proc chain_sinks {inst} {
 # Source of a chain: the input port, or the driving instance
 proc chain_source {inst} {
   while {1} {
-    set net [input_net $inst]
+    set net [signal_net $inst 0]
     if {$net eq "NULL"} {
       return NULL
     }
