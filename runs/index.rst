@@ -14,9 +14,10 @@ and hold at the fast corner, with scan flip-flops, clock gates, 5% derates,
 and r02 it is on ideal clocks and placement parasitics, and from r03 on it is
 the sign-off's, on extracted wires. Overflow is that of global routing, and
 DRC that of the sign-off's router check and rule deck. Global routing of
-every run from r03 on left 100 to 215 tracks over the 25% derated capacity,
+every run from r03 on left 85 to 317 tracks over the 25% derated capacity,
 all on edges with free tracks, so no edge was short of tracks, and detailed
-routing ended with no violation.
+routing ended with no violation. r08 and r09 were timed by the sign-off's
+timing checks alone, and r10 is release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -85,8 +86,35 @@ routing ended with no violation.
      - +2.1
      - 0 (router)
      - 11,086
+   * - r08
+     - GDS, timing only
+     - 16
+     - +35.0
+     - 0
+     - 0
+     - -0.1
+     - not run
+     - 10,433
+   * - r09
+     - GDS, timing only
+     - 16
+     - +34.4
+     - 0
+     - 0
+     - +1.3
+     - not run
+     - 10,680
+   * - r10
+     - GDS, sign-off PASS
+     - 16
+     - +55.2
+     - 0
+     - 0
+     - +9.2
+     - 0
+     - 10,252
 
-The reduced outline's run is listed below with the same figures.
+The reduced outline's runs are listed below with the same figures.
 
 .. list-table::
    :header-rows: 1
@@ -110,6 +138,33 @@ The reduced outline's run is listed below with the same figures.
      - +6.9
      - 0 (router)
      - 11,047
+   * - r08
+     - GDS, timing only
+     - reduced
+     - +20.9
+     - 0
+     - 0
+     - +1.1
+     - not run
+     - 10,539
+   * - r09
+     - GDS, timing only
+     - reduced
+     - +33.0
+     - 0
+     - 0
+     - +2.8
+     - not run
+     - 10,761
+   * - r10
+     - GDS, sign-off PASS
+     - reduced
+     - +57.2
+     - 0
+     - 0
+     - +6.4
+     - 0
+     - 10,334
 
 Records
 =======
@@ -128,3 +183,10 @@ Records
   SIGNOFF PASS with the record of its figures.
 - `r07_reduced_outline.rst`: the reduced outline from the frozen netlist,
   its clock tree fixes and its whole sign-off.
+- `r08_hold_margin.rst`: hold repaired once after global routing at 5 ps of
+  margin, with delay cells, and the bank regions removed before the trees.
+- `r09_hold_classes.rst`: the margin restored, hold buffers by class, and
+  the shift paths between chain neighbours by clock gate.
+- `r10_release.rst`: release 1.0, both outlines rebuilt from a clean clone
+  with chains stitched by clock gate, their whole sign-offs and the release
+  runs.
