@@ -9,7 +9,8 @@ Block
 
 The flow owner and director unit (FDU) is delivered as one flat hard block,
 ``fdu``, in ASAP7, for a 909 ps clock (clk) and a 1280 ps backplane clock
-(bp_clk). It holds about 72,000 standard cells, clock tree and buffers included, and 10 SRAM macros
+(bp_clk). It holds about 62,000 standard cells in the base outline and
+64,000 in the reduced one, clock tree and buffers included, and 10 SRAM macros
 (fakeram_256x128 and fakeram7_64x256). Its function, ports and formats are
 given in the interface specification, and its implementation in the
 implementation plan. This guide gives what the chip around the block must
@@ -22,28 +23,36 @@ Hand-off views
 ``make views`` builds the views below from the routed layout into
 build/fdu/views, and ``make views VARIANT=reduced`` those of the reduced
 outline into build/fdu_reduced/views. Both are checked against their
-layout, and none is kept in the repository.
+layout, and none is kept in the repository. The views of release 1.0 are
+those that ``make signoff`` built in run r10 from the released layouts.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 76
+   :widths: 22 44 34
 
    * - View
      - Contents
+     - Left out
    * - fdu.gds
-     - Layout, with the kit's cell layouts merged. The SRAMs are black
-       boxes, placed as instances of their library names.
+     - Layout, with the kit's cell layouts merged
+     - The SRAMs' layouts. They are black boxes, placed as instances of
+       their library names.
    * - fdu.lef
      - Abstract: outline, pins and the blockages of every used layer
+     - Antenna data, since the kit has no antenna rules
    * - fdu_SS.lib, fdu_FF.lib
      - Timing views of the functional mode at the slow and the fast
        corner, each written in a session with that corner alone
+     - Shift mode, the clock-crossing bounds and the typical corner
    * - fdu.v
-     - Netlist of the routed design, without taps and fill
+     - Netlist of the routed design
+     - Taps and fill
    * - fdu.spef
      - Parasitics of the routed design from the flow's extraction
+     - The sign-off's own extraction, which stays in its build folder
    * - fdu_func.sdc, fdu_shift.sdc
      - Constraints of the two modes
+     -
 
 The timing views include the block's clock insertion delay in every arc,
 so the chip's tree is balanced against them. They are written without the
@@ -128,10 +137,177 @@ Backplane links and Resets and the clear sequence, gives their timing.
    their flows go to the owner that the director names until they are moved
    again.
 
+Clock insertion
+===============
+
+The chip's clock tree balances its registers at the block's ports against
+the block's mean clock arrival, since the port budgets count from it. The
+arrivals of release 1.0 (run r10) are listed below in ps, the mean as the
+sign-off measures it at the port registers and the earliest and latest
+register as the project's clock check measures them, both on the sign-off's
+parasitics and without derates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 18 18 18 18
+
+   * - Clock
+     - Corner
+     - Base mean
+     - Base earliest to latest
+     - Reduced mean
+     - Reduced earliest to latest
+   * - clk
+     - SS
+     - 293.2
+     - 284.3 to 334.7
+     - 263.2
+     - 256.9 to 287.4
+   * - clk
+     - TT
+     - 233.5
+     - not measured
+     - 207.2
+     - not measured
+   * - clk
+     - FF
+     - 202.4
+     - 192.6 to 223.3
+     - 177.9
+     - 172.1 to 194.3
+   * - bp_clk
+     - SS
+     - 216.9
+     - 217.0 to 225.1
+     - 214.1
+     - 214.1 to 222.2
+   * - bp_clk
+     - TT
+     - 174.6
+     - not measured
+     - 172.4
+     - not measured
+   * - bp_clk
+     - FF
+     - 152.3
+     - 151.6 to 157.7
+     - 150.6
+     - 150.5 to 155.7
+
+The ten macros are clocked with the registers that read them. In the base
+outline five of them reach their clock pins at 337 to 348 ps at the slow
+corner, inside the 80 ps window from the earliest register.
+
+Port timing
+===========
+
+The timing views carry the port timing below, in ps from the block's clock
+pin, at the smallest input slew and output load of their tables: for each
+input the worst setup at the slow corner and the worst hold at the fast one,
+and for each output the latest clock-to-output at the slow corner and the
+earliest at the fast one. Each figure is the worst over the group's pins,
+from the views of release 1.0. The block's insertion delay is in every arc.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 18 18 18 18
+
+   * - Port
+     - Clock
+     - Base setup SS / hold FF
+     - Base output SS / FF
+     - Reduced setup SS / hold FF
+     - Reduced output SS / FF
+   * - desc_valid
+     - clk
+     - 97.2 / 136.0
+     -
+     - 139.5 / 122.7
+     -
+   * - desc_key
+     - clk
+     - 46.3 / 150.5
+     -
+     - -19.7 / 136.8
+     -
+   * - desc_meta
+     - clk
+     - 109.2 / 142.5
+     -
+     - 138.4 / 125.6
+     -
+   * - desc_ready
+     - clk
+     -
+     - 641.8 / 328.1
+     -
+     - 636.8 / 323.1
+   * - verdict_ready
+     - clk
+     - 80.4 / 154.2
+     -
+     - 92.3 / 135.3
+     -
+   * - verdict_valid
+     - clk
+     -
+     - 443.7 / 264.6
+     -
+     - 422.0 / 245.6
+   * - verdict_data
+     - clk
+     -
+     - 443.3 / 234.6
+     -
+     - 496.8 / 203.1
+   * - bp_rx_valid
+     - bp_clk
+     - 75.4 / 100.9
+     -
+     - 29.2 / 102.8
+     -
+   * - bp_rx_data
+     - bp_clk
+     - 24.4 / 107.3
+     -
+     - 2.0 / 107.0
+     -
+   * - bp_tx_credit
+     - bp_clk
+     - -34.9 / 97.1
+     -
+     - -47.9 / 106.6
+     -
+   * - bp_rx_credit
+     - bp_clk
+     -
+     - 375.5 / 214.7
+     -
+     - 380.8 / 191.8
+   * - bp_tx_valid
+     - bp_clk
+     -
+     - 344.6 / 208.2
+     -
+     - 306.1 / 190.8
+   * - bp_tx_data
+     - bp_clk
+     -
+     - 356.2 / 195.8
+     -
+     - 327.0 / 189.1
+
+Inside the block, hold at the fast corner keeps +9.2 ps in the base and
++6.4 ps in the reduced outline after the sign-off's extraction. No flat
+timing of the block within a chip has been run. Coupling to the chip's
+wires over the block can take some of that margin, so the chip's hold
+repair should not count on it.
+
 Test
 ====
 
-The block has 16 scan chains of its own, stitched by location. Chains 0 to
+The block has 16 scan chains of its own, stitched by location, with the
+flip-flops of each clock gate in one run within a chain. Chains 0 to
 14 hold the clk registers and chain 15 the bp_clk registers, so no chain
 mixes the clocks. Scan is entered with test_mode and scan_en at 1, and both
 clocks at a 10 ns period. In test mode the reset synchronizers pass the
@@ -147,11 +323,22 @@ The macro powers for the drop analysis are those of the sign-off limits,
 6.0 mW for each cache macro and 4.0 mW for each director macro. These rest
 on the SRAMs' typical-only views and are estimates.
 
+The chip's static IR budget is 3% per rail from the bumps to the cells, and
+the block's own drop adds to that of the chip's grid. Fed with ideal
+supplies on its M9 power pins (16 VDD and 16 VSS straps in the base, 14 each
+in the reduced outline), the block drops 0.81% on VDD and 0.75% on VSS in
+the base and 0.82% and 0.75% in the reduced outline (run r10, at the
+workload's power of 107 mW). The chip's grid down to the block's M9 pins may
+therefore drop 2.18% per rail, and the plan's design figure leaves it 1.5%.
+The chip's grid must reach every M9 strap of the block, and the drop was
+analysed only with every strap fed.
+
 Status
 ======
 
-Both outlines are signed off: the whole sign-off of the base layout (run
-r06) and of the reduced layout (run r07) each ended SIGNOFF PASS, and the
-reduced netlist is proved equal to the frozen scan-inserted netlist. The
-runs records in runs/ give the figures of each run and the items still
-open.
+Release 1.0 is signed off: in run r10, from a clean clone, the whole
+sign-off of the base layout and of the reduced layout each ended SIGNOFF
+PASS, the reduced netlist is proved equal to the frozen scan-inserted
+netlist, and the project's own checks on both passed. The run records in
+runs/ give the figures of each run, and the README's section Release 1.0
+the items still open.

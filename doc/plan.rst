@@ -528,10 +528,12 @@ below.
      - Sinks of the tree. Their branches are balanced against the ungated
        registers.
    * - Bank channels
-     - A tree buffer whose loads all belong to one bank and lie inside its
-       channel region joins the bank's group at its loads' centre, since
-       legalization keeps other cells out of the region and would leave the
-       buffer at the channel's end, up to 84 um from its registers.
+     - The bank regions are removed before the tree is built. Legalization
+       keeps every cell outside a bank's group out of its region, and with
+       the regions in place it left tree buffers of channel registers at
+       the channel's end, up to 84 um from the registers that the tree was
+       balanced for. Without them the reduced outline's clk skew fell from
+       62.6 to 38.4 ps at the slow corner (run r08).
    * - Macros
      - The ten macro clock pins leave the clock net while the tree is
        built, and each joins the leaf net of the ungated clk tree whose
@@ -544,9 +546,13 @@ below.
        at a register clock pin, and skew the spread of arrivals over the
        register clock pins of the domain, both without derates.
 
-The tree is followed by setup and hold repair at both corners. Scan enable is
-left free during hold repair, so that the shift paths between neighbours in
-a chain are padded too.
+The tree is followed by setup repair at both corners. Hold is repaired once,
+after global routing, on the router's estimate, with 10 ps of margin at the
+registers and 15 ps at the macro inputs. Scan enable is left free during
+hold repair, so that the shift paths between neighbours in a chain are padded
+too. The delay cells HB1xp67 to HB4xp67, barred elsewhere, pad first where
+40 ps of setup slack remains, and buffers pad the rest down to 20 ps of
+setup slack.
 
 Modes
 -----
@@ -576,8 +582,13 @@ Test
 
 Full scan uses 16 chains, balanced within each clock domain and never mixing
 clk and bp_clk. The chains are stitched by location after the first global
-placement, each domain's chains as strips from west to east. A
-synchronizer's first stage travels with its second, so no chain ends on it.
+placement, each domain's chains as strips from west to east. Within a strip
+the flip-flops of each clock gate, and those of the ungated clock, form one
+run in a serpentine of 5 um bands, so that chain neighbours share a branch of
+the tree. Neighbours behind different gates held 5,898 of the shift paths
+with under 10 ps of hold slack before repair in run r09, and neighbours
+behind one gate 84 of 4,613. A synchronizer's first stage travels with its
+second, so no chain ends on it.
 The first stages of the reset synchronizers keep their asynchronous
 flip-flops and stay out of the chains. scan_out is tied to 0 in the RTL, and
 scan insertion connects the chains to the ports.
@@ -717,7 +728,8 @@ logic channel. Each bank is a facing pair (MY macro, channel, R0 macro). The
 compare, set, address and write-data registers of the bank and the hold
 buffers of its macro inputs sit in its channel. A placement region over the
 14 um of rows in each channel holds the cells of that bank's module
-(u_bank0 to u_bank3), and other cells may share it. The placement figures
+(u_bank0 to u_bank3) through placement, and legalization keeps other cells
+out of it. The regions are removed before the clock trees are built. The placement figures
 are listed below.
 
 .. list-table::
@@ -860,6 +872,20 @@ The RTL is frozen at commit 5794ea4, the last commit that changed rtl/ or
 models/. Any later change to either needs its reason from a report, a review
 finding or a failing test, and is recorded in the run that shows it.
 
+The frozen scan-inserted netlist is written by the base's global placement
+stage, as build/fdu/3_global_place.v: the synthesized netlist with its
+flip-flops swapped for scan flip-flops at the floorplan and its chains
+stitched after the first global placement. The reduced outline is laid out
+from this file, and its equivalence check compares the reduced layout with
+it. Run r10 changed the order of the chains (section Test), so the netlist
+differs from that of r06 and r07 in its scan connections alone. The netlist
+of release 1.0 (run r10) has the SHA-256 below, and a rebuild from the same
+commit gives the same file.
+
+.. code-block:: text
+
+   210b4db6f395c2f359bd761071f421eb26ed7de4cbf266f15f08c5a2106fcc9d  build/fdu/3_global_place.v
+
 The outline is set at the freeze from the routed layout of run r04, whose
 instance area is listed below.
 
@@ -885,9 +911,12 @@ of 335.88 x 157.41 um (6,220 sites, 583 rows), 2.134:1. The nearest grid
 point, 336.474 x 157.14 um, is 2.141:1, which lies 7.05% from 2:1 and failed
 the floorplan check. With the 1.08 um margin the die is 338.04 x 159.57 um,
 or 53,941 um2. The reduced core at 55% is 293.22 x 157.41 um (5,430 sites),
-1.863:1, after an east cut of 42.66 um. The routed layout took 16.8% over the scan-inserted synthesis
-area, where the trial outline allowed 11.5%, and most of the difference is
-hold buffers.
+1.863:1, after an east cut of 42.66 um. The routed layout of r04 took 16.8%
+over the scan-inserted synthesis area, where the trial outline allowed
+11.5%, and most of the difference was hold buffers. With chains stitched by
+clock gate and hold repaired once after global routing, release 1.0 (run
+r10) uses 46.92% of the base core and 53.89% of the reduced one, with 4,409
+and 2,850 hold buffers.
 
 Timing budgets
 ==============
@@ -1068,7 +1097,9 @@ whole via.
      - 21.6
      - Straps, power pins on M9
 
-No IR analysis has run on this grid yet.
+The sign-off's static analysis of release 1.0 (run r10), with every M9
+power pin fed, gives 0.81% on VDD and 0.75% on VSS in the base and 0.82% and
+0.75% in the reduced outline, inside the design figure of 1.5% below.
 
 The static IR drop is at most 3% of the supply on each rail, which is 21 mV
 at the typical 0.7 V at which the drop is analysed. The drop of the block is
@@ -1296,16 +1327,22 @@ The other checks are listed below.
 Open items
 ==========
 
-The RTL is frozen, and both outlines are signed off: the whole sign-off of
-the base layout (run r06) and of the reduced layout (run r07) each ended
-SIGNOFF PASS, the reduced netlist is proved equal to the frozen netlist, and
-the project's own checks on both passed. The items below are still open.
+Release 1.0 is signed off: in run r10 the whole sign-off of the base layout
+and of the reduced layout each ended SIGNOFF PASS from a clean clone, the
+reduced netlist is proved equal to the frozen netlist, and the project's own
+checks on both passed. The items below are still open.
 
-* The reduced outline's clk tree has 63 ps of skew and 329 ps of insertion
-  at the slow corner, because the bank channels' tree buffers are moved
-  after the tree is balanced.
+* The base's clk tree has 334.7 ps of insertion and 50.5 ps of skew at the
+  slow corner, against 317.3 and 37.0 ps in r06. Five macros hang their
+  clock buffers on the net above clkbuf_leaf_65_clk and clkbuf_leaf_66_clk,
+  and the load makes those leaves the latest of the tree. Spreading the
+  macros' buffers over more nets, or driving them from a higher level, is
+  the next step. The base's bp_clk skew at the fast corner is 6.1 ps
+  against 4.1.
+* The reduced outline's hold slack at the fast corner is +6.4 ps, against
+  +6.9 ps in r07, at a cache macro's write data.
 * Two surviving mutants, whose difference reaches no output (section
   Mutants). The check's proof did not finish on them.
-* The hold buffers, about 10,000 cells, which take most of the growth from
-  synthesis to the routed layout. Utilization of r06 is 48.5%, at the edge
-  of the floorplan check's tolerance.
+* The rtl check rests 8 of 40,434 compare points on random cycles.
+* The timing views leave out the clock-crossing bounds, and their SRAM arcs
+  rest on typical-only views.
