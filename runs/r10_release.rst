@@ -269,6 +269,60 @@ passes.
 Against r06 and r07
 ===================
 
+The main figures before and after are listed below, in ps unless stated
+otherwise, with the clock figures from the project's clock check on the
+sign-off's parasitics.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Figure
+     - r06 base
+     - r10 base
+     - r07 reduced
+     - r10 reduced
+   * - Hold buffers
+     - 13,530
+     - 4,409
+     - 10,722
+     - 2,850
+   * - Cell area (um2)
+     - 11,086
+     - 10,252
+     - 11,047
+     - 10,334
+   * - Utilization
+     - 48.50%
+     - 46.92%
+     - 55.43%
+     - 53.89%
+   * - Setup, func SS / TT / FF
+     - +38.8 / +190.0 / +252.7
+     - +55.2 / +198.8 / +259.5
+     - +56.8 / +177.7 / +238.3
+     - +57.2 / +208.0 / +264.8
+   * - Hold, SS / TT / FF
+     - +14.9 / +9.7 / +2.1
+     - +27.0 / +15.2 / +9.2
+     - +19.9 / +11.0 / +6.9
+     - +26.6 / +14.4 / +6.4
+   * - clk insertion / skew, SS
+     - 317.3 / 37.0
+     - 334.7 / 50.5
+     - 329.1 / 62.6
+     - 287.4 / 30.5
+   * - clk insertion / skew, FF
+     - 211.0 / 27.8
+     - 223.3 / 30.6
+     - 219.3 / 37.5
+     - 194.3 / 22.2
+   * - IR drop, VDD / VSS
+     - 0.92% / 0.75%
+     - 0.81% / 0.75%
+     - 0.82% / 1.13%
+     - 0.82% / 0.75%
+
 Every figure of the base is at least as good as r06's but those of its clock
 trees: clk has 334.7 ps of insertion and 50.5 ps of skew at the slow corner
 against 317.3 and 37.0 (223.3 and 30.6 at the fast corner against 211.0 and
