@@ -22,6 +22,7 @@ switch $::env(STAGE) {
   5_cts          { check_run -allow {STA-1556 STA-9738 STA-9764} {placement clocked} }
   6_global_route { check_run -allow {STA-1556 STA-9764} {placement clocked} }
   7_route        { check_run -allow {STA-1556 STA-9764 DRT-9890} {placement routed clocked} }
+  7_hold_eco     { check_run -allow {STA-1556 STA-9764 DRT-9890} {placement routed clocked} }
   8_final        { check_run -allow {STA-1556 STA-9764} {placement routed clocked} }
 }
 
@@ -31,6 +32,21 @@ switch $::env(STAGE) {
 # a design, so it follows each stage's read_db.
 if {[info exists ::env(VARIANT)] && $::env(VARIANT) eq "reduced"} {
   trace add execution read_db leave {apply {args {set_opt_config -keep_logic 1}}}
+}
+
+# laypnr's hold repair also pads ends that meet the hold margin narrowly,
+# unless told to keep nothing in hand there. In r10 that put the base's 49
+# output-port hold buffers on verdict_data pins that the routed estimate
+# had at +10.9 to +15.4 ps against the 10 ps margin, and about half of all
+# hold buffers on such ends. The flow's margins are the whole of what hold
+# repair is to keep, and the misses that the extracted wires show are
+# repaired after detailed routing.
+rename repair_timing laypnr_repair_timing
+proc repair_timing {args} {
+  if {"-hold" in $args} {
+    lappend args -hold_missed_only
+  }
+  uplevel 1 [list laypnr_repair_timing {*}$args]
 }
 
 source $::env(STAGE_SCRIPT)
