@@ -26,7 +26,7 @@ export STAMP_TEXT  := $(TOOL_VERSIONS)
 
 LAYOUT_SETUP := flow/settings.tcl flow/reduced.tcl flow/libraries.tcl $(FUNC_SDC) $(PNR_HOOK)
 
-.PHONY: all synth floorplan global_place place cts global_route route final ci-flow \
+.PHONY: all synth floorplan global_place place cts global_route route hold_eco final ci-flow \
         scan-shift scan-shift-fails xcheck xcheck-fails check-clocks check-clocks-fails \
         signoff equiv check-floorplan \
         check-floorplan-fails check-reduced-fails image clean FORCE sim function early ci views check-views \
@@ -124,9 +124,18 @@ $(BUILD)/7_route.stamp: $(BUILD)/6_global_route.odb FORCE
 $(BUILD)/7_route.odb: $(BUILD)/7_route.stamp
 	$(call pnr_stage,7_route,detail_route) 2>&1 | tee $(LOGS)/7_route.log
 
+hold_eco: $(BUILD)/7_hold_eco.odb
+
+$(BUILD)/7_hold_eco.stamp: $(BUILD)/7_route.odb FORCE
+	@scripts/stamp.sh $@ $(BUILD)/7_hold_eco.odb $< $(BUILD)/7_route.spef $(LAYOUT_SETUP) \
+	  flow/corners.tcl flow/hold_eco.tcl
+
+$(BUILD)/7_hold_eco.odb: $(BUILD)/7_hold_eco.stamp
+	$(call pnr_stage,7_hold_eco,hold_eco) 2>&1 | tee $(LOGS)/7_hold_eco.log
+
 final: $(BUILD)/8_final.gds
 
-$(BUILD)/8_final.stamp: $(BUILD)/7_route.odb FORCE
+$(BUILD)/8_final.stamp: $(BUILD)/7_hold_eco.odb FORCE
 	@scripts/stamp.sh $@ $(BUILD)/8_final.odb $< $(LAYOUT_SETUP) flow/corners.tcl \
 	  flow/finish.tcl flow/checks.tcl flow/reports.tcl
 

@@ -32,16 +32,57 @@ set_wire_rc -clock -layer M5
 # ----------------------------------------------------------------------------
 
 # The builder would put the ten macros on a tree of their own and clock them
-# early. They leave the clock net while the tree is built, and each joins
-# the leaf net of the nearest tree buffer afterwards.
-set block [ord::get_db_block]
-set macro_pins {}
+# early. Each macro's clock pin leaves the clock net while the tree is built,
+# and a stand-in register takes its place just outside the macro beside the
+# pin, so that the tree reaches every macro's pin and is balanced for it.
+# Before this, in r10, each macro hung on the net above the ungated leaf
+# buffer nearest its pin: the director's pins lie on the core's north edge,
+# 64 to 67 um from any such leaf, and five macro buffers loaded one BUFx4
+# net of 157 um, which made its two leaves and the five macros the latest
+# sinks of the base's tree (337 to 348 ps at the slow corner).
+set block       [ord::get_db_block]
+set stand_in    [[ord::get_db] findMaster DFFHQNx1_ASAP7_75t_L]
+set stand_gap   [ord::microns_to_dbu 1.0]
+set core_box    [$block getCoreArea]
+set macro_pins  {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set iterm [$inst findITerm clk]
-    lappend macro_pins [list $iterm [[$iterm getNet] getName]]
-    $iterm disconnect
+  if {![[$inst getMaster] isBlock]} {
+    continue
   }
+  set iterm [$inst findITerm clk]
+  set net   [$iterm getNet]
+  $iterm disconnect
+
+  # The stand-in stands off the nearest edge of the macro that faces the
+  # core, level with the pin
+  set pin_box [$iterm getBBox]
+  set pin_x   [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y   [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set box     [$inst getBBox]
+  set best    {}
+  foreach spot [list \
+      [list [expr {[$box xMin] - $stand_gap}] $pin_y] \
+      [list [expr {[$box xMax] + $stand_gap}] $pin_y] \
+      [list $pin_x [expr {[$box yMin] - $stand_gap}]] \
+      [list $pin_x [expr {[$box yMax] + $stand_gap}]]] {
+    lassign $spot x y
+    if {$x < [$core_box xMin] || $x > [$core_box xMax] || $y < [$core_box yMin] || $y > [$core_box yMax]} {
+      continue
+    }
+    set dist [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {![llength $best] || $dist < [lindex $best 0]} {
+      set best [list $dist $x $y]
+    }
+  }
+  if {![llength $best]} {
+    error "macro [$inst getName] has no edge that faces the core beside its clock pin"
+  }
+  lassign $best dist x y
+  set sink [odb::dbInst_create $block $stand_in "clock_macro_stand_in_[llength $macro_pins]"]
+  $sink setLocation $x $y
+  $sink setPlacementStatus PLACED
+  [$sink findITerm CLK] connect $net
+  lappend macro_pins [list $iterm $sink]
 }
 
 # ----------------------------------------------------------------------------
@@ -80,85 +121,57 @@ clock_tree_synthesis \
   -buf_list $clock_buffers \
   -max_skew $clock_skew_aim
 
-# Leaf nets of the ungated tree: clock nets driven by a tree buffer that
-# reach a register, and trace back to the clock port through buffers alone
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
-
-proc ungated {net port} {
-  while {[llength [$net getBTerms]] == 0} {
-    set driver [net_driver $net]
-    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-      return 0
-    }
-    set net [[[$driver getInst] findITerm A] getNet]
-  }
-  return [expr {[[lindex [$net getBTerms] 0] getName] eq $port}]
-}
-
-proc leaf_drivers {port} {
-  set drivers {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
-      continue
-    }
-    set driver [net_driver $net]
-    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-      continue
-    }
-    set sinks 0
-    foreach iterm [$net getITerms] {
-      if {[string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
-        incr sinks
-      }
-    }
-    if {$sinks > 0 && [ungated $net $port]} {
-      lappend drivers $driver
-    }
-  }
-  return $drivers
-}
-
-# Each macro gets a buffer of its own beside its clock pin, driven from the
-# input of the nearest leaf buffer, so that it is clocked with the leaf's
-# registers. Hung on the leaf net itself, four macros of 25 fF each slowed
-# one leaf by 72 ps at the slow corner and 146 ps at the fast one, and the
-# hold buffers that this called for at the macro inputs cost setup.
-set leaves [leaf_drivers clk]
-set index  0
+# Each macro takes a buffer of its own beside its clock pin, driven from the
+# input of the leaf buffer that clocks its stand-in, so that it is clocked
+# with that leaf's registers; then the stand-in goes, and a leaf buffer left
+# with no sink goes too. Hung on the leaf net itself, four macros of 25 fF
+# each slowed one leaf by 72 ps at the slow corner and 146 ps at the fast
+# one, and the hold buffers that this called for at the macro inputs cost
+# setup. On the base's placement estimate at the slow corner, BUFx12f put
+# the latest macro 21 ps after the registers' mean, against 28 ps with
+# BUFx8 and 23 ps with BUFx16f.
+set macro_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+set index 0
 foreach pair $macro_pins {
-  lassign $pair iterm root
-  set inst    [$iterm getInst]
+  lassign $pair iterm sink
+  set inst   [$iterm getInst]
+  set leaf   [[$sink findITerm CLK] getNet]
+  set driver NULL
+  foreach item [$leaf getITerms] {
+    if {[$item isOutputSignal]} {
+      set driver [$item getInst]
+    }
+  }
+  if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+    error "the stand-in of macro [$inst getName] has no tree buffer"
+  }
+  set source    [[$driver findITerm A] getNet]
+  set leaf_name [$leaf getName]
+  odb::dbInst_destroy $sink
+  set others 0
+  foreach item [$leaf getITerms] {
+    if {![$item isOutputSignal]} {
+      incr others
+    }
+  }
+  if {$others == 0} {
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $leaf
+  }
+
   set pin_box [$iterm getBBox]
   set pin_x   [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
   set pin_y   [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-  set best      NULL
-  set best_dist 1e30
-  foreach driver $leaves {
-    lassign [[$driver getInst] getLocation] x y
-    set dist [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$dist < $best_dist} {
-      set best      $driver
-      set best_dist $dist
-    }
-  }
-  set leaf   [$best getInst]
-  set source [[$leaf findITerm A] getNet]
-  set buffer [odb::dbInst_create $block [$leaf getMaster] "clock_macro_buffer_$index"]
-  set net    [odb::dbNet_create $block "clock_macro_net_$index"]
+  set buffer  [odb::dbInst_create $block $macro_buffer "clock_macro_buffer_$index"]
+  set net     [odb::dbNet_create $block "clock_macro_net_$index"]
   $net setSigType CLOCK
   [$buffer findITerm A] connect $source
   [$buffer findITerm Y] connect $net
   $iterm connect $net
   $buffer setLocation $pin_x $pin_y
   $buffer setPlacementStatus PLACED
-  puts [format "macro %s clock from %s, beside %s %.1f um away" [$inst getName] [$source getName] [$leaf getName] [ord::dbu_to_microns $best_dist]]
+  puts [format "macro %s clock from %s, the leaf %s %s" [$inst getName] [$source getName] \
+    $leaf_name [expr {$others ? "with $others more sinks" : "taken out"}]]
   incr index
 }
 
@@ -169,10 +182,15 @@ detailed_placement
 # Repair behind the tree
 # ----------------------------------------------------------------------------
 
-# The port budgets count from the tree's mean arrival once it is built
+# The port budgets count from the tree's mean arrival once it is built, on
+# the wires' estimate: the constraints are read once the wires are
+# estimated, since they take the register nearest the mean as the ports'
+# reference then
 set ::clock_tree_built 1
+estimate_parasitics -placement
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
+# and once more for the ports' loads that the constraints set
 estimate_parasitics -placement
 
 # Setup margin in ps, for the routed wires to come. Hold waits for the

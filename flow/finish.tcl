@@ -7,7 +7,7 @@ source $flow_dir/settings.tcl
 source $flow_dir/corners.tcl
 set_thread_count 4
 
-read_db $::env(RESULTS_DIR)/7_route.odb
+read_db $::env(RESULTS_DIR)/7_hold_eco.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]

@@ -8,9 +8,6 @@ source $flow_dir/corners.tcl
 set_thread_count 4
 
 read_db $::env(RESULTS_DIR)/5_cts.odb
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 set_dont_use $dont_use_cells
@@ -31,13 +28,22 @@ global_route \
 #
 # Margins for extraction: at 5 ps of hold margin a register missed by less
 # than 1 ps of its margin at the fast corner in sign-off, and a macro input
-# missed hold outright, so registers keep 10 ps and macro inputs 15. The
+# missed hold outright, so registers keep 10 ps and macro inputs 15. What
+# the routed wires take beyond that is repaired after detailed routing. The
 # scan enable tree ended 5 ps over the 320 ps slew limit at two clock-gate
 # pins without the slew margin.
 set setup_margin 5
 set hold_margin  10
 set slew_margin  10
 
+# The constraints are read on the routed estimate, since they take the
+# register nearest the tree's mean arrival as the ports' reference. Read
+# before it, as up to r10, they took a register that the routed estimate
+# clocks 18 ps after the mean at the fast corner in r10's base.
+estimate_parasitics -global_routing
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 global_route -start_incremental
 unset_case_analysis [get_ports {scan_en test_mode}]
@@ -61,7 +67,49 @@ set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4x
 set macro_clock_pins [get_pins -of_objects [get_cells -filter "is_memory"] -filter "direction == input && name == clk"]
 set_clock_uncertainty -hold [expr {$hold_uncertainty + $macro_hold_margin}] $macro_clock_pins
 unset_case_analysis [get_ports scan_en]
+
+# The macro inputs are padded first, each on the short branch of its
+# worst hold path: a delay cell goes in ahead of the cell input nearest the
+# macro whose setup slack pays for twice the delay still needed and the
+# reserve, so that the long paths which share the last stretch to the
+# macro's pin keep their slack. Repair pads at the pin itself: in r10 the
+# base's worst setup path, from the hash through the director's index
+# arithmetic, ended in three hold buffers at u_director.u_table0.u_macro's
+# addr_in[2], put there for a path from the rebuild queue.
+proc pad_macro_inputs {margin reserve cell rounds} {
+  set padded 0
+  set pins [get_pins -of_objects [get_cells -filter "is_memory"] -filter "direction == input && name != clk"]
+  foreach pin $pins {
+    for {set round 0} {$round < $rounds} {incr round} {
+      set slack [get_property $pin slack_min]
+      if {![string is double -strict $slack] || $slack >= $margin} {
+        break
+      }
+      set need   [expr {$margin - $slack}]
+      set path   [lindex [find_timing_paths -path_delay min -to $pin] 0]
+      set target ""
+      foreach point [lreverse [get_property $path points]] {
+        set candidate [get_property $point pin]
+        if {[get_property $candidate direction] ne "input"
+            || [get_property [get_cells -of_objects $candidate] is_memory]} {
+          continue
+        }
+        if {[get_property $candidate slack_max] >= $reserve + 2 * $need} {
+          set target $candidate
+          break
+        }
+      }
+      if {$target eq ""} {
+        break
+      }
+      insert_buffer -buffer_cell $cell -load_pins [list $target] -buffer_name macro_hold -net_name macro_hold_net
+      incr padded
+    }
+  }
+  return $padded
+}
 unset_dont_use $hold_cells
+puts "macro inputs: [pad_macro_inputs $hold_margin 40 HB2xp67_ASAP7_75t_L 6] delay cells on short branches"
 repair_timing -hold -hold_margin $hold_margin -setup_margin 40
 set_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin -setup_margin 20
