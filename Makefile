@@ -200,11 +200,16 @@ CLOCK_DEF ?= $(BUILD)/5_cts.def
 check-clocks: $(CLOCK_DEF)
 	DEF_FILE=$(CLOCK_DEF) openroad -no_splash -exit scripts/check_clocks.tcl 2>&1 | tee $(LOGS)/check_clocks.log
 
-# The check must fail on a tree with a known fault
+# The check must fail on a tree with late registers, and on one with a macro
+# clocked beyond the insertion delay limit
 check-clocks-fails: $(CLOCK_DEF)
 	! DEF_FILE=$(CLOCK_DEF) FAULTS=tests/cases/clock_faults.tcl \
 	  openroad -no_splash -exit scripts/check_clocks.tcl 2>&1 | tee $(LOGS)/check_clocks_fails.log
 	grep -q "clk skew is .* at the fast corner, over 80 ps" $(LOGS)/check_clocks_fails.log
+	! DEF_FILE=$(CLOCK_DEF) FAULTS=tests/cases/macro_clock_faults.tcl \
+	  openroad -no_splash -exit scripts/check_clocks.tcl 2>&1 | tee $(LOGS)/check_macro_clocks_fails.log
+	grep -q "clk insertion delay is .* at the slow corner, over 350 ps, at u_director.u_table0.u_macro/clk" \
+	  $(LOGS)/check_macro_clocks_fails.log
 
 # Scan shift through every chain, and known outputs after reset, on the
 # netlist of the last stage that CI reaches, or on SCAN_NETLIST
@@ -332,6 +337,7 @@ signoff-outline: $(BUILD)/8_final.gds
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_CORES) --record 2>&1 | tee $(LOGS)/signoff.log || status=1; \
 	$(MAKE) check-floorplan CHECK_DEF=$(BUILD)/8_final.def || status=1; \
 	$(MAKE) check-clocks CLOCK_DEF=$(BUILD)/8_final.def SPEF_DIR=$(SIGNOFF_OUT)/parasitics || status=1; \
+	$(MAKE) check-clocks-fails CLOCK_DEF=$(BUILD)/8_final.def SPEF_DIR=$(SIGNOFF_OUT)/parasitics || status=1; \
 	$(MAKE) scan-shift SCAN_NETLIST=$(BUILD)/8_final.v || status=1; \
 	$(MAKE) xcheck SCAN_NETLIST=$(BUILD)/8_final.v || status=1; \
 	$(MAKE) views || status=1; \

@@ -176,88 +176,128 @@ proc arrival {pin} {
   return $value
 }
 
-# Register clock pins are those of the flip-flops (SDFH and DFF). A clock
-# gate is no register, so its pin is left out, while the registers behind
-# it count. The macros are measured apart.
+# The sinks of a clock are the clock pins of its flip-flops (SDFH and DFF)
+# and of the SRAMs that it clocks. The specification's insertion delay and
+# skew hold for every sink. A clock gate is no sink: its clock pin is a node
+# inside the tree, ahead of the gate's own delay and the branch behind it,
+# and the registers behind it count as sinks. The gate's own enable check is
+# the gating check of the sign-off's slack.
 proc register {pin} {
   set master [get_property [$pin instance] ref_name]
   expr {[string match SDFH* $master] || [string match DFF* $master]}
 }
 
 set registers 0
+set macros    {}
 foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {[string match SDFH* $master] || [string match DFF* $master]} {
+  set master [$inst getMaster]
+  if {[string match SDFH* [$master getName]] || [string match DFF* [$master getName]]} {
     incr registers
+  } elseif {[$master isBlock]} {
+    lappend macros [$inst getName]
   }
+}
+if {[llength $macros] != 10} {
+  fault "found [llength $macros] macros, not 10"
+}
+
+# Each macro's clock pin, with the clocks that reach it
+set macro_clocks [dict create]
+foreach name $macros {
+  set pin [get_pins -quiet $name/clk]
+  if {![llength $pin]} {
+    fault "macro $name has no clk pin"
+    continue
+  }
+  set clocks [lsort [lmap item [get_property $pin clocks] {get_name $item}]]
+  if {![llength $clocks]} {
+    fault "macro $name is clocked by no clock"
+  }
+  foreach clock $clocks {
+    dict lappend macro_clocks $clock [list $name $pin]
+  }
+}
+
+proc window {times} {
+  set latest   [tcl::mathfunc::max {*}$times]
+  set earliest [tcl::mathfunc::min {*}$times]
+  list $latest $earliest [expr {$latest - $earliest}] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
 }
 
 set insertion_limit 350.0
 set skew_limit      80.0
 set found {}
-array unset means
 foreach clock [lsort [lmap item [all_clocks] {get_name $item}]] {
-  set times {}
+  # Registers
+  set times  {}
+  set latest_sink ""
+  set latest_time -1e30
+  set earliest_sink ""
+  set earliest_time 1e30
   foreach pin [all_registers -clock $clock -clock_pins] {
     if {![register $pin]} {
       continue
     }
     dict set found [get_full_name $pin] 1
     set time [arrival $pin]
-    if {$time ne ""} {
-      lappend times $time
+    if {$time eq ""} {
+      continue
+    }
+    lappend times $time
+    if {$time > $latest_time} {
+      set latest_time $time
+      set latest_sink [get_full_name $pin]
+    }
+    if {$time < $earliest_time} {
+      set earliest_time $time
+      set earliest_sink [get_full_name $pin]
     }
   }
   if {![llength $times]} {
     fault "$clock reaches no register clock pin"
     continue
   }
-  set latest   [tcl::mathfunc::max {*}$times]
-  set earliest [tcl::mathfunc::min {*}$times]
-  set skew     [expr {$latest - $earliest}]
-  set means($clock) [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-  lappend figures [format "%-6s %-4s     insertion %5.1f ps, earliest %5.1f ps, skew %5.1f ps, %d sinks" \
-    $clock $corner $latest $earliest $skew [llength $times]]
+  lassign [window $times] latest earliest skew mean
+  lappend figures [format "%-6s %-4s     registers: latest %5.1f ps, earliest %5.1f ps, skew %5.1f ps, mean %5.1f ps, %d sinks" \
+    $clock $corner $latest $earliest $skew $mean [llength $times]]
+
+  # Macros, beside the registers' window
+  set sinks [llength $times]
+  if {[dict exists $macro_clocks $clock]} {
+    foreach pair [dict get $macro_clocks $clock] {
+      lassign $pair name pin
+      set time [arrival $pin]
+      if {$time eq ""} {
+        continue
+      }
+      lappend times $time
+      incr sinks
+      lappend figures [format "%-6s %-4s     macro %-28s %5.1f ps, %+5.1f ps from the registers' mean" \
+        $clock $corner $name $time [expr {$time - $mean}]]
+      if {$time > $latest_time} {
+        set latest_time $time
+        set latest_sink [get_full_name $pin]
+      }
+      if {$time < $earliest_time} {
+        set earliest_time $time
+        set earliest_sink [get_full_name $pin]
+      }
+    }
+  }
+
+  # Every sink
+  lassign [window $times] latest earliest skew mean
+  lappend figures [format "%-6s %-4s     all sinks: insertion %5.1f ps, earliest %5.1f ps, skew %5.1f ps, %d sinks; latest %s, earliest %s" \
+    $clock $corner $latest $earliest $skew $sinks $latest_sink $earliest_sink]
   if {$latest > $insertion_limit} {
-    fault [format "%s insertion delay is %.1f ps at the %s corner, over %.0f ps" $clock $latest $corner $insertion_limit]
+    fault [format "%s insertion delay is %.1f ps at the %s corner, over %.0f ps, at %s" $clock $latest $corner $insertion_limit $latest_sink]
   }
   if {$skew > $skew_limit} {
-    fault [format "%s skew is %.1f ps at the %s corner, over %.0f ps" $clock $skew $corner $skew_limit]
+    fault [format "%s skew is %.1f ps at the %s corner, over %.0f ps, from %s to %s" $clock $skew $corner $skew_limit $earliest_sink $latest_sink]
   }
 }
 if {[dict size $found] != $registers} {
   fault "[expr {$registers - [dict size $found]}] of $registers registers are clocked by no clock"
-}
-
-# ----------------------------------------------------------------------------
-# Macros
-# ----------------------------------------------------------------------------
-
-# The SRAMs hang on the clk tree, and their read paths allow for the same
-# skew as the registers
-set macros 0
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  incr macros
-  set pin [get_pins -quiet [$inst getName]/clk]
-  if {![llength $pin]} {
-    fault "macro [$inst getName] has no clk pin"
-    continue
-  }
-  set time [arrival $pin]
-  if {$time eq "" || ![info exists means(clk)]} {
-    continue
-  }
-  set offset [expr {$time - $means(clk)}]
-  lappend figures [format "macro  %-4s     %-30s %5.1f ps, %+5.1f ps from the clk mean" $corner [$inst getName] $time $offset]
-  if {abs($offset) > $skew_limit} {
-    fault [format "macro %s is clocked %+.1f ps from the clk mean at the %s corner, beyond %.0f ps" [$inst getName] $offset $corner $skew_limit]
-  }
-}
-if {$macros != 10} {
-  fault "found $macros macros, not 10"
 }
 
 # ----------------------------------------------------------------------------
