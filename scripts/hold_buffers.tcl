@@ -64,11 +64,12 @@ set_propagated_clock [all_clocks]
 # Hold buffers and the pins they pad
 # ----------------------------------------------------------------------------
 
-# Repair names its hold buffers and delay cells hold<n>. Each chain of them
-# is followed forward to the pins that it drives, and back to the pin that
-# drives it.
+# Repair names its hold buffers and delay cells hold<n>, and the flow's
+# padding of the macro inputs on their short branches macro_hold<n>. Each
+# chain of them is followed forward to the pins that it drives, and back to
+# the pin that drives it.
 proc hold_buffer {inst} {
-  expr {[string match hold* [$inst getName]] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]}
+  expr {[regexp {^(macro_)?hold} [$inst getName]] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]}
 }
 
 # Net on the instance's output, or on its input
@@ -184,7 +185,11 @@ foreach inst [$block getInsts] {
     } else {
       set name [$load getName]/$pin
     }
-    set pins($name) [pin_class $load $pin $source]
+    if {[string match macro_hold* [$inst getName]]} {
+      set pins($name) "SRAM short branches"
+    } else {
+      set pins($name) [pin_class $load $pin $source]
+    }
     lappend names $name
   }
   set buffer_pins([$inst getName]) $names
@@ -203,7 +208,7 @@ foreach master [lsort -unique $masters] {
     lappend classes "$master $kind"
   }
 }
-lappend classes "shift paths" "input ports" "output ports" other
+lappend classes "SRAM short branches" "shift paths" "input ports" "output ports" other
 foreach class $classes {
   set endpoints($class) {}
 }
