@@ -399,10 +399,12 @@ check-pin-order-fails:
 	! diff $(BASE)/pin_order_fault.txt $(BASE)/pin_order.txt
 
 # ----------------------------------------------------------------------------
-# Picture of the routed layout
+# Pictures of the routed layout: floorplan with cell density, and routing
 # ----------------------------------------------------------------------------
 
 image: $(BUILD)/8_final.def
+	$(PYTHON_EXE) scripts/floorplan_image.py --def $< --regions $(BUILD)/4_place.def \
+	  $(addprefix --lef ,$(LEFS)) --out $(BUILD)/floorplan.png
 	DEF_FILE=$< IMAGE_FILE=$(BUILD)/layout.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit scripts/layout_image.tcl
 
