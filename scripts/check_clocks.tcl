@@ -218,10 +218,14 @@ foreach name $macros {
   }
 }
 
-proc window {times} {
-  set latest   [tcl::mathfunc::max {*}$times]
-  set earliest [tcl::mathfunc::min {*}$times]
-  list $latest $earliest [expr {$latest - $earliest}] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+# {latest earliest skew mean latest_sink earliest_sink} of {time sink} pairs
+proc window {arrivals} {
+  set times    [lmap pair $arrivals {lindex $pair 0}]
+  set ordered  [lsort -real -index 0 $arrivals]
+  lassign [lindex $ordered end] latest latest_sink
+  lassign [lindex $ordered 0] earliest earliest_sink
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  list $latest $earliest [expr {$latest - $earliest}] $mean $latest_sink $earliest_sink
 }
 
 set insertion_limit 350.0
@@ -229,40 +233,26 @@ set skew_limit      80.0
 set found {}
 foreach clock [lsort [lmap item [all_clocks] {get_name $item}]] {
   # Registers
-  set times  {}
-  set latest_sink ""
-  set latest_time -1e30
-  set earliest_sink ""
-  set earliest_time 1e30
+  set arrivals {}
   foreach pin [all_registers -clock $clock -clock_pins] {
     if {![register $pin]} {
       continue
     }
     dict set found [get_full_name $pin] 1
     set time [arrival $pin]
-    if {$time eq ""} {
-      continue
-    }
-    lappend times $time
-    if {$time > $latest_time} {
-      set latest_time $time
-      set latest_sink [get_full_name $pin]
-    }
-    if {$time < $earliest_time} {
-      set earliest_time $time
-      set earliest_sink [get_full_name $pin]
+    if {$time ne ""} {
+      lappend arrivals [list $time [get_full_name $pin]]
     }
   }
-  if {![llength $times]} {
+  if {![llength $arrivals]} {
     fault "$clock reaches no register clock pin"
     continue
   }
-  lassign [window $times] latest earliest skew mean
+  lassign [window $arrivals] latest earliest skew mean
   lappend figures [format "%-6s %-4s     registers: latest %5.1f ps, earliest %5.1f ps, skew %5.1f ps, mean %5.1f ps, %d sinks" \
-    $clock $corner $latest $earliest $skew $mean [llength $times]]
+    $clock $corner $latest $earliest $skew $mean [llength $arrivals]]
 
   # Macros, beside the registers' window
-  set sinks [llength $times]
   if {[dict exists $macro_clocks $clock]} {
     foreach pair [dict get $macro_clocks $clock] {
       lassign $pair name pin
@@ -270,25 +260,16 @@ foreach clock [lsort [lmap item [all_clocks] {get_name $item}]] {
       if {$time eq ""} {
         continue
       }
-      lappend times $time
-      incr sinks
+      lappend arrivals [list $time [get_full_name $pin]]
       lappend figures [format "%-6s %-4s     macro %-28s %5.1f ps, %+5.1f ps from the registers' mean" \
         $clock $corner $name $time [expr {$time - $mean}]]
-      if {$time > $latest_time} {
-        set latest_time $time
-        set latest_sink [get_full_name $pin]
-      }
-      if {$time < $earliest_time} {
-        set earliest_time $time
-        set earliest_sink [get_full_name $pin]
-      }
     }
   }
 
   # Every sink
-  lassign [window $times] latest earliest skew mean
+  lassign [window $arrivals] latest earliest skew mean latest_sink earliest_sink
   lappend figures [format "%-6s %-4s     all sinks: insertion %5.1f ps, earliest %5.1f ps, skew %5.1f ps, %d sinks; latest %s, earliest %s" \
-    $clock $corner $latest $earliest $skew $sinks $latest_sink $earliest_sink]
+    $clock $corner $latest $earliest $skew [llength $arrivals] $latest_sink $earliest_sink]
   if {$latest > $insertion_limit} {
     fault [format "%s insertion delay is %.1f ps at the %s corner, over %.0f ps, at %s" $clock $latest $corner $insertion_limit $latest_sink]
   }
