@@ -110,7 +110,7 @@ global_route: $(BUILD)/6_global_route.odb
 
 $(BUILD)/6_global_route.stamp: $(BUILD)/5_cts.odb FORCE
 	@scripts/stamp.sh $@ $(BUILD)/6_global_route.odb $< $(LAYOUT_SETUP) flow/corners.tcl \
-	  flow/global_route.tcl flow/checks.tcl flow/reports.tcl
+	  flow/global_route.tcl flow/macro_hold.tcl flow/checks.tcl flow/reports.tcl
 
 $(BUILD)/6_global_route.odb: $(BUILD)/6_global_route.stamp
 	$(call pnr_stage,6_global_route,global_route) 2>&1 | tee $(LOGS)/6_global_route.log
@@ -128,7 +128,7 @@ hold_eco: $(BUILD)/7_hold_eco.odb
 
 $(BUILD)/7_hold_eco.stamp: $(BUILD)/7_route.odb FORCE
 	@scripts/stamp.sh $@ $(BUILD)/7_hold_eco.odb $< $(BUILD)/7_route.spef $(LAYOUT_SETUP) \
-	  flow/corners.tcl flow/hold_eco.tcl
+	  flow/corners.tcl flow/hold_eco.tcl flow/macro_hold.tcl
 
 $(BUILD)/7_hold_eco.odb: $(BUILD)/7_hold_eco.stamp
 	$(call pnr_stage,7_hold_eco,hold_eco) 2>&1 | tee $(LOGS)/7_hold_eco.log

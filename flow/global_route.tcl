@@ -68,46 +68,7 @@ set macro_clock_pins [get_pins -of_objects [get_cells -filter "is_memory"] -filt
 set_clock_uncertainty -hold [expr {$hold_uncertainty + $macro_hold_margin}] $macro_clock_pins
 unset_case_analysis [get_ports scan_en]
 
-# The macro inputs are padded first, each on the short branch of its
-# worst hold path: a delay cell goes in ahead of the cell input nearest the
-# macro whose setup slack pays for twice the delay still needed and the
-# reserve, so that the long paths which share the last stretch to the
-# macro's pin keep their slack. Repair pads at the pin itself: in r10 the
-# base's worst setup path, from the hash through the director's index
-# arithmetic, ended in three hold buffers at u_director.u_table0.u_macro's
-# addr_in[2], put there for a path from the rebuild queue.
-proc pad_macro_inputs {margin reserve cell rounds} {
-  set padded 0
-  set pins [get_pins -of_objects [get_cells -filter "is_memory"] -filter "direction == input && name != clk"]
-  foreach pin $pins {
-    for {set round 0} {$round < $rounds} {incr round} {
-      set slack [get_property $pin slack_min]
-      if {![string is double -strict $slack] || $slack >= $margin} {
-        break
-      }
-      set need   [expr {$margin - $slack}]
-      set path   [lindex [find_timing_paths -path_delay min -to $pin] 0]
-      set target ""
-      foreach point [lreverse [get_property $path points]] {
-        set candidate [get_property $point pin]
-        if {[get_property $candidate direction] ne "input"
-            || [get_property [get_cells -of_objects $candidate] is_memory]} {
-          continue
-        }
-        if {[get_property $candidate slack_max] >= $reserve + 2 * $need} {
-          set target $candidate
-          break
-        }
-      }
-      if {$target eq ""} {
-        break
-      }
-      insert_buffer -buffer_cell $cell -load_pins [list $target] -buffer_name macro_hold -net_name macro_hold_net
-      incr padded
-    }
-  }
-  return $padded
-}
+source $flow_dir/macro_hold.tcl
 unset_dont_use $hold_cells
 puts "macro inputs: [pad_macro_inputs $hold_margin 40 HB2xp67_ASAP7_75t_L 6] delay cells on short branches"
 repair_timing -hold -hold_margin $hold_margin -setup_margin 40

@@ -30,11 +30,14 @@ foreach corner {slow fast} {
 # ----------------------------------------------------------------------------
 
 # Hold was repaired after global routing to 10 ps at the registers and
-# 15 ps at the macro inputs, on the router's estimate. Here only the ends
-# that the extracted wires leave under 5 and 10 ps get delay cells, where
-# 20 ps of setup slack remains, and the cells that this adds are the only
-# ones that move.
-set eco_hold_margin   5
+# 15 ps at the macro inputs, on the router's estimate. The ends that the
+# extracted wires leave under those margins get delay cells here, the
+# macro inputs on their short branches first, then the rest where 20 ps of
+# setup slack remains. The added cells are the only ones that move. With
+# 5 ps here the sign-off found +3.6 ps at the fast corner, and repair's own
+# padding at a director macro's address pin took 9 ps off the reduced
+# outline's worst setup path.
+set eco_hold_margin   10
 set macro_hold_margin 5
 set hold_uncertainty  8
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
@@ -50,6 +53,8 @@ global_route -start_incremental
 set_clock_uncertainty -hold [expr {$hold_uncertainty + $macro_hold_margin}] $macro_clock_pins
 unset_case_analysis [get_ports scan_en]
 unset_dont_use $hold_cells
+source $flow_dir/macro_hold.tcl
+puts "macro inputs: [pad_macro_inputs $eco_hold_margin 40 HB2xp67_ASAP7_75t_L 6] delay cells on short branches"
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 20
 set_dont_use $hold_cells
 set_case_analysis 0 [get_ports scan_en]
