@@ -502,7 +502,7 @@ Clock trees
 
 Each clock gets one tree, built after detailed placement at the slow corner,
 with the fast corner loaded for hold repair. The clk tree has about 12,200
-register and clock-gate sinks and the bp_clk tree about 670. Both roots are
+register sinks and 10 SRAM sinks and the bp_clk tree about 670. Both roots are
 the clock pins on the south edge, west of the bank row, so the trunk of each
 tree runs north from there into the floor. The plan of the trees is listed
 below.
@@ -525,8 +525,11 @@ below.
      - 50 ps inside each tree, which leaves 30 ps of the 80 ps limit to
        routing and the derates
    * - Clock gates
-     - Sinks of the tree. Their branches are balanced against the ungated
-       registers.
+     - Nodes of the tree, not sinks. The registers behind a gate are sinks,
+       and their branch is balanced against the ungated registers. The
+       gate's clock pin arrives ahead of its own delay and of the branch
+       behind it, so the gate is left out of insertion and skew, and its
+       enable is judged by the sign-off's gating check.
    * - Bank channels
      - The bank regions are removed before the tree is built. Legalization
        keeps every cell outside a bank's group out of its region, and with
@@ -535,24 +538,39 @@ below.
        balanced for. Without them the reduced outline's clk skew fell from
        62.6 to 38.4 ps at the slow corner (run r08).
    * - Macros
-     - The ten macro clock pins leave the clock net while the tree is
-       built, and each joins the leaf net of the ungated clk tree whose
-       buffer is nearest its pin. The macros are then clocked with the
-       channel registers that read them, which the 80 ps skew allowance of
-       the macro read path assumes.
+     - While the tree is built, each SRAM clock pin is replaced by a
+       stand-in register 1 um outside the macro beside the pin, so the tree
+       reaches every macro pin and is balanced for it. Afterwards each
+       macro gets a BUFx12f beside its pin, driven from the input of the
+       leaf buffer that clocked its stand-in, and the stand-in goes. Up to
+       r10 each macro was hung on the net above the nearest ungated leaf.
+       The director's pins lie on the core's north edge, 64 to 67 um from
+       any such leaf, and five macro buffers then loaded one BUFx4 net of
+       157 um, which made the macros the latest sinks of the base (347.5 ps
+       at the slow corner).
    * - Limits
      - Insertion delay at most 350 ps and skew at most 80 ps in each domain,
        at the slow and the fast corner. Insertion is the latest clock arrival
-       at a register clock pin, and skew the spread of arrivals over the
-       register clock pins of the domain, both without derates.
+       over the domain's sinks, flip-flops and SRAM clock pins alike, and
+       skew the spread of arrivals over the same sinks, both without
+       derates. The project's clock check judges both on the sign-off's
+       parasitics and prints each macro's arrival beside the registers'
+       window.
 
-The tree is followed by setup repair at both corners. Hold is repaired once,
-after global routing, on the router's estimate, with 10 ps of margin at the
-registers and 15 ps at the macro inputs. Scan enable is left free during
-hold repair, so that the shift paths between neighbours in a chain are padded
-too. The delay cells HB1xp67 to HB4xp67, barred elsewhere, pad first where
-40 ps of setup slack remains, and buffers pad the rest down to 20 ps of
-setup slack.
+The tree is followed by setup repair at both corners. Hold is repaired after
+global routing, on the router's estimate, with 10 ps of margin at the
+registers and 15 ps at the macro inputs, and only at ends that miss their
+margin. Scan enable is left free during hold repair, so that the shift paths
+between neighbours in a chain are padded too. The macro inputs are padded
+first, each on the short branch of its worst hold path, ahead of the cell
+input nearest the macro whose setup slack pays for twice the delay still
+needed and 40 ps more. The long paths that share the last stretch to the
+macro's pin then keep their slack. The delay cells HB1xp67 to HB4xp67,
+barred elsewhere, pad next where 40 ps of setup slack remains, and buffers
+pad the rest down to 20 ps of setup slack. After detailed routing, a hold
+ECO on the routed database pads the ends that the extracted wires leave
+under the same margins. Only the added cells move, and only their nets are
+routed.
 
 Modes
 -----
