@@ -308,3 +308,68 @@ models are reported in Protocol model results and are not judged here.
        TC-15
    * - Case 6
      - test=link_reset passes, with model test case TC-13
+
+Release 1.0 review
+==================
+
+A review of release 1.0's records and reports (run r10) found the five points
+below. Each is fixed in the flow or in the project's own checks, and run r11
+covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 30 28
+
+   * - Finding
+     - Failing case
+     - Fix
+     - Covering check or run
+   * - F1
+     - The clock check held only the flip-flops to the 350 ps insertion
+       limit and the 80 ps skew window, and each SRAM clock pin only to its
+       offset from the clk mean. On r10's base the director's macros were
+       the latest sinks, at 347.5 ps at the slow corner, 3 ps under the
+       limit, while the documents gave 334.7 ps.
+     - The check takes insertion and skew over every sink of a domain,
+       flip-flops and SRAM clock pins alike, at both corners on the
+       sign-off's parasitics, and prints each macro's arrival beside the
+       registers' window. Clock gates are tree nodes, not sinks.
+     - check-clocks in make signoff, and check-clocks-fails with the macro
+       fault case (a director macro's clock pin behind twelve buffers)
+   * - F2
+     - Five macros hung their clock buffers on one BUFx4 net of 157 um above
+       two leaves, which made them and those leaves the latest sinks of the
+       base's clk tree (347.5 ps and 63.3 ps over all sinks at the slow
+       corner, against 317.3 and 37.0 ps over the registers of r06).
+     - A stand-in register takes each macro's clock pin while the tree is
+       built, so the tree is balanced for the macro pins, and each macro
+       then gets a BUFx12f from the input of its stand-in's leaf buffer.
+     - check-clocks on r11's routed layouts
+   * - F3
+     - The hold-buffer count gave the base's 49 output-port hold buffers
+       +45 ps or more at the fast corner before repair.
+     - The router's hold repair padded ends that met the 10 ps margin
+       narrowly. On the routed estimate the verdict_data outputs had +10.9
+       to +15.4 ps. Hold repair now pads only the ends that miss the margin,
+       and a hold ECO after detailed routing pads what the extracted wires
+       leave under it.
+     - The hold-buffer count of r11 (no output-port buffer), and the
+       sign-off's hold checks at all three corners
+   * - F4
+     - The worst setup path of r10's base, from u_hash.p3_dir_hash[0] to
+       u_director.u_table0.u_macro addr_in[2], ended in three hold buffers
+       at the macro pin, which the long path shared with a short path from
+       the rebuild queue.
+     - Macro inputs get their hold delay on the short branch, ahead of the
+       cell input nearest the macro whose setup slack pays for it, in both
+       hold stages.
+     - Sign-off setup at SS in r11, and the class SRAM short branches of
+       the hold-buffer count
+   * - F5
+     - Signal routing in the README's picture hid the banks, the channels
+       and the cell regions.
+     - scripts/floorplan_image.py draws the routed layout's macros, bank
+       regions, cell density and pins, and make image writes it beside the
+       routing picture.
+     - The README's picture of r11, and the routing picture in the r11
+       record

@@ -23,8 +23,8 @@ Hand-off views
 ``make views`` builds the views below from the routed layout into
 build/fdu/views, and ``make views VARIANT=reduced`` those of the reduced
 outline into build/fdu_reduced/views. Both are checked against their
-layout, and none is kept in the repository. The views of release 1.0 are
-those that ``make signoff`` built in run r10 from the released layouts.
+layout, and none is kept in the repository. The views of release 1.1 are
+those that ``make signoff`` built in run r11 from the released layouts.
 
 .. list-table::
    :header-rows: 1
@@ -142,10 +142,11 @@ Clock insertion
 
 The chip's clock tree balances its registers at the block's ports against
 the block's mean clock arrival, since the port budgets count from it. The
-arrivals of release 1.0 (run r10) are listed below in ps, the mean as the
-sign-off measures it at the port registers and the earliest and latest
-register as the project's clock check measures them, both on the sign-off's
-parasitics and without derates.
+arrivals of release 1.1 (run r11) are listed below in ps, the mean as the
+sign-off measures it at the port registers and the earliest and latest sink
+as the project's clock check measures them over every flip-flop and SRAM
+clock pin of the domain, both on the sign-off's parasitics and without
+derates.
 
 .. list-table::
    :header-rows: 1
@@ -159,44 +160,45 @@ parasitics and without derates.
      - Reduced earliest to latest
    * - clk
      - SS
-     - 293.2
-     - 284.3 to 334.7
-     - 263.2
-     - 256.9 to 287.4
+     - 283.8
+     - 277.7 to 305.8
+     - 264.1
+     - 252.1 to 288.3
    * - clk
      - TT
-     - 233.5
+     - 224.2
      - not measured
-     - 207.2
+     - 208.0
      - not measured
    * - clk
      - FF
-     - 202.4
-     - 192.6 to 223.3
-     - 177.9
-     - 172.1 to 194.3
+     - 193.2
+     - 187.8 to 209.3
+     - 178.8
+     - 169.6 to 198.6
    * - bp_clk
      - SS
-     - 216.9
-     - 217.0 to 225.1
-     - 214.1
-     - 214.1 to 222.2
+     - 223.6
+     - 228.2 to 233.0
+     - 210.4
+     - 211.1 to 218.2
    * - bp_clk
      - TT
-     - 174.6
+     - 181.3
      - not measured
-     - 172.4
+     - 169.2
      - not measured
    * - bp_clk
      - FF
-     - 152.3
-     - 151.6 to 157.7
-     - 150.6
-     - 150.5 to 155.7
+     - 159.1
+     - 161.0 to 165.8
+     - 147.5
+     - 147.8 to 152.4
 
-The ten macros are clocked with the registers that read them. In the base
-outline five of them reach their clock pins at 337 to 348 ps at the slow
-corner, inside the 80 ps window from the earliest register.
+The ten macros are clocked with the registers that read them, within 15 ps
+of the registers' mean in both outlines at both corners. The latest clk sink
+is u_director.u_table1.u_macro in the base at the slow corner (305.8 ps), and
+a register in the reduced outline.
 
 Port timing
 ===========
@@ -206,7 +208,8 @@ pin, at the smallest input slew and output load of their tables: for each
 input the worst setup at the slow corner and the worst hold at the fast one,
 and for each output the latest clock-to-output at the slow corner and the
 earliest at the fast one. Each figure is the worst over the group's pins,
-from the views of release 1.0. The block's insertion delay is in every arc.
+from the views of release 1.1 (run r11). The block's insertion delay is in
+every arc.
 
 .. list-table::
    :header-rows: 1
@@ -220,85 +223,85 @@ from the views of release 1.0. The block's insertion delay is in every arc.
      - Reduced output SS / FF
    * - desc_valid
      - clk
-     - 97.2 / 136.0
+     - 79.6 / 138.7
      -
-     - 139.5 / 122.7
+     - 135.6 / 115.2
      -
    * - desc_key
      - clk
-     - 46.3 / 150.5
+     - 87.3 / 147.8
      -
-     - -19.7 / 136.8
+     - -36.6 / 139.1
      -
    * - desc_meta
      - clk
-     - 109.2 / 142.5
+     - 70.4 / 149.2
      -
-     - 138.4 / 125.6
+     - 140.6 / 135.0
      -
    * - desc_ready
      - clk
      -
-     - 641.8 / 328.1
+     - 615.2 / 327.3
      -
-     - 636.8 / 323.1
+     - 578.0 / 287.1
    * - verdict_ready
      - clk
-     - 80.4 / 154.2
+     - 55.0 / 150.8
      -
-     - 92.3 / 135.3
+     - 103.6 / 136.1
      -
    * - verdict_valid
      - clk
      -
-     - 443.7 / 264.6
+     - 431.5 / 254.4
      -
-     - 422.0 / 245.6
+     - 411.1 / 239.4
    * - verdict_data
      - clk
      -
-     - 443.3 / 234.6
+     - 432.3 / 222.6
      -
-     - 496.8 / 203.1
+     - 502.4 / 200.6
    * - bp_rx_valid
      - bp_clk
-     - 75.4 / 100.9
+     - 46.0 / 121.5
      -
-     - 29.2 / 102.8
+     - 3.6 / 110.1
      -
    * - bp_rx_data
      - bp_clk
-     - 24.4 / 107.3
+     - -27.1 / 125.7
      -
-     - 2.0 / 107.0
+     - -31.8 / 109.3
      -
    * - bp_tx_credit
      - bp_clk
-     - -34.9 / 97.1
+     - -55.9 / 112.4
      -
-     - -47.9 / 106.6
+     - -43.9 / 102.7
      -
    * - bp_rx_credit
      - bp_clk
      -
-     - 375.5 / 214.7
+     - 393.5 / 225.5
      -
-     - 380.8 / 191.8
+     - 378.1 / 188.1
    * - bp_tx_valid
      - bp_clk
      -
-     - 344.6 / 208.2
+     - 357.7 / 217.6
      -
-     - 306.1 / 190.8
+     - 301.9 / 187.2
    * - bp_tx_data
      - bp_clk
      -
-     - 356.2 / 195.8
+     - 373.8 / 205.7
      -
-     - 327.0 / 189.1
+     - 321.8 / 186.0
 
-Inside the block, hold at the fast corner keeps +9.2 ps in the base and
-+6.4 ps in the reduced outline after the sign-off's extraction. No flat
+Inside the block, hold at the fast corner keeps +9.1 ps in the base and
++8.1 ps in the reduced outline after the sign-off's extraction (run r11). No flat
 timing of the block within a chip has been run. Coupling to the chip's
 wires over the block can take some of that margin, so the chip's hold
 repair should not count on it.
@@ -327,7 +330,7 @@ The chip's static IR budget is 3% per rail from the bumps to the cells, and
 the block's own drop adds to that of the chip's grid. Fed with ideal
 supplies on its M9 power pins (16 VDD and 16 VSS straps in the base, 14 each
 in the reduced outline), the block drops 0.81% on VDD and 0.75% on VSS in
-the base and 0.82% and 0.75% in the reduced outline (run r10, at the
+the base and 0.82% and 0.76% in the reduced outline (run r11, at the
 workload's power of 107 mW). The chip's grid down to the block's M9 pins may
 therefore drop 2.18% per rail, and the plan's design figure leaves it 1.5%.
 The chip's grid must reach every M9 strap of the block, and the drop was
@@ -336,9 +339,9 @@ analysed only with every strap fed.
 Status
 ======
 
-Release 1.0 is signed off: in run r10, from a clean clone, the whole
-sign-off of the base layout and of the reduced layout each ended SIGNOFF
-PASS, the reduced netlist is proved equal to the frozen scan-inserted
-netlist, and the project's own checks on both passed. The run records in
-runs/ give the figures of each run, and the README's section Release 1.0
-the items still open.
+Release 1.1 is signed off: in run r11 the whole sign-off of the base layout
+and of the reduced layout each ended SIGNOFF PASS, the reduced netlist is
+proved equal to the frozen scan-inserted netlist, and the project's own
+checks on both passed, the clock check over every sink among them. The run
+records in runs/ give the figures of each run, and the README's section
+Release 1.1 the items still open.

@@ -1345,22 +1345,21 @@ The other checks are listed below.
 Open items
 ==========
 
-Release 1.0 is signed off: in run r10 the whole sign-off of the base layout
-and of the reduced layout each ended SIGNOFF PASS from a clean clone, the
-reduced netlist is proved equal to the frozen netlist, and the project's own
-checks on both passed. The items below are still open.
+Release 1.1 is signed off: in run r11 the whole sign-off of the base layout
+and of the reduced layout each ended SIGNOFF PASS, the reduced netlist is
+proved equal to the frozen netlist, and the project's own checks on both
+passed, the clock check over every sink among them. The items below are
+still open.
 
-* The base's clk tree has 334.7 ps of insertion and 50.5 ps of skew at the
-  slow corner, against 317.3 and 37.0 ps in r06. Five macros hang their
-  clock buffers on the net above clkbuf_leaf_65_clk and clkbuf_leaf_66_clk,
-  and the load makes those leaves the latest of the tree. Spreading the
-  macros' buffers over more nets, or driving them from a higher level, is
-  the next step. The base's bp_clk skew at the fast corner is 6.1 ps
-  against 4.1.
-* The reduced outline's hold slack at the fast corner is +6.4 ps, against
-  +6.9 ps in r07, at a cache macro's write data.
+* In the base the two director macros and the two macros of bank 0 still
+  take their clock from one BUFx8 net of 127 um. Their arrivals are within
+  15 ps of the registers' mean (run r11), so the shape no longer binds.
 * Two surviving mutants, whose difference reaches no output (section
   Mutants). The check's proof did not finish on them.
 * The rtl check rests 8 of 40,434 compare points on random cycles.
 * The timing views leave out the clock-crossing bounds, and their SRAM arcs
   rest on typical-only views.
+* The views are written from a session that reads the constraints before the
+  parasitics, so their ports' reference register is chosen on pin
+  capacitances alone. On r10's base at the fast corner that register's
+  arrival was 3.5 ps later than the one chosen on the extracted wires.

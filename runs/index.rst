@@ -17,7 +17,7 @@ DRC that of the sign-off's router check and rule deck. Global routing of
 every run from r03 on left 85 to 317 tracks over the 25% derated capacity,
 all on edges with free tracks, so no edge was short of tracks, and detailed
 routing ended with no violation. r08 and r09 were timed by the sign-off's
-timing checks alone, and r10 is release 1.0.
+timing checks alone, r10 is release 1.0 and r11 release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -113,6 +113,15 @@ timing checks alone, and r10 is release 1.0.
      - +9.2
      - 0
      - 10,252
+   * - r11
+     - GDS, sign-off PASS
+     - 16
+     - +79.6
+     - 0
+     - 0
+     - +9.1
+     - 0
+     - 10,181
 
 The reduced outline's runs are listed below with the same figures.
 
@@ -165,6 +174,15 @@ The reduced outline's runs are listed below with the same figures.
      - +6.4
      - 0
      - 10,334
+   * - r11
+     - GDS, sign-off PASS
+     - reduced
+     - +69.8
+     - 0
+     - 0
+     - +8.1
+     - 0
+     - 10,248
 
 Records
 =======
@@ -190,3 +208,6 @@ Records
 - `r10_release.rst`: release 1.0, both outlines rebuilt from a clean clone
   with chains stitched by clock gate, their whole sign-offs and the release
   runs.
+- `r11_release.rst`: release 1.1, the clock check over every sink, the clk
+  tree balanced for the macro pins, hold repaired only where it misses and
+  again after detailed routing, and macro inputs padded on short branches.
