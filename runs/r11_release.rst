@@ -429,7 +429,7 @@ Wall time
      - 84 min
      -
    * - ``make release``, both side by side
-     - 117 min
+     - 70 min
      -
 
 Not checked
