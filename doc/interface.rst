@@ -420,51 +420,84 @@ mask M, which is the membership that built the active director table (0 after
 a core reset). The steps are taken in order.
 
 1. **Hit.** A way is valid and holds the packet's signature (at most one
-   such way exists). If M[owner] = 1, the verdict is taken from the entry and
-   nothing is written.
+   such way exists). If M[owner] = 1, the verdict is taken from the entry,
+   with moved equal to the entry's moved bit, and nothing is written.
 2. **Stale hit.** If the matching way's owner is not in M, the packet is
-   handled as a miss (step 3) and its way is the victim.
+   handled as a miss (step 3) with stale 1, and its way is the victim.
 3. **Miss.** The active director table is read at idx. If that slot is
    invalid, the verdict is no owner and nothing is installed. Otherwise the
    slot's card is the owner, and the entry installed is valid, with role 0
    when the owner is the local card and role 1 otherwise, moved 0, the owner,
    epoch 0, the age stamp and the signature.
 
+M is the members mask that came with the packet's director slot. A
+membership write does not change it. It changes when a rebuilt table becomes
+active (section Rebuild against lookups), so a packet's stale bit, its hit
+and its slot always come from one table. An entry is stale whenever its owner
+is not in M: after a membership change, after an owner change or cache write
+that names a card outside M, and for every entry before the first table
+becomes active after a core reset.
+
 The verdict fields for each outcome are listed below. The local card is the
 value set by configuration opcode 3 (0 after a core reset).
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 22 8 16 14 16
+   :widths: 22 20 6 8 8 14 12 10
 
    * - Outcome
      - Kind
      - Hit
+     - Stale
+     - Moved
      - Owner
      - Role
      - Epoch
    * - Hit
      - local if owner = local card, else redirect
      - 1
+     - 0
      - entry
      - entry
      - entry
-   * - Miss or stale hit, slot valid
+     - entry
+   * - Miss, slot valid
      - local if owner = local card, else redirect
+     - 0
+     - 0
      - 0
      - slot card
      - 0 if local, else 1
      - 0
-   * - Miss or stale hit, slot invalid
+   * - Stale hit, slot valid
+     - local if owner = local card, else redirect
+     - 0
+     - 1
+     - 0
+     - slot card
+     - 0 if local, else 1
+     - 0
+   * - Miss, slot invalid
      - no owner
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+   * - Stale hit, slot invalid
+     - no owner
+     - 0
+     - 1
      - 0
      - 0
      - 0
      - 0
 
 A stale way that is rewritten keeps its age, because it already held the
-signature. A stale hit on an invalid director slot writes nothing and leaves
-the stale way in place.
+signature, and its moved bit becomes 0. A stale hit on an invalid director
+slot writes nothing and leaves the stale way in place, so later packets of the
+flow report stale 1 again.
 
 Verdict
 =======
@@ -487,9 +520,16 @@ The verdict has the 128-bit format below. Bits not listed are 0.
    * - [60]
      - hit
      - Packets only, 1 on a hit
+   * - [59]
+     - stale
+     - Packets only, 1 on a stale hit (section Packet lookup, step 2),
+       whether the director slot is valid or not
    * - [54]
      - role
      - Packets only
+   * - [53]
+     - moved
+     - Packets only, the entry's moved bit on a hit, else 0
    * - [52:48]
      - owner
      - Packets only, owner card
@@ -503,8 +543,10 @@ The verdict has the 128-bit format below. Bits not listed are 0.
      - data
      - Replies and errors only, reply data or error code
 
-For replies and errors bits [60:56] are 0. Verdicts leave in descriptor order,
-one for every accepted descriptor.
+For packets bits [58:55] and [39:32] are 0. For replies and errors bits
+[60:56] are 0, and bit 53 belongs to the data field. The stale and moved bits
+are new in release 1.2, and earlier releases give 0 in both. Verdicts leave in
+descriptor order, one for every accepted descriptor.
 
 Director
 ========
