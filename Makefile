@@ -31,7 +31,7 @@ LAYOUT_SETUP := flow/settings.tcl flow/reduced.tcl flow/libraries.tcl $(FUNC_SDC
         signoff equiv check-floorplan \
         check-floorplan-fails check-reduced-fails image clean FORCE sim function early ci views check-views \
         check-views-fails signoff-outline ci-reduced pin-order check-pin-order \
-        check-pin-order-fails hold-buffers release
+        check-pin-order-fails hold-buffers release eco-source eco-sim eco-sim-fails
 
 all: place
 
@@ -291,8 +291,40 @@ ci-reduced: $(BUILD)/3_global_place.def
 	$(MAKE) check-floorplan VARIANT=reduced
 	$(MAKE) check-reduced-fails VARIANT=reduced
 
+# ----------------------------------------------------------------------------
+# Release 1.2 change. The RTL and bench changes stand as patches in eco/,
+# applied to a copy of the sources, so that the frozen RTL keeps building
+# release 1.1's layouts.
+# ----------------------------------------------------------------------------
+
+ECO_DIR := eco/release-1.2
+ECO_SRC := build/eco/src
+
+eco-source:
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb models tools design.json $(ECO_SRC)/
+	patch -s -p1 -d $(ECO_SRC) < $(ECO_DIR)/rtl.patch
+	patch -s -p1 -d $(ECO_SRC) < $(ECO_DIR)/tb.patch
+
+# Every bench run on the changed sources
+eco-sim: eco-source
+	cd $(ECO_SRC) && $(SIM_RUN) ../sim
+
+# The changed bench must fail on the frozen RTL, at the stale and moved bits
+ECO_OLD := build/eco/frozen
+
+eco-sim-fails:
+	rm -rf $(ECO_OLD)
+	mkdir -p $(ECO_OLD)
+	cp -r rtl tb models tools design.json $(ECO_OLD)/
+	patch -s -p1 -d $(ECO_OLD) < $(ECO_DIR)/tb.patch
+	! (cd $(ECO_OLD) && $(SIM_RUN) ../sim-frozen test=stale test=moved)
+	grep -q "seen .* hit 0 stale 0 .* expected .* hit 0 stale 1 " build/eco/sim-frozen/test-stale.log
+	grep -q "seen .* hit 1 stale 0 role . moved 0 .* expected .* hit 1 stale 0 role . moved 1 " build/eco/sim-frozen/test-moved.log
+
 # The landing checks
-ci: sim function ci-flow ci-reduced early
+ci: sim eco-sim eco-sim-fails function ci-flow ci-reduced early
 
 # The whole sign-off of both outlines' routed layouts, each followed by the
 # project's own checks on it. Every part runs, and the target fails if any
