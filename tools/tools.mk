@@ -30,6 +30,10 @@ SIM_RUN = tools/sim.sh
 SCAN_SIM   = tools/scan_sim.sh
 XCHECK_RUN = tools/xcheck.sh
 
+# A script on a layout outside the stages, such as an ECO:
+# $(call pnr_script,SCRIPT), on four threads and with the stages' rules
+pnr_script = $(PNR) -threads 4 -no_splash --no-guess -exit $(1)
+
 # Timing view of one corner, SS or FF, and with SS the abstract:
 # $(call pnr_views,CORNER). The timing model leaves out the exceptions
 # written with -to, the clock crossing bounds, so its arcs are tighter than
