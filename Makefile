@@ -31,7 +31,8 @@ LAYOUT_SETUP := flow/settings.tcl flow/reduced.tcl flow/libraries.tcl $(FUNC_SDC
         signoff equiv check-floorplan \
         check-floorplan-fails check-reduced-fails image clean FORCE sim function early ci views check-views \
         check-views-fails signoff-outline ci-reduced pin-order check-pin-order \
-        check-pin-order-fails hold-buffers release eco-source eco-sim eco-sim-fails
+        check-pin-order-fails hold-buffers release eco-source eco-sim eco-sim-fails \
+        eco-synth eco-logic eco-equiv
 
 all: place
 
@@ -322,6 +323,26 @@ eco-sim-fails:
 	! (cd $(ECO_OLD) && $(SIM_RUN) ../sim-frozen test=stale test=moved)
 	grep -q "seen .* hit 0 stale 0 .* expected .* hit 0 stale 1 " build/eco/sim-frozen/test-stale.log
 	grep -q "seen .* hit 1 stale 0 role . moved 0 .* expected .* hit 1 stale 0 role . moved 1 " build/eco/sim-frozen/test-moved.log
+
+# Synthesis of the changed sources, whose stages guide the ECO's proof
+ECO_SYNTH := build/eco/synth
+ECO_LOGIC := build/eco/logic
+ECO_RTL    = $(addprefix $(ECO_SRC)/,$(shell cd $(ECO_SRC) && python3 $(CURDIR)/scripts/rtl_files.py))
+
+eco-synth: eco-source
+	rm -rf $(ECO_SYNTH)
+	mkdir -p $(ECO_SYNTH)/reports
+	RESULTS_DIR=$(ECO_SYNTH) REPORTS_DIR=$(ECO_SYNTH)/reports $(SYNTH_RUN) $(ECO_RTL) 2>&1 | tee $(ECO_SYNTH)/synth.log
+
+# The logic ECO on the frozen netlist's global placement, proved equal to
+# the changed sources
+eco-logic: $(BASE)/3_global_place.def
+	mkdir -p $(ECO_LOGIC)
+	DEF_FILE=$< NETLIST=$(ECO_LOGIC)/eco.v \
+	  $(call pnr_script,$(ECO_DIR)/logic_netlist.tcl) 2>&1 | tee $(ECO_LOGIC)/logic_eco.log
+
+eco-equiv: eco-synth eco-logic
+	$(EQUIV_RUN) $(ECO_LOGIC)/equiv $(ECO_LOGIC)/eco.v $(ECO_SYNTH)/stages $(ECO_RTL) 2>&1 | tee $(ECO_LOGIC)/equiv.log
 
 # The landing checks
 ci: sim eco-sim eco-sim-fails function ci-flow ci-reduced early

@@ -1,0 +1,275 @@
+# ----------------------------------------------------------------------------
+# logic_eco.tcl  Stale and moved verdict bits as added gates
+# ----------------------------------------------------------------------------
+
+# Only register names survive synthesis, so each tap is found from a
+# register. hit_any, reply_valid and the hit entry's moved flag have no named
+# net and are built again from the registers that they read.
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+
+# ----------------------------------------------------------------------------
+# Queries
+# ----------------------------------------------------------------------------
+
+# Registers by RTL name, without the kind of flip-flop that synthesis
+# appends, as in u_decide.last_matches$_DFF_P_. Repair names its tie cells
+# after a register with a number added, as in $_DFF_P__7076.
+set registers [dict create]
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  if {[regexp {^(.+)\$_[A-Z]+(_[A-Z0-9]+)*_$} $name -> register_name]} {
+    dict set registers $register_name $inst
+  }
+}
+
+proc register {name} {
+  if {![dict exists $::registers $name]} {
+    error "logic ECO: register $name is not in the design"
+  }
+  return [dict get $::registers $name]
+}
+
+proc pin_net {inst pin} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL" || $iterm eq ""} {
+    error "logic ECO: [$inst getName] has no pin $pin"
+  }
+  set net [$iterm getNet]
+  if {$net eq "NULL" || $net eq ""} {
+    error "logic ECO: [$inst getName]/$pin is not connected"
+  }
+  return $net
+}
+
+# The flip-flops have QN only: the net holds the register's complement
+proc register_inverse {name} {
+  return [pin_net [register $name] QN]
+}
+
+proc driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  error "logic ECO: net [$net getName] has no driving cell"
+}
+
+proc buffer_cell {iterm} {
+  return [regexp {^(BUF|HB|INV)} [[[$iterm getInst] getMaster] getName]]
+}
+
+# ----------------------------------------------------------------------------
+# Edits
+# ----------------------------------------------------------------------------
+
+# New cell at NEAR, output Y on a net of its name
+proc add_cell {name master_name near connections} {
+  set master [$::db findMaster $master_name]
+  if {$master eq "NULL" || $master eq ""} {
+    error "logic ECO: cell $master_name is not in the libraries"
+  }
+  if {[$::block findInst $name] ne "NULL" || [$::block findNet $name] ne "NULL"} {
+    error "logic ECO: $name is in the design already"
+  }
+  set inst [odb::dbInst_create $::block $master $name]
+  lassign [$near getLocation] x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  foreach {pin net} $connections {
+    [$inst findITerm $pin] connect $net
+  }
+  set output [odb::dbNet_create $::block $name]
+  [$inst findITerm Y] connect $output
+  lappend ::added "$name [$master getName]"
+  return $output
+}
+
+proc reconnect {inst pin net} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL" || $iterm eq ""} {
+    error "logic ECO: [$inst getName] has no pin $pin"
+  }
+  $iterm disconnect
+  $iterm connect $net
+  lappend ::reconnected "[$inst getName]/$pin [$net getName]"
+}
+
+set added       {}
+set reconnected {}
+set slots       {0 1 2 3 4 5 6}
+set and4  AND4x1_ASAP7_75t_L
+set ao21  AO21x1_ASAP7_75t_L
+set ao22  AO22x1_ASAP7_75t_L
+set ao31  AO31x2_ASAP7_75t_L
+set inv   INVx1_ASAP7_75t_L
+set nor2  NOR2x1_ASAP7_75t_L
+set nor3  NOR3x1_ASAP7_75t_L
+set xor2  XOR2x1_ASAP7_75t_L
+
+# ----------------------------------------------------------------------------
+# Taps
+# ----------------------------------------------------------------------------
+
+# Queue input of bit 60: ~reply_valid & hit_member
+set hit_slot   [register u_verdict_queue.g_slot\[0\].data\[60\]]
+set verdict_hit [pin_net $hit_slot D]
+
+# Queue input of bit 53, reply_valid & reply_data[53]. It is taken above
+# the repair buffers, whose tree feeds the slots and the output register's
+# bypass leg alike.
+set moved_slot [register u_verdict_queue.g_slot\[0\].data\[53\]]
+set reply_moved [pin_net $moved_slot D]
+set inversions 0
+set source [driver $reply_moved]
+while {[buffer_cell $source]} {
+  if {[string match INV* [[[$source getInst] getMaster] getName]]} {
+    incr inversions
+  }
+  set reply_moved [pin_net [$source getInst] A]
+  set source [driver $reply_moved]
+}
+if {$inversions % 2} {
+  error "logic ECO: the bit 53 input [$reply_moved getName] is inverted on its way to the slots"
+}
+set reply_moved_loads {}
+foreach iterm [$reply_moved getITerms] {
+  if {[$iterm isOutputSignal]} {
+    continue
+  }
+  set load [string map {\\ {}} [[$iterm getInst] getName]]
+  if {![buffer_cell $iterm] && ![string match {u_verdict_queue.*data\[53\]$*} $load]} {
+    error "logic ECO: the bit 53 input [$reply_moved getName] also drives $load"
+  }
+  lappend reply_moved_loads $iterm
+}
+
+# Output register of bit 59: its data pin holds from_slots & head_data[59]
+set stale_output [register u_verdict_queue.verdict_data\[59\]]
+set stale_head   [pin_net $stale_output D]
+
+set verdict_ready [$block findNet verdict_ready]
+if {$verdict_ready eq "NULL"} {
+  error "logic ECO: net verdict_ready is not in the design"
+}
+
+# ----------------------------------------------------------------------------
+# reply_valid
+# ----------------------------------------------------------------------------
+
+# reply_valid = config_waiting ? cfg_done : p6_config & ~director_operation,
+# where director_operation is opcode 1, 2 or 7
+set near [register u_config.config_waiting]
+set opcode_odd  [add_cell eco_opcode_odd $xor2 $near [list \
+  A [register_inverse u_config.opcode\[1\]] B [register_inverse u_config.opcode\[0\]]]]
+set opcode_low_ones [add_cell eco_opcode_low_ones $nor3 $near [list \
+  A [register_inverse u_config.opcode\[2\]] B [register_inverse u_config.opcode\[1\]] \
+  C [register_inverse u_config.opcode\[0\]]]]
+set director_code [add_cell eco_director_code $ao21 $near [list \
+  A1 [register_inverse u_config.opcode\[2\]] A2 $opcode_odd B $opcode_low_ones]]
+set lookup_reply_inverse [add_cell eco_lookup_reply_inverse $ao21 $near [list \
+  A1 [register_inverse u_config.opcode\[3\]] A2 $director_code \
+  B [register_inverse u_decide.p6_config]]]
+set config_waiting [add_cell eco_config_waiting $inv $near [list \
+  A [register_inverse u_config.config_waiting]]]
+set reply_inverse [add_cell eco_reply_inverse $ao22 $near [list \
+  A1 $config_waiting A2 [register_inverse u_director.cfg_done] \
+  B1 [register_inverse u_config.config_waiting] B2 $lookup_reply_inverse]]
+set reply_valid [add_cell eco_reply_valid $inv $near [list A $reply_inverse]]
+
+# ----------------------------------------------------------------------------
+# Hit and moved flag of each way
+# ----------------------------------------------------------------------------
+
+# hit[w]   = override[w] ? last_matches : |bank_hit[*][w]
+# moved[w] = override[w] ? last_entry.moved : |bank_entry[*][w].moved
+# Both built inverted, from the registers' QN
+set near [register u_decide.last_matches]
+foreach way {0 1 2 3} {
+  set override_inverse [register_inverse u_decide.override\[$way\]]
+  set override [add_cell eco_override$way $inv $near [list A $override_inverse]]
+
+  set bank_hits {}
+  set bank_moved {}
+  set entry_bit [expr {$way * 64 + 53}]
+  foreach bank {0 1 2 3} pin {A B C D} {
+    lappend bank_hits  $pin [register_inverse u_bank$bank.set_hit\[$way\]]
+    lappend bank_moved $pin [register_inverse u_bank$bank.set_entry\[$entry_bit\]]
+  }
+  set bank_miss [add_cell eco_bank_miss$way $and4 $near $bank_hits]
+  set bank_unmoved [add_cell eco_bank_unmoved$way $and4 $near $bank_moved]
+
+  set miss($way) [add_cell eco_miss$way $ao22 $near [list \
+    A1 $override A2 [register_inverse u_decide.last_matches] \
+    B1 $override_inverse B2 $bank_miss]]
+  set unmoved($way) [add_cell eco_unmoved$way $ao22 $near [list \
+    A1 $override A2 [register_inverse u_decide.last_entry\[53\]] \
+    B1 $override_inverse B2 $bank_unmoved]]
+}
+
+# ----------------------------------------------------------------------------
+# Bit 59: stale = ~reply_valid & hit_any & ~hit_member
+# ----------------------------------------------------------------------------
+
+# Same as ~reply_valid & hit_any & ~verdict_hit
+set near $hit_slot
+set no_hit [add_cell eco_no_hit $and4 $near [list \
+  A $miss(0) B $miss(1) C $miss(2) D $miss(3)]]
+set verdict_stale [add_cell eco_verdict_stale $nor3 $near [list \
+  A $reply_valid B $no_hit C $verdict_hit]]
+
+foreach slot $slots {
+  reconnect [register u_verdict_queue.g_slot\[$slot\].data\[59\]] D $verdict_stale
+}
+
+# Bypass leg: ~from_slots = verdict_valid & ~verdict_ready | stored == 0
+set near $stale_output
+set output_held [add_cell eco_output_held $nor2 $near [list \
+  A [register_inverse u_verdict_queue.verdict_valid] B $verdict_ready]]
+set slots_skipped [add_cell eco_slots_skipped $ao31 $near [list \
+  A1 [register_inverse u_verdict_queue.stored\[0\]] \
+  A2 [register_inverse u_verdict_queue.stored\[1\]] \
+  A3 [register_inverse u_verdict_queue.stored\[2\]] B $output_held]]
+set stale_next [add_cell eco_stale_next $ao21 $near [list \
+  A1 $slots_skipped A2 $verdict_stale B $stale_head]]
+reconnect $stale_output D $stale_next
+
+# ----------------------------------------------------------------------------
+# Bit 53: reply_valid ? reply_data[53] : hit_member & hit_entry.moved
+# ----------------------------------------------------------------------------
+
+# hit_entry.moved is the moved flag of the first way that hits. Where no
+# way hits, hit_member is 0 and the flag does not count.
+set near [$source getInst]
+set chain $unmoved(3)
+foreach way {2 1 0} {
+  set hit [add_cell eco_hit$way $inv $near [list A $miss($way)]]
+  set chain [add_cell eco_first_unmoved$way $ao22 $near [list \
+    A1 $hit A2 $unmoved($way) B1 $miss($way) B2 $chain]]
+}
+set hit_moved [add_cell eco_hit_moved $inv $near [list A $chain]]
+
+# verdict_hit & hit_entry.moved, ORed into the reply leg
+set verdict_moved [add_cell eco_verdict_moved $ao21 $near [list \
+  A1 $verdict_hit A2 $hit_moved B $reply_moved]]
+foreach iterm $reply_moved_loads {
+  reconnect [$iterm getInst] [[$iterm getMTerm] getName] $verdict_moved
+}
+
+# ----------------------------------------------------------------------------
+# Summary
+# ----------------------------------------------------------------------------
+
+puts "logic ECO: bit 60 input [$verdict_hit getName], bit 53 reply leg [$reply_moved getName]\
+  (driven by [[$source getInst] getName], $inversions inversions to the slots),\
+  bit 59 head [$stale_head getName]"
+puts "logic ECO: [llength $added] cells added"
+foreach line $added {
+  puts "  added $line"
+}
+puts "logic ECO: [llength $reconnected] pins reconnected"
+foreach line $reconnected {
+  puts "  reconnected $line"
+}
