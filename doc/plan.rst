@@ -936,6 +936,27 @@ clock gate and hold repaired once after global routing, release 1.0 (run
 r10) uses 46.92% of the base core and 53.89% of the reduced one, with 4,409
 and 2,850 hold buffers.
 
+Release 1.2 adds the stale and moved bits to packet verdicts (interface
+specification, sections Packet lookup and Verdict), so that the session
+engine can tell a flow whose owner was replaced from one that an owner
+change moved. The change is made as an ECO, so rtl/ and tb/ keep the frozen
+design and make still builds release 1.1's layouts from them. The RTL change
+and the bench change stand as patches in eco/release-1.2, which make applies
+to a copy of the sources under build/eco. The RTL change forms bit 59 from
+the existing stale node, whose members mask is the one that came with the
+packet's director slot, and bit 53 from the corrected hit entry's moved bit,
+both inside the packet branch of the reply multiplexer, so replies keep bit
+53 as data. It adds no flip-flop, port or connection of scan, reset or
+clock.
+
+Resynthesized, the patched copy differs from the frozen netlist at exactly 16
+compare points, the D inputs of bits 59 and 53 in the verdict queue's seven
+slots and its output register. The logic ECO (eco/release-1.2/logic_eco.tcl)
+finds its taps from registers by name, since the nodes stale, hit_any and
+hit_member keep no name through synthesis, and adds 40 cells without moving
+or removing any. The physical ECO stage on the routed layouts of both
+outlines is still to be written.
+
 Timing budgets
 ==============
 
