@@ -373,3 +373,93 @@ covers it.
        routing picture.
      - The README's picture of r11, and the routing picture in the r11
        record
+
+Release 1.2 review
+==================
+
+The specification change of release 1.2 and its ECO plan were reviewed
+before any RTL change was written. The findings below are numbered E1 to
+E13. Each is settled in the specification or the
+plan, or stays open where its covering run has not been made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 30 30
+
+   * - Finding
+     - Case
+     - Fix
+     - Covering test or run
+   * - E1
+     - Changing rtl/ and tb/ at HEAD would change what make rebuilds, the
+       frozen netlist and the start of the ECO, against the statement of
+       work's rule for ECOs.
+     - The RTL and bench changes are patches in eco/release-1.2, applied to
+       a copy under build/eco. rtl/ and tb/ keep the frozen design.
+     - make eco-sim and make eco-sim-fails in CI; the frozen netlist's
+       SHA-256 unchanged
+   * - E2
+     - A membership write does not change M, so a case "in the first cycle
+       after a membership write" tests nothing new. The stale bit must use
+       the mask that came with the packet's director slot.
+     - Bit 59 is formed from the existing stale node, whose mask is the
+       slot's. The specification says which M is used and when it changes.
+     - test=stale: packets in every cycle from the membership write across
+       the table swap
+   * - E3
+     - A cache read can hit a way at P6, so the new bits could reach a reply
+       if they were formed outside the packet branch.
+     - Both bits are formed inside the packet branch of the reply
+       multiplexer; bit 53 of a reply stays data.
+     - test=config: reads of planted ways with owners inside and outside M
+   * - E4
+     - In the frozen netlist the slots of bit 59 are tied low and its bypass
+       leg is gone, so the ECO touches 16 register inputs and the
+       verdict_ready cone.
+     - The plan lists the 16 points; the ECO adds a bypass leg for bit 59.
+     - Equivalence of the resynthesized copy with the frozen netlist (16
+       points differ) and of the ECO'd netlist with the patched RTL (equal)
+   * - E5
+     - The new bits sit near the P6 paths to the verdict queue.
+     - Taps come from existing nets; timing of the named P6 endpoints is to
+       be reported after the physical ECO.
+     - Open: the sign-off of both ECO'd outlines
+   * - E6
+     - Only register names survive synthesis, so nets cannot be found by
+       their RTL names.
+     - The ECO script finds every tap from a register by name and stops on
+       any object it cannot find.
+     - make eco-logic on the frozen netlist and on both routed layouts of
+       release 1.1
+   * - E7
+     - A stale hit does not prove a membership change: owner changes or
+       cache writes to cards outside M, and any entry before the first table
+       after a core reset, are stale too.
+     - The specification says so.
+     - test=stale, test=no_director
+   * - E8
+     - The verdict table did not say that bit 53 of a reply is data, nor
+       which releases carry the new bits.
+     - Rows for bits 59 and 53, and the sentence on replies and releases.
+     - The interface specification, section Verdict
+   * - E9
+     - A core reset in mid-traffic.
+     - No new state; the first packets after a reset give 0 in both bits.
+     - test=no_director (after the start-up and a mid-run core reset)
+   * - E10
+     - Scan and chain order.
+     - No new flip-flop and no change to SI, SE or clock pins.
+     - Open: scan shift and the four-state check on the ECO'd outlines
+   * - E11
+     - The start databases and the reference netlist were not named.
+     - Release records carry the SHA-256 of both routed DEFs from r11 on;
+       the reference is the frozen netlist with the logic patch.
+     - Open: the sign-off configurations of release 1.2 with [frozen]
+   * - E12
+     - Random mutants seldom reach a few new lines.
+     - Directed mutants of the new logic are to be named.
+     - Open: the mutation check of the patched copy
+   * - E13
+     - The rtl check rests 8 compare points on random cycles.
+     - None of the 16 changed points may be among them.
+     - Open: the rtl check of release 1.2
