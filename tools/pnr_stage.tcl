@@ -23,14 +23,16 @@ switch $::env(STAGE) {
   6_global_route { check_run -allow {STA-1556 STA-9764} {placement clocked} }
   7_route        { check_run -allow {STA-1556 STA-9764 DRT-9890} {placement routed clocked} }
   7_hold_eco     { check_run -allow {STA-1556 STA-9764 DRT-9890} {placement routed clocked} }
+  7_eco          { check_run -allow {STA-1556 STA-9764 DRT-9890} {placement routed clocked} }
   8_final        { check_run -allow {STA-1556 STA-9764} {placement routed clocked} }
 }
 
 # The reduced outline keeps the frozen netlist's logic. Repair may size and
 # buffer, but it rebuilds no cone of logic and swaps no pins: without this,
-# setup repair rebuilt 1,186 cones of the reduced layout. The setting needs
+# setup repair rebuilt 1,186 cones of the reduced layout. An ECO keeps the
+# logic of its start and of its own script the same way. The setting needs
 # a design, so it follows each stage's read_db.
-if {[info exists ::env(VARIANT)] && $::env(VARIANT) eq "reduced"} {
+if {([info exists ::env(VARIANT)] && $::env(VARIANT) eq "reduced") || $::env(STAGE) eq "7_eco"} {
   trace add execution read_db leave {apply {args {set_opt_config -keep_logic 1}}}
 }
 
