@@ -11,8 +11,27 @@ SHELL       := /bin/bash
 
 DESIGN   := fdu
 VARIANT  ?= base
+SUFFIX   := $(if $(filter reduced,$(VARIANT)),_reduced)
 BASE     := build/$(DESIGN)
-BUILD    := $(BASE)$(if $(filter reduced,$(VARIANT)),_reduced)
+FLOW_BASE = $(BASE)
+
+# The release that make signoff builds, as an ECO on the layouts of the
+# release before it. With ECO=1 the layout targets work on the ECO's
+# layouts, and the previous release is rebuilt from its commit.
+RELEASE      := release-1.2
+ECO_DIR      := eco/$(RELEASE)
+ECO_BUILD    := build/$(RELEASE)
+START_COMMIT := $(shell cat $(ECO_DIR)/start.commit)
+START        := $(ECO_BUILD)/start
+START_BASE   := $(START)/source/build/$(DESIGN)
+START_BUILD  := $(START_BASE)$(SUFFIX)
+ECO          ?=
+ifneq ($(ECO),)
+BASE         := $(ECO_BUILD)/$(DESIGN)
+FLOW_BASE     = $(START_BASE)
+endif
+
+BUILD    := $(BASE)$(SUFFIX)
 REPORTS  := $(BUILD)/reports
 LOGS     := $(BUILD)/logs
 RTL      := $(shell python3 scripts/rtl_files.py)
@@ -32,7 +51,7 @@ LAYOUT_SETUP := flow/settings.tcl flow/reduced.tcl flow/libraries.tcl $(FUNC_SDC
         check-floorplan-fails check-reduced-fails image clean FORCE sim function early ci views check-views \
         check-views-fails signoff-outline ci-reduced pin-order check-pin-order \
         check-pin-order-fails hold-buffers release eco-source eco-sim eco-sim-fails \
-        eco-synth eco-logic eco-equiv
+        eco-synth eco-logic eco-equiv eco
 
 all: place
 
@@ -58,8 +77,8 @@ $(BUILD)/1_synth.v: $(BUILD)/1_synth.stamp | $(LOGS) $(REPORTS)
 # its global placement, and takes the base's pins from the same layout
 ifeq ($(VARIANT),reduced)
 export VARIANT
-export FROZEN_NETLIST := $(BASE)/3_global_place.v
-export BASE_DEF       := $(BASE)/3_global_place.def
+export FROZEN_NETLIST := $(FLOW_BASE)/3_global_place.v
+export BASE_DEF       := $(FLOW_BASE)/3_global_place.def
 FLOORPLAN_INPUTS := $(FROZEN_NETLIST) $(BASE_DEF) flow/reduced_pins.tcl
 else
 FLOORPLAN_INPUTS := $(BUILD)/1_synth.v flow/pins.tcl flow/scan_swap.tcl
@@ -134,14 +153,36 @@ $(BUILD)/7_hold_eco.stamp: $(BUILD)/7_route.odb FORCE
 $(BUILD)/7_hold_eco.odb: $(BUILD)/7_hold_eco.stamp
 	$(call pnr_stage,7_hold_eco,hold_eco) 2>&1 | tee $(LOGS)/7_hold_eco.log
 
+# ----------------------------------------------------------------------------
+# ECO stage: the previous release's routed layout, rebuilt from its commit
+# and held to the SHA-256 of its routed DEF, takes the logic ECO
+# ----------------------------------------------------------------------------
+
+$(BUILD)/start.done: FORCE | $(LOGS)
+	scripts/eco_start.sh $(START_COMMIT) $(START) $(VARIANT) $(ECO_DIR)/start.sha256 2>&1 | tee $(LOGS)/start.log
+	touch $@
+
+$(BUILD)/7_eco.stamp: $(BUILD)/start.done FORCE
+	@scripts/stamp.sh $@ $(BUILD)/7_eco.odb $(START_BUILD)/8_final.odb $(START_BUILD)/8_final.spef \
+	  $(ECO_DIR)/logic_eco.tcl $(LAYOUT_SETUP) flow/corners.tcl flow/eco.tcl
+
+$(BUILD)/7_eco.odb: $(BUILD)/7_eco.stamp | $(REPORTS)
+	START_DB=$(START_BUILD)/8_final.odb START_SPEF=$(START_BUILD)/8_final.spef \
+	  ECO_SCRIPT=$(ECO_DIR)/logic_eco.tcl $(call pnr_stage,7_eco,eco) 2>&1 | tee $(LOGS)/7_eco.log
+
+eco:
+	$(MAKE) final ECO=1
+
 final: $(BUILD)/8_final.gds
 
-$(BUILD)/8_final.stamp: $(BUILD)/7_hold_eco.odb FORCE
+ROUTED := $(BUILD)/$(if $(ECO),7_eco,7_hold_eco).odb
+
+$(BUILD)/8_final.stamp: $(ROUTED) FORCE
 	@scripts/stamp.sh $@ $(BUILD)/8_final.odb $< $(LAYOUT_SETUP) flow/corners.tcl \
 	  flow/finish.tcl flow/checks.tcl flow/reports.tcl
 
 $(BUILD)/8_final.odb: $(BUILD)/8_final.stamp
-	$(call pnr_stage,8_final,finish) 2>&1 | tee $(LOGS)/8_final.log
+	ROUTED_DB=$(ROUTED) $(call pnr_stage,8_final,finish) 2>&1 | tee $(LOGS)/8_final.log
 
 $(BUILD)/8_final.def $(BUILD)/8_final.v: $(BUILD)/8_final.odb ;
 
@@ -264,22 +305,17 @@ ci-flow: $(BUILD)/3_global_place.def
 # Every core of the machine, since a sign-off run is the only job. Mutants
 # are most of CI's time and share the cores out run by run.
 SIGNOFF_CORES  := $(shell nproc)
-ifeq ($(VARIANT),reduced)
-SIGNOFF_CONFIG := signoff/fdu_reduced.toml
-SIGNOFF_OUT    := build/signoff/fdu_reduced
-else
-SIGNOFF_CONFIG := signoff/fdu.toml
-SIGNOFF_OUT    := build/signoff/fdu
-endif
+SIGNOFF_CONFIG := signoff$(if $(ECO),/$(RELEASE))/$(DESIGN)$(SUFFIX).toml
+SIGNOFF_OUT    := build/signoff$(if $(ECO),/$(RELEASE))/$(DESIGN)$(SUFFIX)
 
 # Every bench run in the four-state simulator
 sim:
 	$(SIM_RUN) build/sim
 
-# Lock, design, bench, mutants and coverage; each run gets its own folder, since a
-# run empties the one it writes
-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage \
+# Lock, design, bench, mutants and coverage of the release's sources; each
+# run gets its own folder, since a run empties the one it writes
+function: eco-source
+	signoff run signoff/$(RELEASE)/$(DESIGN).toml --only lock,design,bench,mutants,coverage \
 	  --out build/signoff/function -j $(SIGNOFF_CORES)
 
 # Constraints and taps in every mode on the globally placed layout
@@ -295,11 +331,11 @@ ci-reduced: $(BUILD)/3_global_place.def
 # ----------------------------------------------------------------------------
 # Release 1.2 change. The RTL and bench changes stand as patches in eco/,
 # applied to a copy of the sources, so that the frozen RTL keeps building
-# release 1.1's layouts.
+# release 1.1's layouts. The copy has a design description of its own, with
+# the paths of its sources.
 # ----------------------------------------------------------------------------
 
-ECO_DIR := eco/release-1.2
-ECO_SRC := build/eco/src
+ECO_SRC := $(ECO_BUILD)/source
 
 eco-source:
 	rm -rf $(ECO_SRC)
@@ -307,13 +343,14 @@ eco-source:
 	cp -r rtl tb models tools design.json $(ECO_SRC)/
 	patch -s -p1 -d $(ECO_SRC) < $(ECO_DIR)/rtl.patch
 	patch -s -p1 -d $(ECO_SRC) < $(ECO_DIR)/tb.patch
+	python3 scripts/design_copy.py design.json $(ECO_SRC) > $(ECO_SRC)/design_root.json
 
 # Every bench run on the changed sources
 eco-sim: eco-source
 	cd $(ECO_SRC) && $(SIM_RUN) ../sim
 
 # The changed bench must fail on the frozen RTL, at the stale and moved bits
-ECO_OLD := build/eco/frozen
+ECO_OLD := $(ECO_BUILD)/frozen
 
 eco-sim-fails:
 	rm -rf $(ECO_OLD)
@@ -321,12 +358,13 @@ eco-sim-fails:
 	cp -r rtl tb models tools design.json $(ECO_OLD)/
 	patch -s -p1 -d $(ECO_OLD) < $(ECO_DIR)/tb.patch
 	! (cd $(ECO_OLD) && $(SIM_RUN) ../sim-frozen test=stale test=moved)
-	grep -q "seen .* hit 0 stale 0 .* expected .* hit 0 stale 1 " build/eco/sim-frozen/test-stale.log
-	grep -q "seen .* hit 1 stale 0 role . moved 0 .* expected .* hit 1 stale 0 role . moved 1 " build/eco/sim-frozen/test-moved.log
+	grep -q "seen .* hit 0 stale 0 .* expected .* hit 0 stale 1 " $(ECO_BUILD)/sim-frozen/test-stale.log
+	grep -q "seen .* hit 1 stale 0 role . moved 0 .* expected .* hit 1 stale 0 role . moved 1 " $(ECO_BUILD)/sim-frozen/test-moved.log
 
-# Synthesis of the changed sources, whose stages guide the ECO's proof
-ECO_SYNTH := build/eco/synth
-ECO_LOGIC := build/eco/logic
+# Synthesis of the changed sources, whose stages guide the ECO's proof and
+# whose netlist the sign-off compares with the ECO's layout
+ECO_SYNTH := $(ECO_BUILD)/synth
+ECO_LOGIC := $(ECO_BUILD)/logic
 ECO_RTL    = $(addprefix $(ECO_SRC)/,$(shell cd $(ECO_SRC) && python3 $(CURDIR)/scripts/rtl_files.py))
 
 eco-synth: eco-source
@@ -334,9 +372,9 @@ eco-synth: eco-source
 	mkdir -p $(ECO_SYNTH)/reports
 	RESULTS_DIR=$(ECO_SYNTH) REPORTS_DIR=$(ECO_SYNTH)/reports $(SYNTH_RUN) $(ECO_RTL) 2>&1 | tee $(ECO_SYNTH)/synth.log
 
-# The logic ECO on the frozen netlist's global placement, proved equal to
-# the changed sources
-eco-logic: $(BASE)/3_global_place.def
+# The logic ECO on the frozen netlist's global placement: release 1.2's
+# frozen netlist, proved equal to the changed sources
+eco-logic: $(FLOW_BASE)/3_global_place.def
 	mkdir -p $(ECO_LOGIC)
 	DEF_FILE=$< NETLIST=$(ECO_LOGIC)/eco.v \
 	  $(call pnr_script,$(ECO_DIR)/logic_netlist.tcl) 2>&1 | tee $(ECO_LOGIC)/logic_eco.log
@@ -347,36 +385,46 @@ eco-equiv: eco-synth eco-logic
 # The landing checks
 ci: sim eco-sim eco-sim-fails function ci-flow ci-reduced early
 
-# The whole sign-off of both outlines' routed layouts, each followed by the
-# project's own checks on it. Every part runs, and the target fails if any
-# of them failed.
-# Both outlines side by side once the base's frozen netlist is placed, each
-# with half the cores, then the pin order of both
+# The whole sign-off of the release's layouts, both outlines built by the
+# ECO on the previous release's, each followed by the project's own checks
+# on it. Every part runs, and the target fails if any of them failed.
+# The base's start, the changed sources' synthesis and the logic ECO come
+# first, then both outlines side by side, each with half the cores, then
+# the pin order of both.
 SIGNOFF_SIDE_CORES := 7
 
-signoff: $(BASE)/3_global_place.v
-	mkdir -p $(BASE)_reduced
+signoff:
+	mkdir -p $(ECO_BUILD)
 	status=0; \
-	$(MAKE) signoff-outline SIGNOFF_CORES=$(SIGNOFF_SIDE_CORES) > $(BASE)/signoff-outline.log 2>&1 & base=$$!; \
-	$(MAKE) signoff-outline VARIANT=reduced SIGNOFF_CORES=$(SIGNOFF_SIDE_CORES) \
-	  > $(BASE)_reduced/signoff-outline.log 2>&1 || status=1; \
+	$(MAKE) $(ECO_BUILD)/$(DESIGN)/start.done ECO=1 > $(ECO_BUILD)/start-base.log 2>&1 & start=$$!; \
+	$(MAKE) eco-synth || status=1; \
+	wait $$start || status=1; \
+	tail -n 5 $(ECO_BUILD)/start-base.log; \
+	$(MAKE) eco-logic ECO=1 || status=1; \
+	mkdir -p $(ECO_BUILD)/$(DESIGN) $(ECO_BUILD)/$(DESIGN)_reduced; \
+	$(MAKE) signoff-outline ECO=1 SIGNOFF_CORES=$(SIGNOFF_SIDE_CORES) \
+	  > $(ECO_BUILD)/$(DESIGN)/signoff-outline.log 2>&1 & base=$$!; \
+	$(MAKE) signoff-outline ECO=1 VARIANT=reduced SIGNOFF_CORES=$(SIGNOFF_SIDE_CORES) \
+	  > $(ECO_BUILD)/$(DESIGN)_reduced/signoff-outline.log 2>&1 || status=1; \
 	wait $$base || status=1; \
-	tail -n 40 $(BASE)/signoff-outline.log $(BASE)_reduced/signoff-outline.log; \
-	$(MAKE) check-pin-order || status=1; \
-	$(MAKE) check-pin-order-fails || status=1; \
+	tail -n 40 $(ECO_BUILD)/$(DESIGN)/signoff-outline.log $(ECO_BUILD)/$(DESIGN)_reduced/signoff-outline.log; \
+	$(MAKE) check-pin-order ECO=1 || status=1; \
+	$(MAKE) check-pin-order-fails ECO=1 || status=1; \
 	exit $$status
 
 # The release bars on both routed outlines, after make signoff has recorded
 # their figures
+RELEASE_OUT := build/signoff/$(RELEASE)-release
+
 release:
-	mkdir -p build/signoff
+	mkdir -p $(RELEASE_OUT)
 	status=0; \
-	signoff run signoff/fdu.toml --release --out build/signoff/release/fdu -j $(SIGNOFF_SIDE_CORES) \
-	  > build/signoff/release-fdu.log 2>&1 & base=$$!; \
-	signoff run signoff/fdu_reduced.toml --release --out build/signoff/release/fdu_reduced -j $(SIGNOFF_SIDE_CORES) \
-	  > build/signoff/release-fdu_reduced.log 2>&1 || status=1; \
+	signoff run signoff/$(RELEASE)/$(DESIGN).toml --release --out $(RELEASE_OUT)/$(DESIGN) -j $(SIGNOFF_SIDE_CORES) \
+	  > $(RELEASE_OUT)/$(DESIGN).log 2>&1 & base=$$!; \
+	signoff run signoff/$(RELEASE)/$(DESIGN)_reduced.toml --release --out $(RELEASE_OUT)/$(DESIGN)_reduced \
+	  -j $(SIGNOFF_SIDE_CORES) > $(RELEASE_OUT)/$(DESIGN)_reduced.log 2>&1 || status=1; \
 	wait $$base || status=1; \
-	tail -n 40 build/signoff/release-fdu.log build/signoff/release-fdu_reduced.log; \
+	tail -n 40 $(RELEASE_OUT)/$(DESIGN).log $(RELEASE_OUT)/$(DESIGN)_reduced.log; \
 	exit $$status
 
 # Hold buffers of the routed layout by the class of pin that they pad, with
@@ -456,7 +504,7 @@ check-pin-order-fails:
 # ----------------------------------------------------------------------------
 
 image: $(BUILD)/8_final.def
-	$(PYTHON_EXE) scripts/floorplan_image.py --def $< --regions $(BUILD)/4_place.def \
+	$(PYTHON_EXE) scripts/floorplan_image.py --def $< --regions $(if $(ECO),$(START_BUILD),$(BUILD))/4_place.def \
 	  $(addprefix --lef ,$(LEFS)) --out $(BUILD)/floorplan.png
 	DEF_FILE=$< IMAGE_FILE=$(BUILD)/layout.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit scripts/layout_image.tcl

@@ -7,7 +7,12 @@ source $flow_dir/settings.tcl
 source $flow_dir/corners.tcl
 set_thread_count 4
 
-read_db $::env(RESULTS_DIR)/7_hold_eco.odb
+# The routed layout of the flow, or of an ECO where ROUTED_DB names it
+if {[info exists ::env(ROUTED_DB)]} {
+  read_db $::env(ROUTED_DB)
+} else {
+  read_db $::env(RESULTS_DIR)/7_hold_eco.odb
+}
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]

@@ -65,13 +65,14 @@ proc buffer_cell {iterm} {
 # Edits
 # ----------------------------------------------------------------------------
 
-# New cell at NEAR, output Y on a net of its name
+# New cell at NEAR, output Y on a net of its name with _y added, since a
+# netlist can't give a cell and a wire one name
 proc add_cell {name master_name near connections} {
   set master [$::db findMaster $master_name]
   if {$master eq "NULL" || $master eq ""} {
     error "logic ECO: cell $master_name is not in the libraries"
   }
-  if {[$::block findInst $name] ne "NULL" || [$::block findNet $name] ne "NULL"} {
+  if {[$::block findInst $name] ne "NULL" || [$::block findNet ${name}_y] ne "NULL"} {
     error "logic ECO: $name is in the design already"
   }
   set inst [odb::dbInst_create $::block $master $name]
@@ -81,7 +82,7 @@ proc add_cell {name master_name near connections} {
   foreach {pin net} $connections {
     [$inst findITerm $pin] connect $net
   }
-  set output [odb::dbNet_create $::block $name]
+  set output [odb::dbNet_create $::block ${name}_y]
   [$inst findITerm Y] connect $output
   lappend ::added "$name [$master getName]"
   return $output
@@ -100,11 +101,13 @@ proc reconnect {inst pin net} {
 set added       {}
 set reconnected {}
 set slots       {0 1 2 3 4 5 6}
+set and2  AND2x2_ASAP7_75t_L
 set and4  AND4x1_ASAP7_75t_L
 set ao21  AO21x1_ASAP7_75t_L
 set ao22  AO22x1_ASAP7_75t_L
 set ao31  AO31x2_ASAP7_75t_L
 set inv   INVx1_ASAP7_75t_L
+set nand2 NAND2x1_ASAP7_75t_L
 set nor2  NOR2x1_ASAP7_75t_L
 set nor3  NOR3x1_ASAP7_75t_L
 set xor2  XOR2x1_ASAP7_75t_L
@@ -117,34 +120,39 @@ set xor2  XOR2x1_ASAP7_75t_L
 set hit_slot   [register u_verdict_queue.g_slot\[0\].data\[60\]]
 set verdict_hit [pin_net $hit_slot D]
 
-# Queue input of bit 53, reply_valid & reply_data[53]. It is taken above
-# the repair buffers, whose tree feeds the slots and the output register's
-# bypass leg alike.
-set moved_slot [register u_verdict_queue.g_slot\[0\].data\[53\]]
+# Queue input of bit 53, reply_valid & reply_data[53], at the top of the
+# repair buffers and inverters that take it to the slots and to the output
+# register's bypass leg
+set moved_slot  [register u_verdict_queue.g_slot\[0\].data\[53\]]
 set reply_moved [pin_net $moved_slot D]
-set inversions 0
 set source [driver $reply_moved]
 while {[buffer_cell $source]} {
-  if {[string match INV* [[[$source getInst] getMaster] getName]]} {
-    incr inversions
-  }
   set reply_moved [pin_net [$source getInst] A]
   set source [driver $reply_moved]
 }
-if {$inversions % 2} {
-  error "logic ECO: the bit 53 input [$reply_moved getName] is inverted on its way to the slots"
-}
-set reply_moved_loads {}
-foreach iterm [$reply_moved getITerms] {
-  if {[$iterm isOutputSignal]} {
-    continue
+
+# Nets of that tree that feed logic, each with its polarity
+proc leg_nets {net inverted} {
+  set result {}
+  set feeds_logic 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[buffer_cell $iterm]} {
+      set flip [string match INV* [[$inst getMaster] getName]]
+      lappend result {*}[leg_nets [pin_net $inst Y] [expr {$inverted ^ $flip}]]
+    } else {
+      set feeds_logic 1
+    }
   }
-  set load [string map {\\ {}} [[$iterm getInst] getName]]
-  if {![buffer_cell $iterm] && ![string match {u_verdict_queue.*data\[53\]$*} $load]} {
-    error "logic ECO: the bit 53 input [$reply_moved getName] also drives $load"
+  if {$feeds_logic} {
+    lappend result [list $net $inverted]
   }
-  lappend reply_moved_loads $iterm
+  return $result
 }
+set reply_legs [leg_nets $reply_moved 0]
 
 # Output register of bit 59: its data pin holds from_slots & head_data[59]
 set stale_output [register u_verdict_queue.verdict_data\[59\]]
@@ -251,11 +259,47 @@ foreach way {2 1 0} {
 }
 set hit_moved [add_cell eco_hit_moved $inv $near [list A $chain]]
 
-# verdict_hit & hit_entry.moved, ORed into the reply leg
-set verdict_moved [add_cell eco_verdict_moved $ao21 $near [list \
-  A1 $verdict_hit A2 $hit_moved B $reply_moved]]
-foreach iterm $reply_moved_loads {
-  reconnect [$iterm getInst] [[$iterm getMTerm] getName] $verdict_moved
+# verdict_hit & hit_entry.moved joins the reply leg next to the loads, on
+# each net of its tree that feeds logic: ORed where the net holds the bit,
+# ANDed with the complement where it holds the inverse. The hit is taken
+# at the slots' input, as late as it is there.
+set moved_inverse ""
+set leg 0
+set moved_slots 0
+foreach item $reply_legs {
+  lassign $item net inverted
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || [buffer_cell $iterm]} {
+      continue
+    }
+    set load [string map {\\ {}} [[$iterm getInst] getName]]
+    if {![string match u_verdict_queue.* $load]} {
+      error "logic ECO: the bit 53 input [$reply_moved getName] reaches $load outside the verdict queue"
+    }
+    if {[string match {u_verdict_queue.g_slot*data\[53\]$*} $load]} {
+      incr moved_slots
+    }
+    lappend loads $iterm
+  }
+  set near [[lindex $loads 0] getInst]
+  if {$inverted && $moved_inverse eq ""} {
+    set moved_inverse [add_cell eco_moved_inverse $nand2 $hit_slot [list \
+      A $verdict_hit B $hit_moved]]
+  }
+  if {$inverted} {
+    set output [add_cell eco_verdict_unmoved$leg $and2 $near [list A $net B $moved_inverse]]
+  } else {
+    set output [add_cell eco_verdict_moved$leg $ao21 $near [list \
+      A1 $verdict_hit A2 $hit_moved B $net]]
+  }
+  foreach iterm $loads {
+    reconnect [$iterm getInst] [[$iterm getMTerm] getName] $output
+  }
+  incr leg
+}
+if {$moved_slots != [llength $slots]} {
+  error "logic ECO: the bit 53 input reaches $moved_slots of [llength $slots] slots"
 }
 
 # ----------------------------------------------------------------------------
@@ -263,7 +307,7 @@ foreach iterm $reply_moved_loads {
 # ----------------------------------------------------------------------------
 
 puts "logic ECO: bit 60 input [$verdict_hit getName], bit 53 reply leg [$reply_moved getName]\
-  (driven by [[$source getInst] getName], $inversions inversions to the slots),\
+  (driven by [[$source getInst] getName], [llength $reply_legs] nets to logic),\
   bit 59 head [$stale_head getName]"
 puts "logic ECO: [llength $added] cells added"
 foreach line $added {

@@ -1,0 +1,1 @@
+b4b75100ccd3700109ad54703823cec5e3659571
