@@ -51,7 +51,7 @@ LAYOUT_SETUP := flow/settings.tcl flow/reduced.tcl flow/libraries.tcl $(FUNC_SDC
         check-floorplan-fails check-reduced-fails image clean FORCE sim function early ci views check-views \
         check-views-fails signoff-outline ci-reduced pin-order check-pin-order \
         check-pin-order-fails hold-buffers release eco-source eco-sim eco-sim-fails \
-        eco-synth eco-logic eco-equiv eco
+        eco-synth eco-logic eco-equiv eco eco-mutants eco-mutants-fails port-timing
 
 all: place
 
@@ -382,8 +382,39 @@ eco-logic: $(FLOW_BASE)/3_global_place.def
 eco-equiv: eco-synth eco-logic
 	$(EQUIV_RUN) $(ECO_LOGIC)/equiv $(ECO_LOGIC)/eco.v $(ECO_SYNTH)/stages $(ECO_RTL) 2>&1 | tee $(ECO_LOGIC)/equiv.log
 
+# Directed mutants of the release 1.2 change, each a patch of the changed
+# sources in tests/cases, which the bench runs must all catch; the check
+# must report a patch that changes only a comment as surviving
+ECO_MUTANTS ?= tests/cases/release-1.2-mutants
+ECO_MUTANT_RUNS := test=stale test=moved test=config test=no_director test=random
+
+eco-mutants: eco-source
+	status=0; \
+	for patch in $(ECO_MUTANTS)/*.patch; do \
+	  name=$$(basename $$patch .patch); \
+	  copy=$(ECO_BUILD)/mutants/$$name; \
+	  rm -rf $$copy; \
+	  mkdir -p $$copy; \
+	  cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/models $(ECO_SRC)/tools $(ECO_SRC)/design.json $$copy/; \
+	  if ! patch -s -p1 -d $$copy < $$patch; then \
+	    echo "ERROR    $$name: the patch does not apply"; \
+	    status=1; \
+	  elif (cd $$copy && $(SIM_RUN) ../$$name-sim $(ECO_MUTANT_RUNS) > ../$$name.log 2>&1); then \
+	    echo "SURVIVED $$name"; \
+	    status=1; \
+	  else \
+	    echo "caught   $$name: $$(grep -c '^FAIL' $(ECO_BUILD)/mutants/$$name.log) runs fail"; \
+	  fi; \
+	done; \
+	exit $$status
+
+eco-mutants-fails:
+	mkdir -p $(ECO_BUILD)
+	! $(MAKE) eco-mutants ECO_MUTANTS=tests/cases/release-1.2-no-mutant 2>&1 | tee $(ECO_BUILD)/mutants-fails.log
+	grep -q "^SURVIVED comment_only" $(ECO_BUILD)/mutants-fails.log
+
 # The landing checks
-ci: sim eco-sim eco-sim-fails function ci-flow ci-reduced early
+ci: sim eco-sim eco-sim-fails eco-mutants eco-mutants-fails function ci-flow ci-reduced early
 
 # The whole sign-off of the release's layouts, both outlines built by the
 # ECO on the previous release's, each followed by the project's own checks
@@ -464,6 +495,10 @@ $(VIEWS)/fdu_%.lib: $(BUILD)/8_final.odb flow/views.tcl $(FUNC_SDC) | $(LOGS)
 	VIEWS_DIR=$(VIEWS) $(call pnr_views,$*) 2>&1 | tee $(LOGS)/views_$*.log
 
 $(VIEWS)/fdu.lef: $(VIEWS)/fdu_SS.lib
+
+# Port timing table of the integration guide, from both outlines' views
+port-timing:
+	python3 scripts/port_timing.py --base $(BASE)/views --reduced $(BASE)_reduced/views
 
 check-views:
 	python3 scripts/check_views.py --def $(BUILD)/8_final.def --lef $(VIEWS)/fdu.lef \

@@ -158,9 +158,19 @@ set reply_legs [leg_nets $reply_moved 0]
 set stale_output [register u_verdict_queue.verdict_data\[59\]]
 set stale_head   [pin_net $stale_output D]
 
-set verdict_ready [$block findNet verdict_ready]
-if {$verdict_ready eq "NULL"} {
-  error "logic ECO: net verdict_ready is not in the design"
+# verdict_ready after its port buffer, since logic must not load a port.
+# The netlist before placement has no port buffers yet.
+set port [$block findBTerm verdict_ready]
+if {$port eq "NULL"} {
+  error "logic ECO: port verdict_ready is not in the design"
+}
+set verdict_ready [$port getNet]
+foreach iterm [$verdict_ready getITerms] {
+  set cell [[[$iterm getInst] getMaster] getName]
+  if {[string match BUF* $cell] && ![$iterm isOutputSignal]} {
+    set verdict_ready [pin_net [$iterm getInst] Y]
+    break
+  }
 }
 
 # ----------------------------------------------------------------------------
