@@ -380,7 +380,7 @@ Release 1.2 review
 The specification change of release 1.2 and its ECO plan were reviewed
 before any RTL change was written. The findings below are numbered E1 to
 E13. Each is settled in the specification or the
-plan, or stays open where its covering run has not been made.
+plan, and its covering test or run is named.
 
 .. list-table::
    :header-rows: 1
@@ -395,7 +395,7 @@ plan, or stays open where its covering run has not been made.
        frozen netlist and the start of the ECO, against the statement of
        work's rule for ECOs.
      - The RTL and bench changes are patches in eco/release-1.2, applied to
-       a copy under build/eco. rtl/ and tb/ keep the frozen design.
+       a copy under build/release-1.2. rtl/ and tb/ keep the frozen design.
      - make eco-sim and make eco-sim-fails in CI; the frozen netlist's
        SHA-256 unchanged
    * - E2
@@ -421,9 +421,12 @@ plan, or stays open where its covering run has not been made.
        points differ) and of the ECO'd netlist with the patched RTL (equal)
    * - E5
      - The new bits sit near the P6 paths to the verdict queue.
-     - Taps come from existing nets; timing of the named P6 endpoints is to
-       be reported after the physical ECO.
-     - Open: the sign-off of both ECO'd outlines
+     - Taps come from existing nets, far taps get a buffer beside their
+       driver, and the moved flag joins the reply leg next to the queue.
+       The ECO's paths are now the worst setup paths, at +59.2 ps (base) and
+       +27.8 ps (reduced).
+     - Run r12: the ECO stage's report of the verdict path's ends before and
+       after, and the sign-off's slack check of both outlines
    * - E6
      - Only register names survive synthesis, so nets cannot be found by
        their RTL names.
@@ -449,17 +452,23 @@ plan, or stays open where its covering run has not been made.
    * - E10
      - Scan and chain order.
      - No new flip-flop and no change to SI, SE or clock pins.
-     - Open: scan shift and the four-state check on the ECO'd outlines
+     - Run r12: scan shift through all 16 chains and the four-state reset
+       check on both ECO'd netlists, and the frozen check's clock tree
    * - E11
      - The start databases and the reference netlist were not named.
-     - Release records carry the SHA-256 of both routed DEFs from r11 on;
-       the reference is the frozen netlist with the logic patch.
-     - Open: the sign-off configurations of release 1.2 with [frozen]
+     - Release records carry the SHA-256 of both routed DEFs from r11 on,
+       and the ECO's start is checked against them; the reduced reference is
+       the frozen netlist with the logic ECO.
+     - Run r12: signoff/release-1.2 with [frozen] against release 1.1's
+       routed layouts, 0 changes in both outlines
    * - E12
      - Random mutants seldom reach a few new lines.
-     - Directed mutants of the new logic are to be named.
-     - Open: the mutation check of the patched copy
+     - Nine directed mutants of the new lines stand as patches in
+       tests/cases/release-1.2-mutants.
+     - make eco-mutants in CI: every bench run set catches all nine, and a
+       comment-only patch is reported as surviving (make eco-mutants-fails)
    * - E13
      - The rtl check rests 8 compare points on random cycles.
      - None of the 16 changed points may be among them.
-     - Open: the rtl check of release 1.2
+     - Run r12: the same 8 points (u_hash.p2_partial bits) in both outlines,
+       none of the 16

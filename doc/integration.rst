@@ -20,11 +20,12 @@ section `Status`_.
 Hand-off views
 ==============
 
-``make views`` builds the views below from the routed layout into
-build/fdu/views, and ``make views VARIANT=reduced`` those of the reduced
-outline into build/fdu_reduced/views. Both are checked against their
-layout, and none is kept in the repository. The views of release 1.1 are
-those that ``make signoff`` built in run r11 from the released layouts.
+``make views ECO=1`` builds the views below from release 1.2's routed
+layout into build/release-1.2/fdu/views, and ``make views ECO=1
+VARIANT=reduced`` those of the reduced outline into
+build/release-1.2/fdu_reduced/views. Both are checked against their layout,
+and none is kept in the repository. The views of release 1.2 are those that
+``make signoff`` built in run r12 from the released layouts.
 
 .. list-table::
    :header-rows: 1
@@ -63,6 +64,36 @@ on typical-only views and are estimates. The view check compares the
 abstract's size and pins with the layout, the pins of both timing views with
 the layout's ports, and requires every clock-to-output delay of the fast
 view to be at least 10% below the slow one's.
+
+Verdict fields of release 1.2
+=============================
+
+Release 1.2 adds two fields to packet verdicts, in bits that release 1.1
+gives as 0 (interface specification, sections Packet lookup and Verdict).
+They are listed below. Replies and errors are unchanged, and bit 53 of a
+reply or an error stays part of its data field.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 78
+
+   * - Bit
+     - Field
+     - Value in a packet verdict
+   * - [59]
+     - stale
+     - 1 when a valid way held the packet's signature and its owner was not
+       in the membership (a stale hit), whether the director slot was valid
+       or not; else 0
+   * - [53]
+     - moved
+     - On a hit, the moved bit of the entry that hit; else 0
+
+A stale hit does not by itself prove a membership change, since an owner
+change to a card outside the membership leaves a stale entry too. A session
+engine that ignores both bits sees release 1.1's behaviour. No port, pin,
+register, clock or macro changed, and the abstract, pin order and clock
+arrivals of release 1.1 still hold.
 
 Physical interface
 ==================
@@ -146,7 +177,9 @@ arrivals of release 1.1 (run r11) are listed below in ps, the mean as the
 sign-off measures it at the port registers and the earliest and latest sink
 as the project's clock check measures them over every flip-flop and SRAM
 clock pin of the domain, both on the sign-off's parasitics and without
-derates.
+derates. The ECO of release 1.2 changed no clock cell or clock net, and in
+its run r12 the latest sink of each domain and corner moved by at most
+0.2 ps.
 
 .. list-table::
    :header-rows: 1
@@ -208,8 +241,10 @@ pin, at the smallest input slew and output load of their tables: for each
 input the worst setup at the slow corner and the worst hold at the fast one,
 and for each output the latest clock-to-output at the slow corner and the
 earliest at the fast one. Each figure is the worst over the group's pins,
-from the views of release 1.1 (run r11). The block's insertion delay is in
-every arc.
+from the views of release 1.2 (run r12, written by ``make port-timing``).
+The block's insertion delay is in every arc. Against release 1.1,
+verdict_valid's clock-to-output is 12.8 ps (base) and 14.0 ps (reduced) later
+at the slow corner, and every other figure moved by under 8 ps.
 
 .. list-table::
    :header-rows: 1
@@ -229,79 +264,79 @@ every arc.
      -
    * - desc_key
      - clk
-     - 87.3 / 147.8
+     - 87.2 / 147.9
      -
      - -36.6 / 139.1
      -
    * - desc_meta
      - clk
-     - 70.4 / 149.2
+     - 70.5 / 149.2
      -
-     - 140.6 / 135.0
+     - 143.1 / 135.0
      -
    * - desc_ready
      - clk
      -
-     - 615.2 / 327.3
+     - 615.3 / 327.4
      -
-     - 578.0 / 287.1
+     - 578.2 / 287.2
    * - verdict_ready
      - clk
-     - 55.0 / 150.8
+     - 59.9 / 154.4
      -
-     - 103.6 / 136.1
+     - 110.4 / 134.2
      -
    * - verdict_valid
      - clk
      -
-     - 431.5 / 254.4
+     - 444.3 / 260.5
      -
-     - 411.1 / 239.4
+     - 425.1 / 245.2
    * - verdict_data
      - clk
      -
-     - 432.3 / 222.6
+     - 432.7 / 222.8
      -
-     - 502.4 / 200.6
+     - 502.5 / 200.7
    * - bp_rx_valid
      - bp_clk
-     - 46.0 / 121.5
+     - 45.6 / 121.8
      -
      - 3.6 / 110.1
      -
    * - bp_rx_data
      - bp_clk
-     - -27.1 / 125.7
+     - -27.5 / 126.1
      -
-     - -31.8 / 109.3
+     - -31.9 / 109.4
      -
    * - bp_tx_credit
      - bp_clk
-     - -55.9 / 112.4
+     - -56.2 / 112.8
      -
      - -43.9 / 102.7
      -
    * - bp_rx_credit
      - bp_clk
      -
-     - 393.5 / 225.5
+     - 393.9 / 225.9
      -
-     - 378.1 / 188.1
+     - 378.2 / 188.1
    * - bp_tx_valid
      - bp_clk
      -
-     - 357.7 / 217.6
+     - 358.1 / 218.0
      -
      - 301.9 / 187.2
    * - bp_tx_data
      - bp_clk
      -
-     - 373.8 / 205.7
+     - 374.2 / 206.0
      -
      - 321.8 / 186.0
 
-Inside the block, hold at the fast corner keeps +9.1 ps in the base and
-+8.1 ps in the reduced outline after the sign-off's extraction (run r11). No flat
+Inside the block, hold at the fast corner keeps +9.0 ps in the base and
++9.2 ps in the reduced outline after the sign-off's extraction (run r12). No flat
 timing of the block within a chip has been run. Coupling to the chip's
 wires over the block can take some of that margin, so the chip's hold
 repair should not count on it.
@@ -330,7 +365,7 @@ The chip's static IR budget is 3% per rail from the bumps to the cells, and
 the block's own drop adds to that of the chip's grid. Fed with ideal
 supplies on its M9 power pins (16 VDD and 16 VSS straps in the base, 14 each
 in the reduced outline), the block drops 0.81% on VDD and 0.75% on VSS in
-the base and 0.82% and 0.76% in the reduced outline (run r11, at the
+the base and 0.82% and 0.76% in the reduced outline (run r12, at the
 workload's power of 107 mW). The chip's grid down to the block's M9 pins may
 therefore drop 2.18% per rail, and the plan's design figure leaves it 1.5%.
 The chip's grid must reach every M9 strap of the block, and the drop was
@@ -339,9 +374,11 @@ analysed only with every strap fed.
 Status
 ======
 
-Release 1.1 is signed off: in run r11 the whole sign-off of the base layout
-and of the reduced layout each ended SIGNOFF PASS, the reduced netlist is
-proved equal to the frozen scan-inserted netlist, and the project's own
-checks on both passed, the clock check over every sink among them. The run
-records in runs/ give the figures of each run, and the README's section
-Release 1.1 the items still open.
+Release 1.2 is signed off: in run r12 the whole sign-off of the base layout
+and of the reduced layout, both built by the ECO on release 1.1's routed
+layouts, each ended SIGNOFF PASS. The frozen check found no change of ports,
+clock tree, placement, pins, pin order or outline against release 1.1, the
+reduced netlist is proved equal to release 1.2's frozen netlist, and the
+project's own checks on both passed, the clock check over every sink among
+them. The run records in runs/ give the figures of each run, and the
+README's section Releases the items still open.

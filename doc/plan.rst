@@ -942,20 +942,47 @@ engine can tell a flow whose owner was replaced from one that an owner
 change moved. The change is made as an ECO, so rtl/ and tb/ keep the frozen
 design and make still builds release 1.1's layouts from them. The RTL change
 and the bench change stand as patches in eco/release-1.2, which make applies
-to a copy of the sources under build/eco. The RTL change forms bit 59 from
-the existing stale node, whose members mask is the one that came with the
-packet's director slot, and bit 53 from the corrected hit entry's moved bit,
-both inside the packet branch of the reply multiplexer, so replies keep bit
-53 as data. It adds no flip-flop, port or connection of scan, reset or
-clock.
+to a copy of the sources under build/release-1.2/source. The RTL change
+forms bit 59 from the existing stale node, whose members mask is the one
+that came with the packet's director slot, and bit 53 from the corrected hit
+entry's moved bit, both inside the packet branch of the reply multiplexer,
+so replies keep bit 53 as data. It adds no flip-flop, port or connection of
+scan, reset or clock.
 
 Resynthesized, the patched copy differs from the frozen netlist at exactly 16
 compare points, the D inputs of bits 59 and 53 in the verdict queue's seven
 slots and its output register. The logic ECO (eco/release-1.2/logic_eco.tcl)
 finds its taps from registers by name, since the nodes stale, hit_any and
-hit_member keep no name through synthesis, and adds 40 cells without moving
-or removing any. The physical ECO stage on the routed layouts of both
-outlines is still to be written.
+hit_member keep no name through synthesis. The moved flag joins the reply
+leg of bit 53 next to the queue, on each net of that leg's buffer tree that
+feeds logic, because the hit is late there already. verdict_ready is taken
+after its port buffer. The script adds 42 cells to the base layout and 43 to
+the reduced one, whose bit 53 tree has one more branch, and moves or removes
+none. On the frozen netlist it gives release 1.2's frozen netlist, from
+which the reduced outline's equivalence is proved.
+
+The ECO stage (flow/eco.tcl, ``make eco``) starts from the previous
+release's routed layout. scripts/eco_start.sh rebuilds that release from
+its commit (eco/release-1.2/start.commit) in a folder of its own and holds
+its routed DEF to the SHA-256 that the release recorded
+(eco/release-1.2/start.sha256). The stage then proceeds as follows.
+
+1. The fill comes out, and the logic ECO runs.
+2. Each new cell is placed at the middle of the pins that its nets reach
+   and legalized with every start cell locked.
+3. A start net that new cells tap more than 15 um from its driver gets a
+   BUFx4 of its own beside the driver for them, so that the start's paths
+   on that net see one more input pin and not the new wire.
+4. Only the nets whose pins changed lose their wires and are routed again.
+5. The ends of every path through a touched net are timed on the extracted
+   wires. An end is repaired only where the ECO took slack from it and left
+   it under 20 ps of setup or 10 ps of hold, with every start cell and every
+   net outside those paths held as it is, so that the clock tree stays.
+6. The fill goes back where no new cell stands, and the finish stage of the
+   full flow writes the layout, netlist and parasitics.
+
+A later ECO reuses the stage with its own folder under eco/, holding its
+patches, its logic script, the start commit and the start's checksums.
 
 Timing budgets
 ==============

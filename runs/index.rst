@@ -17,7 +17,10 @@ DRC that of the sign-off's router check and rule deck. Global routing of
 every run from r03 on left 85 to 317 tracks over the 25% derated capacity,
 all on edges with free tracks, so no edge was short of tracks, and detailed
 routing ended with no violation. r08 and r09 were timed by the sign-off's
-timing checks alone, r10 is release 1.0 and r11 release 1.1.
+timing checks alone, r10 is release 1.0, r11 release 1.1 and r12 release
+1.2, the functional ECO on r11's routed layouts. For r12 the overflow
+column is the ECO stage's incremental global routing, whose log reports no
+overflow.
 
 .. list-table::
    :header-rows: 1
@@ -122,6 +125,15 @@ timing checks alone, r10 is release 1.0 and r11 release 1.1.
      - +9.1
      - 0
      - 10,181
+   * - r12
+     - ECO, GDS, sign-off PASS
+     - 16
+     - +59.2
+     - 0
+     - 0
+     - +9.0
+     - 0
+     - 10,188
 
 The reduced outline's runs are listed below with the same figures.
 
@@ -183,6 +195,15 @@ The reduced outline's runs are listed below with the same figures.
      - +8.1
      - 0
      - 10,248
+   * - r12
+     - ECO, GDS, sign-off PASS
+     - reduced
+     - +27.8
+     - 0
+     - 0
+     - +9.2
+     - 0
+     - 10,256
 
 Records
 =======
@@ -211,3 +232,6 @@ Records
 - `r11_release.rst`: release 1.1, the clock check over every sink, the clk
   tree balanced for the macro pins, hold repaired only where it misses and
   again after detailed routing, and macro inputs padded on short branches.
+- `r12_release.rst`: release 1.2, the stale and moved verdict bits as a
+  logic ECO and the ECO stage on release 1.1's routed layouts, with their
+  whole sign-offs, the frozen check against the start and the release runs.
