@@ -984,6 +984,164 @@ its routed DEF to the SHA-256 that the release recorded
 A later ECO reuses the stage with its own folder under eco/, holding its
 patches, its logic script, the start commit and the start's checksums.
 
+Spare cells
+===========
+
+Release 1.3 adds spare cells to the base layers of both outlines, so that a
+fault found after the base masks are made can be mended in the metal layers
+alone. They are added as an ECO on release 1.2's routed layouts by the ECO
+stage, so every signed-off cell keeps its place and its clock. The next
+functional ECO may use only these spares, and is signed off with the frozen
+check keeping the base layers (the same cells in the same places, fill
+included).
+
+Mix
+---
+
+The spares stand in clusters. Every cluster holds the cells listed below,
+all of the low-threshold flavour that the logic uses, so a later change of
+a few gates and a flip-flop finds all it needs in one cluster.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - Cell
+     - Count
+     - Why
+   * - INVx2
+     - 2
+     - Polarity: the spare flip-flop and the kit's scan flip-flops have only
+       QN, and an inverted select or enable is the commonest fix.
+   * - BUFx4
+     - 1
+     - Drives a new load across the block, or serves as a hold delay, since
+       no delay cell can be added. Two in series take the next cluster's.
+   * - NAND2x1, NOR2x1
+     - 2 each
+     - Any function of two inputs, a gated enable and an added qualifier;
+       x1 drives a local net of a few loads within about 20 um.
+   * - AOI22x1, OAI22x1
+     - 1 each
+     - A two-way select (a mux with one inverter) or an added term in an
+       AND-OR, which two NANDs and a NOR would take otherwise.
+   * - XOR2x2
+     - 1
+     - Compares and parity (the ordering tracker's compare, the director
+       index); XOR2x2 is the smaller of the kit's two XOR2 cells.
+   * - SDFHx1
+     - 1
+     - A scan flip-flop of the kind that 12,670 of the base's 12,844
+       registers are (SDFH of drive 1), for a fix that needs one more
+       pipeline or state bit.
+   * - TIELOx1, TIEHIx1
+     - 1 each
+     - The cluster's own constants: TIELO holds every spare input, TIEHI
+       stands with no load as the 1 that a later change needs, for example
+       on the second input of a NAND used as an inverter.
+
+A cluster is 13 cells and 5.454 um of row (1.473 um2). Clusters over the
+control logic carry a second BUFx4, XOR2x2 and SDFHx1 (16 cells, 7.776 um
+of row, 2.100 um2), since fixes there most often need a state bit, a
+compare or a buffered enable. The spares serve control fixes of a few
+gates. A fix to a wide datapath, such as one more term in the tracker's 16
+signature compares or a change to the director index's subtractor, needs a
+spare of a type in each of many clusters, and the index feeds the director
+macros' address pins with little hold margin, so such a fix may not be
+possible in metal alone.
+
+Inputs, outputs, clock, reset and scan
+--------------------------------------
+
+Every input of a cluster's spares, the flip-flop's CLK, D, SI and SE among
+them, is on one net from the cluster's TIELO. Outputs are left
+unconnected. The spare flip-flop is therefore outside the clock trees and
+outside the scan chains: it is no sink of either tree, its shift enable is
+held at 0, and scan shift, the clock check and the four-state reset check
+see the chains and trees of release 1.2 unchanged. SDFH has no reset pin,
+like every register of the design, whose resets are synchronous.
+
+Cells are named spare_cNNN_TYPE or spare_cNNN_TYPE_K (cluster NNN, K the
+copy) and their tie nets spare_cNNN_lo, so that a query of spare_* finds
+them all, and the cluster of a spare is in its name.
+
+Using a spare in a metal-only ECO
+---------------------------------
+
+- Gate: take the input pins that the change uses off the cluster's tie net
+  (their wire pieces go with them), join them and the output to the
+  change's nets, and leave unused inputs on TIELO, or move them to TIEHI
+  where the function needs a 1 (a NAND2 or AOI22 as an inverter or AND).
+- Flip-flop: join CLK to a leaf net of the clock tree of the register's
+  domain and gate, the nearest leaf buffer's output; D to the new logic,
+  and take the output from QN through a spare inverter where it must not
+  be inverted. SE and SI stay on TIELO, so the flip-flop stays out of the
+  chains; a change that must be scanned takes SI from a chain's neighbour
+  and SE from scan_en, and then changes that chain's length and its shift
+  patterns. A reset is added as logic on D from the domain's synchronized
+  reset, with a spare NAND or NOR.
+- The new wires and the clock leaf's extra load are timed on extracted
+  wires; a hold miss is mended with one or two spare BUFx4 in series, never
+  with a new cell.
+- A spare given back is tied again: its inputs return to its cluster's
+  TIELO and its output is cut.
+
+Count and spread
+----------------
+
+Every placed standard cell (taps, fill and decap aside) has a spare of each
+type within 20 um, measured between cell centres as the Manhattan distance,
+which is a lower bound of the wire that a fix would take. The clusters are
+placed in two passes.
+
+1. By the data flow: the control logic gets the larger clusters at the
+   centres of its own cells (k-means), one for each 750 cells of the unit
+   and at least two: decision (u_decide), verdict queue (u_verdict_queue),
+   configuration (u_config), ordering tracker (u_tracker), director
+   (u_director, whose index path it holds) and write queue
+   (u_write_queue). Buffers of the clock tree and of repair carry no unit
+   name and are not counted here.
+2. Cover: while some standard cell lies further than 17 um from the nearest
+   cluster's middle, a cluster is added at the cell that lies furthest from
+   any. This puts clusters in every standard-cell region, the four bank
+   channels and the director channel included, since the cells there lie
+   far from any other cluster. The channels are about 10% used in the base
+   (16.6% in the director channel), so they have room for clusters.
+
+A cluster's cells are put in one row centred on its point and legalized
+into free sites with every start cell locked. The legalized clusters are
+then measured where they stand: the distance from a cell to a cluster's
+middle plus the cluster's own spread about its middle bounds the distance
+to each of its types, and where that bound exceeds 20 um a cluster is added
+at the cell and the new clusters are legalized in turn. The spares are meant to take 1% to 2%
+of the standard-cell area; the count and area of each outline stand in the
+record of run r13, and both outlines stay within the floorplan check's
+utilization windows (base at most 48%, reduced at most 55%).
+
+Stage and checks
+----------------
+
+The spares are the change of the ECO stage's folder eco/release-1.3: the
+fill comes out, the clusters are placed, only their tie nets are routed,
+and fill goes back where no spare stands. No start cell moves, is removed
+or resized, and no start net gains or loses a pin, so no path of release
+1.2 is touched; the stage's repair of touched paths has no end to judge.
+The spares' share of leakage and their effect on IR drop are read from the
+sign-off's power and IR drop checks.
+
+A later metal-only ECO needs more than the stage has now. The stage takes
+out and replaces fill, may add tap buffers and lets repair add cells, all of
+which a frozen check of the base layers refuses. That ECO needs a mode that
+adds no instance, leaves fill alone, binds each new gate to a named spare,
+moves its inputs off the cluster's tie net and routes only the touched
+nets. A spare flip-flop on a clock leaf adds a sink to the tree, so its
+frozen check must list it as an exception, the clock check counts it among
+the sinks, and the shift run is repeated if it joins a chain. A spare
+flip-flop that stays out of the chains is an unscanned register, and the
+equivalence checks then need it mapped to the RTL register that it
+implements. scripts/spare_report.py counts the spares by
+type and region and fails where a type's largest distance exceeds 20 um.
+
 Timing budgets
 ==============
 

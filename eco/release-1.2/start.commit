@@ -1,1 +1,0 @@
-b4b75100ccd3700109ad54703823cec5e3659571
