@@ -17,19 +17,26 @@ FLOW_BASE = $(BASE)
 
 # The release that make signoff builds, as an ECO on the layouts of the
 # release before it. With ECO=1 the layout targets work on the ECO's
-# layouts, and the previous release is rebuilt from its commit.
-RELEASE      := release-1.2
+# layouts, and the previous release is rebuilt from its commit. The ECO's
+# folder names the start commit, the start's make commands and the paths of
+# the start's routed layouts and flow stages inside it.
+RELEASE      ?= release-1.3
 ECO_DIR      := eco/$(RELEASE)
 ECO_BUILD    := build/$(RELEASE)
-START_COMMIT := $(shell cat $(ECO_DIR)/start.commit)
+include $(ECO_DIR)/eco.mk
 START        := $(ECO_BUILD)/start
-START_BASE   := $(START)/source/build/$(DESIGN)
+START_BASE   := $(START)/source/$(START_LAYOUT)/$(DESIGN)
 START_BUILD  := $(START_BASE)$(SUFFIX)
 ECO          ?=
 ifneq ($(ECO),)
 BASE         := $(ECO_BUILD)/$(DESIGN)
-FLOW_BASE     = $(START_BASE)
+FLOW_BASE     = $(START)/source/$(START_FLOW)/$(DESIGN)
 endif
+
+# The release whose RTL and bench change the sources carry, as patches on
+# the frozen RTL
+CHANGE_DIR   := eco/release-1.2
+CHANGE_BUILD := build/release-1.2
 
 BUILD    := $(BASE)$(SUFFIX)
 REPORTS  := $(BUILD)/reports
@@ -49,7 +56,7 @@ LAYOUT_SETUP := flow/settings.tcl flow/reduced.tcl flow/libraries.tcl $(FUNC_SDC
         scan-shift scan-shift-fails xcheck xcheck-fails check-clocks check-clocks-fails \
         signoff equiv check-floorplan \
         check-floorplan-fails check-reduced-fails image clean FORCE sim function early ci views check-views \
-        check-views-fails signoff-outline ci-reduced pin-order check-pin-order \
+        check-views-fails signoff-outline ci-reduced pin-order check-pin-order check-spares check-spares-fails \
         check-pin-order-fails hold-buffers release eco-source eco-sim eco-sim-fails \
         eco-synth eco-logic eco-equiv eco eco-mutants eco-mutants-fails port-timing
 
@@ -159,16 +166,18 @@ $(BUILD)/7_hold_eco.odb: $(BUILD)/7_hold_eco.stamp
 # ----------------------------------------------------------------------------
 
 $(BUILD)/start.done: FORCE | $(LOGS)
-	scripts/eco_start.sh $(START_COMMIT) $(START) $(VARIANT) $(ECO_DIR)/start.sha256 2>&1 | tee $(LOGS)/start.log
+	START_MAKE='$(START_MAKE)' scripts/eco_start.sh $(START_COMMIT) $(START) $(VARIANT) $(ECO_DIR)/start.sha256 \
+	  $(START_LAYOUT) 2>&1 | tee $(LOGS)/start.log
 	touch $@
 
 $(BUILD)/7_eco.stamp: $(BUILD)/start.done FORCE
 	@scripts/stamp.sh $@ $(BUILD)/7_eco.odb $(START_BUILD)/8_final.odb $(START_BUILD)/8_final.spef \
-	  $(ECO_DIR)/logic_eco.tcl $(LAYOUT_SETUP) flow/corners.tcl flow/eco.tcl
+	  $(ECO_DIR)/$(ECO_CHANGE) $(ECO_DIR)/report_groups.tcl $(LAYOUT_SETUP) flow/corners.tcl flow/eco.tcl
 
 $(BUILD)/7_eco.odb: $(BUILD)/7_eco.stamp | $(REPORTS)
 	START_DB=$(START_BUILD)/8_final.odb START_SPEF=$(START_BUILD)/8_final.spef \
-	  ECO_SCRIPT=$(ECO_DIR)/logic_eco.tcl $(call pnr_stage,7_eco,eco) 2>&1 | tee $(LOGS)/7_eco.log
+	  ECO_NAME=$(RELEASE) ECO_SCRIPT=$(ECO_DIR)/$(ECO_CHANGE) ECO_GROUPS=$(ECO_DIR)/report_groups.tcl \
+	  $(call pnr_stage,7_eco,eco) 2>&1 | tee $(LOGS)/7_eco.log
 
 eco:
 	$(MAKE) final ECO=1
@@ -335,14 +344,14 @@ ci-reduced: $(BUILD)/3_global_place.def
 # the paths of its sources.
 # ----------------------------------------------------------------------------
 
-ECO_SRC := $(ECO_BUILD)/source
+ECO_SRC := $(CHANGE_BUILD)/source
 
 eco-source:
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
 	cp -r rtl tb models tools design.json $(ECO_SRC)/
-	patch -s -p1 -d $(ECO_SRC) < $(ECO_DIR)/rtl.patch
-	patch -s -p1 -d $(ECO_SRC) < $(ECO_DIR)/tb.patch
+	patch -s -p1 -d $(ECO_SRC) < $(CHANGE_DIR)/rtl.patch
+	patch -s -p1 -d $(ECO_SRC) < $(CHANGE_DIR)/tb.patch
 	python3 scripts/design_copy.py design.json $(ECO_SRC) > $(ECO_SRC)/design_root.json
 
 # Every bench run on the changed sources
@@ -350,21 +359,21 @@ eco-sim: eco-source
 	cd $(ECO_SRC) && $(SIM_RUN) ../sim
 
 # The changed bench must fail on the frozen RTL, at the stale and moved bits
-ECO_OLD := $(ECO_BUILD)/frozen
+ECO_OLD := $(CHANGE_BUILD)/frozen
 
 eco-sim-fails:
 	rm -rf $(ECO_OLD)
 	mkdir -p $(ECO_OLD)
 	cp -r rtl tb models tools design.json $(ECO_OLD)/
-	patch -s -p1 -d $(ECO_OLD) < $(ECO_DIR)/tb.patch
+	patch -s -p1 -d $(ECO_OLD) < $(CHANGE_DIR)/tb.patch
 	! (cd $(ECO_OLD) && $(SIM_RUN) ../sim-frozen test=stale test=moved)
-	grep -q "seen .* hit 0 stale 0 .* expected .* hit 0 stale 1 " $(ECO_BUILD)/sim-frozen/test-stale.log
-	grep -q "seen .* hit 1 stale 0 role . moved 0 .* expected .* hit 1 stale 0 role . moved 1 " $(ECO_BUILD)/sim-frozen/test-moved.log
+	grep -q "seen .* hit 0 stale 0 .* expected .* hit 0 stale 1 " $(CHANGE_BUILD)/sim-frozen/test-stale.log
+	grep -q "seen .* hit 1 stale 0 role . moved 0 .* expected .* hit 1 stale 0 role . moved 1 " $(CHANGE_BUILD)/sim-frozen/test-moved.log
 
 # Synthesis of the changed sources, whose stages guide the ECO's proof and
 # whose netlist the sign-off compares with the ECO's layout
-ECO_SYNTH := $(ECO_BUILD)/synth
-ECO_LOGIC := $(ECO_BUILD)/logic
+ECO_SYNTH := $(CHANGE_BUILD)/synth
+ECO_LOGIC := $(CHANGE_BUILD)/logic
 ECO_RTL    = $(addprefix $(ECO_SRC)/,$(shell cd $(ECO_SRC) && python3 $(CURDIR)/scripts/rtl_files.py))
 
 eco-synth: eco-source
@@ -374,10 +383,10 @@ eco-synth: eco-source
 
 # The logic ECO on the frozen netlist's global placement: release 1.2's
 # frozen netlist, proved equal to the changed sources
-eco-logic: $(FLOW_BASE)/3_global_place.def
+eco-logic: $(CHANGE_BUILD)/start/source/build/$(DESIGN)/3_global_place.def
 	mkdir -p $(ECO_LOGIC)
 	DEF_FILE=$< NETLIST=$(ECO_LOGIC)/eco.v \
-	  $(call pnr_script,$(ECO_DIR)/logic_netlist.tcl) 2>&1 | tee $(ECO_LOGIC)/logic_eco.log
+	  $(call pnr_script,$(CHANGE_DIR)/logic_netlist.tcl) 2>&1 | tee $(ECO_LOGIC)/logic_eco.log
 
 eco-equiv: eco-synth eco-logic
 	$(EQUIV_RUN) $(ECO_LOGIC)/equiv $(ECO_LOGIC)/eco.v $(ECO_SYNTH)/stages $(ECO_RTL) 2>&1 | tee $(ECO_LOGIC)/equiv.log
@@ -392,7 +401,7 @@ eco-mutants: eco-source
 	status=0; \
 	for patch in $(ECO_MUTANTS)/*.patch; do \
 	  name=$$(basename $$patch .patch); \
-	  copy=$(ECO_BUILD)/mutants/$$name; \
+	  copy=$(CHANGE_BUILD)/mutants/$$name; \
 	  rm -rf $$copy; \
 	  mkdir -p $$copy; \
 	  cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/models $(ECO_SRC)/tools $(ECO_SRC)/design.json $$copy/; \
@@ -403,44 +412,55 @@ eco-mutants: eco-source
 	    echo "SURVIVED $$name"; \
 	    status=1; \
 	  else \
-	    echo "caught   $$name: $$(grep -c '^FAIL' $(ECO_BUILD)/mutants/$$name.log) runs fail"; \
+	    echo "caught   $$name: $$(grep -c '^FAIL' $(CHANGE_BUILD)/mutants/$$name.log) runs fail"; \
 	  fi; \
 	done; \
 	exit $$status
 
 eco-mutants-fails:
-	mkdir -p $(ECO_BUILD)
-	! $(MAKE) eco-mutants ECO_MUTANTS=tests/cases/release-1.2-no-mutant 2>&1 | tee $(ECO_BUILD)/mutants-fails.log
-	grep -q "^SURVIVED comment_only" $(ECO_BUILD)/mutants-fails.log
+	mkdir -p $(CHANGE_BUILD)
+	! $(MAKE) eco-mutants ECO_MUTANTS=tests/cases/release-1.2-no-mutant 2>&1 | tee $(CHANGE_BUILD)/mutants-fails.log
+	grep -q "^SURVIVED comment_only" $(CHANGE_BUILD)/mutants-fails.log
 
 # The landing checks
-ci: sim eco-sim eco-sim-fails eco-mutants eco-mutants-fails function ci-flow ci-reduced early
+ci: sim eco-sim eco-sim-fails eco-mutants eco-mutants-fails function check-spares-fails ci-flow ci-reduced early
 
 # The whole sign-off of the release's layouts, both outlines built by the
-# ECO on the previous release's, each followed by the project's own checks
-# on it. Every part runs, and the target fails if any of them failed.
-# The base's start, the changed sources' synthesis and the logic ECO come
-# first, then both outlines side by side, each with half the cores, then
-# the pin order of both.
+# ECO on the previous release's, each followed by the project's own checks.
+# Every part runs, and the target fails if any of them failed. The start,
+# the changed sources' synthesis and both outlines run as jobs of their
+# own, so that a signal to this recipe stops them too instead of leaving
+# them to run on unseen. The log ends with the exit status.
 SIGNOFF_SIDE_CORES := 7
 
 signoff:
-	mkdir -p $(ECO_BUILD)
-	status=0; \
-	$(MAKE) $(ECO_BUILD)/$(DESIGN)/start.done ECO=1 > $(ECO_BUILD)/start-base.log 2>&1 & start=$$!; \
-	$(MAKE) eco-synth || status=1; \
+	mkdir -p $(ECO_BUILD)/$(DESIGN) $(ECO_BUILD)/$(DESIGN)_reduced
+	status=0; jobs=""; \
+	stop() { \
+	  echo "make signoff: stopped by SIG$$1, stopping jobs $$jobs"; \
+	  for job in $$jobs; do kill -TERM -- -$$job 2> /dev/null; done; \
+	  wait; \
+	  echo "make signoff: exit status $$2"; \
+	  exit $$2; \
+	}; \
+	trap 'stop TERM 143' TERM; trap 'stop INT 130' INT; trap 'stop HUP 129' HUP; \
+	setsid $(MAKE) $(ECO_BUILD)/$(DESIGN)/start.done ECO=1 > $(ECO_BUILD)/start-base.log 2>&1 & start=$$!; \
+	setsid $(MAKE) eco-synth > $(ECO_BUILD)/eco-synth.log 2>&1 & synth=$$!; \
+	jobs="$$start $$synth"; \
 	wait $$start || status=1; \
-	tail -n 5 $(ECO_BUILD)/start-base.log; \
-	$(MAKE) eco-logic ECO=1 || status=1; \
-	mkdir -p $(ECO_BUILD)/$(DESIGN) $(ECO_BUILD)/$(DESIGN)_reduced; \
-	$(MAKE) signoff-outline ECO=1 SIGNOFF_CORES=$(SIGNOFF_SIDE_CORES) \
+	wait $$synth || status=1; \
+	tail -n 3 $(ECO_BUILD)/start-base.log $(ECO_BUILD)/eco-synth.log; \
+	setsid $(MAKE) signoff-outline ECO=1 SIGNOFF_CORES=$(SIGNOFF_SIDE_CORES) \
 	  > $(ECO_BUILD)/$(DESIGN)/signoff-outline.log 2>&1 & base=$$!; \
-	$(MAKE) signoff-outline ECO=1 VARIANT=reduced SIGNOFF_CORES=$(SIGNOFF_SIDE_CORES) \
-	  > $(ECO_BUILD)/$(DESIGN)_reduced/signoff-outline.log 2>&1 || status=1; \
+	setsid $(MAKE) signoff-outline ECO=1 VARIANT=reduced SIGNOFF_CORES=$(SIGNOFF_SIDE_CORES) \
+	  > $(ECO_BUILD)/$(DESIGN)_reduced/signoff-outline.log 2>&1 & reduced=$$!; \
+	jobs="$$base $$reduced"; \
 	wait $$base || status=1; \
+	wait $$reduced || status=1; \
 	tail -n 40 $(ECO_BUILD)/$(DESIGN)/signoff-outline.log $(ECO_BUILD)/$(DESIGN)_reduced/signoff-outline.log; \
 	$(MAKE) check-pin-order ECO=1 || status=1; \
 	$(MAKE) check-pin-order-fails ECO=1 || status=1; \
+	echo "make signoff: exit status $$status"; \
 	exit $$status
 
 # The release bars on both routed outlines, after make signoff has recorded
@@ -475,6 +495,7 @@ signoff-outline: $(BUILD)/8_final.gds
 	$(MAKE) views || status=1; \
 	$(MAKE) check-views-fails || status=1; \
 	$(MAKE) hold-buffers || status=1; \
+	$(MAKE) check-spares || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
@@ -535,11 +556,31 @@ check-pin-order-fails:
 	! diff $(BASE)/pin_order_fault.txt $(BASE)/pin_order.txt
 
 # ----------------------------------------------------------------------------
+# Spare cells: count by type and region, and the largest distance from a
+# standard cell to a spare of each type, which the plan bounds
+# ----------------------------------------------------------------------------
+
+SPARE_DISTANCE := 20
+
+check-spares: $(BUILD)/8_final.def | $(REPORTS)
+	python3 scripts/spare_report.py --def $< $(addprefix --lef ,$(LEFS)) --distance $(SPARE_DISTANCE) \
+	  --out $(REPORTS)/spares.txt
+
+# The check must fail on a layout whose only cluster lacks a tie-high cell
+# and lies far from a cell
+check-spares-fails: | $(LOGS)
+	! python3 scripts/spare_report.py --def tests/cases/spare_faults.def $(addprefix --lef ,$(LEFS)) \
+	  --distance $(SPARE_DISTANCE) 2>&1 | tee $(LOGS)/check_spares_fails.log
+	grep -q "u_verdict_queue.far_cell lies .* um from the nearest spare flip-flop, over 20 um" $(LOGS)/check_spares_fails.log
+	grep -q "no spare tie-high" $(LOGS)/check_spares_fails.log
+	! grep -q "u_input.near_cell lies" $(LOGS)/check_spares_fails.log
+
+# ----------------------------------------------------------------------------
 # Pictures of the routed layout: floorplan with cell density, and routing
 # ----------------------------------------------------------------------------
 
 image: $(BUILD)/8_final.def
-	$(PYTHON_EXE) scripts/floorplan_image.py --def $< --regions $(if $(ECO),$(START_BUILD),$(BUILD))/4_place.def \
+	$(PYTHON_EXE) scripts/floorplan_image.py --def $< --regions $(if $(ECO),$(FLOW_BASE)$(SUFFIX),$(BUILD))/4_place.def \
 	  $(addprefix --lef ,$(LEFS)) --out $(BUILD)/floorplan.png
 	DEF_FILE=$< IMAGE_FILE=$(BUILD)/layout.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit scripts/layout_image.tcl

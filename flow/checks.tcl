@@ -15,15 +15,42 @@ close $channel
 # Behind the clock tree, the input delays count from a reference pin, and
 # the timer then lists an input port that drives nothing as an unconstrained
 # endpoint. The unread message bits are such ports, and are left out here.
+
+# Spare flip-flops have their clock pins on their cluster's tie-low cell,
+# so the timer lists them as unclocked. Any other unclocked pin stays.
+proc spare_clock {name} {
+  if {![regexp {^(spare_c\d+_sdfh_\d+)/CLK$} $name -> instance]} {
+    return 0
+  }
+  set inst [[ord::get_db_block] findInst $instance]
+  if {$inst eq "NULL"} {
+    return 0
+  }
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] eq "TIELOx1_ASAP7_75t_L"} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set left {}
 foreach line [split $text "\n"] {
   set name [string trim $line]
   if {[regexp {^Warning: There are \d+ unconstrained endpoints\.$} $name]
+      || [regexp {^Warning: There (is|are) \d+ unclocked register/latch pins?\.$} $name]
       || [string match {\[WARNING STA-9764\]*} $name]} {
     continue
   }
   set bterm [$block findBTerm $name]
   if {$bterm ne "NULL" && [$bterm getIoType] eq "INPUT" && [llength [[$bterm getNet] getITerms]] == 0} {
+    continue
+  }
+  if {[spare_clock $name]} {
     continue
   }
   lappend left $line

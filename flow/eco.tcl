@@ -245,9 +245,11 @@ proc extract {} {
 # Logic change, placement and routing
 # ----------------------------------------------------------------------------
 
+# A change that places its own cells sets eco_placed, and they are only
+# legalized
 global_route -start_incremental
 source $::env(ECO_SCRIPT)
-puts "eco: [place_new_cells 1] new cells placed"
+puts "eco: [place_new_cells [expr {![info exists eco_placed]}]] new cells placed"
 puts "eco: [buffer_taps] taps buffered beside their drivers"
 puts "eco: [place_new_cells 0] tap buffers placed"
 set touched [touched_nets]
@@ -294,6 +296,10 @@ proc missed {endpoints} {
     set name  [get_full_name $pin]
     set setup [get_property $pin slack_max]
     set hold  [get_property $pin slack_min]
+    if {![string is double -strict $setup] || ![string is double -strict $hold]} {
+      puts "eco: $name has no slack, no clock reaches it"
+      continue
+    }
     set worst_setup [expr {min($worst_setup, $setup)}]
     set worst_hold  [expr {min($worst_hold, $hold)}]
     lassign {1e9 1e9} start_setup start_hold
@@ -398,7 +404,9 @@ foreach flavor {L SL R} {
     lappend fillers ${cell}_ASAP7_75t_$flavor
   }
 }
-filler_placement -prefix ECO_FILL_ $fillers
+# Fill of each ECO has a prefix of its own, since the names of filler cells
+# repeat with their row and site
+filler_placement -prefix ECO_FILL_[string map {. _ - _} $::env(ECO_NAME)]_ $fillers
 global_connect
 puts "eco: [llength $start_fill] fill cells taken out, $restored put back where they stood"
 
@@ -415,9 +423,11 @@ dict for {name cell} $start_cells {
   } else {
     if {[$inst getLocation] ne $location} {
       incr moved
+      puts "eco: start cell $name moved"
     }
     if {[[$inst getMaster] getName] ne $master} {
       incr resized
+      puts "eco: start cell $name resized from $master to [[$inst getMaster] getName]"
     }
   }
 }
@@ -432,14 +442,13 @@ foreach inst [new_cells] {
 close $channel
 puts "eco: start cells moved $moved, resized $resized, removed $removed"
 
-# Worst slack of the verdict path's ends, at the start and now, on the
-# extracted wires of each
+# Worst slack of every end and of the change's own groups of ends, at the
+# start and now, on the extracted wires of each
 set groups {
-  "verdict queue slots, bits 59 and 53" {u_verdict_queue.g_slot*data?59?*/D u_verdict_queue.g_slot*data?53?*/D}
-  "verdict queue slots, all bits"       {u_verdict_queue.g_slot*/D}
-  "output register, bits 59 and 53"     {u_verdict_queue.verdict_data?59?*/D u_verdict_queue.verdict_data?53?*/D}
-  "output register, all bits"           {u_verdict_queue.verdict_data*/D u_verdict_queue.verdict_valid*/D}
-  "verdict outputs"                     {verdict_data* verdict_valid}
+  "every end" {*}
+}
+if {[info exists ::env(ECO_GROUPS)]} {
+  source $::env(ECO_GROUPS)
 }
 set channel [open $::env(REPORTS_DIR)/7_eco_timing.txt w]
 puts $channel [format "%-38s %5s %9s %9s %9s %9s" group ends "setup" "setup" "hold" "hold"]
@@ -459,10 +468,16 @@ foreach {group patterns} $groups {
     }
     set pin [expr {[string first / $name] < 0 ? [get_ports $name] : [get_pins $name]}]
     lassign $slack start_setup start_hold
+    set eco_setup [get_property $pin slack_max]
+    set eco_hold  [get_property $pin slack_min]
+    if {![string is double -strict $start_setup] || ![string is double -strict $start_hold]
+        || ![string is double -strict $eco_setup] || ![string is double -strict $eco_hold]} {
+      continue
+    }
     dict set worst start_setup [expr {min([dict get $worst start_setup], $start_setup)}]
     dict set worst start_hold  [expr {min([dict get $worst start_hold], $start_hold)}]
-    dict set worst eco_setup   [expr {min([dict get $worst eco_setup], [get_property $pin slack_max])}]
-    dict set worst eco_hold    [expr {min([dict get $worst eco_hold], [get_property $pin slack_min])}]
+    dict set worst eco_setup   [expr {min([dict get $worst eco_setup], $eco_setup)}]
+    dict set worst eco_hold    [expr {min([dict get $worst eco_hold], $eco_hold)}]
     incr count
   }
   puts $channel [format "%-38s %5d %9.1f %9.1f %9.1f %9.1f" $group $count \

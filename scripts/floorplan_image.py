@@ -60,6 +60,8 @@ MACRO_FILL     = 0x5b7fa6
 MACRO_FRAME    = 0x1b2f4a
 MACRO_TEXT     = 0xffffff
 REGION_COLOUR  = 0x006d2c
+SPARE_COLOUR   = 0x000000
+SPARE_SIZE     = 3.0
 TEXT_COLOUR    = 0x000000
 
 ORIENTATIONS = {
@@ -186,6 +188,7 @@ if components is None:
     sys.exit(f"floorplan_image: {args.def_file}: no COMPONENTS")
 macros = []
 cells = []
+spare_clusters = {}
 unplaced = 0
 missing = set()
 for statement in components:
@@ -207,6 +210,10 @@ for statement in components:
         macros.append((name, master, db.DBox(left, bottom, left + width, bottom + height)))
     else:
         cells.append((left, bottom, left + width, bottom + height))
+        cluster = re.match(r"spare_(c\d+)_", name)
+        if cluster:
+            spare_clusters.setdefault(cluster.group(1), db.DBox())
+            spare_clusters[cluster.group(1)] += db.DBox(left, bottom, left + width, bottom + height)
 if missing:
     sys.exit(f"floorplan_image: {len(missing)} masters have no SIZE in the LEF files: {' '.join(sorted(missing)[:10])}")
 if unplaced:
@@ -366,6 +373,12 @@ for name, master, box in macros:
         x, y = (center.x - shift, center.y) if rotate else (center.x, center.y + shift)
         label("macro_text", string, x, y, scale * size, rotate, db.HAlign.HAlignCenter)
 
+# Spare clusters, a square at the middle of each
+for box in spare_clusters.values():
+    center = box.center()
+    half = SPARE_SIZE / 2
+    shapes("spare").insert(db.DBox(center.x - half, center.y - half, center.x + half, center.y + half))
+
 # Pins, drawn outward from the die edge they sit on
 pin_counts = [0] * len(PIN_GROUPS)
 for name, box in pins:
@@ -409,6 +422,7 @@ legend = [
     (0.22,   "Floorplan",
              [("macro", f"macro ({len(macros)})"),
               ("region", f"placement region ({len(regions)})" if args.regions else "placement region (not read)"),
+              ("spare", f"spare cluster ({len(spare_clusters)})"),
               ("core", "core (rows)"),
               ("die", "die")]),
     (0.24,   f"Pins ({len(pins)}, power left out)",
@@ -459,6 +473,7 @@ styles += [
     ("swatch_frame",       0x404040,        0x404040,        1,      1),
     ("macro",              MACRO_FILL,      MACRO_FRAME,     0,      2),
     ("region",             REGION_COLOUR,   REGION_COLOUR,   hatch,  3),
+    ("spare",              SPARE_COLOUR,    0xffffff,        0,      1),
     ("die",                DIE_COLOUR,      DIE_COLOUR,      1,      2),
 ]
 styles += [(f"pin{index}", colour, colour, 0, 0) for index, (_, _, colour) in reversed(list(enumerate(PIN_GROUPS)))]
