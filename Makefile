@@ -56,7 +56,7 @@ LAYOUT_SETUP := flow/settings.tcl flow/reduced.tcl flow/libraries.tcl $(FUNC_SDC
         scan-shift scan-shift-fails xcheck xcheck-fails check-clocks check-clocks-fails \
         signoff equiv check-floorplan \
         check-floorplan-fails check-reduced-fails image clean FORCE sim function early ci views check-views \
-        check-views-fails signoff-outline ci-reduced pin-order check-pin-order check-spares check-spares-fails \
+        check-views-fails signoff-outline ci-reduced pin-order check-pin-order check-spares check-spares-fails scan-shift-spares-fails \
         check-pin-order-fails hold-buffers release eco-source eco-sim eco-sim-fails \
         eco-synth eco-logic eco-equiv eco eco-mutants eco-mutants-fails port-timing
 
@@ -286,6 +286,13 @@ xcheck: $(SCAN_NETLIST)
 	mkdir -p $(SCAN_BUILD)
 	$(XCHECK_RUN) $(SCAN_BUILD)/xcheck $< 2>&1 | tee $(SCAN_BUILD)/xcheck.log
 
+# The shift check must fail where a flop outside the chains is not tied off
+scan-shift-spares-fails: $(SCAN_NETLIST)
+	mkdir -p $(SCAN_BUILD)
+	! python3 scripts/scan_shift.py $< --out $(SCAN_BUILD)/spare-faults --faults tests/cases/spare_scan_faults.txt \
+	  --simulator $(SCAN_SIM) 2>&1 | tee $(SCAN_BUILD)/spare_faults.log
+	grep -q "spare_c000_sdfh_0 is in no chain, and its SE not tied low" $(SCAN_BUILD)/spare_faults.log
+
 # The reset check must fail when the core reset is never asserted
 xcheck-fails: $(SCAN_NETLIST)
 	mkdir -p $(SCAN_BUILD)
@@ -491,6 +498,7 @@ signoff-outline: $(BUILD)/8_final.gds
 	$(MAKE) check-clocks CLOCK_DEF=$(BUILD)/8_final.def SPEF_DIR=$(SIGNOFF_OUT)/parasitics || status=1; \
 	$(MAKE) check-clocks-fails CLOCK_DEF=$(BUILD)/8_final.def SPEF_DIR=$(SIGNOFF_OUT)/parasitics || status=1; \
 	$(MAKE) scan-shift SCAN_NETLIST=$(BUILD)/8_final.v || status=1; \
+	$(MAKE) scan-shift-spares-fails SCAN_NETLIST=$(BUILD)/8_final.v || status=1; \
 	$(MAKE) xcheck SCAN_NETLIST=$(BUILD)/8_final.v || status=1; \
 	$(MAKE) views || status=1; \
 	$(MAKE) check-views-fails || status=1; \

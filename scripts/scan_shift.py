@@ -134,6 +134,11 @@ def buffer(cell):
     return re.match(r"(BUF|HB|INV|CKINV)", cell) is not None
 
 
+def tied_low(net):
+    name, _ = driver.get(net, (None, None))
+    return net == "1'b0" or (name not in (None, "assign") and instances[name]["cell"].startswith("TIELO"))
+
+
 def build_maps():
     global loads, driver, port_loads
     loads = defaultdict(list)
@@ -267,6 +272,13 @@ if arguments.faults:
         elif kind == "enable":
             flops = [flop_at(*numbers)]
             flops[0]["pins"]["SE"] = "1'b0"
+        elif kind == "untie":
+            free = sorted(name for name, instance in instances.items()
+                          if scan_flop(instance["cell"]) and name not in chained)
+            if not 1 <= numbers[0] <= len(free):
+                sys.exit(f"fault list names scan flop {numbers[0]} outside the chains, which does not exist")
+            flops = [instances[free[numbers[0] - 1]]]
+            flops[0]["pins"]["SE"] = "scan_en"
         elif kind == "exchange":
             flops = [flop_at(*numbers[:2]), flop_at(*numbers[2:])]
             for pin in ("SI", "QN"):
@@ -348,9 +360,18 @@ for chain in sorted(domain_of):
     print(f"chain {chain:2d}  {domain:7s} {len(flops):5d} flops  {'inverting' if inverted else 'true'}")
 
 order_file.close()
+# Spare flip-flops stand outside the chains with clock, scan enable and scan
+# input tied low; any other flop outside them is a fault
 scan_flops = [name for name, instance in instances.items() if scan_flop(instance["cell"])]
-if len(chained) != len(scan_flops):
-    fault(f"{len(chained)} of {len(scan_flops)} scan flops are in chains")
+spares = 0
+for name in sorted(set(scan_flops) - chained):
+    pins = instances[name]["pins"]
+    loose = [pin for pin in ("CLK", "SE", "SI") if not tied_low(pins.get(pin))]
+    if loose:
+        fault(f"{name} is in no chain, and its {' and '.join(loose)} not tied low")
+    else:
+        spares += 1
+print(f"{len(chained)} of {len(scan_flops)} scan flops in chains, {spares} spare flops outside them tied low")
 for domain, counts in sorted(lengths.items()):
     if max(counts) - min(counts) > 2:
         fault(f"chains of {domain} range from {min(counts)} to {max(counts)} flops")
