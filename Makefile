@@ -56,7 +56,7 @@ LAYOUT_SETUP := flow/settings.tcl flow/reduced.tcl flow/libraries.tcl $(FUNC_SDC
         scan-shift scan-shift-fails xcheck xcheck-fails check-clocks check-clocks-fails \
         signoff equiv check-floorplan \
         check-floorplan-fails check-reduced-fails image clean FORCE sim function early ci views check-views \
-        check-views-fails signoff-outline ci-reduced pin-order check-pin-order check-spares check-spares-fails scan-shift-spares-fails \
+        check-views-fails signoff-outline ci-reduced pin-order check-pin-order check-spares check-spares-fails scan-shift-spares-fails check-spare-flops-fails \
         check-pin-order-fails hold-buffers release eco-source eco-sim eco-sim-fails \
         eco-synth eco-logic eco-equiv eco eco-mutants eco-mutants-fails port-timing
 
@@ -504,6 +504,7 @@ signoff-outline: $(BUILD)/8_final.gds
 	$(MAKE) check-views-fails || status=1; \
 	$(MAKE) hold-buffers || status=1; \
 	$(MAKE) check-spares || status=1; \
+	$(MAKE) check-spare-flops-fails || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
@@ -582,6 +583,16 @@ check-spares-fails: | $(LOGS)
 	grep -q "u_verdict_queue.far_cell lies .* um from the nearest spare flip-flop, over 20 um" $(LOGS)/check_spares_fails.log
 	grep -q "no spare tie-high" $(LOGS)/check_spares_fails.log
 	! grep -q "u_input.near_cell lies" $(LOGS)/check_spares_fails.log
+
+# The floorplan and the clock check must fail where a spare flip-flop is
+# taken off its tie net
+check-spare-flops-fails: $(BUILD)/8_final.def | $(LOGS)
+	! DEF_FILE=$< FAULTS=tests/cases/spare_flop_faults.tcl \
+	  openroad -no_splash -exit scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_spare_flops_floorplan.log
+	grep -q "check failed: .* of .* scan flops are in chains" $(LOGS)/check_spare_flops_floorplan.log
+	! DEF_FILE=$< FAULTS=tests/cases/spare_flop_faults.tcl SPEF_DIR=$(SIGNOFF_OUT)/parasitics \
+	  openroad -no_splash -exit scripts/check_clocks.tcl 2>&1 | tee $(LOGS)/check_spare_flops_clocks.log
+	grep -q "check failed: 1 of .* registers are clocked by no clock" $(LOGS)/check_spare_flops_clocks.log
 
 # ----------------------------------------------------------------------------
 # Pictures of the routed layout: floorplan with cell density, and routing

@@ -6,7 +6,7 @@ fdu,bench_peak_lookups_per_kcycle,1000
 fdu,bench_rebuild_cycles,34484
 fdu,bench_traffic_end_ns,13789
 fdu,bench_traffic_start_ns,4801
-fdu,cell_area_um2,10187.7
+fdu,cell_area_um2,10377.6
 fdu,core_area_um2,52870.9
 fdu,die_area_um2,53941
 fdu,excepted_endpoints,860
@@ -14,11 +14,11 @@ fdu,exceptions,12
 fdu,hold_slack_ns,0.009011
 fdu,max_delays_ns,10.909
 fdu,period_ns,0.909
-fdu,power_mw,106.938
-fdu,setup_slack_ns,0.059248
+fdu,power_mw,106.942
+fdu,setup_slack_ns,0.058921
 fdu,synth_cells,52177
 fdu,timed_endpoints,55245
-fdu,wire_length_um,631835
+fdu,wire_length_um,632794
 fdu_reduced,bench_cycles,15853
 fdu_reduced,bench_latency_cycles,8
 fdu_reduced,bench_lookups_per_kcycle,950
@@ -26,16 +26,16 @@ fdu_reduced,bench_peak_lookups_per_kcycle,1000
 fdu_reduced,bench_rebuild_cycles,34484
 fdu_reduced,bench_traffic_end_ns,13789
 fdu_reduced,bench_traffic_start_ns,4801
-fdu_reduced,cell_area_um2,10256
+fdu_reduced,cell_area_um2,10452.3
 fdu_reduced,core_area_um2,46155.8
 fdu_reduced,die_area_um2,47133.8
 fdu_reduced,excepted_endpoints,860
 fdu_reduced,exceptions,12
-fdu_reduced,hold_slack_ns,0.00916
+fdu_reduced,hold_slack_ns,0.007856
 fdu_reduced,max_delays_ns,10.909
 fdu_reduced,period_ns,0.909
-fdu_reduced,power_mw,106.85
-fdu_reduced,setup_slack_ns,0.027762
+fdu_reduced,power_mw,106.854
+fdu_reduced,setup_slack_ns,0.026644
 fdu_reduced,synth_cells,56205
 fdu_reduced,timed_endpoints,55245
-fdu_reduced,wire_length_um,682900
+fdu_reduced,wire_length_um,683896

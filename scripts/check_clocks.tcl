@@ -27,6 +27,7 @@ if {![info exists ::env(CORNER)]} {
 set script_dir [file dirname [info script]]
 set flow_dir   $script_dir/../flow
 source $flow_dir/settings.tcl
+source $script_dir/spare_flops.tcl
 set corner $::env(CORNER)
 
 set faults  {}
@@ -187,11 +188,15 @@ proc register {pin} {
   expr {[string match SDFH* $master] || [string match DFF* $master]}
 }
 
+# Spare flip-flops are clocked by no tree, as their clock pins are tied low
 set registers 0
+set spare_registers 0
 set macros    {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[string match SDFH* [$master getName]] || [string match DFF* [$master getName]]} {
+  if {[spare_flop $inst]} {
+    incr spare_registers
+  } elseif {[string match SDFH* [$master getName]] || [string match DFF* [$master getName]]} {
     incr registers
   } elseif {[$master isBlock]} {
     lappend macros [$inst getName]
@@ -280,6 +285,7 @@ foreach clock [lsort [lmap item [all_clocks] {get_name $item}]] {
 if {[dict size $found] != $registers} {
   fault "[expr {$registers - [dict size $found]}] of $registers registers are clocked by no clock"
 }
+lappend figures "spare flip-flops with their clock tied low: $spare_registers"
 
 # ----------------------------------------------------------------------------
 # Verdict

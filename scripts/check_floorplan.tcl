@@ -4,6 +4,7 @@
 
 set flow_dir [file dirname [info script]]/../flow
 source $flow_dir/settings.tcl
+source [file dirname [info script]]/spare_flops.tcl
 
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
@@ -495,9 +496,13 @@ proc clock_port {net} {
   return ""
 }
 
+# Spare flip-flops stand outside the chains
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
+  if {[spare_flop $inst]} {
+    incr spare_flops
+  } elseif {[string match SDFH* [[$inst getMaster] getName]]} {
     incr scan_flops
   }
 }
@@ -552,6 +557,7 @@ foreach domain [array names scan_chains] {
 if {$chain_count != 16} {
   fault "$chain_count scan chains, not 16"
 }
+lappend figures "spare flops      $spare_flops outside the chains, tied low"
 if {$chained != $scan_flops} {
   fault "$chained of $scan_flops scan flops are in chains"
 }
