@@ -472,3 +472,95 @@ plan, and its covering test or run is named.
      - None of the 16 changed points may be among them.
      - Run r12: the same 8 points (u_hash.p2_partial bits) in both outlines,
        none of the 16
+
+Release 1.3 review
+==================
+
+The plan's section Spare cells was reviewed before any spare was placed.
+The review worked the cases below through the plan on release 1.2's routed
+layouts, with the clusters' places estimated from cell centres. Its
+findings are numbered S1 to S11. The plan was changed where the fix column
+says so, and the covering check or run is named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 30 30
+
+   * - Finding
+     - Case
+     - Fix
+     - Covering check or run
+   * - S1
+     - Release 1.2's configurations allow 120 added cells, and the spares
+       add about 1,500 to 1,800.
+     - Release 1.3 has configurations of its own, with moved, removed and
+       resized at 0 and added cells bounded by the plan's 2% of
+       standard-cell area (1,794).
+     - Run r13: the goals check of both outlines
+   * - S2
+     - A cluster laid in a row from its point reaches up to 5.4 um from
+       it, more than the 4 um allowance, so the cover alone does not bound
+       the distance to each type.
+     - Clusters are centred on their points in two rows; the stage bounds
+       each cell's distance by the cluster's middle plus its measured
+       spread after legalization and adds a cluster where the bound exceeds
+       20 um; the spare report measures each type from the placed cells.
+     - Run r13: make check-spares on both outlines
+   * - S3
+     - Two clusters a unit leave a unit's cells up to 75 um (verdict queue),
+       88 um (tracker) and 126 um (configuration) from the unit's own
+       clusters; only the cover gives the spread.
+     - Units get one larger cluster for each 750 cells; every cell is served
+       by the cover in any case.
+     - Run r13: the spare report's largest distances
+   * - S4
+     - A fix to a verdict bit repeats over seven slots and the output
+       register; a term in the tracker compare needs 16 XORs; the director
+       index is a subtractor feeding late macro address pins.
+     - Control clusters carry a second flip-flop, XOR and buffer. The plan
+       states that wide datapath fixes need spares of many clusters and may
+       not be possible in metal alone.
+     - The plan, section Spare cells; not covered by a run
+   * - S5
+     - A NAND2x1 with 20 um of M2 takes about 42 ps at SS, too slow for the
+       reduced verdict_data[53] path (+11.7 ps on the flow's extraction);
+       one BUFx4 a cluster cannot serve three uses.
+     - The plan names the distance as a bound, not a delay; a hold delay of
+       two buffers takes the next cluster's; no tap buffer in a metal-only
+       ECO.
+     - Not covered: no fix has been timed through a spare
+   * - S6
+     - Channels were thought dense; measured, base bank channels are 9.4 to
+       10.7% used and the director channel 16.6%, so the risk is tracks,
+       not sites.
+     - The plan gives the channels' use; clusters stand in every channel.
+     - Run r13: the spare report's regions and the routing check
+   * - S7
+     - A spare flip-flop later joined to a clock leaf adds a sink, which the
+       frozen clock-tree check refuses, and outside the chains it is an
+       unscanned register.
+     - The plan and the integration guide say what a later ECO must list
+       and repeat.
+     - Run r13: scan shift of 16 chains and the clock check on both
+       outlines, with the spares present
+   * - S8
+     - Spares have constant or open outputs, and equivalence meets about
+       150 registers without a counterpart.
+     - To be listed only if a check flags them.
+     - Run r13: structure and equiv pass on both outlines with no entry;
+       frozen lists the spare flip-flops as clock-tree exceptions
+   * - S9
+     - The ECO stage is not metal-only: it replaces fill, may add tap
+       buffers and lets repair add cells.
+     - The plan states what a metal-only mode must do; it is not built.
+     - Open for the next ECO
+   * - S10
+     - Utilization rises by about 0.4 points in each outline.
+     - None needed.
+     - Run r13: the floorplan check's utilization of both outlines
+   * - S11
+     - XOR2xp5 is the smallest XOR2; not every register is SDFHx1; 12,499
+       cells carry no unit name.
+     - XOR2x2 is kept for its drive; the plan gives the register mix and
+       says that buffers are not counted in a unit.
+     - The plan, section Spare cells

@@ -20,12 +20,12 @@ section `Status`_.
 Hand-off views
 ==============
 
-``make views ECO=1`` builds the views below from release 1.2's routed
-layout into build/release-1.2/fdu/views, and ``make views ECO=1
+``make views ECO=1`` builds the views below from release 1.3's routed
+layout into build/release-1.3/fdu/views, and ``make views ECO=1
 VARIANT=reduced`` those of the reduced outline into
-build/release-1.2/fdu_reduced/views. Both are checked against their layout,
-and none is kept in the repository. The views of release 1.2 are those that
-``make signoff`` built in run r12 from the released layouts.
+build/release-1.3/fdu_reduced/views. Both are checked against their layout,
+and none is kept in the repository. The views of release 1.3 are those that
+``make signoff`` built in run r13 from the released layouts.
 
 .. list-table::
    :header-rows: 1
@@ -177,9 +177,9 @@ arrivals of release 1.1 (run r11) are listed below in ps, the mean as the
 sign-off measures it at the port registers and the earliest and latest sink
 as the project's clock check measures them over every flip-flop and SRAM
 clock pin of the domain, both on the sign-off's parasitics and without
-derates. The ECO of release 1.2 changed no clock cell or clock net, and in
-its run r12 the latest sink of each domain and corner moved by at most
-0.2 ps.
+derates. The ECOs of releases 1.2 and 1.3 changed no clock cell, and in
+run r13 the latest sink of each domain and corner lies at most 0.2 ps from
+its figure below.
 
 .. list-table::
    :header-rows: 1
@@ -241,10 +241,11 @@ pin, at the smallest input slew and output load of their tables: for each
 input the worst setup at the slow corner and the worst hold at the fast one,
 and for each output the latest clock-to-output at the slow corner and the
 earliest at the fast one. Each figure is the worst over the group's pins,
-from the views of release 1.2 (run r12, written by ``make port-timing``).
-The block's insertion delay is in every arc. Against release 1.1,
-verdict_valid's clock-to-output is 12.8 ps (base) and 14.0 ps (reduced) later
-at the slow corner, and every other figure moved by under 8 ps.
+from the views of release 1.3 (run r13, written by ``make port-timing``).
+The block's insertion delay is in every arc. Against release 1.2 (run r12)
+no figure moved by more than 1.6 ps. In release 1.2, verdict_valid's
+clock-to-output became 12.8 ps (base) and 14.0 ps (reduced) later at the
+slow corner than in release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -258,9 +259,9 @@ at the slow corner, and every other figure moved by under 8 ps.
      - Reduced output SS / FF
    * - desc_valid
      - clk
-     - 79.6 / 138.7
+     - 81.2 / 138.7
      -
-     - 135.6 / 115.2
+     - 135.7 / 115.0
      -
    * - desc_key
      - clk
@@ -291,11 +292,11 @@ at the slow corner, and every other figure moved by under 8 ps.
      -
      - 444.3 / 260.5
      -
-     - 425.1 / 245.2
+     - 425.2 / 245.2
    * - verdict_data
      - clk
      -
-     - 432.7 / 222.8
+     - 432.8 / 222.8
      -
      - 502.5 / 200.7
    * - bp_rx_valid
@@ -314,14 +315,14 @@ at the slow corner, and every other figure moved by under 8 ps.
      - bp_clk
      - -56.2 / 112.8
      -
-     - -43.9 / 102.7
+     - -43.9 / 102.8
      -
    * - bp_rx_credit
      - bp_clk
      -
      - 393.9 / 225.9
      -
-     - 378.2 / 188.1
+     - 378.2 / 188.2
    * - bp_tx_valid
      - bp_clk
      -
@@ -333,10 +334,10 @@ at the slow corner, and every other figure moved by under 8 ps.
      -
      - 374.2 / 206.0
      -
-     - 321.8 / 186.0
+     - 321.8 / 186.1
 
 Inside the block, hold at the fast corner keeps +9.0 ps in the base and
-+9.2 ps in the reduced outline after the sign-off's extraction (run r12). No flat
++7.9 ps in the reduced outline after the sign-off's extraction (run r13). No flat
 timing of the block within a chip has been run. Coupling to the chip's
 wires over the block can take some of that margin, so the chip's hold
 repair should not count on it.
@@ -354,6 +355,121 @@ ASAP7's scan flip-flop has only an inverting output, so a chain may invert
 between flip-flops; a test program takes the inversions of each chain from
 the netlist.
 
+The spare flip-flops (spare_cNNN_sdfh_K) are outside every chain. Their
+clock, data, scan-in and scan-enable pins are tied low, so they are neither
+scanned nor clocked, and the chains of release 1.3 are those of release 1.2.
+
+Spare cells
+===========
+
+From release 1.3 both outlines carry spare cells in clusters, so that a
+later fix can be made in the metal layers alone. Each cluster holds the
+cells listed below, all of the LVT flavour (_ASAP7_75t_L). Clusters over the
+control logic (decision, verdict queue, configuration, tracker, director and
+write queue) also hold the cells marked as extra.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 26 14 36
+
+   * - Instance
+     - Cell
+     - Per cluster
+     - Inputs
+   * - spare_cNNN_inv_0, _inv_1
+     - INVx2
+     - 2
+     - A
+   * - spare_cNNN_buf_0 (_buf_1 extra)
+     - BUFx4
+     - 1 (2)
+     - A
+   * - spare_cNNN_nand2_0, _nand2_1
+     - NAND2x1
+     - 2
+     - A, B
+   * - spare_cNNN_nor2_0, _nor2_1
+     - NOR2x1
+     - 2
+     - A, B
+   * - spare_cNNN_aoi22_0
+     - AOI22x1
+     - 1
+     - A1, A2, B1, B2
+   * - spare_cNNN_oai22_0
+     - OAI22x1
+     - 1
+     - A1, A2, B1, B2
+   * - spare_cNNN_xor2_0 (_xor2_1 extra)
+     - XOR2x2
+     - 1 (2)
+     - A, B
+   * - spare_cNNN_sdfh_0 (_sdfh_1 extra)
+     - SDFHx1
+     - 1 (2)
+     - CLK, D, SE, SI
+   * - spare_cNNN_tielo
+     - TIELOx1
+     - 1
+     - drives spare_cNNN_lo
+   * - spare_cNNN_tiehi
+     - TIEHIx1
+     - 1
+     - output unconnected
+
+Every input of a cluster's spares is on its net spare_cNNN_lo from the
+cluster's TIELO cell, and every output is unconnected. Every placed standard
+cell has a spare of each type within 20 um (Manhattan distance between cell
+centres). The counts and distances of each outline are in the record of run
+r13.
+
+A spare is free while all its inputs are on its cluster's tie net and its
+output has no net. The nearest free spare of a type to a point can be found
+by query on the routed database, for example in OpenROAD:
+
+.. code-block:: tcl
+
+   proc nearest_free_spare {type x y} {
+     set block [ord::get_db_block]
+     set units [[$block getTech] getDbUnitsPerMicron]
+     set best ""
+     set best_distance 1e9
+     foreach inst [$block getInsts] {
+       if {![regexp "^spare_c(\\d+)_${type}_\\d+\$" [$inst getName] -> cluster]} {
+         continue
+       }
+       set free 1
+       foreach iterm [$inst getITerms] {
+         set net [$iterm getNet]
+         if {[$iterm isOutputSignal] && $net ne "NULL"} {
+           set free 0
+         } elseif {[$iterm isInputSignal] && ($net eq "NULL" || [$net getName] ne "spare_c${cluster}_lo")} {
+           set free 0
+         }
+       }
+       set box [$inst getBBox]
+       set distance [expr {abs(([$box xMin] + [$box xMax]) / 2.0 / $units - $x)
+                           + abs(([$box yMin] + [$box yMax]) / 2.0 / $units - $y)}]
+       if {$free && $distance < $best_distance} {
+         set best [$inst getName]
+         set best_distance $distance
+       }
+     }
+     return [list $best $best_distance]
+   }
+
+   nearest_free_spare nand2 150.0 80.0
+
+A spare is taken into use by disconnecting the inputs that the fix needs
+from spare_cNNN_lo and connecting them and the output to the fix's nets.
+Inputs that the fix does not use stay on spare_cNNN_lo, or move to a new
+net from the cluster's TIEHI output (spare_cNNN_tiehi/H) where the function
+needs a 1. A spare
+flip-flop's clock pin goes to a leaf net of its register's clock tree,
+which adds a sink to that tree. It has no reset pin, so a reset is made on
+its D input with a spare gate. A spare that is given back is tied again:
+its inputs return to spare_cNNN_lo and its output net is removed.
+
 Power
 =====
 
@@ -365,7 +481,7 @@ The chip's static IR budget is 3% per rail from the bumps to the cells, and
 the block's own drop adds to that of the chip's grid. Fed with ideal
 supplies on its M9 power pins (16 VDD and 16 VSS straps in the base, 14 each
 in the reduced outline), the block drops 0.81% on VDD and 0.75% on VSS in
-the base and 0.82% and 0.76% in the reduced outline (run r12, at the
+the base and 0.82% and 0.76% in the reduced outline (run r13, at the
 workload's power of 107 mW). The chip's grid down to the block's M9 pins may
 therefore drop 2.18% per rail, and the plan's design figure leaves it 1.5%.
 The chip's grid must reach every M9 strap of the block, and the drop was
@@ -374,11 +490,11 @@ analysed only with every strap fed.
 Status
 ======
 
-Release 1.2 is signed off: in run r12 the whole sign-off of the base layout
-and of the reduced layout, both built by the ECO on release 1.1's routed
-layouts, each ended SIGNOFF PASS. The frozen check found no change of ports,
-clock tree, placement, pins, pin order or outline against release 1.1, the
-reduced netlist is proved equal to release 1.2's frozen netlist, and the
-project's own checks on both passed, the clock check over every sink among
-them. The run records in runs/ give the figures of each run, and the
-README's section Releases the items still open.
+Release 1.3 is signed off: in run r13 the whole sign-off of the base layout
+and of the reduced layout, both built by the ECO stage on release 1.2's
+routed layouts, each ended SIGNOFF PASS. The frozen check found no change
+of ports, clock tree, placement, pins, pin order or outline against
+release 1.2, with the spare flip-flops listed as the clock tree's only
+exceptions, and the project's own checks on both passed, the spare report
+among them. The run records in runs/ give the figures of each run, and the
+README the items still open.

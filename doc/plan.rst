@@ -963,9 +963,10 @@ which the reduced outline's equivalence is proved.
 
 The ECO stage (flow/eco.tcl, ``make eco``) starts from the previous
 release's routed layout. scripts/eco_start.sh rebuilds that release from
-its commit (eco/release-1.2/start.commit) in a folder of its own and holds
-its routed DEF to the SHA-256 that the release recorded
-(eco/release-1.2/start.sha256). The stage then proceeds as follows.
+its commit in a folder of its own, with the make commands that the ECO's
+folder names (eco/release-1.2/eco.mk), and holds its routed DEF to the
+SHA-256 that the release recorded (eco/release-1.2/start.sha256). The stage
+then proceeds as follows.
 
 1. The fill comes out, and the logic ECO runs.
 2. Each new cell is placed at the middle of the pins that its nets reach
@@ -982,7 +983,9 @@ its routed DEF to the SHA-256 that the release recorded
    full flow writes the layout, netlist and parasitics.
 
 A later ECO reuses the stage with its own folder under eco/, holding its
-patches, its logic script, the start commit and the start's checksums.
+patches, its change script, the start commit and make commands (eco.mk),
+the start's checksums and the groups of ends that the stage's timing report
+lists for it (report_groups.tcl). The stage itself names no change.
 
 Spare cells
 ===========
@@ -1108,7 +1111,7 @@ placed in two passes.
    far from any other cluster. The channels are about 10% used in the base
    (16.6% in the director channel), so they have room for clusters.
 
-A cluster's cells are put in one row centred on its point and legalized
+A cluster's cells are put in two rows centred on its point and legalized
 into free sites with every start cell locked. The legalized clusters are
 then measured where they stand: the distance from a cell to a cluster's
 middle plus the cluster's own spread about its middle bounds the distance
@@ -1551,11 +1554,17 @@ The other checks are listed below.
 Open items
 ==========
 
-Release 1.1 is signed off: in run r11 the whole sign-off of the base layout
-and of the reduced layout each ended SIGNOFF PASS, the reduced netlist is
-proved equal to the frozen netlist, and the project's own checks on both
-passed, the clock check over every sink among them. The items below are
-still open.
+Release 1.3 is signed off: in run r13 the whole sign-off of the base layout
+and of the reduced layout, both built by the ECO stage with spare cells on
+release 1.2's routed layouts, each ended SIGNOFF PASS, and the project's own
+checks on both passed. The items below are still open; the README lists
+those of the current release.
+
+* The router rerouted 134 (base) and 149 (reduced) nets of release 1.2
+  beside the spares' tie nets (run r13), and no check holds the wires of
+  untouched nets.
+* The ECO stage has no metal-only mode for the next functional ECO (section
+  Spare cells), and no fix has been timed through a spare.
 
 * In the base the two director macros and the two macros of bank 0 still
   take their clock from one BUFx8 net of 127 um. Their arrivals are within

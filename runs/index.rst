@@ -17,8 +17,9 @@ DRC that of the sign-off's router check and rule deck. Global routing of
 every run from r03 on left 85 to 317 tracks over the 25% derated capacity,
 all on edges with free tracks, so no edge was short of tracks, and detailed
 routing ended with no violation. r08 and r09 were timed by the sign-off's
-timing checks alone, r10 is release 1.0, r11 release 1.1 and r12 release
-1.2, the functional ECO on r11's routed layouts. For r12 the overflow
+timing checks alone, r10 is release 1.0, r11 release 1.1, r12 release
+1.2, the functional ECO on r11's routed layouts, and r13 release 1.3, the
+spare cells on r12's. For r12 and r13 the overflow
 column is the ECO stage's incremental global routing, whose log reports no
 overflow.
 
@@ -134,6 +135,15 @@ overflow.
      - +9.0
      - 0
      - 10,188
+   * - r13
+     - ECO, GDS, sign-off PASS
+     - 16
+     - +58.9
+     - 0
+     - 0
+     - +9.0
+     - 0
+     - 10,378
 
 The reduced outline's runs are listed below with the same figures.
 
@@ -204,6 +214,15 @@ The reduced outline's runs are listed below with the same figures.
      - +9.2
      - 0
      - 10,256
+   * - r13
+     - ECO, GDS, sign-off PASS
+     - reduced
+     - +26.6
+     - 0
+     - 0
+     - +7.9
+     - 0
+     - 10,452
 
 Records
 =======
@@ -235,3 +254,6 @@ Records
 - `r12_release.rst`: release 1.2, the stale and moved verdict bits as a
   logic ECO and the ECO stage on release 1.1's routed layouts, with their
   whole sign-offs, the frozen check against the start and the release runs.
+- `r13_release.rst`: release 1.3, spare-cell clusters added by the ECO
+  stage on release 1.2's routed layouts, the spare report, the end of make
+  signoff, and the whole sign-offs and release runs.

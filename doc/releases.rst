@@ -1,0 +1,183 @@
+=======================
+Gavia-FDU release notes
+=======================
+
+.. sectnum::
+
+Gavia-FDU is released as two outlines of one flat block, the base and the
+reduced outline without the east strip, both signed off from one commit by
+one layout run. Releases 1.0 and 1.1 were laid out from the RTL frozen at
+commit 5794ea4. Release 1.2 changes the logic as a functional ECO on release
+1.1's routed layouts. Each figure below gives the run that measured it, and
+the run records give the figures in full.
+
+Release 1.2
+===========
+
+Release 1.2 is commit 5c600f6 as run r12 built it. It adds the stale bit
+[59] and the moved bit [53] to packet verdicts (interface specification,
+sections Packet lookup and Verdict) as a functional ECO on release 1.1's
+routed layouts. The RTL and bench folders keep the frozen design, and the
+RTL and bench changes stand as patches in the release's ECO folder
+(eco/release-1.2). ``make signoff`` builds release 1.2's layouts by the ECO
+path. Release 1.1 is rebuilt from its commit and held to its recorded
+SHA-256, the logic ECO adds its cells, and the ECO stage places and routes
+them.
+
+In run r12 the whole sign-off of each outline, with the sign-off
+configurations of release 1.2, ended SIGNOFF PASS. The frozen check kept
+ports, clock tree, placement, pins, pin order and outline against release
+1.1 with no change, and every own check of the project passed. ``make
+release`` then applied the release bars to both outlines. The run record of
+r12 lists the cells added and the checksums of the start and of both routed
+DEFs.
+
+A full rebuild from the changed RTL differs from the ECO path. Resynthesis
+of the changed sources in run r12 gives a netlist that is equal to the
+frozen one at all but 16 compare points, yet of another structure
+throughout (52,177 cells against the frozen netlist's 52,229). Every stage
+after it would therefore place, buffer, clock and route the design anew,
+and the sign-off's frozen check against release 1.1 could not hold. The ECO
+path keeps every start cell where it stands and adds 70 cells to the base
+and 77 to the reduced outline (run r12).
+
+The items below were closed in release 1.2.
+
+* Packet verdicts carry the stale and moved bits. The bench compares both
+  in every run, and its directed cases cover hits with moved 0 and 1, stale
+  hits with the slot valid and invalid, misses, and packets across a
+  membership write and a table swap.
+* ``make eco`` and ``make eco VARIANT=reduced`` run the ECO stage on the
+  previous release's routed layout, and the stage can be reused with
+  another ECO folder. It moves, removes and resizes no start cell, routes
+  only the nets that the ECO touched, and repairs only the touched paths
+  that lost slack under their margins.
+* The ECO'd netlists are proved equal to the resynthesized changed RTL
+  (base) and to release 1.2's frozen netlist (reduced), and both to the
+  changed RTL. Nine directed mutants of the new lines are caught by the
+  bench runs.
+
+The items below were open at release 1.2. None of them is a miss of a
+limit.
+
+* The ECO's paths are the worst setup paths of both outlines, +59.2 ps in
+  the base and +27.8 ps in the reduced outline at the slow corner in run
+  r12, against +79.6 and +69.8 ps in release 1.1 (run r11). The reduced
+  verdict_data[53] path stands under the ECO stage's 20 ps margin on the
+  flow's extraction, and the stage may resize no start cell to mend it.
+* verdict_valid's clock-to-output in the timing views of run r12 is 12.8 ps
+  (base) and 14.0 ps (reduced) later at the slow corner than in release 1.1
+  (run r11), since bit 59's bypass leg loads its register.
+* In run r12 the router rerouted 21 (base) and 52 (reduced) nets beyond
+  those that the ECO touched, and no check holds the wires of untouched
+  nets.
+* In run r12 the top-level make process ended after both outlines' sign-off
+  and own checks, and the pin order of both outlines was checked by hand on
+  the same layouts.
+* The open items of release 1.1 (section Release 1.1) stand, but for the
+  reduced outline's hold at the fast corner, now +9.2 ps (run r12).
+
+Release 1.1
+===========
+
+Release 1.1 is commit b4b7510 as run r11 built it. ``make signoff`` built
+both outlines to their GDS, the whole sign-off of each ended SIGNOFF PASS,
+and every own check of the project passed, the pin order of both outlines
+among them. ``make release`` then applied the release bars to both, and each
+run ended SIGNOFF PASS with nothing open. The hand-off views of both
+outlines come from this run. The run record of r11 gives the checksums of
+the frozen netlist and of both routed DEFs. Release 1.1 stays buildable from
+its commit, from which ``make eco`` rebuilds it as the start of the release
+1.2 ECO.
+
+The items below were closed in release 1.1.
+
+* The clock check judges insertion delay and skew over every sink of a
+  domain, the SRAM clock pins with the flip-flops, at both corners, and
+  prints each macro's arrival beside the registers' window. In release 1.0
+  the macros were the latest clk sinks of the base, at 347.5 ps at the slow
+  corner with 63.3 ps of skew over all sinks (run r10's layout under the new
+  check).
+* The clk tree is balanced for the macro pins. Every clk sink of the base
+  arrives by 305.8 ps at the slow corner with 28.0 ps of skew, and every
+  macro within 15 ps of the registers' mean in both outlines (run r11).
+* Hold repair pads only the ends that miss their margin, and a hold ECO on
+  the routed database pads what the extracted wires leave under it. The 49
+  output-port hold buffers of release 1.0, which the repair put on outputs
+  that met the margin narrowly, are gone. The hold cells fell from 4,409
+  (run r10) to 2,560 (run r11) in the base and from 2,850 to 2,033 in the
+  reduced outline.
+* Macro inputs get their hold delay on the short branch of the path, so the
+  long paths to a macro keep their slack. Setup at the slow corner rose
+  from +55.2 ps (run r10) to +79.6 ps (run r11) in the base and from +57.2
+  to +69.8 ps in the reduced outline.
+
+The items below were open at release 1.1. None of them is a miss of a
+limit.
+
+* In the reduced outline the registers' clk skew rose from 30.5 ps (run
+  r10) to 36.2 ps (run r11) at the slow corner and from 22.2 to 29.0 ps at
+  the fast one, while the skew over all sinks fell from 49.2 to 36.2 ps.
+* Hold at the fast corner is +9.1 ps in the base (run r11), against +9.2 ps
+  in release 1.0 (run r10). General repair still pads addr_in[0] of each
+  director macro at the pin, where no short branch had the setup slack.
+* The views choose their ports' reference register before the parasitics
+  are read, 3.5 ps from the sign-off's choice at the fast corner (run r10's
+  base).
+* Two mutants survive in run r11, and their difference reaches no output.
+* The rtl check of run r11 rests 8 of 40,434 compare points on random
+  cycles.
+* The timing views leave out the clock-crossing bounds and are tighter than
+  the block, and every SRAM figure rests on typical-only views.
+* No ATPG was run. The scan shift simulation proves every chain, not the
+  fault coverage.
+
+Release 1.0
+===========
+
+Release 1.0 is commit 7039422 as run r10 built it, and it stays buildable
+from that commit. From a clean clone with an empty build folder ``make
+signoff`` rebuilt both outlines to their GDS. The whole sign-off of each
+ended SIGNOFF PASS, and every own check of the project passed, the pin order
+of both outlines among them. ``make release`` then applied the release bars
+to both, and each run ended SIGNOFF PASS with nothing open, its record check
+among the passed checks. The hand-off views of both outlines come from this
+run, and the integration guide lists them with the block's insertion
+delays, port timing, IR share and hold margin.
+
+The flow of release 1.0 takes the hold repair of runs r08 and r09, done
+once after global routing with delay cells, and removes the bank regions
+before the clock trees are built. Two changes were added in run r10. Each
+scan chain takes the flip-flops of one clock gate, and hold is padded with
+delay cells where 40 ps of setup slack remains and with buffers after that.
+The RTL is the frozen RTL of commit 5794ea4, and the frozen scan-inserted
+netlist differs from that of the first sign-offs (runs r06 and r07) in its
+scan connections alone.
+
+The items below were closed since the first sign-offs of runs r06 and r07.
+
+* The die-area goals of both outlines are locked.
+* Utilization stays under both targets, and the floorplan check's bound
+  lies at the target itself.
+* The hold buffers are counted by class and were cut from 13,530 (run r06)
+  to 4,409 (run r10) in the base and from 10,722 (run r07) to 2,850 (run
+  r10) in the reduced outline.
+* The reduced outline's clk skew at the slow corner fell from 62.6 ps (run
+  r07) to 30.5 ps (run r10).
+* Both outlines share their stage scripts.
+
+The items below were open at release 1.0. None of them is a miss of a
+limit.
+
+* The base's clock trees are a little slower than those of run r06. In run
+  r10, clk has 334.7 ps of insertion and 50.5 ps of skew at the slow corner
+  against 317.3 and 37.0 ps in run r06, because five macros hang their clock
+  buffers on one net above two leaves. The reduced outline's fast-corner
+  hold is +6.4 ps in run r10 against +6.9 ps in run r07.
+* Two mutants survive in run r10, and their difference reaches no output.
+* The rtl check of run r10 rests 8 of 40,434 compare points on random
+  cycles.
+* The timing views leave out the clock-crossing bounds and are tighter than
+  the block, and every SRAM figure rests on typical-only views.
+* No ATPG was run. The scan shift simulation proves every chain, not the
+  fault coverage.
