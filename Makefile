@@ -33,10 +33,17 @@ BASE         := $(ECO_BUILD)/$(DESIGN)
 FLOW_BASE     = $(START)/source/$(START_FLOW)/$(DESIGN)
 endif
 
-# The release whose RTL and bench change the sources carry, as patches on
-# the frozen RTL
-CHANGE_DIR   := eco/release-1.2
-CHANGE_BUILD := build/release-1.2
+# The releases whose RTL and bench changes the sources carry, as patches on
+# the frozen RTL applied in order; the last is the release's own change,
+# whose new bench runs, directed tests and mutants the release names
+CHANGES         ?= eco/release-1.2
+CHANGE_DIR      := $(lastword $(CHANGES))
+CHANGE_BUILD    ?= build/release-1.2
+CHANGE_RUNS     ?=
+CHANGE_TESTS    ?= test=stale test=moved
+CHANGE_FAILS    ?= eco/release-1.2/fails.txt
+ECO_MUTANTS     ?= tests/cases/release-1.2-mutants
+ECO_MUTANT_RUNS ?= test=stale test=moved test=config test=no_director test=random
 
 BUILD    := $(BASE)$(SUFFIX)
 REPORTS  := $(BUILD)/reports
@@ -357,25 +364,37 @@ eco-source:
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
 	cp -r rtl tb models tools design.json $(ECO_SRC)/
-	patch -s -p1 -d $(ECO_SRC) < $(CHANGE_DIR)/rtl.patch
-	patch -s -p1 -d $(ECO_SRC) < $(CHANGE_DIR)/tb.patch
-	python3 scripts/design_copy.py design.json $(ECO_SRC) > $(ECO_SRC)/design_root.json
+	for change in $(CHANGES); do \
+	  patch -s -p1 -d $(ECO_SRC) < $$change/rtl.patch && \
+	  patch -s -p1 -d $(ECO_SRC) < $$change/tb.patch || exit 1; \
+	done
+	python3 scripts/design_runs.py $(ECO_SRC)/design.json $(CHANGE_RUNS)
+	python3 scripts/design_copy.py $(ECO_SRC)/design.json $(ECO_SRC) > $(ECO_SRC)/design_root.json
 
 # Every bench run on the changed sources
 eco-sim: eco-source
 	cd $(ECO_SRC) && $(SIM_RUN) ../sim
 
-# The changed bench must fail on the frozen RTL, at the stale and moved bits
+# The changed bench must fail on the RTL before the change (the frozen RTL
+# with the earlier releases' changes), in the release's new tests, with the
+# messages that the release's fails.txt lists (a log and a pattern a line)
 ECO_OLD := $(CHANGE_BUILD)/frozen
 
 eco-sim-fails:
 	rm -rf $(ECO_OLD)
 	mkdir -p $(ECO_OLD)
 	cp -r rtl tb models tools design.json $(ECO_OLD)/
-	patch -s -p1 -d $(ECO_OLD) < $(CHANGE_DIR)/tb.patch
-	! (cd $(ECO_OLD) && $(SIM_RUN) ../sim-frozen test=stale test=moved)
-	grep -q "seen .* hit 0 stale 0 .* expected .* hit 0 stale 1 " $(CHANGE_BUILD)/sim-frozen/test-stale.log
-	grep -q "seen .* hit 1 stale 0 role . moved 0 .* expected .* hit 1 stale 0 role . moved 1 " $(CHANGE_BUILD)/sim-frozen/test-moved.log
+	for change in $(filter-out $(CHANGE_DIR),$(CHANGES)); do \
+	  patch -s -p1 -d $(ECO_OLD) < $$change/rtl.patch || exit 1; \
+	done
+	for change in $(CHANGES); do \
+	  patch -s -p1 -d $(ECO_OLD) < $$change/tb.patch || exit 1; \
+	done
+	python3 scripts/design_runs.py $(ECO_OLD)/design.json $(CHANGE_RUNS)
+	! (cd $(ECO_OLD) && $(SIM_RUN) ../sim-frozen $(CHANGE_TESTS))
+	while read -r log pattern; do \
+	  grep -q "$$pattern" $(CHANGE_BUILD)/sim-frozen/$$log || { echo "not seen in $$log: $$pattern"; exit 1; }; \
+	done < $(CHANGE_FAILS)
 
 # Synthesis of the changed sources, whose stages guide the ECO's proof and
 # whose netlist the sign-off compares with the ECO's layout
@@ -389,21 +408,18 @@ eco-synth: eco-source
 	RESULTS_DIR=$(ECO_SYNTH) REPORTS_DIR=$(ECO_SYNTH)/reports $(SYNTH_RUN) $(ECO_RTL) 2>&1 | tee $(ECO_SYNTH)/synth.log
 
 # The logic ECO on the frozen netlist's global placement: release 1.2's
-# frozen netlist, proved equal to the changed sources
+# frozen netlist, proved equal to the changed sources (release 1.2 only)
 eco-logic: $(CHANGE_BUILD)/start/source/build/$(DESIGN)/3_global_place.def
 	mkdir -p $(ECO_LOGIC)
 	DEF_FILE=$< NETLIST=$(ECO_LOGIC)/eco.v \
-	  $(call pnr_script,$(CHANGE_DIR)/logic_netlist.tcl) 2>&1 | tee $(ECO_LOGIC)/logic_eco.log
+	  $(call pnr_script,eco/release-1.2/logic_netlist.tcl) 2>&1 | tee $(ECO_LOGIC)/logic_eco.log
 
 eco-equiv: eco-synth eco-logic
 	$(EQUIV_RUN) $(ECO_LOGIC)/equiv $(ECO_LOGIC)/eco.v $(ECO_SYNTH)/stages $(ECO_RTL) 2>&1 | tee $(ECO_LOGIC)/equiv.log
 
-# Directed mutants of the release 1.2 change, each a patch of the changed
+# Directed mutants of the release's change, each a patch of the changed
 # sources in tests/cases, which the bench runs must all catch; the check
 # must report a patch that changes only a comment as surviving
-ECO_MUTANTS ?= tests/cases/release-1.2-mutants
-ECO_MUTANT_RUNS := test=stale test=moved test=config test=no_director test=random
-
 eco-mutants: eco-source
 	status=0; \
 	for patch in $(ECO_MUTANTS)/*.patch; do \

@@ -32,7 +32,7 @@ if [ "$(cat "$folder/commit" 2>/dev/null)" != "$commit" ]; then
 fi
 
 # The release's make sees none of this make's settings
-unset RESULTS_DIR REPORTS_DIR SDC_FILE STAMP_TEXT FROZEN_NETLIST BASE_DEF VARIANT
+unset RESULTS_DIR REPORTS_DIR SDC_FILE STAMP_TEXT FROZEN_NETLIST BASE_DEF VARIANT RELEASE ECO
 unset MAKEFLAGS MAKELEVEL MFLAGS
 cd "$folder/source"
 bash -c "$START_MAKE"
