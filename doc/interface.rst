@@ -426,9 +426,18 @@ a core reset). The steps are taken in order.
    handled as a miss (step 3) with stale 1, and its way is the victim.
 3. **Miss.** The active director table is read at idx. If that slot is
    invalid, the verdict is no owner and nothing is installed. Otherwise the
-   slot's card is the owner, and the entry installed is valid, with role 0
-   when the owner is the local card and role 1 otherwise, moved 0, the owner,
-   epoch 0, the age stamp and the signature.
+   slot's card is the owner, and, unless step 4 applies, the entry installed
+   is valid, with role 0 when the owner is the local card and role 1
+   otherwise, moved 0, the owner, epoch 0, the age stamp and the signature.
+4. **Stub disable.** While the stub-disable bit is 1 (section
+   `Configuration operations`_), step 3 installs nothing for a miss or stale
+   hit whose slot is valid and names a card other than the local card. Its
+   verdict is the one that step 3 gives. The install counter does not
+   advance, no eviction is counted, and the way of a stale hit stays in
+   place. Later packets of a flow that missed miss again, and later packets
+   of a flow with a stale way report stale 1 again, each with the verdict of
+   the slot that the director then gives. A slot that names the local card
+   installs as in step 3.
 
 M is the members mask that came with the packet's director slot. A
 membership write does not change it. It changes when a rebuilt table becomes
@@ -497,7 +506,19 @@ value set by configuration opcode 3 (0 after a core reset).
 A stale way that is rewritten keeps its age, because it already held the
 signature, and its moved bit becomes 0. A stale hit on an invalid director
 slot writes nothing and leaves the stale way in place, so later packets of the
-flow report stale 1 again.
+flow report stale 1 again. With the stub-disable bit at 1 the same holds for
+a stale hit on a slot that names another card (step 4).
+
+The stub-disable bit changes no field of the verdict of the packet being
+decided, and it leaves hits on entries already present (stubs included),
+owner changes, configuration cache writes and lookups whose slot names the
+local card as they are. Later packets of a remote flow do see it: they miss
+(hit 0) and take their owner from the director slot, where a stub would
+have given hit 1 and the stub's owner, so after a rebuild that moves the
+slot they follow the new card without an owner change. Owner changes keep
+installing, for a remote owner too, because the ordering rules depend on the
+next packet of the flow seeing the change. The bit is new in release 1.4,
+and earlier releases install a stub on every remote miss.
 
 Verdict
 =======
@@ -780,7 +801,7 @@ an error changes nothing.
      - 0, or error 1 if offset >= 2039, skip = 0 or skip >= 2039
    * - 3
      - Local card
-     - [4:0] card
+     - [4:0] card, [8] stub disable
      - 0
    * - 4
      - Seed
@@ -810,7 +831,12 @@ an error changes nothing.
 A seed write (opcode 4) sets S[64w+63:64w] from data for word w = 0 to 4,
 S[350:320] from data[30:0] for word 5, and D from data[46:0] for word 6. A
 cache write stores entry bits [55:0], and bits [63:56] read as 0. It leaves
-the install counter alone. A membership write always starts a rebuild, even
+the install counter alone. A local-card write (opcode 3) sets the local card
+and the stub-disable bit together, so a write that means to change only one
+of them gives the other its present value, which status register 0 returns.
+Both are 0 after a core reset, and a link reset leaves them alone. Up to
+release 1.3 operand bit 8 of opcode 3 was ignored, so software that sets it
+there now disables stubs. A membership write always starts a rebuild, even
 with an unchanged mask, and its reply comes once the rebuild has started, not
 when it completes. A refused card-parameter write (error 1) starts no
 rebuild.
@@ -860,7 +886,8 @@ bits wide and wrap. The registers are listed below, and bits not listed read
    * - Register
      - Content
    * - 0
-     - [0] rebuild busy, [1] select bit, [15:8] table epoch, [20:16] local card
+     - [0] rebuild busy, [1] select bit, [15:8] table epoch, [20:16] local
+       card, [21] stub disable
    * - 1
      - [31:0] active membership M
    * - 2
@@ -988,7 +1015,8 @@ A link reset (bp_rst_n) resets both backplane links. The system asserts it at
 both ends of a link together, and the two ends release it within 16 bp_clk
 cycles of each other. It empties both FIFOs in both domains, sets the
 transmit credit count to 0, stops credit pulses and clears status register
-6. Tracker entries already taken are kept and applied, and their
+6. The configuration registers, the stub-disable bit among them, keep their
+values. Tracker entries already taken are kept and applied, and their
 acknowledgements leave once the transmit FIFO takes them after the link
 reset. A link reset never holds desc_ready low, and descriptors and
 verdicts continue throughout. The timing is listed below.
@@ -1056,7 +1084,9 @@ Two packets of a new flow offered back to back give one install. The first
 misses and installs, and the second reads the set after the correction by
 the first's write and hits the new entry. The second verdict has hit 1, the
 owner and role of the installed entry and epoch 0, and the install counter
-advances once. When two new flows of one set arrive back to back, the
+advances once. With the stub-disable bit at 1 and a slot that names another
+card, neither packet installs, both verdicts have hit 0 and the counter
+stays (section `Packet lookup`_, step 4). When two new flows of one set arrive back to back, the
 second's victim choice sees the first's install.
 
 Owner change against packets of its flow
@@ -1094,6 +1124,13 @@ used by every later descriptor and by no earlier one, so back-to-back packets
 of a new flow after a seed write give one install. A cache write is seen by
 the next packet of its set. A cache read returns the entry after every
 earlier descriptor.
+
+A local-card write (opcode 3) is serializing as well, so every packet
+accepted before it has retired, and every write that it queued has left the
+write queue, before the local card and the stub-disable bit change. Remote
+flows' packets accepted before it install their stubs by the old value of
+the bit, and every packet accepted after it is decided by the new value. No
+packet sees one of the two new values without the other.
 
 Configuration against owner changes
 -----------------------------------
@@ -1146,14 +1183,17 @@ Whether a change that reaches the receiver within a few cycles of the end of
 the clear is discarded or taken is free, because the message crosses into the
 core clock domain through synchronizers. The first access after the reset is
 the descriptor accepted at edge 261 (262), which behaves as in a unit that was
-never used. The first change taken after the clear is applied normally, before
+never used: the local card and the stub-disable bit are 0, so a packet whose
+slot names another card installs its stub again once the first table is
+active. The first change taken after the clear is applied normally, before
 or after the resync has been sent.
 
 Link reset alone in mid-traffic
 -------------------------------
 
 Descriptors and verdicts flow without a pause, and the timing is that of
-section `Link reset`_. Packets of a flow whose change was lost with the
+section `Link reset`_. The local card and the stub-disable bit keep their
+values. Packets of a flow whose change was lost with the
 receiver keep the old owner until the far end resends the change. The first
 access after the link reset is the far end's first message after it has
 received credits, and it is taken and applied like any other. The unit's
