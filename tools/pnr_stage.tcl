@@ -23,6 +23,8 @@ switch $::env(STAGE) {
   6_global_route { check_run -allow {STA-1556 STA-9764} {placement clocked} }
   7_route        { check_run -allow {STA-1556 STA-9764 DRT-9890} {placement routed clocked} }
   7_hold_eco     { check_run -allow {STA-1556 STA-9764 DRT-9890} {placement routed clocked} }
+  7_eco_patch    { check_run -allow {STA-1556 STA-9764 STA-9774} {placement clocked} }
+  7_eco_route    { check_run -allow {GRT-0300 GRT-0301 DRT-9890} {routed route_violations} }
   7_eco          { check_run -allow {STA-1556 STA-9764 DRT-9890} {placement routed clocked} }
   8_final        { check_run -allow {STA-1556 STA-9764} {placement routed clocked} }
 }
