@@ -20,7 +20,7 @@ FLOW_BASE = $(BASE)
 # layouts, and the previous release is rebuilt from its commit. The ECO's
 # folder names the start commit, the start's make commands and the paths of
 # the start's routed layouts and flow stages inside it.
-RELEASE      ?= release-1.3
+RELEASE      ?= release-1.4
 ECO_DIR      := eco/$(RELEASE)
 ECO_BUILD    := build/$(RELEASE)
 include $(ECO_DIR)/eco.mk
@@ -35,11 +35,10 @@ endif
 
 # The releases whose RTL and bench changes the sources carry, as patches on
 # the frozen RTL applied in order; the last is the release's own change,
-# whose new bench runs, directed tests and mutants the release names
+# whose directed tests and mutants the release names
 CHANGES         ?= eco/release-1.2
 CHANGE_DIR      := $(lastword $(CHANGES))
 CHANGE_BUILD    ?= build/release-1.2
-CHANGE_RUNS     ?=
 CHANGE_TESTS    ?= test=stale test=moved
 CHANGE_FAILS    ?= eco/release-1.2/fails.txt
 ECO_MUTANTS     ?= tests/cases/release-1.2-mutants
@@ -64,6 +63,7 @@ LAYOUT_SETUP := flow/settings.tcl flow/reduced.tcl flow/libraries.tcl $(FUNC_SDC
         signoff equiv check-floorplan \
         check-floorplan-fails check-reduced-fails image clean FORCE sim function early ci views check-views \
         check-views-fails signoff-outline ci-reduced pin-order check-pin-order check-spares check-spares-fails scan-shift-spares-fails check-spare-flops-fails \
+        check-wires-fails check-prune-fails \
         check-pin-order-fails hold-buffers release eco-source eco-sim eco-sim-fails \
         eco-synth eco-logic eco-equiv eco eco-mutants eco-mutants-fails port-timing
 
@@ -177,6 +177,7 @@ $(BUILD)/start.done: FORCE | $(LOGS)
 	  $(START_LAYOUT) 2>&1 | tee $(LOGS)/start.log
 	touch $@
 
+ifneq ($(ECO_MODE),metal)
 $(BUILD)/7_eco.stamp: $(BUILD)/start.done FORCE
 	@scripts/stamp.sh $@ $(BUILD)/7_eco.odb $(START_BUILD)/8_final.odb $(START_BUILD)/8_final.spef \
 	  $(ECO_DIR)/$(ECO_CHANGE) $(ECO_DIR)/report_groups.tcl $(LAYOUT_SETUP) flow/corners.tcl flow/eco.tcl
@@ -185,6 +186,57 @@ $(BUILD)/7_eco.odb: $(BUILD)/7_eco.stamp | $(REPORTS)
 	START_DB=$(START_BUILD)/8_final.odb START_SPEF=$(START_BUILD)/8_final.spef \
 	  ECO_NAME=$(RELEASE) ECO_SCRIPT=$(ECO_DIR)/$(ECO_CHANGE) ECO_GROUPS=$(ECO_DIR)/report_groups.tcl \
 	  $(call pnr_stage,7_eco,eco) 2>&1 | tee $(LOGS)/7_eco.log
+else
+# Metal-only mode: the change's query joins spare pins on the start's
+# database, and the patched layout is written as DEF. Nets above M5 that
+# only lose pins are cut back; every other net is held as special wiring
+# in a scratch session while the touched nets are routed on M2 to M5, and
+# their wires are spliced into the patched DEF, which is read back as the
+# stage's database. The wire check fails if any other net's wiring moved.
+TECH_LEF   = $(shell tclsh <<< 'source flow/settings.tcl; puts $$tech_lef')
+METAL_LEFS = $(addprefix --lef ,$(TECH_LEF) $(LEFS))
+
+$(BUILD)/7_eco.stamp: $(BUILD)/start.done FORCE
+	@scripts/stamp.sh $@ $(BUILD)/7_eco.odb $(START_BUILD)/8_final.odb $(START_BUILD)/8_final.spef \
+	  $(START_BUILD)/8_final.v $(START_BUILD)/8_final.def $(ECO_DIR)/$(ECO_CHANGE) $(ECO_DIR)/$(ECO_QUERY) \
+	  $(ECO_DIR)/report_groups.tcl $(LAYOUT_SETUP) flow/corners.tcl flow/eco_metal.tcl flow/eco_route.tcl \
+	  flow/eco_load.tcl scripts/def_nets.py scripts/def_prune.py scripts/def_hold.py scripts/def_splice.py \
+	  scripts/def_wires.py
+
+$(BUILD)/7_eco.odb: $(BUILD)/7_eco.stamp | $(REPORTS)
+	python3 $(ECO_DIR)/$(ECO_QUERY) $(START_BUILD)/8_final.v $(START_BUILD)/8_final.def $(BUILD)/7_eco_edits.tcl \
+	  $(REPORTS)/7_eco_spares.txt $(BUILD)/7_eco_spares_used.txt $(BUILD)/7_eco_prune.txt 2>&1 | tee $(LOGS)/7_eco_query.log
+	START_DB=$(START_BUILD)/8_final.odb START_SPEF=$(START_BUILD)/8_final.spef \
+	  ECO_SCRIPT=$(ECO_DIR)/$(ECO_CHANGE) ECO_EDITS=$(BUILD)/7_eco_edits.tcl ECO_PRUNE=$(BUILD)/7_eco_prune.txt \
+	  $(call pnr_stage,7_eco_patch,eco_metal) 2>&1 | tee $(LOGS)/7_eco_patch.log
+	python3 scripts/def_prune.py --def $(BUILD)/7_eco_patched.def --start $(START_BUILD)/8_final.def \
+	  --nets $(BUILD)/7_eco_prune.txt $(METAL_LEFS) --out $(BUILD)/7_eco_pruned.def 2>&1 | tee $(LOGS)/7_eco_prune.log
+	python3 -c 'import sys; cut = set(open(sys.argv[2]).read().split()); \
+	  print("".join(name + "\n" for name in open(sys.argv[1]).read().split() if name not in cut), end="")' \
+	  $(BUILD)/7_eco_touched.txt $(BUILD)/7_eco_prune.txt > $(BUILD)/7_eco_routed_nets.txt
+	python3 scripts/def_hold.py $(BUILD)/7_eco_pruned.def $(BUILD)/7_eco_routed_nets.txt $(BUILD)/7_eco_held.def \
+	  $(METAL_LEFS) 2>&1 | tee $(LOGS)/7_eco_hold.log
+	HOLD_DEF=$(BUILD)/7_eco_held.def ECO_DIR=$(BUILD) \
+	  $(call pnr_stage,7_eco_route,eco_route) 2>&1 | tee $(LOGS)/7_eco_route.log
+	python3 scripts/def_splice.py $(BUILD)/7_eco_pruned.def $(BUILD)/eco_route.def $(BUILD)/7_eco_routed_nets.txt \
+	  $(BUILD)/7_eco.def 2>&1 | tee $(LOGS)/7_eco_splice.log
+	python3 scripts/def_wires.py $(START_BUILD)/8_final.def $(BUILD)/7_eco.def --expect $(BUILD)/7_eco_touched.txt \
+	  $(METAL_LEFS) --out $(REPORTS)/7_eco_wires.txt 2>&1 | tee $(LOGS)/7_eco_wires.log
+	ECO_GROUPS=$(ECO_DIR)/report_groups.tcl $(call pnr_stage,7_eco,eco_load) 2>&1 | tee $(LOGS)/7_eco.log
+endif
+
+# The wire check must fail on a net that the change did not touch and whose
+# wire moved, and the cut must fail where it would leave a net in pieces
+check-wires-fails: | $(LOGS)
+	! python3 scripts/def_wires.py tests/cases/eco_route_start.def tests/cases/eco_route_moved.def \
+	  --expect tests/cases/eco_route_touched.txt 2>&1 | tee $(LOGS)/check_wires_fails.log
+	grep -q "_00002_ is not touched and its wiring differs" $(LOGS)/check_wires_fails.log
+
+check-prune-fails: | $(LOGS)
+	! python3 scripts/def_prune.py --def tests/cases/prune_faults.def --start tests/cases/prune_faults_start.def \
+	  --nets tests/cases/prune_faults_nets.txt $(addprefix --lef ,$(shell tclsh <<< 'source flow/settings.tcl; puts $$tech_lef') $(LEFS)) \
+	  --out $(LOGS)/prune_faults.def 2>&1 | tee $(LOGS)/check_prune_fails.log
+	grep -q "n1: the kept wiring falls apart" $(LOGS)/check_prune_fails.log
 
 eco:
 	$(MAKE) final ECO=1
@@ -368,8 +420,7 @@ eco-source:
 	  patch -s -p1 -d $(ECO_SRC) < $$change/rtl.patch && \
 	  patch -s -p1 -d $(ECO_SRC) < $$change/tb.patch || exit 1; \
 	done
-	python3 scripts/design_runs.py $(ECO_SRC)/design.json $(CHANGE_RUNS)
-	python3 scripts/design_copy.py $(ECO_SRC)/design.json $(ECO_SRC) > $(ECO_SRC)/design_root.json
+	python3 scripts/design_copy.py design.json $(ECO_SRC) > $(ECO_SRC)/design_root.json
 
 # Every bench run on the changed sources
 eco-sim: eco-source
@@ -390,7 +441,6 @@ eco-sim-fails:
 	for change in $(CHANGES); do \
 	  patch -s -p1 -d $(ECO_OLD) < $$change/tb.patch || exit 1; \
 	done
-	python3 scripts/design_runs.py $(ECO_OLD)/design.json $(CHANGE_RUNS)
 	! (cd $(ECO_OLD) && $(SIM_RUN) ../sim-frozen $(CHANGE_TESTS))
 	while read -r log pattern; do \
 	  grep -q "$$pattern" $(CHANGE_BUILD)/sim-frozen/$$log || { echo "not seen in $$log: $$pattern"; exit 1; }; \
@@ -446,7 +496,8 @@ eco-mutants-fails:
 	grep -q "^SURVIVED comment_only" $(CHANGE_BUILD)/mutants-fails.log
 
 # The landing checks
-ci: sim eco-sim eco-sim-fails eco-mutants eco-mutants-fails function check-spares-fails ci-flow ci-reduced early
+ci: sim eco-sim eco-sim-fails eco-mutants eco-mutants-fails function check-spares-fails check-wires-fails check-prune-fails \
+    ci-flow ci-reduced early
 
 # The whole sign-off of the release's layouts, both outlines built by the
 # ECO on the previous release's, each followed by the project's own checks.
@@ -598,6 +649,7 @@ check-spares-fails: | $(LOGS)
 	  --distance $(SPARE_DISTANCE) 2>&1 | tee $(LOGS)/check_spares_fails.log
 	grep -q "u_verdict_queue.far_cell lies .* um from the nearest spare flip-flop, over 20 um" $(LOGS)/check_spares_fails.log
 	grep -q "no spare tie-high" $(LOGS)/check_spares_fails.log
+	grep -q "^  spare_c000_nand2_0 .* fix_net" $(LOGS)/check_spares_fails.log
 	! grep -q "u_input.near_cell lies" $(LOGS)/check_spares_fails.log
 
 # The floorplan and the clock check must fail where a spare flip-flop is

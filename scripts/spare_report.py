@@ -75,6 +75,34 @@ def read_def(path):
     return components
 
 
+def spare_nets(path):
+    """Nets of every spare pin, from the NETS section."""
+    text = open(path).read()
+    section = re.search(r"^NETS\s+(\d+)\s*;(.*?)^END NETS", text, re.S | re.M)
+    if not section:
+        fail(f"{path} has no NETS section")
+    nets = {}
+    count = 0
+    for entry in re.finditer(r"^\s*- (\S+)((?:\s*\( [^()]* \))*)", section.group(2), re.M):
+        count += 1
+        net = entry.group(1).replace("\\", "")
+        for inst, pin in re.findall(r"\( (\S+) (\S+) \)", entry.group(2)):
+            inst = inst.replace("\\", "")
+            if inst.startswith(SPARE_PREFIX):
+                nets.setdefault(inst, []).append((pin, net))
+    if count != int(section.group(1)):
+        fail(f"{path} declares {section.group(1)} nets and lists {count}")
+    return nets
+
+
+def used(name, pins):
+    """A spare is used once a pin of it is on a net other than its tie net."""
+    cluster = re.match(r"(spare_c\d+)_", name)
+    if not cluster:
+        fail(f"spare {name} names no cluster")
+    return any(net != cluster.group(1) + "_lo" for pin, net in pins)
+
+
 def box(component, sizes):
     name, master, x, y, orient = component
     if master not in sizes:
@@ -141,6 +169,7 @@ def main():
 
     sizes = read_lef_sizes(args.lef)
     components = read_def(args.def_file)
+    pins = spare_nets(args.def_file)
     macros = {}
     served = []
     spares = {kind: [] for kind, _ in TYPES}
@@ -157,7 +186,7 @@ def main():
             kind = next((kind for kind, pattern in TYPES if re.match(pattern, master)), None)
             if kind is None:
                 fail(f"spare {name} is a {master}, which is no spare type")
-            spares[kind].append((name, centre))
+            spares[kind].append((name, centre, used(name, pins.get(name, []))))
             spare_area += (x1 - x0) * (y1 - y0)
         elif not re.match(NOT_SERVED, master):
             served.append((name, centre))
@@ -169,24 +198,38 @@ def main():
     lines = [f"layout {args.def_file}"]
     faults = []
     points = numpy.array([centre for _, centre in served])
-    lines.append(f"{'type':<10} {'spares':>6} {'largest distance um':>20}  farthest cell")
-    for kind, _ in TYPES:
-        if not spares[kind]:
-            faults.append(f"no spare {kind}")
-            lines.append(f"{kind:<10} {0:>6} {'-':>20}")
-            continue
-        targets = numpy.array([centre for _, centre in spares[kind]])
+
+    def farthest(targets):
         nearest = numpy.full(len(points), numpy.inf)
         for target in targets:
             numpy.minimum(nearest, numpy.abs(points - target).sum(axis=1), out=nearest)
         worst = int(nearest.argmax())
-        lines.append(f"{kind:<10} {len(targets):>6} {nearest[worst]:>20.1f}  {served[worst][0]}")
-        if nearest[worst] > args.distance:
-            faults.append(f"{served[worst][0]} lies {nearest[worst]:.1f} um from the nearest spare {kind}, over {args.distance:g} um")
+        return nearest[worst], served[worst][0]
+
+    # The bound holds for the spares as placed; the distance to a free spare
+    # after a change has used some is given beside it
+    lines.append(f"{'type':<10} {'spares':>6} {'used':>5} {'largest distance um':>20} {'to a free spare':>16}"
+                 f"  farthest cell, from a free spare")
+    for kind, _ in TYPES:
+        if not spares[kind]:
+            faults.append(f"no spare {kind}")
+            lines.append(f"{kind:<10} {0:>6} {0:>5} {'-':>20}")
+            continue
+        distance, cell = farthest(numpy.array([centre for _, centre, _ in spares[kind]]))
+        free = [centre for _, centre, taken in spares[kind] if not taken]
+        taken = len(spares[kind]) - len(free)
+        free_text = f"{'-':>16}"
+        free_cell = "-"
+        if free:
+            free_distance, free_cell = farthest(numpy.array(free))
+            free_text = f"{free_distance:>16.1f}"
+        lines.append(f"{kind:<10} {len(spares[kind]):>6} {taken:>5} {distance:>20.1f} {free_text}  {cell}, {free_cell}")
+        if distance > args.distance:
+            faults.append(f"{cell} lies {distance:.1f} um from the nearest spare {kind}, over {args.distance:g} um")
 
     counts = {}
     for kind, _ in TYPES:
-        for name, (x, y) in spares[kind]:
+        for name, (x, y), _ in spares[kind]:
             place = region(x, y)
             counts.setdefault(place, {}).setdefault(kind, 0)
             counts[place][kind] += 1
@@ -195,6 +238,13 @@ def main():
     for place in sorted(counts):
         lines.append(f"{place:<28} {sum(counts[place].values()):>6} {counts[place].get('flip-flop', 0):>10}")
     total = sum(len(found) for found in spares.values())
+    lines.append("")
+    lines.append("used spares")
+    for kind, _ in TYPES:
+        for name, _, taken in spares[kind]:
+            if taken:
+                joined = sorted({net for pin, net in pins.get(name, [])})
+                lines.append(f"  {name:<24} {kind:<10} {' '.join(joined)}")
     lines.append("")
     lines.append(f"spares {total}, {spare_area:.1f} um2, {100 * spare_area / cell_area:.2f} % of the other standard cells' {cell_area:.0f} um2")
     for fault in faults:

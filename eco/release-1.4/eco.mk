@@ -13,11 +13,15 @@ START_FLOW   := build/release-1.3/start/source/build/release-1.2/start/source/bu
 ECO_CHANGE   := spare_eco.tcl
 
 # The change: release 1.2's patches, then release 1.4's, on the frozen RTL
-# and bench. The new bench runs go into the copy's design description.
+# and bench. The limits allow 12 bench runs, so the stub-disable tests run
+# after the configuration and core reset tests, each from both resets.
 CHANGES         := eco/release-1.2 eco/release-1.4
 CHANGE_BUILD    := build/release-1.4
-CHANGE_RUNS     := +test=stub +test=stub_reset
-CHANGE_TESTS    := test=stub
+CHANGE_TESTS    := test=config test=core_reset
 CHANGE_FAILS    := eco/release-1.4/fails.txt
 ECO_MUTANTS     := tests/cases/release-1.4-mutants
-ECO_MUTANT_RUNS := test=stub test=config test=core_reset test=workload test=random
+ECO_MUTANT_RUNS := test=config test=core_reset test=workload test=random
+
+# Metal-only: the query maps the change onto free spares of release 1.3
+ECO_MODE  := metal
+ECO_QUERY := spare_map.py

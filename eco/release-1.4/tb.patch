@@ -70,7 +70,7 @@ index 16f421d..e848c83 100644
          end
  
 diff --git a/tb/fdu_tb.sv b/tb/fdu_tb.sv
-index cdcfd72..fe63621 100644
+index cdcfd72..58fc030 100644
 --- a/tb/fdu_tb.sv
 +++ b/tb/fdu_tb.sv
 @@ -657,7 +657,7 @@ module fdu_tb;
@@ -101,7 +101,30 @@ index cdcfd72..fe63621 100644
    endtask
  
    function automatic bit [319:0] key_in_set(int set_index);
-@@ -3726,6 +3734,857 @@ module fdu_tb;
+@@ -807,6 +815,22 @@ module fdu_tb;
+     @(tick);
+   endtask
+ 
++  // Both resets again, so that a test can follow another in one run
++  task automatic restart_run();
++    core_request = REQUEST_ASSERT;
++    unit_link_request = REQUEST_ASSERT;
++    far_link_request = REQUEST_ASSERT;
++    @(tick);
++    wait_cycles(14);
++    core_request = REQUEST_RELEASE;
++    unit_link_request = REQUEST_RELEASE;
++    far_link_request = REQUEST_RELEASE;
++    @(tick);
++    wait_clear();
++    wait_link();
++    settle();
++  endtask
++
+   task automatic wait_clear();
+     int waited;
+     waited = 0;
+@@ -3726,6 +3750,857 @@ module fdu_tb;
      stale_across_swaps("stale across a swap");
    endtask
  
@@ -651,7 +674,7 @@ index cdcfd72..fe63621 100644
 +  endtask
 +
 +  task automatic test_stub();
-+    start_run();
++    restart_run();
 +    stub_register("stub disable register");
 +    $display("stub: register done");
 +
@@ -892,7 +915,7 @@ index cdcfd72..fe63621 100644
 +    bit [31:0]  signature;
 +    bit [127:0] verdict;
 +
-+    start_run();
++    restart_run();
 +    set_director(32'h000000FF);
 +    for (int i = 0; i < 16; i++)
 +      known.push_back(fresh_on_card(i % 8));
@@ -959,7 +982,7 @@ index cdcfd72..fe63621 100644
    // ----------------------------------------------------------------------------
    // Test: random traffic
    // ----------------------------------------------------------------------------
-@@ -3744,7 +4603,11 @@ module fdu_tb;
+@@ -3744,7 +4619,11 @@ module fdu_tb;
      start_run();
      members = random.next32() | 32'h00000001;
      set_director(members, random.chance(50));
@@ -972,7 +995,7 @@ index cdcfd72..fe63621 100644
      foreach (per_set[s])
        per_set[s] = 0;
      for (int i = 0; i < 3; i++) begin
-@@ -3818,7 +4681,11 @@ module fdu_tb;
+@@ -3818,7 +4697,11 @@ module fdu_tb;
              else begin
                far.change_enable = 1'b0;
                settle();
@@ -985,12 +1008,19 @@ index cdcfd72..fe63621 100644
                for (int i = 0; i < 6; i++) begin
                  bit [319:0] key;
                  bit [31:0]  signature;
-@@ -3903,6 +4770,8 @@ module fdu_tb;
+@@ -3895,13 +4778,13 @@ module fdu_tb;
+     case (test_name)
+       "workload":    begin cycle_limit = 60000;  test_workload();    end
+       "rebuild":     begin cycle_limit = 120000; test_rebuild();     end
+-      "core_reset":  begin cycle_limit = 150000; test_core_reset();  end
++      "core_reset":  begin cycle_limit = 180000; test_core_reset(); test_stub_reset(); end
+       "link_reset":  begin cycle_limit = 60000;  test_link_reset();  end
+       "one_bank":    begin cycle_limit = 60000;  test_one_bank();    end
+       "no_director": begin cycle_limit = 60000;  test_no_director(); end
+       "changes":     begin cycle_limit = 60000;  test_changes();     end
        "moved":       begin cycle_limit = 60000;  test_moved();       end
-       "config":      begin cycle_limit = 60000;  test_config();      end
+-      "config":      begin cycle_limit = 60000;  test_config();      end
++      "config":      begin cycle_limit = 70000;  test_config(); test_stub(); end
        "stale":       begin cycle_limit = 60000;  test_stale();       end
-+      "stub":        begin cycle_limit = 60000;  test_stub();        end
-+      "stub_reset":  begin cycle_limit = 60000;  test_stub_reset();  end
        "random":      begin cycle_limit = 80000;  test_random();      end
        default:       bench_fail($sformatf("unknown test %s", test_name));
-     endcase

@@ -3,7 +3,8 @@
 # ----------------------------------------------------------------------------
 # Release 1.2's macros with three logic cells and one cluster without its
 # tie-high cell. The cell at the north-east corner lies over 300 um from
-# the cluster, so the spare check must fail twice.
+# the cluster, so the spare check must fail twice. The NAND2 spare drives
+# the near cell, so the report must list it as used.
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
@@ -36,4 +37,9 @@ COMPONENTS 24 ;
 - TAPCELL_ROW_0 TAPCELL_ASAP7_75t_L + PLACED ( 1080 1350 ) FS ;
 - FILLER_0 FILLERxp5_ASAP7_75t_L + PLACED ( 200000 120150 ) N ;
 END COMPONENTS
+NETS 2 ;
+- spare_c000_lo ( spare_c000_tielo L ) ( spare_c000_inv_0 A ) ( spare_c000_buf A ) ( spare_c000_nand2_0 B )
+  ( spare_c000_nor2_0 A ) ( spare_c000_nor2_0 B ) ( spare_c000_sdfh CLK ) ( spare_c000_sdfh D ) + USE SIGNAL ;
+- fix_net ( spare_c000_nand2_0 Y ) ( u_input.near_cell A ) ( spare_c000_nand2_0 A ) + USE SIGNAL ;
+END NETS
 END DESIGN
