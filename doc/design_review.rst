@@ -528,7 +528,8 @@ says so, and the covering check or run is named.
      - The plan names the distance as a bound, not a delay; a hold delay of
        two buffers takes the next cluster's; no tap buffer in a metal-only
        ECO.
-     - Not covered: no fix has been timed through a spare
+     - Run r14: the stub-disable change timed through seven spares in
+       each outline (section Metal-only ECO of the plan)
    * - S6
      - Channels were thought dense; measured, base bank channels are 9.4 to
        10.7% used and the director channel 16.6%, so the risk is tracks,
@@ -552,8 +553,10 @@ says so, and the covering check or run is named.
    * - S9
      - The ECO stage is not metal-only: it replaces fill, may add tap
        buffers and lets repair add cells.
-     - The plan states what a metal-only mode must do; it is not built.
-     - Open for the next ECO
+     - The plan states what a metal-only mode must do; release 1.4 builds
+       it (no cell added, moved or resized, fill untouched, only touched
+       nets routed).
+     - Run r14: the frozen check with base_layers on both outlines
    * - S10
      - Utilization rises by about 0.4 points in each outline.
      - None needed.
@@ -564,3 +567,129 @@ says so, and the covering check or run is named.
      - XOR2x2 is kept for its drive; the plan gives the register mix and
        says that buffers are not counted in a unit.
      - The plan, section Spare cells
+
+Release 1.4 review
+==================
+
+The stub-disable change and its metal-only ECO plan were reviewed before any
+layout, on release 1.3's rebuilt routed layouts, with the query's mapping
+and timing on placement estimates. The review worked the cases of the
+change through the specification, the RTL patch and the mapped gates, and
+evaluated the mapped gates' functions on both start netlists. Its findings
+are numbered T1 to T18, and the fix and the covering check or run of each
+are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 30 30
+
+   * - Finding
+     - Case
+     - Fix
+     - Covering check or run
+   * - T1
+     - Five touched nets had wires on M6 and M7 (the valid bit's nets and
+       two scan-enable nets in the base, a scan-enable net and a chain link
+       in the reduced outline); routing them whole would change those
+       masks.
+     - The query refuses a join that adds a pin to a net above M5, takes
+       the scan enable and chain link from nets below M6, gates the valid
+       bit behind its write-side inverter so that the valid nets gain no
+       pin, and cuts back the branch of a net above M5 that only loses
+       pins.
+     - Run r14: the wire check and the frozen layers M6 to M9 and V5 to V8
+       on both outlines
+   * - T2
+     - Bench and mutants arrived during the review; the release's test list
+       names no link-reset mutant.
+     - Mutant stub_kept_by_core_reset clears the bit on the link reset
+       instead of the core reset.
+     - make eco-mutants (14 caught) and eco-sim-fails in CI
+   * - T3
+     - Only the worst path through each spare was reported; the touched
+       nets carry other paths.
+     - The stage times every end, start against change, by group, on
+       extracted wires.
+     - Run r14: 7_eco_timing.txt and the sign-off's slack checks
+   * - T4
+     - Reply bit 21 stood at +79.1 ps on estimates, at the top of the reply
+       leg like release 1.2's bit 53 fix.
+     - None in the mapping; timed on extraction.
+     - Run r14: the reply bit 21 group and the path report
+   * - T5
+     - The estimate of +14.3 ps at the register's scan input was the
+       functional hold, and shift hold was not estimated.
+     - The plan says which constraints each figure has; shift hold is the
+       sign-off's.
+     - Run r14: the sign-off's hold check in shift mode
+   * - T6
+     - The register keeps its spare name, and nothing maps it to the RTL's
+       register; the reduced outline is compared with resynthesized sources
+       for the first time.
+     - No rename (the frozen check would count it removed and added); the
+       equivalence pairs registers freely.
+     - The project's equivalence run on both patched netlists (equivalent,
+       registers free) and run r14's equiv and rtl checks
+   * - T7
+     - The status inverter drives a net with no load after the move.
+     - Left as it is unless a check flags it.
+     - Run r14: structure passes on both outlines
+   * - T8
+     - Make did not yet run the metal-only stage.
+     - The 7_eco rule runs the query, patch, cut-back, hold, route, splice,
+       wire check and read-back when eco.mk sets ECO_MODE to metal.
+     - Run r14: make signoff from an empty build folder
+   * - T9
+     - The reduced outline touches 22 nets, not 21, and no check ties the
+       rerouted nets to the touched list.
+     - The wire check compares the changed nets with the touched list (23
+       and 24 nets in the final mapping).
+     - Run r14: 7_eco_wires.txt; check-wires-fails in CI
+   * - T10
+     - Chain 4 grows to 813 flip-flops, at the limit of the balance check,
+       and turns inverting.
+     - Accepted; the integration guide's Test section gives the new length
+       and inversion.
+     - Run r14: scan shift on both outlines
+   * - T11
+     - The base register stands 10.1 um from its leaf buffer, and the whole
+       leaf is rerouted.
+     - Accepted.
+     - Run r14: the clock check over every sink at both corners
+   * - T12
+     - A pin whose ends match no write-side name counts as verdict side; a
+       chain link could sit on a synchronizer.
+     - The walk classes pins by the registers that they reach and stops on
+       a gate that feeds both sides; the chain link is a plain register on
+       a clock leaf of clk.
+     - Run r14: crossings passes on both outlines
+   * - T13
+     - Section Lookup against install on one set assumed that the first
+       packet installs.
+     - The section now covers the bit at 1 with a remote slot.
+     - Interface specification; the config run's remote-miss steps
+   * - T14
+     - Step 4 read as a step after step 3 had installed, and merged two
+       cases.
+     - Step 3 now defers to step 4, which separates plain misses from stale
+       ways.
+     - Interface specification; the config run's stale-hit steps
+   * - T15
+     - The bit changes later packets' verdicts of a remote flow, though not
+       the decided one's.
+     - The specification says so, rebuilds included.
+     - Interface specification
+   * - T16
+     - Operand bit 8 of opcode 3 was ignored up to release 1.3.
+     - The specification, the release notes and the integration guide say
+       so.
+     - Interface specification, section Configuration operations
+   * - T17
+     - The link reset's effect on the bit stood only under the core reset.
+     - Sections Link reset and Link reset alone in mid-traffic say it.
+     - Interface specification; the core reset run's link reset steps
+   * - T18
+     - The plan quoted the valid bit's slack as the baseline of the new
+       decision path, which starts at the card compare.
+     - The plan gives the stage's figures for the whole path.
+     - Run r14: the path report

@@ -1145,6 +1145,182 @@ equivalence checks then need it mapped to the RTL register that it
 implements. scripts/spare_report.py counts the spares by
 type and region and fails where a type's largest distance exceeds 20 um.
 
+Metal-only ECO
+==============
+
+Release 1.4 adds the stub-disable bit (interface specification, sections
+Configuration operations, Status registers and Packet lookup) to release
+1.3's routed layouts through the spares alone. Every cell of release 1.3,
+fill and taps included, keeps its master, place and orientation, and only
+metal and via shapes below M6 change. The RTL and bench changes stand as
+patches in eco/release-1.4 on top of release 1.2's, and the layouts are
+compared with the resynthesized sources that the two patches give.
+
+Logic change
+------------
+
+In the RTL the bit is one more register beside the local card, written by
+opcode 3 from operand bit 8 and cleared by the core reset, and the lookup
+branch of the decision writes only when the bit is 0 or the director slot
+names the local card. Synthesis merged the decision into the write queue's
+and the verdict's logic, so the change is mapped onto the routed netlist by
+its structure, and the mapping is found again by query on each outline's
+start (eco/release-1.4/spare_map.py).
+
+- Register. Each local card bit's next state is an OAI22 of (write or
+  reset) with its own QN and (hold or reset) with the operand's QN. A spare
+  SDFH with a spare OAI22 wired the same way, with operand bit 8, is the
+  stub-disable register, with the core reset as logic on D.
+- Decision. The director slot's valid bit reaches the write, install,
+  counter and moved-eviction logic through two pins that feed nothing else:
+  an AND4 input and an inverter whose output goes to the install logic. Its
+  other pins feed only the verdict. The query walks the valid bit's fan-out
+  by the registers that each pin reaches, and stops if a gate feeds both
+  sides. A spare NOR2 forms (stub disable AND NOT local) from the register's
+  QN and the existing AND of the five card-bit matches. A second NOR2 of
+  that term and the write-side inverter's output gives the gated valid bit,
+  which the AND4 input takes. A spare inverter gives its inverse to the
+  install logic in place of the write-side inverter's output. The valid
+  bit's own nets run up to M6 and gain no pin this way.
+- Status. Reply bit 21 holds a sum of the status and cache-read terms of
+  the bit, which one inverter takes to the reply leg. Two spare NOR2s add
+  the term (status register 0 selected) AND (stub disable), and the
+  second drives the reply leg in place of the inverter, whose output is
+  then unloaded.
+
+The query takes the nearest free spare of each type to the cells that its
+nets join. The spares found on the rebuilt starts of release 1.3 are listed
+below (cluster in the name).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 22 22 30
+
+   * - Function
+     - Base
+     - Reduced
+     - Joins
+   * - Stub-disable register (SDFHx1)
+     - spare_c002_sdfh_0
+     - spare_c002_sdfh_1
+     - CLK leaf, D, SE, SI, QN
+   * - Its next state (OAI22x1)
+     - spare_c002_oai22_0
+     - spare_c086_oai22_0
+     - write or reset, QN, hold or reset, operand bit 8 QN
+   * - Stub and remote (NOR2x1)
+     - spare_c025_nor2_0
+     - spare_c096_nor2_1
+     - QN, local
+   * - Valid, gated (NOR2x1)
+     - spare_c000_nor2_0
+     - spare_c027_nor2_1
+     - write-side inverter's output, stub and remote; drives the AND4 input
+   * - Its inverse (INVx2)
+     - spare_c000_inv_1
+     - spare_c027_inv_1
+     - drives the install logic
+   * - Select and bit (NOR2x1)
+     - spare_c002_nor2_0
+     - spare_c026_nor2_1
+     - not status register 0, QN
+   * - Reply bit 21 (NOR2x1)
+     - spare_c086_nor2_0
+     - spare_c026_nor2_0
+     - status sum, select and bit; drives the reply leg
+
+Clock, reset and scan
+---------------------
+
+The local card register has no clock gate of its own, so the new register
+takes the clock leaf of the local card bit nearest to it
+(clknet_leaf_102_clk in the base, clknet_leaf_66_clk in the reduced
+outline): one more sink on an existing leaf net, with no tree cell added
+or changed. Its reset is the synchronized core reset, inside the OAI22's
+select nets as for the local card. It joins the chain in front of the
+nearest scan flip-flop on the same leaf whose scan input net stays below
+M6 (u_director.lk_members[25] in the base, u_decide.p6_signature[1] in the
+reduced outline), so that shift sees no skew between the two. Its scan
+enable is the nearest scan-enable net that stays below M6, since the
+enable's buffer nets mostly run up to M7. Chain 4 grows from 812 to 813
+flip-flops in both outlines and turns from true to inverting.
+
+Routing
+-------
+
+A net that gains a pin is routed whole, so the query refuses a join that
+adds a pin to a net with wires above M5. A net above M5 that only loses
+pins keeps its wiring, and scripts/def_prune.py cuts back the branch that
+led to the lost pin as far as the first junction, stopping at wires on M3
+and up, which stay as a stub: cutting an M3 wire back left a new line end
+beside another net's wire, where the router found a corner-spacing fault.
+In the base this is the valid bit's net net2138, which loses the AND4 input
+(four pieces cut). The stage writes the patched layout as DEF, turns every
+other net's wires into fixed special wires in a scratch session read from
+that DEF, routes the touched nets there on M2 to M5, and splices their new
+wires into the patched DEF (scripts/def_hold.py, flow/eco_route.tcl,
+scripts/def_splice.py). The spliced DEF is read back as the stage's
+database, extracted and timed, and scripts/def_wires.py fails if any net
+outside the touched list has other wiring than at the start. The touched
+nets are 23 in the base and 24 in the reduced outline: the seven new nets,
+the nets that gain or lose a pin (the clock leaf, a scan-enable net and the
+chain link among them) and the spares' tie nets.
+
+Timing
+------
+
+The stage's report on the flow's extraction (7_eco_paths.txt) gives the
+worst paths through the spares, in ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Path
+     - Base SS setup
+     - Base FF hold
+     - Reduced SS setup
+     - Reduced FF hold
+   * - Decision: card compare through the two NOR2s and the inverter to
+       the install counter and the write queue's slot clock gates
+     - +193.6
+     - +94.9
+     - +75.6
+     - +144.5
+   * - Reply bit 21 through the two NOR2s to verdict_data[21]
+     - +99.3
+     - +159.5
+     - +88.3
+     - +132.1
+   * - Next state of the register (D)
+     - +248.4
+     - +28.8
+     - +216.1
+     - +62.0
+   * - Chain link into the register (SI), functional constraints
+     -
+     -
+     -
+     - +19.7
+
+The reduced decision path loses most, since its spares stand 25 to 27 um
+from the register; its group's worst setup slack went from +113.9 to
++75.6 ps on the flow's extraction, still well above the block's worst path.
+A hold miss on the new register's inputs would be mended only with spare
+BUFx4 in series. The sign-off's figures stand in the record of run r14.
+
+Checks
+------
+
+The frozen check keeps base_layers, placement, ports, pins, pin_order,
+outline and clock_tree against release 1.3's routed DEFs, lists M6 to M9
+and V5 to V8 under layers, and excepts only the new register in the clock
+tree; cells added, removed, moved and resized are held to 0 by goals.
+Equivalence with the resynthesized sources of release 1.4 is the
+sign-off's. The project's own checks (floorplan, clock at every sink,
+scan shift, four-state reset, pin order, spare report) run on both
+outlines, the spare report telling used spares from free ones.
+
 Timing budgets
 ==============
 
