@@ -95,6 +95,23 @@ engine that ignores both bits sees release 1.1's behaviour. No port, pin,
 register, clock or macro changed, and the abstract, pin order and clock
 arrivals of release 1.1 still hold.
 
+Stub disable of release 1.4
+===========================
+
+Release 1.4 adds a stub-disable bit, written by configuration opcode 3
+(Local card) from operand bit [8] together with the local card, and read in
+status register 0 bit [21] (interface specification, sections Configuration
+operations, Status registers and Packet lookup). While it is 1, a packet
+miss or stale hit whose director slot names another card installs no
+forwarder stub, and later packets of that flow keep missing and are
+redirected by the director. A core reset clears it and a link reset leaves
+it. Up to release 1.3 operand bit 8 of opcode 3 was ignored, so software
+that sets it there now disables stubs; software that writes the local card
+alone must give the bit its present value. Verdict formats, ports, pins,
+clocks and macros are unchanged, and so are the abstract and the pin order
+of release 1.3. The change is made in metal and via layers M1 to M5 and V1
+to V4 only, on the spare cells of release 1.3.
+
 Physical interface
 ==================
 
@@ -357,7 +374,12 @@ the netlist.
 
 The spare flip-flops (spare_cNNN_sdfh_K) are outside every chain. Their
 clock, data, scan-in and scan-enable pins are tied low, so they are neither
-scanned nor clocked, and the chains of release 1.3 are those of release 1.2.
+scanned nor clocked. Release 1.4 takes one of them into use as the
+stub-disable register (spare_c002_sdfh_0 in the base outline,
+spare_c002_sdfh_1 in the reduced outline) and stitches it into chain 4,
+which then holds 813 flip-flops and inverts, in both outlines. The other
+chains are those of release 1.2: chains 0 to 14 hold 811 or 812
+flip-flops and chain 15 holds 665.
 
 Spare cells
 ===========
@@ -422,6 +444,95 @@ cluster's TIELO cell, and every output is unconnected. Every placed standard
 cell has a spare of each type within 20 um (Manhattan distance between cell
 centres). The counts and distances of each outline are in the record of run
 r13.
+
+Release 1.4 uses seven spares in each outline (the record of run r14 lists
+them with their nets). The spares left free and the largest distance from
+a standard cell to a free spare of each type after that change are listed
+below (spare report, make check-spares ECO=1). The 20 um bound of the plan
+holds for the spares as placed; after release 1.4 the free OAI22 lies up
+to 21.7 um from a cell of the reduced outline.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 14 14 14 14
+
+   * - Cell
+     - Base spares
+     - Base used
+     - Base free, um
+     - Reduced spares
+     - Reduced used
+     - Reduced free, um
+   * - INVx2
+     - 234
+     - 1
+     - 18.0
+     - 242
+     - 1
+     - 18.1
+   * - BUFx4
+     - 145
+     - 0
+     - 17.7
+     - 150
+     - 0
+     - 17.3
+   * - NAND2x1
+     - 234
+     - 0
+     - 17.4
+     - 242
+     - 0
+     - 16.7
+   * - NOR2x1
+     - 234
+     - 4
+     - 17.3
+     - 242
+     - 4
+     - 18.8
+   * - AOI22x1
+     - 117
+     - 0
+     - 17.8
+     - 121
+     - 0
+     - 18.3
+   * - OAI22x1
+     - 117
+     - 1
+     - 19.0
+     - 121
+     - 1
+     - 21.7
+   * - XOR2x2
+     - 145
+     - 0
+     - 18.2
+     - 150
+     - 0
+     - 17.1
+   * - SDFHx1
+     - 145
+     - 1
+     - 18.4
+     - 150
+     - 1
+     - 17.4
+   * - TIELOx1
+     - 117
+     - 0
+     - 18.0
+     - 121
+     - 0
+     - 17.8
+   * - TIEHIx1
+     - 117
+     - 0
+     - 18.2
+     - 121
+     - 0
+     - 17.9
 
 A spare is free while all its inputs are on its cluster's tie net and its
 output has no net. The nearest free spare of a type to a point can be found
@@ -490,11 +601,10 @@ analysed only with every strap fed.
 Status
 ======
 
-Release 1.3 is signed off: in run r13 the whole sign-off of the base layout
-and of the reduced layout, both built by the ECO stage on release 1.2's
-routed layouts, each ended SIGNOFF PASS. The frozen check found no change
-of ports, clock tree, placement, pins, pin order or outline against
-release 1.2, with the spare flip-flops listed as the clock tree's only
-exceptions, and the project's own checks on both passed, the spare report
-among them. The run records in runs/ give the figures of each run, and the
-README the items still open.
+Release 1.4 is the stub-disable change of section Stub disable of release
+1.4, made in metal on release 1.3's layouts. Its sign-off, the frozen
+check against release 1.3 (base layers, placement, ports, pins, pin order,
+outline and clock tree, with the new register as the only added sink) and
+the project's own checks are given in the record of run r14. The run
+records in runs/ give the figures of each run, and the README the items
+still open.
