@@ -11,14 +11,14 @@ fdu,core_area_um2,52870.9
 fdu,die_area_um2,53941
 fdu,excepted_endpoints,860
 fdu,exceptions,12
-fdu,hold_slack_ns,0.009011
+fdu,hold_slack_ns,0.009156
 fdu,max_delays_ns,10.909
 fdu,period_ns,0.909
-fdu,power_mw,106.942
-fdu,setup_slack_ns,0.058921
-fdu,synth_cells,52177
-fdu,timed_endpoints,55245
-fdu,wire_length_um,632794
+fdu,power_mw,106.945
+fdu,setup_slack_ns,0.058936
+fdu,synth_cells,52118
+fdu,timed_endpoints,55249
+fdu,wire_length_um,632963
 fdu_reduced,bench_cycles,15853
 fdu_reduced,bench_latency_cycles,8
 fdu_reduced,bench_lookups_per_kcycle,950
@@ -31,11 +31,11 @@ fdu_reduced,core_area_um2,46155.8
 fdu_reduced,die_area_um2,47133.8
 fdu_reduced,excepted_endpoints,860
 fdu_reduced,exceptions,12
-fdu_reduced,hold_slack_ns,0.007856
+fdu_reduced,hold_slack_ns,0.008406
 fdu_reduced,max_delays_ns,10.909
 fdu_reduced,period_ns,0.909
-fdu_reduced,power_mw,106.854
-fdu_reduced,setup_slack_ns,0.026644
-fdu_reduced,synth_cells,56205
-fdu_reduced,timed_endpoints,55245
-fdu_reduced,wire_length_um,683896
+fdu_reduced,power_mw,106.857
+fdu_reduced,setup_slack_ns,0.026615
+fdu_reduced,synth_cells,52118
+fdu_reduced,timed_endpoints,55249
+fdu_reduced,wire_length_um,684122
