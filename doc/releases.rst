@@ -8,8 +8,52 @@ Gavia-FDU is released as two outlines of one flat block, the base and the
 reduced outline without the east strip, both signed off from one commit by
 one layout run. Releases 1.0 and 1.1 were laid out from the RTL frozen at
 commit 5794ea4. Release 1.2 changes the logic as a functional ECO on release
-1.1's routed layouts. Each figure below gives the run that measured it, and
-the run records give the figures in full.
+1.1's routed layouts, and release 1.3 adds spare cells to release 1.2's.
+Each figure below gives the run that measured it, and the run records give
+the figures in full.
+
+Release 1.3
+===========
+
+Release 1.3 is commit 5ba70f0 as run r13 built it. It adds 117 spare-cell
+clusters to the base outline and 121 to the reduced one (implementation
+plan, section Spare cells; integration guide, section Spare cells). No cell
+of release 1.2 moved, was removed or resized, and the clock trees, scan
+chains, ports, pins and outline are release 1.2's.
+
+Closed:
+
+* Every placed standard cell has a spare of each type within 20 um, and
+  the spares take 1.86% and 1.91% of the standard-cell area (run r13).
+* The ECO stage names no change. Each ECO folder holds its start commit and
+  make commands, its change script and its own report groups.
+* ``make signoff`` runs to its end by itself and ends its log with its exit
+  status. In run r12 a stop of the command runner had ended the top-level
+  make while the outlines' jobs ran on (run record r13, section Causes and
+  fixes).
+
+Open:
+
+* The reduced outline's worst setup path, u_bank0.set_entry[242] to
+  verdict_data[53], is at +26.6 ps at SS (r12 +27.8 ps) and stands under
+  the ECO stage's 20 ps margin on the flow's extraction. The router
+  rerouted its last net beside a tie net.
+* The reduced outline's hold at FF is +7.9 ps (r12 +9.2 ps) on every clk
+  input path, since the sign-off's port reference register changed.
+  Setup in the base lost 0.3 ps at SS (run record r13, section Timing
+  against release 1.2).
+* The router rerouted 134 (base) and 149 (reduced) nets of release 1.2
+  beside the spares' tie nets, on top of the 21 and 52 of r12, and no
+  check holds the wires of untouched nets.
+* The ECO stage has no metal-only mode for the next functional ECO, and no
+  fix has been timed through a spare. Fixes to wide datapaths (the
+  tracker's signature compare, the director index) may not fit in metal
+  alone (design review, section Release 1.3 review).
+* verdict_valid's clock-to-output in the timing views is still 12.8 ps
+  (base) and 14.0 ps (reduced) later at SS than in release 1.1 (r12).
+* The open items of release 1.1 stand (release notes, section Release 1.1):
+  the views' reference register, typical-only SRAM views, no ATPG, 8 rtl
+  compare points on random cycles and two equivalent surviving mutants.
 
 Release 1.2
 ===========

@@ -257,3 +257,6 @@ Records
 - `r13_release.rst`: release 1.3, spare-cell clusters added by the ECO
   stage on release 1.2's routed layouts, the spare report, the end of make
   signoff, and the whole sign-offs and release runs.
+- `r14_release.rst`: release 1.4, the stub-disable bit as a metal-only ECO
+  through release 1.3's spares, the query, cut-back and held routing, make
+  signoff from an empty build folder, and the whole sign-offs.
