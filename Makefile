@@ -44,11 +44,29 @@ CHANGE_FAILS    ?= eco/release-1.2/fails.txt
 ECO_MUTANTS     ?= tests/cases/release-1.2-mutants
 ECO_MUTANT_RUNS ?= test=stale test=moved test=config test=no_director test=random
 
+# The 1.2 GHz grade, with GRADE=1200: release 1.4's sources, the frozen RTL
+# with the patches of releases 1.2 and 1.4, laid out anew by the flow's own
+# stages on the same outlines, under the grade's own constraints
+GRADE ?=
+ifneq ($(GRADE),)
+GRADE_BUILD  := build/grade-$(GRADE)
+GRADE_SRC    := $(GRADE_BUILD)/source
+BASE         := $(GRADE_BUILD)/$(DESIGN)
+GRADE_INPUTS := $(shell python3 scripts/rtl_files.py) $(addsuffix /rtl.patch,$(CHANGES))
+
+SPARE_PLAN   := eco/release-1.3/spares.tcl
+endif
+
 BUILD    := $(BASE)$(SUFFIX)
 REPORTS  := $(BUILD)/reports
 LOGS     := $(BUILD)/logs
+ifeq ($(GRADE),)
 RTL      := $(shell python3 scripts/rtl_files.py)
 FUNC_SDC := constraints/fdu_func.sdc
+else
+RTL       = $(addprefix $(GRADE_SRC)/,$(shell cd $(GRADE_SRC) && python3 $(CURDIR)/scripts/rtl_files.py))
+FUNC_SDC := constraints/fdu_$(GRADE)_func.sdc
+endif
 LEFS      = $(shell tclsh <<< 'source flow/settings.tcl; puts [concat $$cell_lefs $$macro_lefs]')
 
 export RESULTS_DIR := $(BUILD)
@@ -63,7 +81,7 @@ LAYOUT_SETUP := flow/settings.tcl flow/reduced.tcl flow/libraries.tcl $(FUNC_SDC
         signoff equiv check-floorplan \
         check-floorplan-fails check-reduced-fails image clean FORCE sim function early ci views check-views \
         check-views-fails signoff-outline ci-reduced pin-order check-pin-order check-spares check-spares-fails scan-shift-spares-fails check-spare-flops-fails \
-        check-wires-fails check-prune-fails \
+        check-wires-fails check-prune-fails ci-grade grade-signoff grade-release group-slack \
         check-pin-order-fails hold-buffers release eco-source eco-sim eco-sim-fails \
         eco-synth eco-logic eco-equiv eco eco-mutants eco-mutants-fails port-timing
 
@@ -79,8 +97,16 @@ $(LOGS) $(REPORTS):
 
 synth: $(BUILD)/1_synth.v
 
+ifeq ($(GRADE),)
 $(BUILD)/1_synth.stamp: FORCE
 	@scripts/stamp.sh $@ $(BUILD)/1_synth.v $(RTL) tools/synth.tcl flow/settings.tcl $(FUNC_SDC)
+else
+# The grade's sources are copied and patched ahead of the stamp, since the
+# synthesis recipe lists the copy's files
+$(BUILD)/1_synth.stamp: FORCE
+	@$(MAKE) -s eco-source CHANGE_BUILD=$(GRADE_BUILD) GRADE=
+	@scripts/stamp.sh $@ $(BUILD)/1_synth.v $(GRADE_INPUTS) tools/synth.tcl flow/settings.tcl $(FUNC_SDC)
+endif
 
 $(BUILD)/1_synth.v: $(BUILD)/1_synth.stamp | $(LOGS) $(REPORTS)
 	rm -rf $(BUILD)/stages
@@ -177,7 +203,20 @@ $(BUILD)/start.done: FORCE | $(LOGS)
 	  $(START_LAYOUT) 2>&1 | tee $(LOGS)/start.log
 	touch $@
 
-ifneq ($(ECO_MODE),metal)
+ifneq ($(GRADE),)
+# The grade's spares: release 1.3's spare plan, as the ECO stage on the
+# routed layout after hold repair, as release 1.3 placed them
+$(BUILD)/7_eco.stamp: $(BUILD)/7_hold_eco.odb FORCE
+	@scripts/stamp.sh $@ $(BUILD)/7_eco.odb $< $(SPARE_PLAN) eco/release-1.3/report_groups.tcl \
+	  $(LAYOUT_SETUP) flow/corners.tcl flow/extract.tcl flow/eco.tcl
+
+$(BUILD)/7_eco.odb: $(BUILD)/7_eco.stamp | $(REPORTS)
+	ROUTED_DB=$(BUILD)/7_hold_eco.odb SPEF_FILE=$(BUILD)/7_hold_eco.spef \
+	  $(call pnr_script,flow/extract.tcl) 2>&1 | tee $(LOGS)/7_hold_eco_extract.log
+	START_DB=$(BUILD)/7_hold_eco.odb START_SPEF=$(BUILD)/7_hold_eco.spef \
+	  ECO_NAME=grade-$(GRADE) ECO_SCRIPT=$(SPARE_PLAN) ECO_GROUPS=eco/release-1.3/report_groups.tcl \
+	  $(call pnr_stage,7_eco,eco) 2>&1 | tee $(LOGS)/7_eco.log
+else ifneq ($(ECO_MODE),metal)
 $(BUILD)/7_eco.stamp: $(BUILD)/start.done FORCE
 	@scripts/stamp.sh $@ $(BUILD)/7_eco.odb $(START_BUILD)/8_final.odb $(START_BUILD)/8_final.spef \
 	  $(ECO_DIR)/$(ECO_CHANGE) $(ECO_DIR)/report_groups.tcl $(LAYOUT_SETUP) flow/corners.tcl flow/eco.tcl
@@ -243,7 +282,7 @@ eco:
 
 final: $(BUILD)/8_final.gds
 
-ROUTED := $(BUILD)/$(if $(ECO),7_eco,7_hold_eco).odb
+ROUTED := $(BUILD)/$(if $(ECO)$(GRADE),7_eco,7_hold_eco).odb
 
 $(BUILD)/8_final.stamp: $(ROUTED) FORCE
 	@scripts/stamp.sh $@ $(BUILD)/8_final.odb $< $(LAYOUT_SETUP) flow/corners.tcl \
@@ -380,8 +419,9 @@ ci-flow: $(BUILD)/3_global_place.def
 # Every core of the machine, since a sign-off run is the only job. Mutants
 # are most of CI's time and share the cores out run by run.
 SIGNOFF_CORES  := $(shell nproc)
-SIGNOFF_CONFIG := signoff$(if $(ECO),/$(RELEASE))/$(DESIGN)$(SUFFIX).toml
-SIGNOFF_OUT    := build/signoff$(if $(ECO),/$(RELEASE))/$(DESIGN)$(SUFFIX)
+SIGNOFF_LEVEL  := $(DESIGN)$(if $(GRADE),_$(GRADE))$(SUFFIX)
+SIGNOFF_CONFIG := signoff$(if $(ECO),/$(RELEASE))/$(SIGNOFF_LEVEL).toml
+SIGNOFF_OUT    := build/signoff$(if $(ECO),/$(RELEASE))/$(SIGNOFF_LEVEL)
 
 # Every bench run in the four-state simulator
 sim:
@@ -395,7 +435,7 @@ function: eco-source
 
 # Constraints and taps in every mode on the globally placed layout
 early: $(BUILD)/3_global_place.def
-	signoff run $(SIGNOFF_CONFIG) --early $< --out build/signoff/early -j $(SIGNOFF_CORES)
+	signoff run $(SIGNOFF_CONFIG) --early $< --out build/signoff/early$(if $(GRADE),-$(GRADE)) -j $(SIGNOFF_CORES)
 
 # The reduced outline's floorplan and global placement with its checks
 ci-reduced: $(BUILD)/3_global_place.def
@@ -495,9 +535,16 @@ eco-mutants-fails:
 	! $(MAKE) eco-mutants ECO_MUTANTS=tests/cases/release-1.2-no-mutant 2>&1 | tee $(CHANGE_BUILD)/mutants-fails.log
 	grep -q "^SURVIVED comment_only" $(CHANGE_BUILD)/mutants-fails.log
 
+# The 1.2 GHz grade's synthesis, both outlines' global placement with their
+# checks, and its constraints on the placed base layout
+ci-grade:
+	$(MAKE) ci-flow GRADE=$(GRADE_FAST)
+	$(MAKE) ci-reduced GRADE=$(GRADE_FAST)
+	$(MAKE) early GRADE=$(GRADE_FAST)
+
 # The landing checks
 ci: sim eco-sim eco-sim-fails eco-mutants eco-mutants-fails function check-spares-fails check-wires-fails check-prune-fails \
-    ci-flow ci-reduced early
+    ci-flow ci-reduced early ci-grade
 
 # The whole sign-off of the release's layouts, both outlines built by the
 # ECO on the previous release's, each followed by the project's own checks.
@@ -536,6 +583,67 @@ signoff:
 	$(MAKE) check-pin-order-fails ECO=1 || status=1; \
 	echo "make signoff: exit status $$status"; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# 1.2 GHz grade: both outlines laid out from the sources, then signed off,
+# each followed by the project's own checks, as jobs of their own as in
+# make signoff. The log ends with the exit status.
+# ----------------------------------------------------------------------------
+
+GRADE_FAST := 1200
+
+grade-signoff:
+	status=0; jobs=""; \
+	stop() { \
+	  echo "make grade-signoff: stopped by SIG$$1, stopping jobs $$jobs"; \
+	  for job in $$jobs; do kill -TERM -- -$$job 2> /dev/null; done; \
+	  wait; \
+	  echo "make grade-signoff: exit status $$2"; \
+	  exit $$2; \
+	}; \
+	trap 'stop TERM 143' TERM; trap 'stop INT 130' INT; trap 'stop HUP 129' HUP; \
+	mkdir -p build/grade-$(GRADE_FAST); \
+	setsid $(MAKE) global_place GRADE=$(GRADE_FAST) > build/grade-$(GRADE_FAST)/global-place.log 2>&1 & place=$$!; \
+	jobs="$$place"; \
+	wait $$place || status=1; \
+	tail -n 3 build/grade-$(GRADE_FAST)/global-place.log; \
+	setsid $(MAKE) signoff-outline GRADE=$(GRADE_FAST) SIGNOFF_CORES=$(SIGNOFF_SIDE_CORES) \
+	  > build/grade-$(GRADE_FAST)/signoff-base.log 2>&1 & base=$$!; \
+	setsid $(MAKE) signoff-outline GRADE=$(GRADE_FAST) VARIANT=reduced SIGNOFF_CORES=$(SIGNOFF_SIDE_CORES) \
+	  > build/grade-$(GRADE_FAST)/signoff-reduced.log 2>&1 & reduced=$$!; \
+	jobs="$$base $$reduced"; \
+	wait $$base || status=1; \
+	wait $$reduced || status=1; \
+	tail -n 40 build/grade-$(GRADE_FAST)/signoff-base.log build/grade-$(GRADE_FAST)/signoff-reduced.log; \
+	$(MAKE) check-pin-order GRADE=$(GRADE_FAST) || status=1; \
+	$(MAKE) check-pin-order-fails GRADE=$(GRADE_FAST) || status=1; \
+	echo "make grade-signoff: exit status $$status"; \
+	exit $$status
+
+# The grade's release bars on both routed outlines, after make grade-signoff
+GRADE_RELEASE_OUT := build/signoff/fdu_$(GRADE_FAST)-release
+
+grade-release:
+	mkdir -p $(GRADE_RELEASE_OUT)
+	status=0; \
+	signoff run signoff/$(DESIGN)_$(GRADE_FAST).toml --release --out $(GRADE_RELEASE_OUT)/$(DESIGN) \
+	  -j $(SIGNOFF_SIDE_CORES) > $(GRADE_RELEASE_OUT)/$(DESIGN).log 2>&1 & base=$$!; \
+	signoff run signoff/$(DESIGN)_$(GRADE_FAST)_reduced.toml --release --out $(GRADE_RELEASE_OUT)/$(DESIGN)_reduced \
+	  -j $(SIGNOFF_SIDE_CORES) > $(GRADE_RELEASE_OUT)/$(DESIGN)_reduced.log 2>&1 || status=1; \
+	wait $$base || status=1; \
+	tail -n 40 $(GRADE_RELEASE_OUT)/$(DESIGN).log $(GRADE_RELEASE_OUT)/$(DESIGN)_reduced.log; \
+	exit $$status
+
+# Endpoints under the closure margin by path group on a stage's layout:
+# estimated wires up to placement, global routes, or extracted wires
+SLACK_STAGE ?= 4_place
+SLACK_SPEF   = $(wildcard $(BUILD)/$(SLACK_STAGE).spef)
+
+group-slack: $(BUILD)/$(SLACK_STAGE).odb | $(REPORTS)
+	STAGE_DB=$< REPORT=$(REPORTS)/$(SLACK_STAGE)_groups.txt \
+	  $(if $(SLACK_SPEF),SPEF_FILE=$(SLACK_SPEF)) $(if $(filter 6_global_route,$(SLACK_STAGE)),GLOBAL_ROUTED=1) \
+	  $(call pnr_script,scripts/group_slack.tcl) 2>&1 | tee $(LOGS)/$(SLACK_STAGE)_groups.log
+	cat $(REPORTS)/$(SLACK_STAGE)_groups.txt
 
 # The release bars on both routed outlines, after make signoff has recorded
 # their figures

@@ -74,6 +74,9 @@ if {![info exists ::env(DEF_FILE)]} {
   stop "DEF_FILE is not set"
 }
 set sdc_file $script_dir/../constraints/fdu_func.sdc
+if {[info exists ::env(SDC_FILE)]} {
+  set sdc_file $::env(SDC_FILE)
+}
 foreach file [concat $libs $tech_lef $cell_lefs $macro_lefs $::env(DEF_FILE) $sdc_file] {
   if {![file readable $file]} {
     stop "$file is missing"

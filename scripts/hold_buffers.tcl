@@ -39,6 +39,9 @@ foreach name {DEF_FILE REPORT} {
   }
 }
 set sdc_file $script_dir/../constraints/fdu_func.sdc
+if {[info exists ::env(SDC_FILE)]} {
+  set sdc_file $::env(SDC_FILE)
+}
 set libs [concat $fast_libs $macro_libs]
 foreach file [concat $libs $tech_lef $cell_lefs $macro_lefs $::env(DEF_FILE) $sdc_file] {
   if {![file readable $file]} {
