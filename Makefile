@@ -55,6 +55,9 @@ BASE         := $(GRADE_BUILD)/$(DESIGN)
 GRADE_INPUTS := $(shell python3 scripts/rtl_files.py) $(addsuffix /rtl.patch,$(CHANGES))
 
 SPARE_PLAN   := eco/release-1.3/spares.tcl
+
+# The pins of release 1.4, from its pin order file
+export PIN_ORDER := doc/pin_order.txt
 endif
 
 BUILD    := $(BASE)$(SUFFIX)
@@ -121,7 +124,7 @@ export FROZEN_NETLIST := $(FLOW_BASE)/3_global_place.v
 export BASE_DEF       := $(FLOW_BASE)/3_global_place.def
 FLOORPLAN_INPUTS := $(FROZEN_NETLIST) $(BASE_DEF) flow/reduced_pins.tcl
 else
-FLOORPLAN_INPUTS := $(BUILD)/1_synth.v flow/pins.tcl flow/scan_swap.tcl
+FLOORPLAN_INPUTS := $(BUILD)/1_synth.v flow/pins.tcl flow/scan_swap.tcl $(if $(GRADE),flow/fixed_pins.tcl $(PIN_ORDER))
 endif
 PLACE_INPUTS := flow/global_place.tcl flow/scan_stitch.tcl flow/checks.tcl
 

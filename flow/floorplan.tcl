@@ -37,6 +37,8 @@ tapcell -tapcell_master $tap_cell -endcap_master $tap_cell -distance $tap_distan
 # Pins
 if {$outline eq "reduced"} {
   source $flow_dir/reduced_pins.tcl
+} elseif {[info exists ::env(PIN_ORDER)]} {
+  source $flow_dir/fixed_pins.tcl
 } else {
   source $flow_dir/pins.tcl
 }
