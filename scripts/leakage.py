@@ -27,13 +27,32 @@ def read_liberty(paths):
         if not unit or unit.group(1) != "pW":
             fail(f"{path} gives leakage in {unit.group(1) if unit else 'no unit'}, not pW")
         for cell, body in re.findall(r"\bcell\s*\(\s*\"?(\w+)\"?\s*\)\s*\{(.*?)(?=\n\s*cell\s*\(|\Z)", text, re.S):
-            # The cell's own figure, else the mean over its input states
             value = re.search(r"\bcell_leakage_power\s*:\s*([-\d.eE+]+)", body)
-            states = re.findall(r"leakage_power\s*\(\s*\)\s*\{[^}]*?\bvalue\s*:\s*([-\d.eE+]+)", body)
             if value:
                 leakage[cell] = float(value.group(1))
+                continue
+
+            # Each supply pin has an entry per input state and one without a
+            # state. The figure is the latter summed over the supply pins,
+            # else the mean over the states of that sum. The ground pin's
+            # entries are 0, so a mean over all entries would halve it.
+            default = 0.0
+            found_default = False
+            states = {}
+            for group in re.findall(r"leakage_power\s*\(\s*\)\s*\{([^}]*)\}", body):
+                number = re.search(r"\bvalue\s*:\s*([-\d.eE+]+)", group)
+                if not number:
+                    fail(f"{path}: a leakage entry of {cell} has no value")
+                when = re.search(r'\bwhen\s*:\s*"([^"]*)"', group)
+                if when:
+                    states[when.group(1)] = states.get(when.group(1), 0.0) + float(number.group(1))
+                else:
+                    default += float(number.group(1))
+                    found_default = True
+            if found_default:
+                leakage[cell] = default
             elif states:
-                leakage[cell] = sum(float(state) for state in states) / len(states)
+                leakage[cell] = sum(states.values()) / len(states)
     return leakage
 
 
