@@ -1462,6 +1462,297 @@ estimates.
      - 55 ps + 8 ps uncertainty, met by up to five hold buffers in the
        channel
 
+Speed grade at 1.2 GHz
+======================
+
+The chip's faster grade runs clk at 1.2 GHz, with a period of 833 ps
+(1/1.2 GHz rounded down). The unit keeps release 1.4's function, which is
+the frozen RTL with the patches of releases 1.2 and 1.4, and its pins, both
+outlines, macros and their places, the 16 scan chains by domain and the
+spare-cell plan. Release 1.4's sources are synthesized and laid out again at
+833 ps, and the reduced layout starts from the grade's own frozen netlist of
+the base (section Outline reduction). The sign-off levels are fdu_1200 and
+fdu_1200_reduced.
+
+Grade conditions
+----------------
+
+The conditions of both grades are listed below. Uncertainty (27 ps setup,
+8 ps hold), derates, the 100 MHz scan shift, insertion (350 ps), skew
+(80 ps), SLVT (28%), utilization (48% base, 55% reduced) and static IR drop
+(3% per rail) are the same in both grades.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Condition
+     - 1.1 GHz
+     - 1.2 GHz
+   * - clk period
+     - 909 ps
+     - 833 ps
+   * - bp_clk period
+     - 1280 ps
+     - 1280 ps
+   * - External delay, desc_*, verdict_*, bp_* in and out, scan ports in func
+     - 360, 410, 640, 700, 300 ps
+     - 360, 410, 640, 700, 300 ps
+   * - Maximum delay of resets and crossings
+     - 909 ps
+     - 833 ps
+   * - Macro power for IR, cache and director
+     - 6.0 and 4.0 mW
+     - 6.6 and 4.4 mW
+
+The external delays are kept, not scaled, because the neighbours'
+clock-to-output, the port buffers, the wires and the skew between blocks do
+not shrink with the period.
+
+Budgets at 833 ps
+-----------------
+
+The budgets are derived as in section Timing budgets, Derived budgets, as
+(period - external delay - uncertainty - setup) / 1.05 with a setup
+allowance of 15 ps at a register and none at an output port, rounded down to
+5 ps. The budget at 909 ps is given in parentheses.
+
+1. The budget of a register-to-register path in clk is
+   (833 - 27 - 15) / 1.05 = 750 ps (825 ps).
+2. The budget of desc_valid, desc_key and desc_meta to P0 is
+   (833 - 360 - 27 - 15) / 1.05 = 410 ps (480 ps), and that of desc_ready
+   is (833 - 360 - 27) / 1.05 = 420 ps (495 ps).
+3. The budget of verdict_ready is (833 - 410 - 27 - 15) / 1.05 = 360 ps
+   (435 ps), and that of verdict_valid and verdict_data is
+   (833 - 410 - 27) / 1.05 = 375 ps (445 ps).
+4. The scan ports of chains 0 to 14 in func have (833 - 300 - 27 - 15) /
+   1.05 = 465 ps (540 ps) from scan_in and (833 - 300 - 27) / 1.05 = 480 ps
+   (550 ps) to scan_out.
+5. bp_clk paths, chain 15 included, keep their budgets of 1,175 ps register
+   to register, 565 ps from the bp_* inputs and 525 ps to the bp_* outputs.
+6. The path from the P4 issue logic to the macro inputs, the director index
+   among them, has (833 - 27 - 55) / 1.05 = 715 ps (785 ps). The hold
+   buffers for 55 ps + 8 ps of hold stand on each input's short branch
+   (section Clock trees), so the long path keeps this budget.
+7. The path from a P5 macro output to the bank compare and hit select has
+   (833 - 27 - 15 - 240 - 80) / 1.05 = 448 ps (520 ps), with the 240 ps
+   read access and the 80 ps skew allowance of section Timing budgets,
+   Macro paths. The compare is designed to 425 ps.
+8. The tracker match, from the P2 partial sums through the final XOR and
+   the 16 signature compares to the match vector, and the path into the
+   registered stall are register-to-register paths of 750 ps (825 ps).
+9. The stall fan-out to the macros' chip enables has the 715 ps of item 6.
+   At the clock-gate enables of P0 to P4 the gate's clock pin leads the
+   stall register by 178 ps and the gate needs 44 ps of setup (P1 gate of
+   the base, run r14, SS), so the budget is (833 - 27 - 44 - 178) / 1.05 =
+   555 ps (625 ps).
+
+Release 1.4 at 833 ps
+---------------------
+
+At 833 ps every clk path of release 1.4 loses the 76 ps of the period cut,
+and so do the port paths, whose external delays are fixed, and the reset and
+crossing bounds. bp_clk paths keep their slack, and hold does not depend on
+the period. The figures are the worst setup slack of each group at SS in
+func, in ps, from release 1.4's routed netlists timed again on the
+parasitics and constraints of its sign-off (run r14), whose worst paths they
+match (+58.9 ps base, +26.6 ps reduced).
+
+The flow closes every end to a margin of 20 ps on its own extraction, which
+reads about 15 ps below the sign-off's on these paths (11 to 17 ps in the
+base and 9 to 28 ps in the reduced outline on the change's paths of section
+Metal-only ECO, Timing, against run r14). A group thus needs at least 35 ps
+of sign-off slack at 833 ps, and its shortfall is given in parentheses. The
+groups are listed below as slack at 909 ps / at 833 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - Group or path
+     - Base
+     - Reduced
+   * - Verdict output registers (verdict_data at P7)
+     - +58.9 / -17.1 (52.1)
+     - +26.6 / -49.4 (84.4)
+   * - Verdict queue slots (P6 ends)
+     - +99.8 / +23.8 (11.2)
+     - +83.7 / +7.7 (27.3)
+   * - Write queue slot gates, count and slots (P6 ends)
+     - +96.0 / +20.0 (15.0)
+     - +70.1 / -5.9 (40.9)
+   * - Decision (u_decide)
+     - +165.1 / +89.1
+     - +103.9 / +27.9 (7.1)
+   * - Director index into the macro address pins
+     - +87.5 / +11.5 (23.5)
+     - +74.2 / -1.8 (36.8)
+   * - Tracker match (match vector)
+     - +161.5 / +85.5
+     - +131.8 / +55.8
+   * - Tracker, other ends (change_ready)
+     - +96.6 / +20.6 (14.4)
+     - +77.8 / +1.8 (33.2)
+   * - Stall register and its fan-out
+     - +130.3 / +54.3
+     - +110.0 / +34.0 (1.0)
+   * - Bank compare and hit select after the read
+     - +231.2 / +155.2
+     - +204.0 / +128.0
+   * - Bank set correction from the write queue
+     - +112.1 / +36.1
+     - +107.0 / +31.0 (4.0)
+   * - Rebuild engine
+     - +81.0 / +5.0 (30.0)
+     - +69.6 / -6.4 (41.4)
+   * - 32-bit status counters (status registers 6 and 7)
+     - +79.6 / +3.6 (31.4)
+     - +81.7 / +5.7 (29.3)
+   * - desc_valid, desc_key, desc_meta to P0
+     - +137.7 / +61.7
+     - +104.6 / +28.6 (6.4)
+   * - desc_ready
+     - +171.0 / +95.0
+     - +159.1 / +83.1
+   * - verdict_ready
+     - +110.7 / +34.7 (0.3)
+     - +87.4 / +11.4 (23.6)
+   * - verdict_valid, verdict_data
+     - +284.0 / +208.0
+     - +201.7 / +125.7
+   * - rst_n, bp_rst_n and the crossings, bound of one period
+     - +228.5 / +152.5
+     - +321.7 / +245.7
+
+Every other clk group, the hash and the cache macro inputs among them, keeps
+at least 35 ps at 833 ps. Of the 24,883 clk ends of the base, 1 falls below
+0 ps at 833 ps, 13 below 20 ps and 41 below the flow's margin, and of the
+25,139 of the reduced outline 8, 32 and 54. scan_in of chains 0 to 14 keeps
++135.1 ps (base) and +114.9 ps (reduced) in func, and the bp_* ports keep
++330.5 ps and +367.3 ps. scan_out and the test ports have no path timed in
+func.
+
+Means of closure
+----------------
+
+The groups are closed by the means below, in this order. The gains are
+estimates on release 1.4's worst paths.
+
+1. SLVT cells on the critical cones, within the 28% share (release 1.4
+   uses 3.1% base and 6.6% reduced, as in run r13), first the compare, set
+   and hit-select cones of the bank channels and then the director index.
+   A swap keeps the footprint and moves no cell. An SLVT cell is 15% to 19%
+   faster than its LVT twin at SS (NAND2x1, INVx2, AO32x1, XOR2x2 at 20 ps
+   of slew). The base's worst verdict path holds 516 ps of LVT cell delay
+   and its director index 493 ps, so swaps recover about 75 ps on each.
+   The reduced outline's worst verdict, write-queue and rebuild paths are
+   already SLVT in 17 of 22, 25 of 26 and 22 of 24 cells, so swaps recover
+   at most 41, 15 and 17 ps there.
+2. Resynthesis of release 1.4's sources at 833 ps, where its area fits the
+   ceiling. The trial synthesis at 833 ps gave 52,637 cells with 12,844
+   registers, against 52,128 cells at 909 ps, and met 833 ps with 1 ps to
+   spare on synthesis' own estimate of the layout.
+3. Sizing, within the room that the resynthesis leaves.
+4. Placement of the read-set crossing. The 256-bit read set runs from the
+   four bank channels to the decision logic through the band north of the
+   bank row (section Macro placement), and the worst verdict path spends
+   73 ps in wires in the reduced outline against 42 ps in the base. Where
+   the trial shows this crossing short, a placement region can hold the
+   decision logic over that band.
+
+The first decision point is the trial synthesis taken to global placement on
+both outlines, with the ends under the 20 ps margin counted by path group
+(make group-slack) in the grade's run record. The grade goes on to the clock
+tree and routing if the means above reach every group under the margin. A
+pipeline stage is the fallback, which the latency limit of 10 cycles allows
+since the bench measures 8 (section Pipeline). It changes the architecture
+and needs a review of its own.
+
+SLVT share and leakage
+----------------------
+
+The SLVT share is aimed at 10% of the cells in each outline, and the plan
+takes up to 20% before the pipeline stage is weighed instead. The leakage is
+estimated as follows, from each cell's leakage without a state in the kit's
+Liberty files.
+
+1. An SLVT cell leaks about ten times its LVT twin at TT and six times at
+   SS. At TT and SS NAND2x1 leaks 8,539 and 46,289 pW against 853 and
+   7,241 pW, INVx2 10,207 and 61,398 pW against 1,006 and 9,664 pW, and
+   DFFHQNx1 22,540 and 137,394 pW against 2,223 and 21,519 pW. Over release
+   1.4's LVT logic cells the ratio is 10.1 at TT and 6.4 at SS.
+2. Summed over release 1.4's routed cells, the standard cells leak 190.4 uW
+   at TT and 1,520.5 uW at SS in the base, and 218.1 and 1,683.7 uW in the
+   reduced outline, so SS leaks 8.0 and 7.7 times TT. The run record of
+   release 1.3 gives half these figures, because its script averages each
+   cell's VSS entries, which are 0, with the VDD ones.
+3. Each LVT logic cell swapped adds the mean difference, 15.5 nW at TT and
+   87.9 nW at SS in the base (15.2 and 86.2 nW reduced). The base has 62,326
+   cells with 1,935 SLVT, the reduced outline 64,738 with 4,256.
+
+The estimated standard-cell leakage on release 1.4's cell counts is listed
+below, in uW.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - SLVT share
+     - Base, TT / SS
+     - Reduced, TT / SS
+   * - Release 1.4
+     - 190.4 / 1,520.5
+     - 218.1 / 1,683.7
+   * - 10%
+     - 256.8 / 1,898.2
+     - 251.8 / 1,875.0
+   * - 20%
+     - 353.2 / 2,445.9
+     - 350.1 / 2,433.3
+
+At 10% the base gains an estimated 67 uW at TT, under 5% of the block's
+1.449 mW of leakage with the macros (run r14).
+
+Area at 833 ps
+--------------
+
+The room for the grade's cells is derived as follows.
+
+1. Release 1.4's standard cells, spares and hold cells take 10,377.6 um2
+   (base) and 10,452.3 um2 (reduced), at 47.16% and 54.14% utilization (run
+   r14). The cores leave 52,870.9 x 0.84% = 444 um2 under 48% and
+   46,155.8 x 0.86% = 397 um2 under 55%, which caps the cells at about
+   10,820 um2 and 10,850 um2.
+2. Release 1.4's synthesis at 909 ps gave 22,367.6 um2 with the macros'
+   14,348.0 um2, or 8,019.5 um2 of cells. The trial at 833 ps gave
+   22,414.0 um2, or 8,065.9 um2, which is 46.4 um2 (0.6%) more.
+3. From synthesis to the routed layout release 1.4 grew by
+   10,377.6 / 8,019.5 = 1.294 (base) and 10,452.3 / 8,019.5 = 1.303
+   (reduced). At that growth the trial adds an estimated 60 um2 in each
+   outline and leaves about 384 um2 (base) and 336 um2 (reduced) for sizing.
+
+An SLVT cell has the area of its LVT twin (NAND2x1 0.087 um2 in both), so
+swaps spend none of this room, which is why they come first.
+
+Power at 1.2 GHz
+----------------
+
+Release 1.4 draws 106.9 mW at TT on the workload in both outlines, of which
+1.449 mW (base) and 1.473 mW (reduced) is leakage (run r14). The dynamic
+part scales with the clock, to (106.945 - 1.449) x 909 / 833 = 115.1 mW in
+the base and (106.857 - 1.473) x 909 / 833 = 115.0 mW in the reduced
+outline. With the leakage at 10% SLVT the grade draws an estimated 116.6 mW
+and 116.5 mW, slightly high since the bp_clk domain keeps its rate. The
+sign-off's own figure comes from a workload run at 833 ps.
+
+For the IR analysis each cache macro is taken at 6.6 mW and each director
+macro at 4.4 mW, the 1.1 GHz figures scaled by 1.1, so the macros draw
+8 x 6.6 + 2 x 4.4 = 61.6 mW, or 88 mA at 0.7 V. Scaled by 1.1, release
+1.4's drop of 0.81% (VDD) and 0.75% (VSS) in the base and 0.82% and 0.76% in
+the reduced outline (run r14) becomes an estimated 0.89%, 0.83%, 0.90% and
+0.84%, inside the design figure of 1.5% and the limit of 3% (section Power
+grid and IR drop).
+
 Power grid and IR drop
 ======================
 
