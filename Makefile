@@ -49,10 +49,12 @@ ECO_MUTANT_RUNS ?= test=stale test=moved test=config test=no_director test=rando
 # stages on the same outlines, under the grade's own constraints
 GRADE ?=
 ifneq ($(GRADE),)
-GRADE_BUILD  := build/grade-$(GRADE)
-GRADE_SRC    := $(GRADE_BUILD)/source
-BASE         := $(GRADE_BUILD)/$(DESIGN)
-GRADE_INPUTS := $(shell python3 scripts/rtl_files.py) $(addsuffix /rtl.patch,$(CHANGES))
+GRADE_BUILD     := build/grade-$(GRADE)
+GRADE_SRC       := $(GRADE_BUILD)/source
+GRADE_CHANGES   := eco/release-1.2 eco/release-1.4
+GRADE_PERIOD_NS := 0.833
+BASE            := $(GRADE_BUILD)/$(DESIGN)
+GRADE_INPUTS    := $(shell python3 scripts/rtl_files.py) $(addsuffix /rtl.patch,$(GRADE_CHANGES))
 
 SPARE_PLAN   := eco/release-1.3/spares.tcl
 
@@ -104,11 +106,22 @@ ifeq ($(GRADE),)
 $(BUILD)/1_synth.stamp: FORCE
 	@scripts/stamp.sh $@ $(BUILD)/1_synth.v $(RTL) tools/synth.tcl flow/settings.tcl $(FUNC_SDC)
 else
-# The grade's sources are copied and patched ahead of the stamp, since the
-# synthesis recipe lists the copy's files
-$(BUILD)/1_synth.stamp: FORCE
-	@$(MAKE) -s eco-source CHANGE_BUILD=$(GRADE_BUILD) GRADE=
+$(BUILD)/1_synth.stamp: $(GRADE_SRC)/design_root.json FORCE
 	@scripts/stamp.sh $@ $(BUILD)/1_synth.v $(GRADE_INPUTS) tools/synth.tcl flow/settings.tcl $(FUNC_SDC)
+
+# The grade's sources, with the grade's clock and constraints in their
+# design description. The copy is made again only when an input changes,
+# since the sign-off of one outline reads it while the other's checks run.
+GRADE_SOURCE_INPUTS = design.json scripts/design_copy.py $(sort $(shell find rtl tb models tools -type f)) \
+                      $(foreach change,$(GRADE_CHANGES),$(change)/rtl.patch $(change)/tb.patch)
+
+$(GRADE_BUILD)/source.stamp: FORCE
+	@scripts/stamp.sh $@ $(GRADE_SRC)/design_root.json $(GRADE_SOURCE_INPUTS)
+
+$(GRADE_SRC)/design_root.json: $(GRADE_BUILD)/source.stamp
+	$(MAKE) eco-source CHANGE_BUILD=$(GRADE_BUILD) CHANGES="$(GRADE_CHANGES)" GRADE=
+	python3 scripts/design_copy.py design.json $(GRADE_SRC) --clock clk=$(GRADE_PERIOD_NS) --sdc $(FUNC_SDC) > $@.new
+	mv $@.new $@
 endif
 
 $(BUILD)/1_synth.v: $(BUILD)/1_synth.stamp | $(LOGS) $(REPORTS)
@@ -595,6 +608,10 @@ signoff:
 
 GRADE_FAST := 1200
 
+# The sub-makes go through a variable of their own, so that make -n prints
+# this recipe instead of running it and the sign-offs that it starts
+grade_make = $(MAKE)
+
 grade-signoff:
 	status=0; jobs=""; \
 	stop() { \
@@ -606,20 +623,20 @@ grade-signoff:
 	}; \
 	trap 'stop TERM 143' TERM; trap 'stop INT 130' INT; trap 'stop HUP 129' HUP; \
 	mkdir -p build/grade-$(GRADE_FAST); \
-	setsid $(MAKE) global_place GRADE=$(GRADE_FAST) > build/grade-$(GRADE_FAST)/global-place.log 2>&1 & place=$$!; \
+	setsid $(grade_make) global_place GRADE=$(GRADE_FAST) > build/grade-$(GRADE_FAST)/global-place.log 2>&1 & place=$$!; \
 	jobs="$$place"; \
 	wait $$place || status=1; \
 	tail -n 3 build/grade-$(GRADE_FAST)/global-place.log; \
-	setsid $(MAKE) signoff-outline GRADE=$(GRADE_FAST) SIGNOFF_CORES=$(SIGNOFF_SIDE_CORES) \
+	setsid $(grade_make) signoff-outline GRADE=$(GRADE_FAST) SIGNOFF_CORES=$(SIGNOFF_SIDE_CORES) \
 	  > build/grade-$(GRADE_FAST)/signoff-base.log 2>&1 & base=$$!; \
-	setsid $(MAKE) signoff-outline GRADE=$(GRADE_FAST) VARIANT=reduced SIGNOFF_CORES=$(SIGNOFF_SIDE_CORES) \
+	setsid $(grade_make) signoff-outline GRADE=$(GRADE_FAST) VARIANT=reduced SIGNOFF_CORES=$(SIGNOFF_SIDE_CORES) \
 	  > build/grade-$(GRADE_FAST)/signoff-reduced.log 2>&1 & reduced=$$!; \
 	jobs="$$base $$reduced"; \
 	wait $$base || status=1; \
 	wait $$reduced || status=1; \
 	tail -n 40 build/grade-$(GRADE_FAST)/signoff-base.log build/grade-$(GRADE_FAST)/signoff-reduced.log; \
-	$(MAKE) check-pin-order GRADE=$(GRADE_FAST) || status=1; \
-	$(MAKE) check-pin-order-fails GRADE=$(GRADE_FAST) || status=1; \
+	$(grade_make) check-pin-order GRADE=$(GRADE_FAST) || status=1; \
+	$(grade_make) check-pin-order-fails GRADE=$(GRADE_FAST) || status=1; \
 	echo "make grade-signoff: exit status $$status"; \
 	exit $$status
 

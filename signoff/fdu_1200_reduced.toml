@@ -18,4 +18,5 @@ gds   = "build/grade-1200/fdu_reduced/8_final.gds"
 [frozen]
 start  = "build/grade-1200/fdu/3_global_place.v"
 keep   = ["ports", "logic"]
-reason = "the grade's scan-inserted netlist is frozen"
+except = ["spare_c*_sdfh_*"]
+reason = "the grade's scan-inserted netlist is frozen; the spare flip-flops are added with the spare plan after hold repair, with their clocks on a tie-low cell and in no chain"
