@@ -693,3 +693,256 @@ are listed below.
        decision path, which starts at the card compare.
      - The plan gives the stage's figures for the whole path.
      - Run r14: the path report
+
+Speed grade review
+==================
+
+The 1.2 GHz grade was reviewed by a reviewer with no part in its plan,
+before the grade's sign-off run. The review read the plan's section Speed
+grade at 1.2 GHz with the sections that it cites, the architecture plan,
+section Speed grade at 1.2 GHz, and its review findings G1 to G4, and then
+the grade's make targets, constraints, sign-off configurations and flow
+scripts. The cases were worked on the trial layouts of both outlines,
+synthesized at 833 ps and taken to the routed and filled layout, with their
+per-group reports and with the flow's own timer on the trials' extraction.
+The sign-off's timing of the base is that of the present trial, and that of
+the reduced outline comes from an earlier trial whose pins were not yet
+fixed to release 1.4's. A sign-off run of both earlier trials was stopped
+after its first checks (lock to grid, and equiv in the reduced outline), and
+its results are used where they bear on a case. The findings are numbered
+U1 to U8, and the rows of G1 to G4 give the fix and covering run as
+implemented. A fix marked open is not in the flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 30 30
+
+   * - Finding
+     - Case
+     - Fix
+     - Covering check or run
+   * - U1
+     - The sign-off's power check requires the workload to run clk at the
+       period that the constraints sign off. The workload takes its period
+       from the grade's design description, which the source copy takes
+       unchanged from the project's (clk at 0.909 ns), so it runs clk at
+       909 ps against the 833 ps of mode func, and the check's clk period
+       item fails. The stopped sign-off's clock probe states 0.909 ns for
+       clk. The standard cells' power, and their share of the IR drop,
+       would also be taken at 909 ps.
+     - The grade's copy of the design description gives clk a period and
+       a target of 0.833 ns and names the grade's constraints (options of
+       the design copy, set by the grade's source step), so that the
+       grade's bench, gate-level and workload runs all apply 833 ps. The
+       1.1 GHz description keeps 0.909 ns.
+     - Run r15: power (the clk period item), ir and goals on both outlines
+   * - U2
+     - The reduced outline's frozen check keeps the logic of the grade's
+       frozen netlist, which holds no spares, while the spare stage adds
+       127 clusters to the reduced layout. In the stopped sign-off of the
+       earlier reduced trial the frozen check failed its logic item with
+       155 changes, beginning with the added spare flip-flops
+       spare_c000_sdfh_0 to spare_c002_sdfh_0. The present reduced trial
+       holds 155 spare flip-flops. Release 1.3 listed them as exceptions,
+       and the grade's configuration does not.
+     - The frozen section of the reduced grade lists spare_c*_sdfh_* as
+       exceptions, with the reason that the grade's spare stage adds them
+       to the routed layout with every input tied low.
+     - Run r15: frozen on the reduced outline
+   * - U3
+     - The worst setup path of both trials runs from the director index
+       into a director macro's address pin, and a macro-input hold pad
+       stands on its common last stretch. In the base, macro_hold11063
+       (HB2xp67, 43.7 ps at SS) feeds addr_in[4] of u_director.u_table1,
+       which keeps +23.2 ps on the flow's extraction and +25.4 ps in the
+       sign-off's timing. In the reduced outline macro_hold15214 (50.7 ps)
+       leaves addr_in[2] of u_table0 at +16.0 ps, under the 20 ps margin.
+       The padding takes the first pin back from the macro whose setup
+       slack covers 40 ps and twice the remaining need, but the need is
+       met at FF, where the cell gives 17.8 and 21.3 ps, about 2.4 times
+       less than at SS. The hold paths through the pads come from
+       p3_dir_hash[14] and [12] through one AO32 gate and keep +31.4 and
+       +32.7 ps at FF, so a pad is needed, but on that gate's input from
+       the hash register.
+     - Open. The padding prices a candidate pin at the delay cell's delay
+       at the slow corner plus the 40 ps reserve, so that the pad lands on
+       the short branch's own pin, and the hold-buffer report gives the
+       setup slack through every macro-input pad. The SLVT swaps of the
+       plan's first means also reach the director index, of whose 17 logic
+       cells 9 are still LVT on the base's worst path.
+     - make group-slack (u_director macro inputs over 20 ps on both
+       outlines), Run r15: slack, Run r15: hold-buffer report
+   * - U4
+     - The integration guide describes the 1.1 GHz grade alone. It gives a
+       909 ps clock, release 1.3's port timing, chain 4 of 813 flip-flops
+       with the stub-disable spare, macro powers of 6.0 and 4.0 mW and the
+       constraint file fdu_func.sdc. The grade's chains are stitched anew
+       (811 or 812 flip-flops in chains 0 to 14 and 665 in chain 15, with
+       orders and inversions of their own), and its views carry
+       fdu_1200_func.sdc and timing libraries named fdu_SS and fdu_FF as in
+       the 1.1 GHz grade. The port budgets of the grade, which the covering
+       run of G3 names, are given nowhere.
+     - Open. A section of the integration guide gives the grade's clock,
+       its port timing from the grade's views (make port-timing
+       GRADE=1200), its chains, its macro powers for IR and the names of
+       its views.
+     - Run r15: views check on both outlines, and the port timing table
+       written from those views
+   * - U5
+     - Every make of the base with GRADE=1200 that reaches a layout file
+       runs the synthesis stamp, whose recipe deletes the grade's source
+       folder and copies it again. In make grade-signoff the ten checks
+       that follow the base's sign-off each do so, as the base job's log
+       of the trial shows, while the reduced outline's sign-off may still
+       read its RTL, bench and design description from that folder.
+     - The copy is made only when the frozen RTL, the bench, a patch or
+       the design copy changed, under a content stamp of its own, so no
+       check after the synthesis rewrites it.
+     - Run r15: rtl, equiv and goals of the reduced outline, run beside the
+       base's checks
+   * - U6
+     - The trial's logs of make grade-signoff echo the silenced stamp
+       commands, which make does only in a dry run (make -n), and yet both
+       sign-off commands ran their first checks until they were killed. In
+       signoff-outline the sign-off command shares one recipe line with
+       $(MAKE), and make runs such a line even in a dry run, on whatever
+       layout the build folder holds.
+     - The sub-makes of make grade-signoff go through a variable of their
+       own, so that make -n prints its recipe and starts nothing. Open for
+       signoff-outline and make signoff, which the 1.1 GHz grade shares and
+       which keep their recipes: neither may be given to make -n.
+     - A dry run of make grade-signoff ahead of run r15, which must print
+       the sign-off commands without starting them
+   * - U7
+     - make group-slack groups the ends by the unit of the end pin, so the
+       plan's groups that span units or share one are not counted apart.
+       The stall's fan-out ends lie in u_input, u_hash, the write queue and
+       the banks' macro inputs, and the verdict output registers fall in
+       one group with the P6 slots of u_verdict_queue. The record cannot
+       then give the count by the plan's groups that G2 asks for.
+     - Open. The report reads a group file, as the ECO stage does, with the
+       plan's groups by start and end, the stall with its gate and chip
+       enables among them.
+     - make group-slack at global placement and on the final layout of both
+       outlines
+   * - U8
+     - The grade's sources are the frozen RTL with the patches that the
+       current release's make include lists, not a list of the grade's
+       own. When the default release moves to one with a patch of its own,
+       the grade's synthesis stamp changes and its next build takes that
+       function, while its configuration and documents still name release
+       1.4.
+     - The grade names its patches (releases 1.2 and 1.4) in a variable
+       of its own and passes them to the source copy.
+     - Run r15: rtl, with the patches applied named in the record
+   * - G1
+     - Release 1.4 left 444 um2 (base) and 397 um2 (reduced) under the 48%
+       and 55% ceilings, so 4% more cell area from resynthesis or sizing
+       puts the reduced outline over its ceiling.
+     - The floorplan check fails a layout whose cells, taps and macros take
+       over 48% (base) or 55% (reduced) of the core, spares and hold cells
+       included. The trials end at 47.14% and 54.25% with 121 and 127
+       spare clusters (195.7 and 204.6 um2), which leaves 453 and 344 um2.
+     - make ci-grade (floorplan check at global placement), Run r15:
+       floorplan check on both routed outlines
+   * - G2
+     - The gap was counted to 0 ps of sign-off slack and not to the flow's
+       20 ps margin, behind which about 15 ps of extraction difference
+       stands, and more groups than the worst path fall under that margin.
+     - make group-slack counts the ends under 20 ps by group on a stage's
+       layout, with estimated, global-routed or extracted wires. In the
+       trials the count fell from 65 (base) and 70 (reduced) ends at global
+       placement to 0 and 2 on the final layouts, the two being the
+       director index of U3. The groups are units (U7).
+     - make group-slack on both outlines at global placement and on the
+       final layout, with the counts in the record of run r15
+   * - G3
+     - Cutting desc_* and verdict_* to 330 ps and 376 ps lets both blocks
+       pass while the chip path misses by up to 30 ps.
+     - The grade's constraints and locked limits keep 360 ps (desc_*) and
+       410 ps (verdict_*), and the bp_* ports keep 640 and 700 ps at
+       1280 ps. On the flow's extraction the tightest port paths are
+       desc_key[193] into u_input at +37.4 ps in the base, with four hold
+       delay cells of 320 ps at SS on it (+43.3 ps in the sign-off's
+       timing), and verdict_ready at +48.4 ps (base) and +59.8 ps
+       (reduced). The integration guide's part is open (U4).
+     - Run r15: slack, Run r15: electrical, and the section of U4
+   * - G4
+     - The macro stages lose more than the period. The compare after the
+       read has 448 ps against its 500 ps design and the macro input path
+       715 ps against 785 ps, with hold pads that fit the short branch
+       less often.
+     - The compare and hit select are designed to 425 ps, and the bank
+       groups keep +73.1 ps (base) and +63.3 ps (reduced) on the final
+       trial layouts. SLVT is chosen by the repair steps anywhere rather
+       than cone by cone, and takes 6.7% of the cells in both trials. No
+       pipeline stage was needed. The macro input path remains open with
+       U3.
+     - make group-slack (bank and macro-input groups), Run r15: slack, Run
+       r15: hold-buffer report
+
+The cases below were worked without a failing case, or could not be
+checked in full before the sign-off run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - Case
+     - Result on the trials
+     - Covering check or run
+   * - Hold at FF after SLVT swaps and sizing
+     - No step after the last hold repair swaps or sizes a cell, and the
+       spare stage moved and resized none. The sign-off's timing of the
+       base gives +8.4 ps at FF (into u_hash.p2_meta[59]), +15.1 ps at TT
+       and +25.2 ps at SS in both modes, and at least +13.8 ps at the macro
+       inputs at FF. The earlier reduced trial gives +9.0 ps at FF and
+       +13.7 ps at the macro inputs. The present reduced trial was not
+       timed by the sign-off.
+     - Run r15: slack (hold in func and shift at SS, TT and FF), Run r15:
+       hold-buffer report
+   * - Stall fan-out
+     - On the flow's extraction the registered stall reaches the P0 to P4
+       clock-gate enables with +148.1 ps (base) and +138.4 ps (reduced),
+       and the cache macros' chip enables with at least +100.0 and
+       +107.8 ps. The gates' clock pins lead the stall register by about
+       174 ps with derates, near the plan's 178 ps. The stall register's
+       own input keeps +103.1 and +75.9 ps.
+     - Run r15: slack, make group-slack
+   * - Read-set crossing in the reduced outline
+     - Repair closed the crossing without the placement region of the
+       plan's fourth means, which is not implemented. At global placement
+       41 bank ends and 16 verdict-queue ends stood under 20 ps (worst
+       -83.2 ps at verdict_data[15]). On the final layout u_verdict_queue
+       keeps +59.8 ps, u_decide +111.9 ps and the banks at least +63.3 ps
+       on the flow's extraction. The present reduced trial was not timed
+       by the sign-off.
+     - make group-slack, Run r15: slack
+   * - Insertion delay and skew
+     - The sign-off's timing of the base places the clk registers between
+       266.9 and 306.0 ps at SS and between 181.6 and 203.9 ps at FF,
+       midway between early and late, and on the flow's extraction the
+       macros' clock pins arrive by 318.2 ps at SS with the late derate
+       (284.7 ps in the reduced outline). The project's clock check, which
+       needs the sign-off's parasitics, was not run.
+     - Run r15: clock check at SS and FF, Run r15: clocks
+   * - Equivalence
+     - The stopped sign-off of the earlier reduced trial passed equiv
+       (6 of 6 items) against the grade's frozen scan-inserted netlist, and
+       failed frozen as in U2. The base's equiv and both rtl checks were
+       not reached, and the trial folders hold no equivalence run of the
+       grade's placed netlist.
+     - make ci-grade, Run r15: equiv, Run r15: rtl, Run r15: frozen
+   * - Scan shift
+     - The grade's own stitching gave 811 or 812 flip-flops in chains 0 to
+       14 and 665 in chain 15. The floorplan check of an earlier base trial
+       found every chain and 144 spare flip-flops outside the chains, tied
+       low. The shift and reset simulations were not run on the trials.
+     - Run r15: scan shift, Run r15: four-state reset check, Run r15: spare
+       report
+   * - IR drop and power
+     - The grid check passed in both stopped sign-offs. The power and IR
+       checks were not reached, so the plan's estimate of 0.89% to 0.90%
+       with the macros at 6.6 and 4.4 mW is unchecked. The workload's
+       period is U1.
+     - Run r15: power, Run r15: ir
