@@ -660,7 +660,7 @@ SLACK_STAGE ?= 4_place
 SLACK_SPEF   = $(wildcard $(BUILD)/$(SLACK_STAGE).spef)
 
 group-slack: $(BUILD)/$(SLACK_STAGE).odb | $(REPORTS)
-	STAGE_DB=$< REPORT=$(REPORTS)/$(SLACK_STAGE)_groups.txt \
+	STAGE_DB=$< REPORT=$(REPORTS)/$(SLACK_STAGE)_groups.txt GROUP_FILE=scripts/plan_groups.tcl \
 	  $(if $(SLACK_SPEF),SPEF_FILE=$(SLACK_SPEF)) $(if $(filter 6_global_route,$(SLACK_STAGE)),GLOBAL_ROUTED=1) \
 	  $(call pnr_script,scripts/group_slack.tcl) 2>&1 | tee $(LOGS)/$(SLACK_STAGE)_groups.log
 	cat $(REPORTS)/$(SLACK_STAGE)_groups.txt

@@ -34,8 +34,21 @@ if {[info exists ::env(MARGIN)]} {
   set margin $::env(MARGIN)
 }
 
-# Path groups by the unit of the endpoint; macro inputs and ports apart
+# Path groups of a group file where one is given, else by the unit of the
+# endpoint with macro inputs and ports apart
+set plan_groups {}
+if {[info exists ::env(GROUP_FILE)]} {
+  source $::env(GROUP_FILE)
+}
+
 proc group_of {name} {
+  foreach {group patterns} $::plan_groups {
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        return $group
+      }
+    }
+  }
   if {[string first / $name] < 0} {
     regsub {\[.*$} $name {} port
     regsub {_[a-z]+$} $port {} prefix
