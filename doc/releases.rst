@@ -8,9 +8,60 @@ Gavia-FDU is released as two outlines of one flat block, the base and the
 reduced outline without the east strip, both signed off from one commit by
 one layout run. Releases 1.0 and 1.1 were laid out from the RTL frozen at
 commit 5794ea4. Release 1.2 changes the logic as a functional ECO on release
-1.1's routed layouts, and release 1.3 adds spare cells to release 1.2's.
+1.1's routed layouts, release 1.3 adds spare cells to release 1.2's, and
+release 1.4 changes the logic in metal alone through release 1.3's spares.
 Each figure below gives the run that measured it, and the run records give
 the figures in full.
+
+Release 1.4
+===========
+
+Release 1.4 adds the stub-disable bit: opcode 3 writes it from operand bit
+8 with the local card, status register 0 bit 21 reads it, and while it is
+1 a packet whose director slot names another card installs no forwarder
+stub (interface specification; integration guide, section Stub disable of
+release 1.4). It is made in metal alone on release 1.3's layouts, through
+seven spare cells of each outline (implementation plan, section
+Metal-only ECO).
+
+Closed:
+
+* No cell was added, removed, moved or resized, fill included; the frozen
+  check found no change of base layers, placement, ports, pins, pin order
+  or outline, and only the new register as an added clock sink (run r14).
+* Only the touched nets were routed: 23 (base) and 24 (reduced) nets
+  changed, all of them the change's, on M2 to M5 and V1 to V4 (8 masks),
+  and M6 to M9 and V5 to V8 are unchanged. A wire check fails the stage if
+  any other net's wiring moves.
+* The ECO stage has a metal-only mode: a query finds the change's nets and
+  the nearest free spares on each start, nets above M5 that only lose pins
+  are cut back, and every other net is held while the touched nets route.
+* The new register is in chain 4 (813 flip-flops), on the clock leaf of the
+  local card, with its reset as logic on D; both layouts are proved equal
+  to the resynthesized release 1.4 sources.
+* ``make signoff`` ran from an empty build folder, rebuilding release 1.3,
+  1.2 and 1.1 from their commits, and ended by itself with exit status 0
+  (SIGNOFF PASS on both outlines with ``--record``).
+* ``make release`` applied the release bars to both outlines on commit
+  d194db8 and ended with exit status 0 (SIGNOFF PASS, the record check
+  among the 30 passed checks of each, run record r14).
+
+Open:
+
+* The reduced outline's decision path through the spares has lost slack
+  (the decision group's worst setup went from +113.9 to +75.6 ps on the
+  flow's extraction), since its spares stand 25 to 27 um from the
+  register; it is far from the block's worst path.
+* Setup and hold WNS lost up to 0.6 ps on port paths, since the sign-off's
+  port reference registers changed with the new clock sink, and 0.03 ps
+  on the reduced outline's worst register path from new neighbouring wires
+  (run record r14, section Timing against release 1.3).
+* After the change the reduced outline's free OAI22 lies up to 21.7 um
+  from a cell, over the plan's 20 um for the spares as placed.
+* The open items of release 1.3 and 1.1 stand (section Release 1.3 and Release 1.1): the reduced
+  outline's worst path at +26.6 ps under the ECO margin, its hold of
+  +8.4 ps at FF, typical-only SRAM views, no ATPG, 8 rtl compare points on
+  random cycles and two equivalent surviving mutants.
 
 Release 1.3
 ===========

@@ -16,8 +16,8 @@ against the SHA-256 of r13, synthesized the changed sources, ran the ECO
 stage in its metal-only mode, signed off both outlines side by side with
 ``--record`` on seven cores each, each followed by the project's own
 checks, and checked the pin order of both. It ended by itself with exit
-status 0 (section Verdicts). ``make release`` was not completed (section
-Verdicts).
+status 0 (section Verdicts). ``make release`` ran the release bars on
+both outlines afterwards and ended with exit status 0 (section Verdicts).
 The ECO stage ran on four threads.
 
 The starts matched r13's SHA-256. The checksums of the start and of both
@@ -289,9 +289,33 @@ The tail of the log of ``make signoff`` is below. It took 8,024 s (2 h
    make[1]: Leaving directory '/work/main'
    make signoff: exit status 0
 
-``make release`` was started on commit 4602664, which adds only the
-recorded figures, and was stopped before its end, since the session would
-have ended first: release 1.4 has no run of the release bars.
+``make release`` ran on commit d194db8, which adds to 952e082 only the
+recorded figures, documents and the locked limits of the 1.2 GHz grade, on
+release 1.4's layouts of this run, whose inputs were unchanged, so nothing
+was rebuilt. It ended by itself with exit status 0 after 7,977 s (2 h
+13 min, beside other sign-off runs on the same machine). An earlier start
+on 4602664 was stopped before its end, and two starts on d194db8 lost their
+reduced outline's run to the machine's memory, since other sign-off runs
+went beside them. The release bars' verdicts are below.
+
+.. code-block:: text
+
+   SIGNOFF PASS fdu: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS fdu_reduced: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The record check passed on both (22 of 22 items within 2% of
+runs/signoff.csv), so runs/signoff.csv is unchanged. The tail of the log
+is below.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 7581 s
+   PASS  mutants      2 of 2 items passed, 7642 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        10 of 10 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS fdu_reduced: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 The project's own checks passed on both layouts: floorplan, pins and SLVT
 share, with 144 (base) and 149 (reduced) spare flops outside the chains;
