@@ -9,7 +9,8 @@ Block
 
 The flow owner and director unit (FDU) is delivered as one flat hard block,
 ``fdu``, in ASAP7, for a 909 ps clock (clk) and a 1280 ps backplane clock
-(bp_clk). It holds about 62,000 standard cells in the base outline and
+(bp_clk), and as release 1.5 for an 833 ps clk in the chip's faster grade
+(section `Speed grade at 1.2 GHz`_). It holds about 62,000 standard cells in the base outline and
 64,000 in the reduced one, clock tree and buffers included, and 10 SRAM macros
 (fakeram_256x128 and fakeram7_64x256). Its function, ports and formats are
 given in the interface specification, and its implementation in the
@@ -598,6 +599,208 @@ therefore drop 2.18% per rail, and the plan's design figure leaves it 1.5%.
 The chip's grid must reach every M9 strap of the block, and the drop was
 analysed only with every strap fed.
 
+Speed grade at 1.2 GHz
+======================
+
+The chip's faster grade takes the block as release 1.5: release 1.4's
+function, pins, outlines, macro places, power grid and spare plan, laid out
+anew for a 833 ps clk (implementation plan, section Speed grade at 1.2 GHz).
+Its levels are fdu_1200 (base) and fdu_1200_reduced. Everything in this
+guide holds for the grade but for the items below, which differ.
+
+1. clk runs at 833 ps. bp_clk (1280 ps), the scan shift (100 MHz) and the
+   reset rules are unchanged. The reset and crossing bounds of the grade's
+   constraints are one clk period, 833 ps.
+2. The port budgets are unchanged: the chip must deliver desc_* inputs and
+   take desc_ready within 360 ps of its clock edge, verdict_* within
+   410 ps, and the backplane ports at 640 ps (inputs) and 700 ps (outputs)
+   of bp_clk. The block keeps the rest of the 833 ps. No part of the cut
+   of the period was passed to the neighbours, since their clock-to-output,
+   port buffers, wires and skew do not shrink with it.
+3. The hand-off views are built as in section Hand-off views with
+   ``make views GRADE=1200`` (and ``VARIANT=reduced``) into
+   build/grade-1200/fdu/views, and carry the grade's constraints
+   fdu_1200_func.sdc with fdu_shift.sdc. The port timing of the grade's
+   views is listed below (``make port-timing GRADE=1200``, run r15).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 18 18 18 18
+
+   * - Port
+     - Clock
+     - Base setup SS / hold FF
+     - Base output SS / FF
+     - Reduced setup SS / hold FF
+     - Reduced output SS / FF
+   * - desc_valid
+     - clk
+     - 72.0 / 129.2
+     -
+     - 91.3 / 116.1
+     -
+   * - desc_key
+     - clk
+     - 108.7 / 140.0
+     -
+     - 103.0 / 129.9
+     -
+   * - desc_meta
+     - clk
+     - 91.8 / 126.8
+     -
+     - 11.0 / 133.8
+     -
+   * - desc_ready
+     - clk
+     -
+     - 533.0 / 296.0
+     -
+     - 537.3 / 255.3
+   * - verdict_ready
+     - clk
+     - 45.7 / 149.7
+     -
+     - 64.8 / 130.1
+     -
+   * - verdict_valid
+     - clk
+     -
+     - 440.1 / 261.3
+     -
+     - 425.5 / 250.9
+   * - verdict_data
+     - clk
+     -
+     - 439.5 / 219.4
+     -
+     - 407.5 / 197.5
+   * - bp_rx_valid
+     - bp_clk
+     - 53.1 / 115.9
+     -
+     - 11.0 / 110.8
+     -
+   * - bp_rx_data
+     - bp_clk
+     - -26.4 / 114.4
+     -
+     - -21.7 / 108.1
+     -
+   * - bp_tx_credit
+     - bp_clk
+     - -63.8 / 112.0
+     -
+     - -53.3 / 105.4
+     -
+   * - bp_rx_credit
+     - bp_clk
+     -
+     - 355.7 / 203.1
+     -
+     - 351.7 / 184.8
+   * - bp_tx_valid
+     - bp_clk
+     -
+     - 329.5 / 200.5
+     -
+     - 308.8 / 187.8
+   * - bp_tx_data
+     - bp_clk
+     -
+     - 348.9 / 195.7
+     -
+     - 331.3 / 184.8
+
+4. The clock arrivals of the grade's trees, built anew, are listed below
+   in ps, the mean over the registers and the earliest and latest sink
+   over every flip-flop and SRAM clock pin of the domain, from the
+   project's clock check on the sign-off's parasitics without derates (run
+   r15).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 18 18 18 18
+
+   * - Clock
+     - Corner
+     - Base mean
+     - Base earliest to latest
+     - Reduced mean
+     - Reduced earliest to latest
+   * - clk
+     - SS
+     - 290.3
+     - 273.8 to 311.9
+     - 259.1
+     - 244.7 to 272.9
+   * - clk
+     - FF
+     - 195.4
+     - 185.9 to 207.7
+     - 173.4
+     - 161.3 to 182.4
+   * - bp_clk
+     - SS
+     - 218.4
+     - 212.3 to 219.7
+     - 216.0
+     - 212.5 to 218.1
+   * - bp_clk
+     - FF
+     - 153.2
+     - 149.6 to 154.6
+     - 149.8
+     - 148.4 to 152.0
+
+5. The scan chains are stitched anew by location: chains 0 to 14 hold 811
+   or 812 flip-flops and chain 15 holds 665. Chains 1, 3, 6, 8, 11, 13 and
+   15 invert and the others do not (scan shift check, run r15), and the
+   spare flip-flops are in no chain.
+6. The grade's spares are release 1.3's plan placed on the grade's layout:
+   121 clusters in the base and 127 in the reduced outline, 1.92% and
+   1.99% of the other cells' area, with a spare of each type within 18.9 um
+   and 18.6 um of every cell. No spare of the grade is used.
+7. Power and leakage are listed below, at TT on the workload at 833 ps
+   from the sign-off and as the sum of the Liberty leakage of the routed
+   cells (scripts/leakage.py), against release 1.4 (run r14).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Figure
+     - Base r14
+     - Base r15
+     - Reduced r14
+     - Reduced r15
+   * - Power at TT on the workload (mW)
+     - 106.9
+     - 116.9
+     - 106.9
+     - 116.9
+   * - Leakage at TT, macros included, sign-off (mW)
+     - 1.449
+     - 1.477
+     - 1.473
+     - 1.476
+   * - Standard-cell leakage at TT by Liberty (uW)
+     - 190.4
+     - 222.6
+     - 218.1
+     - 220.4
+   * - Standard-cell leakage at SS by Liberty (uW)
+     - 1,520.5
+     - 1,702.6
+     - 1,683.7
+     - 1,699.0
+
+8. The drop analysis takes 6.6 mW for each cache macro and 4.4 mW for
+   each director macro. Fed with ideal supplies on its M9 straps, the block
+   drops 0.89% on VDD and 0.83% on VSS in the base and 0.98% and 0.88% in
+   the reduced outline at the workload's power (run r15), so the chip's grid down to the block's M9 pins
+   may drop the rest of the 3% per rail.
+
 Status
 ======
 
@@ -605,6 +808,7 @@ Release 1.4 is the stub-disable change of section Stub disable of release
 1.4, made in metal on release 1.3's layouts. Its sign-off, the frozen
 check against release 1.3 (base layers, placement, ports, pins, pin order,
 outline and clock tree, with the new register as the only added sink) and
-the project's own checks are given in the record of run r14. The run
-records in runs/ give the figures of each run, and the README the items
-still open.
+the project's own checks are given in the record of run r14, with its
+release bars. Release 1.5, the 1.2 GHz grade, passed the sign-off of both
+levels and the project's own checks in run r15. The run records in runs/
+give the figures of each run, and the README the items still open.
