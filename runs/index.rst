@@ -14,14 +14,15 @@ and hold at the fast corner, with scan flip-flops, clock gates, 5% derates,
 and r02 it is on ideal clocks and placement parasitics, and from r03 on it is
 the sign-off's, on extracted wires. Overflow is that of global routing, and
 DRC that of the sign-off's router check and rule deck. Global routing of
-every run from r03 on left 85 to 317 tracks over the 25% derated capacity,
+every run from r03 on left 85 to 317 tracks (r15 135 and 173) over the 25% derated capacity,
 all on edges with free tracks, so no edge was short of tracks, and detailed
 routing ended with no violation. r08 and r09 were timed by the sign-off's
 timing checks alone, r10 is release 1.0, r11 release 1.1, r12 release
 1.2, the functional ECO on r11's routed layouts, and r13 release 1.3, the
-spare cells on r12's. For r12 and r13 the overflow
-column is the ECO stage's incremental global routing, whose log reports no
-overflow.
+spare cells on r12's, r14 release 1.4, the metal-only ECO on r13's, and
+r15 release 1.5, the 1.2 GHz grade laid out anew and timed at 833 ps. For
+r12 to r14 the overflow column is the ECO stage's incremental global
+routing, whose log reports no overflow.
 
 .. list-table::
    :header-rows: 1
@@ -144,6 +145,24 @@ overflow.
      - +9.0
      - 0
      - 10,378
+   * - r14
+     - metal ECO, GDS, sign-off PASS
+     - 16
+     - +58.9
+     - 0
+     - 0
+     - +9.2
+     - 0
+     - 10,378
+   * - r15
+     - GDS, sign-off PASS at 833 ps
+     - 16
+     - +25.4
+     - 0
+     - 135
+     - +8.4
+     - 0
+     - 10,371
 
 The reduced outline's runs are listed below with the same figures.
 
@@ -223,6 +242,24 @@ The reduced outline's runs are listed below with the same figures.
      - +7.9
      - 0
      - 10,452
+   * - r14
+     - metal ECO, GDS, sign-off PASS
+     - reduced
+     - +26.6
+     - 0
+     - 0
+     - +8.4
+     - 0
+     - 10,452
+   * - r15
+     - GDS, sign-off PASS at 833 ps
+     - reduced
+     - +22.2
+     - 0
+     - 173
+     - +9.0
+     - 0
+     - 10,504
 
 Records
 =======
@@ -260,3 +297,8 @@ Records
 - `r14_release.rst`: release 1.4, the stub-disable bit as a metal-only ECO
   through release 1.3's spares, the query, cut-back and held routing, make
   signoff from an empty build folder, and the whole sign-offs.
+- `r15_grade.rst`: release 1.5, the 1.2 GHz grade of both outlines laid out
+  anew from release 1.4's sources at 833 ps, the trials and path groups at
+  global placement, make grade-signoff from an empty build folder, the
+  whole sign-offs and the release runs; pictures r15_routing.png and
+  r15_floorplan.png.
