@@ -177,7 +177,8 @@ Backplane links and Resets and the clear sequence, gives their timing.
    two ends release it within 16 bp_clk cycles of each other.
 3. The far end sends an owner change only while it holds a credit, and after
    a link reset or a resync message it resends every change that it has not
-   seen acknowledged.
+   seen acknowledged. It may leave out a change whose acknowledgement arrives
+   before its resend leaves.
 4. The epochs of one flow's changes advance by less than 128 between a
    change and the last one applied, so that the modulo-256 comparison
    orders them.

@@ -636,18 +636,18 @@ members. For members 3, 7 and 20 the first slots hold 3, 7, 20, 3, 7, 20, and
 the rebuild takes 6,114 candidates. With all 32 cards at reset parameters it
 takes 64,752 candidates, which is the largest number for 32 cards.
 
-The engine examines two candidates of one card per cycle. A rebuild for 32
-members completes within 40,000 clk cycles of its start for any accepted
-parameters, with no shadow reads during it.
+The engine examines two candidates of one card per cycle. A rebuild
+completes within 40,000 clk cycles of its start for any membership and any
+accepted parameters, shadow reads included.
 
 Status register 7 gives the number of clk cycles that the last completed
 rebuild took. The count runs from the cycle in which the write that last
 started or restarted it took effect to the cycle at whose closing edge the
-select bit changes, both included, and it includes the cycles in which
-shadow reads paused the engine. Bit 0 of status register 0 (rebuild busy) is
-1 from the cycle after that write took effect until the select bit changes,
-so a status read behind a membership write shows either busy or the new
-table epoch.
+select bit changes, both included, and it includes the cycles by which shadow
+reads held the engine's row writes. Bit 0 of status register 0 (rebuild busy)
+is 1 from the cycle after that write took effect until the select bit
+changes, so a status read behind a membership write shows either busy or the
+new table epoch.
 
 Owner changes and acknowledgements
 ==================================
@@ -682,7 +682,8 @@ The unit decodes the type from bits [127:120] alone. Of an owner change it
 reads only the fields listed, so bits [119:80], [63:48] and [39:37] are
 ignored and a change with any of them set is applied as if they were 0. A
 received message of any type other than 8'h01 is taken from the receiver,
-discarded and counted in status register 6. It gets no acknowledgement.
+discarded and counted in status register 6. It is counted once every message
+received before it has left the receiver, and it gets no acknowledgement.
 
 Epochs
 ------
@@ -762,8 +763,9 @@ bp_tx within 200 clk cycles of the change's transfer on bp_rx.
 Resync
 ------
 
-The unit sends one resync message after every core reset. It is queued when
-the clear sequence ends, or when the link reset ends if that comes later. It
+The unit sends one resync message after every clear sequence that ends, so a
+core reset during the clear of an earlier one gives one resync. It is queued
+when the clear sequence ends, or when the link reset ends if that comes later. It
 asks the far end to resend every change that it has not seen acknowledged.
 The resync leaves after every message that was in the transmit FIFO when the
 core reset came, and ahead of every acknowledgement queued after it. A link
@@ -853,8 +855,9 @@ and returns its reply in order. The descriptors behind it wait at the input
 until its reply is ready. Every earlier descriptor therefore sees the state
 before it, and every later descriptor sees the state after it.
 
-The clk cycles from the cycle in which an operation takes effect to the
-cycle in which its reply is ready are listed below.
+On an idle unit the latency of a configuration descriptor is 7 cycles plus
+the figure below. The clk cycles from the cycle in which an operation takes
+effect to the cycle in which its reply is ready are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -1048,11 +1051,13 @@ Every change received before the link reset has one of the three outcomes
 below.
 
 1. It is taken into the tracker, applied and acknowledged.
-2. It is lost in the receiver without being applied or acknowledged.
+2. It is lost in the receiver or its head register without being applied or
+   acknowledged.
 3. It is applied, and its acknowledgement is lost in the transmit FIFO.
 
-Which of the first two happens to a change still in the receiver when the
-port edge comes is free, because it depends on the synchronizers.
+Which of the first two happens to a change still in the receiver or its head
+register when the port edge comes is free, because it depends on the
+synchronizers.
 Acknowledgements in the transmit FIFO at the assertion may be sent up to edge
 3 (4) or lost. No message is taken or sent twice. After the link reset the far
 end resends every change that it has not seen acknowledged. A resent change
@@ -1164,10 +1169,11 @@ A membership or card-parameter write during a rebuild restarts it from the
 invalidation of the shadow table, with the membership last written. The
 table epoch increments once, when the restarted rebuild completes. A read of
 the active table during a rebuild returns the active table. A shadow read
-during a rebuild pauses the engine for that read. Its result is free among
+during a rebuild holds the engine's shadow row writes for one cycle, and its
+examination of candidates goes on. Its result is free among
 the value that the shadow slot held when the rebuild started or last
 restarted, invalid, and the slot's final value, according to the engine's
-progress. The pause counts in status register 7. After the
+progress. A held cycle counts in status register 7. After the
 rebuild completes, the shadow table holds the previously active table.
 
 Core reset alone in mid-traffic
@@ -1179,9 +1185,11 @@ before it, even with verdict_ready at 0 and the pipeline full at the
 assertion. The link keeps running, the credit count of the far end is never
 exceeded, and every change in the receiver at the assertion or sent by the far
 end after it is discarded without acknowledgement until the clear ends.
-Whether a change that reaches the receiver within a few cycles of the end of
-the clear is discarded or taken is free, because the message crosses into the
-core clock domain through synchronizers. The first access after the reset is
+A change transferred on bp_rx more than 6 clk cycles before the first edge
+at which desc_ready is 1 is discarded, and a change transferred 3 clk cycles
+or less before that edge, or later, is taken. In between, either is free,
+because the message crosses into the core clock domain through
+synchronizers. The first access after the reset is
 the descriptor accepted at edge 261 (262), which behaves as in a unit that was
 never used: the local card and the stub-disable bit are 0, so a packet whose
 slot names another card installs its stub again once the first table is

@@ -195,16 +195,16 @@ dh, of which bits [26:16] are the slot. The active membership is registered
 alongside the entry read, so that each lookup's entry and members come from
 the table addressed at its P4, and the select bit may change at any edge.
 
-Director configuration writes (opcodes 1 and 2) complete one cycle after
-they take effect. A director read (opcode 7) takes three cycles, or four when
-a shadow row write of the rebuild is due. A refused parameter write starts
-nothing, and an accepted one restarts the rebuild even for a card that is
-not a member. The busy bit of status register 0 is 1 from the cycle after
-the starting write until the swap. Status register 7 is a 32-bit count from
-the cycle in which that write takes effect to the edge at which the select
-bit changes, and it includes the cycles in which shadow reads paused the
-engine. Slots 2039 to 2047 read 0. A shadow read during a rebuild may return
-the slot's old value, invalid, or its final value.
+Director configuration writes (opcodes 1 and 2) complete one cycle after they
+take effect. A director read (opcode 7) takes three cycles, or four when a
+shadow row write of the rebuild is due. A refused parameter write starts
+nothing, and an accepted one restarts the rebuild even for a card that is not
+a member. The busy bit of status register 0 is 1 from the cycle after the
+starting write until the swap. Status register 7 is a 32-bit count from the
+cycle in which that write takes effect to the edge at which the select bit
+changes, and it includes the cycles by which shadow reads held the engine's
+row writes. Slots 2039 to 2047 read 0. A shadow read during a rebuild may
+return the slot's old value, invalid, or its final value.
 
 The rebuild times of the rebuild run are listed below (bench, RTL run).
 
@@ -519,8 +519,11 @@ below.
        the 350 ps limit, and the SLVT buffers, about 1,000 cells, keep the
        SLVT share far under its limit.
    * - Wires
-     - Estimated on M5 and routed on M4 to M7 with the root levels at
-       double spacing
+     - Estimated on M5 and routed on M4 to M7. The tree builder gives its
+       non-default rule (default width, double spacing) to 24 of the 1,190
+       clock nets of the 1.2 GHz grade's base layout in run r15, the port
+       nets and upper levels of both trees with a few leaf and gated nets,
+       and every other clock net is routed at default spacing
    * - Skew aim
      - 50 ps inside each tree, which leaves 30 ps of the 80 ps limit to
        routing and the derates
@@ -628,8 +631,9 @@ with the counts of the placement run of the trial netlist.
      - bp_clk
      - 665
 
-Clock gates are ICGx*_ASAP7_75t_R cells behind fdu_clock_gate, with their
-test enable tied to scan_en. In test mode the macros' chip enables are held
+Clock gates are ICGx1_ASAP7_75t_R cells behind fdu_clock_gate, and clock
+tree synthesis swaps each of them to ICGx1_ASAP7_75t_SL. Their test enable
+is tied to scan_en. In test mode the macros' chip enables are held
 off and the reset synchronizers pass the reset ports straight through.
 
 Floorplan
@@ -1934,7 +1938,8 @@ Rebuild bound
 The rebuild bound is derived as follows. Every accepted offset and skip
 makes a member's sequence of candidates cover all 2,039 slots, so a member's
 position advances at most 2,039 times, and 32 cards need at most 65,248
-candidates. Equal permutations for every card take 64,752. The engine
+candidates. A membership of n cards needs at most n x 2,039 candidates, so
+fewer members finish sooner. Equal permutations for every card take 64,752. The engine
 examines two candidates of one card per cycle, so a claim that takes k
 candidates takes k/2 cycles rounded up, and the 2,039 claims take at most
 (65,248 + 2,039) / 2 = 33,644 cycles. The shadow invalidation takes 64
