@@ -173,12 +173,17 @@ Backplane links and Resets and the clear sequence, gives their timing.
 
 1. Each reset port is held low for at least 8 cycles of every clock that it
    resets, and both clocks run while it is low.
-2. bp_rst_n is asserted at both ends of a backplane link together, and the
-   two ends release it within 16 bp_clk cycles of each other.
-3. The far end sends an owner change only while it holds a credit, and after
-   a link reset or a resync message it resends every change that it has not
-   seen acknowledged. It may leave out a change whose acknowledgement arrives
-   before its resend leaves.
+2. bp_rst_n is asserted at both ends of a backplane link in the same bp_clk
+   cycle, and the two ends release it within 16 bp_clk cycles of each other.
+3. The far end sends an owner change only while it holds a credit. After a
+   link reset or a resync message it resends every change that it has not
+   seen acknowledged, in the order in which it first sent them and before
+   any other change. An acknowledgement is seen once it has been transferred
+   on the link. The far end may leave out a change whose acknowledgement
+   arrives before its resend leaves. Releases up to 1.5 did not ask for the
+   order of the resends, and release 1.6 needs it, because it releases the
+   guards of a link reset in that order (interface specification, section
+   Link reset).
 4. The epochs of one flow's changes advance by less than 128 between a
    change and the last one applied, so that the modulo-256 comparison
    orders them.

@@ -745,15 +745,20 @@ every earlier write, and is applied as follows.
 Every change with applied = 1 increments status register 4. A change is
 applied whatever the membership holds, so a change to a card outside the
 active membership leaves an entry that the next packet sees as a stale hit.
+A change that is the resend of a guard after a link reset is dropped without
+reading its set (section `Link reset`_).
 
 Acknowledgements
 ----------------
 
 After a change is applied, its acknowledgement waits in its tracker entry
-until the transmit FIFO takes it, which frees the entry. Acknowledgements
-leave in the order in which their changes were applied. Entries that wait
-only for the transmit FIFO never hold a packet, so a far end that grants no
-credits stops further changes but never stops lookups.
+until the transmit FIFO takes it. The entry stays taken until the
+acknowledgement has left on bp_tx, which the core clock domain sees some
+cycles later, and is then freed. Acknowledgements leave in the order in which
+their entries were taken. Entries that wait only for an acknowledgement to
+leave never hold a packet, so a far end that grants no credits stops further
+changes once every entry is taken, or while guards remain once the transmit
+FIFO is full, but never stops lookups.
 
 The bound on acknowledgement time is as follows. While verdict_ready is 1,
 transmit credits are available and changes arrive at no more than one per 16
@@ -900,7 +905,7 @@ bits wide and wrap. The registers are listed below, and bits not listed read
    * - 4
      - Owner changes applied
    * - 5
-     - Owner changes dropped as not newer
+     - Owner changes dropped, as not newer or as the resend of a guard
    * - 6
      - Unknown backplane messages discarded, not counting those discarded
        during a core reset and its clear
@@ -1019,10 +1024,9 @@ both ends of a link together, and the two ends release it within 16 bp_clk
 cycles of each other. It empties both FIFOs in both domains, sets the
 transmit credit count to 0, stops credit pulses and clears status register
 6. The configuration registers, the stub-disable bit among them, keep their
-values. Tracker entries already taken are kept and applied, and their
-acknowledgements leave once the transmit FIFO takes them after the link
-reset. A link reset never holds desc_ready low, and descriptors and
-verdicts continue throughout. The timing is listed below.
+values. Tracker entries are dropped or kept as guards, as given below. A
+link reset never holds desc_ready low, and descriptors and verdicts continue
+throughout. The timing is listed below.
 
 .. list-table::
    :header-rows: 1
@@ -1050,19 +1054,42 @@ nothing until the far end's credits arrive.
 Every change received before the link reset has one of the three outcomes
 below.
 
-1. It is taken into the tracker, applied and acknowledged.
-2. It is lost in the receiver or its head register without being applied or
-   acknowledged.
-3. It is applied, and its acknowledgement is lost in the transmit FIFO.
+1. It is applied, and its acknowledgement leaves on bp_tx.
+2. It is lost without being applied or acknowledged. It was still in the
+   receiver or its head register, or it waited in a tracker entry and had
+   not been issued. That entry is freed, and the packets that waited for it
+   go on.
+3. It is applied, and its acknowledgement is not sent. Its tracker entry
+   becomes a guard.
 
 Which of the first two happens to a change still in the receiver or its head
 register when the port edge comes is free, because it depends on the
-synchronizers.
-Acknowledgements in the transmit FIFO at the assertion may be sent up to edge
-3 (4) or lost. No message is taken or sent twice. After the link reset the far
-end resends every change that it has not seen acknowledged. A resent change
-that was already applied is dropped as not newer and acknowledged with
-applied = 0, as long as its flow's entry has not been evicted since.
+synchronizers. Acknowledgements in the transmit FIFO at the assertion may be
+sent up to edge 3 (4) or lost. An entry is freed 4 bp_clk cycles or more
+after its acknowledgement was transferred on bp_tx, so a change whose
+acknowledgement was not transferred, or was transferred less than 4 bp_clk
+cycles before the port edge, has outcome 2 or 3. A change whose
+acknowledgement was transferred earlier than that has outcome 1, or outcome
+3 when its entry had not yet been freed. No message is taken or sent
+twice.
+
+After the link reset the far end resends the changes that it has not seen
+acknowledged, in the order in which it first sent them (integration guide,
+section Clocks, resets and system rules, rule 3). While guards remain, each
+received change is compared with the oldest guard.
+
+* If its signature and epoch equal the guard's, the change is the resend of
+  an applied change. Nothing is written and status register 5 increments. The
+  guard's entry takes the resend's owner and tag, stops being a guard and
+  acknowledges the resend with applied = 0 in its turn, and the next guard
+  becomes the oldest.
+* Otherwise the oldest guard is released, because the far end has seen its
+  acknowledgement, and the change is compared with the next guard.
+
+Once no guard remains, a change is taken into a free entry like any other. A
+guard never holds a packet and keeps its entry taken. A link reset that comes
+while guards remain makes guards of them again, with every other entry whose
+change has been applied and whose acknowledgement has not left.
 
 Outcomes where requests meet
 ============================
@@ -1079,7 +1106,9 @@ other descriptors that passed P3 after it was taken is free. Because the
 moment a change is taken depends on the synchronizers, its place is free
 between two bounds at the ports. It stands after every descriptor whose verdict
 was transferred before the change's transfer on bp_rx, and before every
-descriptor accepted after its acknowledgement was transferred on bp_tx. The
+descriptor accepted after its acknowledgement was transferred on bp_tx. A
+change that a link reset drops before it is issued has no place in the
+order, and its resend takes the place of a change received then. The
 install counter and the status counters advance in the same order.
 
 Lookup against install on one set
@@ -1100,7 +1129,9 @@ Owner change against packets of its flow
 Packets of the flow that passed P3 before the change was taken see the old
 owner. Every packet of the flow that passes P3 after that waits until the
 change is applied and sees the new owner, or the old one if the change was
-dropped as not newer. At the ports, the verdicts of one flow therefore
+dropped as not newer. A link reset that drops the change before it is
+issued (section `Link reset`_) releases the waiting packets, and they see
+the old owner. At the ports, the verdicts of one flow therefore
 change from the old state to the new one at a single point in descriptor
 order, and that point lies within the bounds of section
 `Order of operations`_.
@@ -1116,7 +1147,8 @@ Two changes of one flow are applied in the order received and acknowledged
 in that order. Packets between them see the first, and packets after the
 second was taken see both. The second is applied if its epoch is newer than
 the first's and dropped with applied = 0 otherwise. A packet that matched
-both waits for both. A packet waiting on the second change is not held by a
+both waits for both, or for the first alone when a link reset drops the
+second before it is issued. A packet waiting on the second change is not held by a
 third change that reuses the tracker entry of the first, so no packet and
 change can wait for each other.
 
@@ -1201,12 +1233,13 @@ Link reset alone in mid-traffic
 
 Descriptors and verdicts flow without a pause, and the timing is that of
 section `Link reset`_. The local card and the stub-disable bit keep their
-values. Packets of a flow whose change was lost with the
-receiver keep the old owner until the far end resends the change. The first
-access after the link reset is the far end's first message after it has
-received credits, and it is taken and applied like any other. The unit's
-first message after the link reset leaves once the far end's first credit
-has been counted.
+values. Packets of a flow whose change was lost keep the old owner until
+the far end resends the change. The first access after the link reset is
+the far end's first message after it has received credits. While guards
+remain it is compared with the oldest guard, and it is otherwise taken and
+applied like any other (section `Link reset`_). The unit's first message
+after the link reset leaves once the far end's first credit has been
+counted.
 
 Both resets together
 --------------------

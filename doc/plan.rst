@@ -252,10 +252,75 @@ A resync flag is set by the core reset and queues the resync once the
 discard ends and the link reset is released. A link reset after the resync
 has been queued and before it leaves loses it, because the transmit FIFO is
 emptied. The transmit FIFO refuses acknowledgements while the core reset is
-asserted. A change can be applied with its acknowledgement lost in the
-transmit FIFO by a link reset. The far end resends it after the link reset,
-and the resent change is dropped as not newer and acknowledged with
-applied = 0.
+asserted. A change can be applied and its acknowledgement lost by a link
+reset. The tracker keeps such a change as a guard, and drops its resend
+(section Resent owner changes).
+
+Resent owner changes
+--------------------
+
+A link reset empties the transmit FIFO, so acknowledgements of applied
+changes are lost, and the far end resends those changes. Up to release 1.5
+the only defence against such a resend was the epoch compare with a way
+whose moved bit is 1. By the time the resend arrives, a stale hit may have
+rewritten the way with moved 0 and epoch 0, or an install may have evicted
+it. An acknowledgement still waiting in a tracker entry left after the link
+reset, so a far end that leaves out a resend whose acknowledgement has
+arrived resent an older change of a flow without the newer one. The older
+change was then applied again and undid the newer one.
+
+From release 1.6 the tracker itself holds every applied change whose
+acknowledgement the far end may not have seen, so no resend is judged by
+the cache. The rules are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Event
+     - Rule
+   * - Acknowledgement
+     - The entry stays taken after the transmit FIFO takes its
+       acknowledgement, and is freed once the FIFO holds fewer unread
+       messages than there are such entries. The FIFO's read pointer reaches
+       the core domain through its synchronizer and eight more register
+       stages, at least 10 clk periods after the read, so an entry is freed
+       no sooner than 4 bp_clk cycles after its acknowledgement was
+       transferred, at 909 and at 833 ps. Both ends assert the link reset in
+       the same cycle (integration rule 2), so a freed entry's
+       acknowledgement has reached the far end.
+   * - Link reset
+     - Entries not yet issued are dropped, with the packets that wait for
+       them released, and every other entry not yet freed becomes a guard.
+       No acknowledgement of a guard is sent, so the far end resends every
+       guarded change whose acknowledgement it has not seen, whether or not
+       it leaves out a resend whose acknowledgement has arrived.
+   * - Received change while guards remain
+     - The acknowledgement pointer stops at the oldest guard, and the head
+       change is compared with it (signature and epoch) in one cycle. A match
+       drops the change as a resend. The guard's entry takes its owner and
+       tag, is marked done with applied = 0 and is acknowledged in its turn,
+       and status register 5 counts it. A miss releases the guard, which the
+       far end has then seen acknowledged, and the next guard is compared.
+   * - No guard
+     - A change is taken into a free entry as before.
+
+Guards can be released in order only because the far end resends in the
+order in which it first sent its changes and before any new change
+(integration rule 3). A guard left by an acknowledgement that left in the
+last cycles before a link reset, which the far end has seen, is released by
+the first resend or change that does not match it. A second link reset makes
+guards of every entry not yet freed again, and since a matched resend stays
+in its guard's entry, the entries keep the far end's order. Every received
+change either matches the oldest guard or releases one, so the tracker
+cannot fill with guards and stop.
+
+The change costs three flip-flops of entry state per tracker entry (held,
+guard and skipped, 48 at 16 entries), two counts, a 40-bit compare at the
+acknowledgement multiplexer and an eight-stage delay of the transmit read
+count. Synthesis of release 1.6's sources at
+833 ps gave 8,424.2 um2 of cells against 8,352.0 um2 for release 1.4's, 0.9%
+more.
 
 Units
 =====
