@@ -12,66 +12,39 @@ SHELL       := /bin/bash
 DESIGN   := fdu
 VARIANT  ?= base
 SUFFIX   := $(if $(filter reduced,$(VARIANT)),_reduced)
-BASE     := build/$(DESIGN)
-FLOW_BASE = $(BASE)
 
-# The release that make signoff builds, as an ECO on the layouts of the
-# release before it. With ECO=1 the layout targets work on the ECO's
-# layouts, and the previous release is rebuilt from its commit. The ECO's
-# folder names the start commit, the start's make commands and the paths of
-# the start's routed layouts and flow stages inside it.
-RELEASE      ?= release-1.4
-ECO_DIR      := eco/$(RELEASE)
-ECO_BUILD    := build/$(RELEASE)
-include $(ECO_DIR)/eco.mk
-START        := $(ECO_BUILD)/start
-START_BASE   := $(START)/source/$(START_LAYOUT)/$(DESIGN)
-START_BUILD  := $(START_BASE)$(SUFFIX)
-ECO          ?=
-ifneq ($(ECO),)
-BASE         := $(ECO_BUILD)/$(DESIGN)
-FLOW_BASE     = $(START)/source/$(START_FLOW)/$(DESIGN)
-endif
-
-# The releases whose RTL and bench changes the sources carry, as patches on
-# the frozen RTL applied in order; the last is the release's own change,
-# whose directed tests and mutants the release names
-CHANGES         ?= eco/release-1.2
+# The sources of release 1.6: the frozen RTL and bench with the patches of
+# releases 1.2, 1.4 and 1.6 applied in order to a copy. Each clock grade
+# synthesizes and lays them out anew on release 1.4's outlines and pins,
+# with release 1.3's spare plan: GRADE=1100 (the default, clk at 909 ps) or
+# GRADE=1200 (833 ps). The last change is the release's own, whose directed
+# tests and mutants the release names.
+CHANGES         := eco/release-1.2 eco/release-1.4 eco/release-1.6
 CHANGE_DIR      := $(lastword $(CHANGES))
-CHANGE_BUILD    ?= build/release-1.2
-CHANGE_TESTS    ?= test=stale test=moved
-CHANGE_FAILS    ?= eco/release-1.2/fails.txt
-ECO_MUTANTS     ?= tests/cases/release-1.2-mutants
-ECO_MUTANT_RUNS ?= test=stale test=moved test=config test=no_director test=random
+CHANGE_FAILS    := $(CHANGE_DIR)/fails.txt
+CHANGE_TESTS    := test=link_reset
+ECO_MUTANTS     ?= tests/cases/release-1.6-mutants
+ECO_MUTANT_RUNS ?= test=link_reset test=changes
 
-# The 1.2 GHz grade, with GRADE=1200: release 1.4's sources, the frozen RTL
-# with the patches of releases 1.2 and 1.4, laid out anew by the flow's own
-# stages on the same outlines, under the grade's own constraints
-GRADE ?=
-ifneq ($(GRADE),)
+GRADE           ?= 1100
+GRADE_FAST      := 1200
 GRADE_BUILD     := build/grade-$(GRADE)
 GRADE_SRC       := $(GRADE_BUILD)/source
-GRADE_CHANGES   := eco/release-1.2 eco/release-1.4
-GRADE_PERIOD_NS := 0.833
+GRADE_PERIOD_NS := $(if $(filter $(GRADE_FAST),$(GRADE)),0.833,0.909)
+GRADE_INPUTS    := $(shell python3 scripts/rtl_files.py) $(addsuffix /rtl.patch,$(CHANGES))
 BASE            := $(GRADE_BUILD)/$(DESIGN)
-GRADE_INPUTS    := $(shell python3 scripts/rtl_files.py) $(addsuffix /rtl.patch,$(GRADE_CHANGES))
+FLOW_BASE        = $(BASE)
 
-SPARE_PLAN   := eco/release-1.3/spares.tcl
+SPARE_PLAN := eco/release-1.3/spares.tcl
 
 # The pins of release 1.4, from its pin order file
 export PIN_ORDER := doc/pin_order.txt
-endif
 
 BUILD    := $(BASE)$(SUFFIX)
 REPORTS  := $(BUILD)/reports
 LOGS     := $(BUILD)/logs
-ifeq ($(GRADE),)
-RTL      := $(shell python3 scripts/rtl_files.py)
-FUNC_SDC := constraints/fdu_func.sdc
-else
 RTL       = $(addprefix $(GRADE_SRC)/,$(shell cd $(GRADE_SRC) && python3 $(CURDIR)/scripts/rtl_files.py))
-FUNC_SDC := constraints/fdu_$(GRADE)_func.sdc
-endif
+FUNC_SDC := constraints/fdu$(if $(filter $(GRADE_FAST),$(GRADE)),_$(GRADE))_func.sdc
 LEFS      = $(shell tclsh <<< 'source flow/settings.tcl; puts [concat $$cell_lefs $$macro_lefs]')
 
 export RESULTS_DIR := $(BUILD)
@@ -86,9 +59,9 @@ LAYOUT_SETUP := flow/settings.tcl flow/reduced.tcl flow/libraries.tcl $(FUNC_SDC
         signoff equiv check-floorplan \
         check-floorplan-fails check-reduced-fails image clean FORCE sim function early ci views check-views \
         check-views-fails signoff-outline ci-reduced pin-order check-pin-order check-spares check-spares-fails scan-shift-spares-fails check-spare-flops-fails \
-        check-wires-fails check-prune-fails ci-grade grade-signoff grade-release group-slack \
+        ci-grade grade-signoff grade-release group-slack \
         check-pin-order-fails hold-buffers release eco-source eco-sim eco-sim-fails \
-        eco-synth eco-logic eco-equiv eco eco-mutants eco-mutants-fails port-timing
+        eco-mutants eco-mutants-fails port-timing misses misses-fails latency-target
 
 all: place
 
@@ -102,10 +75,6 @@ $(LOGS) $(REPORTS):
 
 synth: $(BUILD)/1_synth.v
 
-ifeq ($(GRADE),)
-$(BUILD)/1_synth.stamp: FORCE
-	@scripts/stamp.sh $@ $(BUILD)/1_synth.v $(RTL) tools/synth.tcl flow/settings.tcl $(FUNC_SDC)
-else
 $(BUILD)/1_synth.stamp: $(GRADE_SRC)/design_root.json FORCE
 	@scripts/stamp.sh $@ $(BUILD)/1_synth.v $(GRADE_INPUTS) tools/synth.tcl flow/settings.tcl $(FUNC_SDC)
 
@@ -113,16 +82,15 @@ $(BUILD)/1_synth.stamp: $(GRADE_SRC)/design_root.json FORCE
 # design description. The copy is made again only when an input changes,
 # since the sign-off of one outline reads it while the other's checks run.
 GRADE_SOURCE_INPUTS = design.json scripts/design_copy.py $(sort $(shell find rtl tb models tools -type f)) \
-                      $(foreach change,$(GRADE_CHANGES),$(change)/rtl.patch $(change)/tb.patch)
+                      $(foreach change,$(CHANGES),$(change)/rtl.patch $(change)/tb.patch)
 
 $(GRADE_BUILD)/source.stamp: FORCE
 	@scripts/stamp.sh $@ $(GRADE_SRC)/design_root.json $(GRADE_SOURCE_INPUTS)
 
 $(GRADE_SRC)/design_root.json: $(GRADE_BUILD)/source.stamp
-	$(MAKE) eco-source CHANGE_BUILD=$(GRADE_BUILD) CHANGES="$(GRADE_CHANGES)" GRADE=
+	$(MAKE) eco-source CHANGE_BUILD=$(GRADE_BUILD)
 	python3 scripts/design_copy.py design.json $(GRADE_SRC) --clock clk=$(GRADE_PERIOD_NS) --sdc $(FUNC_SDC) > $@.new
 	mv $@.new $@
-endif
 
 $(BUILD)/1_synth.v: $(BUILD)/1_synth.stamp | $(LOGS) $(REPORTS)
 	rm -rf $(BUILD)/stages
@@ -137,7 +105,7 @@ export FROZEN_NETLIST := $(FLOW_BASE)/3_global_place.v
 export BASE_DEF       := $(FLOW_BASE)/3_global_place.def
 FLOORPLAN_INPUTS := $(FROZEN_NETLIST) $(BASE_DEF) flow/reduced_pins.tcl
 else
-FLOORPLAN_INPUTS := $(BUILD)/1_synth.v flow/pins.tcl flow/scan_swap.tcl $(if $(GRADE),flow/fixed_pins.tcl $(PIN_ORDER))
+FLOORPLAN_INPUTS := $(BUILD)/1_synth.v flow/pins.tcl flow/scan_swap.tcl flow/fixed_pins.tcl $(PIN_ORDER)
 endif
 PLACE_INPUTS := flow/global_place.tcl flow/scan_stitch.tcl flow/checks.tcl
 
@@ -210,18 +178,10 @@ $(BUILD)/7_hold_eco.odb: $(BUILD)/7_hold_eco.stamp
 	$(call pnr_stage,7_hold_eco,hold_eco) 2>&1 | tee $(LOGS)/7_hold_eco.log
 
 # ----------------------------------------------------------------------------
-# ECO stage: the previous release's routed layout, rebuilt from its commit
-# and held to the SHA-256 of its routed DEF, takes the logic ECO
+# Spares: release 1.3's spare plan, as the ECO stage on the routed layout
+# after hold repair, as release 1.3 placed them
 # ----------------------------------------------------------------------------
 
-$(BUILD)/start.done: FORCE | $(LOGS)
-	START_MAKE='$(START_MAKE)' scripts/eco_start.sh $(START_COMMIT) $(START) $(VARIANT) $(ECO_DIR)/start.sha256 \
-	  $(START_LAYOUT) 2>&1 | tee $(LOGS)/start.log
-	touch $@
-
-ifneq ($(GRADE),)
-# The grade's spares: release 1.3's spare plan, as the ECO stage on the
-# routed layout after hold repair, as release 1.3 placed them
 $(BUILD)/7_eco.stamp: $(BUILD)/7_hold_eco.odb FORCE
 	@scripts/stamp.sh $@ $(BUILD)/7_eco.odb $< $(SPARE_PLAN) eco/release-1.3/report_groups.tcl \
 	  $(LAYOUT_SETUP) flow/corners.tcl flow/extract.tcl flow/eco.tcl
@@ -232,73 +192,10 @@ $(BUILD)/7_eco.odb: $(BUILD)/7_eco.stamp | $(REPORTS)
 	START_DB=$(BUILD)/7_hold_eco.odb START_SPEF=$(BUILD)/7_hold_eco.spef \
 	  ECO_NAME=grade-$(GRADE) ECO_SCRIPT=$(SPARE_PLAN) ECO_GROUPS=eco/release-1.3/report_groups.tcl \
 	  $(call pnr_stage,7_eco,eco) 2>&1 | tee $(LOGS)/7_eco.log
-else ifneq ($(ECO_MODE),metal)
-$(BUILD)/7_eco.stamp: $(BUILD)/start.done FORCE
-	@scripts/stamp.sh $@ $(BUILD)/7_eco.odb $(START_BUILD)/8_final.odb $(START_BUILD)/8_final.spef \
-	  $(ECO_DIR)/$(ECO_CHANGE) $(ECO_DIR)/report_groups.tcl $(LAYOUT_SETUP) flow/corners.tcl flow/eco.tcl
-
-$(BUILD)/7_eco.odb: $(BUILD)/7_eco.stamp | $(REPORTS)
-	START_DB=$(START_BUILD)/8_final.odb START_SPEF=$(START_BUILD)/8_final.spef \
-	  ECO_NAME=$(RELEASE) ECO_SCRIPT=$(ECO_DIR)/$(ECO_CHANGE) ECO_GROUPS=$(ECO_DIR)/report_groups.tcl \
-	  $(call pnr_stage,7_eco,eco) 2>&1 | tee $(LOGS)/7_eco.log
-else
-# Metal-only mode: the change's query joins spare pins on the start's
-# database, and the patched layout is written as DEF. Nets above M5 that
-# only lose pins are cut back; every other net is held as special wiring
-# in a scratch session while the touched nets are routed on M2 to M5, and
-# their wires are spliced into the patched DEF, which is read back as the
-# stage's database. The wire check fails if any other net's wiring moved.
-TECH_LEF   = $(shell tclsh <<< 'source flow/settings.tcl; puts $$tech_lef')
-METAL_LEFS = $(addprefix --lef ,$(TECH_LEF) $(LEFS))
-
-$(BUILD)/7_eco.stamp: $(BUILD)/start.done FORCE
-	@scripts/stamp.sh $@ $(BUILD)/7_eco.odb $(START_BUILD)/8_final.odb $(START_BUILD)/8_final.spef \
-	  $(START_BUILD)/8_final.v $(START_BUILD)/8_final.def $(ECO_DIR)/$(ECO_CHANGE) $(ECO_DIR)/$(ECO_QUERY) \
-	  $(ECO_DIR)/report_groups.tcl $(LAYOUT_SETUP) flow/corners.tcl flow/eco_metal.tcl flow/eco_route.tcl \
-	  flow/eco_load.tcl scripts/def_nets.py scripts/def_prune.py scripts/def_hold.py scripts/def_splice.py \
-	  scripts/def_wires.py
-
-$(BUILD)/7_eco.odb: $(BUILD)/7_eco.stamp | $(REPORTS)
-	python3 $(ECO_DIR)/$(ECO_QUERY) $(START_BUILD)/8_final.v $(START_BUILD)/8_final.def $(BUILD)/7_eco_edits.tcl \
-	  $(REPORTS)/7_eco_spares.txt $(BUILD)/7_eco_spares_used.txt $(BUILD)/7_eco_prune.txt 2>&1 | tee $(LOGS)/7_eco_query.log
-	START_DB=$(START_BUILD)/8_final.odb START_SPEF=$(START_BUILD)/8_final.spef \
-	  ECO_SCRIPT=$(ECO_DIR)/$(ECO_CHANGE) ECO_EDITS=$(BUILD)/7_eco_edits.tcl ECO_PRUNE=$(BUILD)/7_eco_prune.txt \
-	  $(call pnr_stage,7_eco_patch,eco_metal) 2>&1 | tee $(LOGS)/7_eco_patch.log
-	python3 scripts/def_prune.py --def $(BUILD)/7_eco_patched.def --start $(START_BUILD)/8_final.def \
-	  --nets $(BUILD)/7_eco_prune.txt $(METAL_LEFS) --out $(BUILD)/7_eco_pruned.def 2>&1 | tee $(LOGS)/7_eco_prune.log
-	python3 -c 'import sys; cut = set(open(sys.argv[2]).read().split()); \
-	  print("".join(name + "\n" for name in open(sys.argv[1]).read().split() if name not in cut), end="")' \
-	  $(BUILD)/7_eco_touched.txt $(BUILD)/7_eco_prune.txt > $(BUILD)/7_eco_routed_nets.txt
-	python3 scripts/def_hold.py $(BUILD)/7_eco_pruned.def $(BUILD)/7_eco_routed_nets.txt $(BUILD)/7_eco_held.def \
-	  $(METAL_LEFS) 2>&1 | tee $(LOGS)/7_eco_hold.log
-	HOLD_DEF=$(BUILD)/7_eco_held.def ECO_DIR=$(BUILD) \
-	  $(call pnr_stage,7_eco_route,eco_route) 2>&1 | tee $(LOGS)/7_eco_route.log
-	python3 scripts/def_splice.py $(BUILD)/7_eco_pruned.def $(BUILD)/eco_route.def $(BUILD)/7_eco_routed_nets.txt \
-	  $(BUILD)/7_eco.def 2>&1 | tee $(LOGS)/7_eco_splice.log
-	python3 scripts/def_wires.py $(START_BUILD)/8_final.def $(BUILD)/7_eco.def --expect $(BUILD)/7_eco_touched.txt \
-	  $(METAL_LEFS) --out $(REPORTS)/7_eco_wires.txt 2>&1 | tee $(LOGS)/7_eco_wires.log
-	ECO_GROUPS=$(ECO_DIR)/report_groups.tcl $(call pnr_stage,7_eco,eco_load) 2>&1 | tee $(LOGS)/7_eco.log
-endif
-
-# The wire check must fail on a net that the change did not touch and whose
-# wire moved, and the cut must fail where it would leave a net in pieces
-check-wires-fails: | $(LOGS)
-	! python3 scripts/def_wires.py tests/cases/eco_route_start.def tests/cases/eco_route_moved.def \
-	  --expect tests/cases/eco_route_touched.txt 2>&1 | tee $(LOGS)/check_wires_fails.log
-	grep -q "_00002_ is not touched and its wiring differs" $(LOGS)/check_wires_fails.log
-
-check-prune-fails: | $(LOGS)
-	! python3 scripts/def_prune.py --def tests/cases/prune_faults.def --start tests/cases/prune_faults_start.def \
-	  --nets tests/cases/prune_faults_nets.txt $(addprefix --lef ,$(shell tclsh <<< 'source flow/settings.tcl; puts $$tech_lef') $(LEFS)) \
-	  --out $(LOGS)/prune_faults.def 2>&1 | tee $(LOGS)/check_prune_fails.log
-	grep -q "n1: the kept wiring falls apart" $(LOGS)/check_prune_fails.log
-
-eco:
-	$(MAKE) final ECO=1
 
 final: $(BUILD)/8_final.gds
 
-ROUTED := $(BUILD)/$(if $(ECO)$(GRADE),7_eco,7_hold_eco).odb
+ROUTED := $(BUILD)/7_eco.odb
 
 $(BUILD)/8_final.stamp: $(ROUTED) FORCE
 	@scripts/stamp.sh $@ $(BUILD)/8_final.odb $< $(LAYOUT_SETUP) flow/corners.tcl \
@@ -435,9 +332,9 @@ ci-flow: $(BUILD)/3_global_place.def
 # Every core of the machine, since a sign-off run is the only job. Mutants
 # are most of CI's time and share the cores out run by run.
 SIGNOFF_CORES  := $(shell nproc)
-SIGNOFF_LEVEL  := $(DESIGN)$(if $(GRADE),_$(GRADE))$(SUFFIX)
-SIGNOFF_CONFIG := signoff$(if $(ECO),/$(RELEASE))/$(SIGNOFF_LEVEL).toml
-SIGNOFF_OUT    := build/signoff$(if $(ECO),/$(RELEASE))/$(SIGNOFF_LEVEL)
+SIGNOFF_LEVEL  := $(DESIGN)$(if $(filter $(GRADE_FAST),$(GRADE)),_$(GRADE))$(SUFFIX)
+SIGNOFF_CONFIG := signoff/$(SIGNOFF_LEVEL).toml
+SIGNOFF_OUT    := build/signoff/$(SIGNOFF_LEVEL)
 
 # Every bench run in the four-state simulator
 sim:
@@ -445,8 +342,8 @@ sim:
 
 # Lock, design, bench, mutants and coverage of the release's sources; each
 # run gets its own folder, since a run empties the one it writes
-function: eco-source
-	signoff run signoff/$(RELEASE)/$(DESIGN).toml --only lock,design,bench,mutants,coverage \
+function: $(GRADE_SRC)/design_root.json
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage \
 	  --out build/signoff/function -j $(SIGNOFF_CORES)
 
 # Constraints and taps in every mode on the globally placed layout
@@ -460,13 +357,14 @@ ci-reduced: $(BUILD)/3_global_place.def
 	$(MAKE) check-reduced-fails VARIANT=reduced
 
 # ----------------------------------------------------------------------------
-# Release 1.2 change. The RTL and bench changes stand as patches in eco/,
-# applied to a copy of the sources, so that the frozen RTL keeps building
-# release 1.1's layouts. The copy has a design description of its own, with
-# the paths of its sources.
+# The releases' changes. The RTL and bench changes stand as patches in eco/,
+# applied to a copy of the sources, so that the frozen RTL stays as it is.
+# The copy has a design description of its own, with the paths of its
+# sources.
 # ----------------------------------------------------------------------------
 
-ECO_SRC := $(CHANGE_BUILD)/source
+CHANGE_BUILD ?= build/release-1.6
+ECO_SRC      := $(CHANGE_BUILD)/source
 
 eco-source:
 	rm -rf $(ECO_SRC)
@@ -502,27 +400,6 @@ eco-sim-fails:
 	  grep -q "$$pattern" $(CHANGE_BUILD)/sim-frozen/$$log || { echo "not seen in $$log: $$pattern"; exit 1; }; \
 	done < $(CHANGE_FAILS)
 
-# Synthesis of the changed sources, whose stages guide the ECO's proof and
-# whose netlist the sign-off compares with the ECO's layout
-ECO_SYNTH := $(CHANGE_BUILD)/synth
-ECO_LOGIC := $(CHANGE_BUILD)/logic
-ECO_RTL    = $(addprefix $(ECO_SRC)/,$(shell cd $(ECO_SRC) && python3 $(CURDIR)/scripts/rtl_files.py))
-
-eco-synth: eco-source
-	rm -rf $(ECO_SYNTH)
-	mkdir -p $(ECO_SYNTH)/reports
-	RESULTS_DIR=$(ECO_SYNTH) REPORTS_DIR=$(ECO_SYNTH)/reports $(SYNTH_RUN) $(ECO_RTL) 2>&1 | tee $(ECO_SYNTH)/synth.log
-
-# The logic ECO on the frozen netlist's global placement: release 1.2's
-# frozen netlist, proved equal to the changed sources (release 1.2 only)
-eco-logic: $(CHANGE_BUILD)/start/source/build/$(DESIGN)/3_global_place.def
-	mkdir -p $(ECO_LOGIC)
-	DEF_FILE=$< NETLIST=$(ECO_LOGIC)/eco.v \
-	  $(call pnr_script,eco/release-1.2/logic_netlist.tcl) 2>&1 | tee $(ECO_LOGIC)/logic_eco.log
-
-eco-equiv: eco-synth eco-logic
-	$(EQUIV_RUN) $(ECO_LOGIC)/equiv $(ECO_LOGIC)/eco.v $(ECO_SYNTH)/stages $(ECO_RTL) 2>&1 | tee $(ECO_LOGIC)/equiv.log
-
 # Directed mutants of the release's change, each a patch of the changed
 # sources in tests/cases, which the bench runs must all catch; the check
 # must report a patch that changes only a comment as surviving
@@ -551,6 +428,36 @@ eco-mutants-fails:
 	! $(MAKE) eco-mutants ECO_MUTANTS=tests/cases/release-1.2-no-mutant 2>&1 | tee $(CHANGE_BUILD)/mutants-fails.log
 	grep -q "^SURVIVED comment_only" $(CHANGE_BUILD)/mutants-fails.log
 
+# ----------------------------------------------------------------------------
+# Listed misses. Each row of the release's misses.txt names a key of
+# signoff/pending, the make target of the check that misses and a line of
+# its output. Every such target must still fail with that line, so that a
+# miss that has closed is seen and its row taken off. The fault case has a
+# key without a row, a check that passes and a line not printed.
+# ----------------------------------------------------------------------------
+
+misses:
+	python3 scripts/known_misses.py $(CHANGE_DIR)/misses.txt signoff/pending
+
+misses-fails: | $(CHANGE_BUILD)
+	! python3 scripts/known_misses.py tests/cases/misses/misses.txt tests/cases/misses/pending \
+	  > $(CHANGE_BUILD)/misses-fails.log
+	grep -q "no_row: no row in tests/cases/misses/pending" $(CHANGE_BUILD)/misses-fails.log
+	grep -q "closed: .* passes, so the miss has closed" $(CHANGE_BUILD)/misses-fails.log
+	grep -q "moved: .* failed without printing" $(CHANGE_BUILD)/misses-fails.log
+	! python3 scripts/latency_target.py tests/cases/misses/no_figure.log > $(CHANGE_BUILD)/latency-fails.log
+	grep -q "no burst_latency_cycles figure" $(CHANGE_BUILD)/latency-fails.log
+
+$(CHANGE_BUILD):
+	mkdir -p $@
+
+# Latency of new flows offered in every cycle against the 10-cycle target,
+# from the bench's one_bank run on the release's sources
+latency-target: eco-source
+	rm -rf $(CHANGE_BUILD)/latency
+	-cd $(ECO_SRC) && $(SIM_RUN) ../latency test=one_bank
+	python3 scripts/latency_target.py $(CHANGE_BUILD)/latency/test-one_bank.log
+
 # The 1.2 GHz grade's synthesis, both outlines' global placement with their
 # checks, and its constraints on the placed base layout
 ci-grade:
@@ -559,100 +466,76 @@ ci-grade:
 	$(MAKE) early GRADE=$(GRADE_FAST)
 
 # The landing checks
-ci: sim eco-sim eco-sim-fails eco-mutants eco-mutants-fails function check-spares-fails check-wires-fails check-prune-fails \
+ci: sim eco-sim eco-sim-fails eco-mutants eco-mutants-fails function check-spares-fails misses misses-fails \
     ci-flow ci-reduced early ci-grade
 
-# The whole sign-off of the release's layouts, both outlines built by the
-# ECO on the previous release's, each followed by the project's own checks.
-# Every part runs, and the target fails if any of them failed. The start,
-# the changed sources' synthesis and both outlines run as jobs of their
-# own, so that a signal to this recipe stops them too instead of leaving
-# them to run on unseen. The log ends with the exit status.
+# The whole sign-off of one grade: both outlines laid out from the sources,
+# then signed off, each followed by the project's own checks, and the pin
+# order of both. Every part runs, and the target fails if any of them
+# failed. The parts run as jobs of their own, so that a signal to this
+# recipe stops them too instead of leaving them to run on unseen. The log
+# ends with the exit status. make signoff takes the 1.1 GHz grade and make
+# grade-signoff the 1.2 GHz grade.
 SIGNOFF_SIDE_CORES := 7
 
-signoff:
-	mkdir -p $(ECO_BUILD)/$(DESIGN) $(ECO_BUILD)/$(DESIGN)_reduced
-	status=0; jobs=""; \
-	stop() { \
-	  echo "make signoff: stopped by SIG$$1, stopping jobs $$jobs"; \
-	  for job in $$jobs; do kill -TERM -- -$$job 2> /dev/null; done; \
-	  wait; \
-	  echo "make signoff: exit status $$2"; \
-	  exit $$2; \
-	}; \
-	trap 'stop TERM 143' TERM; trap 'stop INT 130' INT; trap 'stop HUP 129' HUP; \
-	setsid $(MAKE) $(ECO_BUILD)/$(DESIGN)/start.done ECO=1 > $(ECO_BUILD)/start-base.log 2>&1 & start=$$!; \
-	setsid $(MAKE) eco-synth > $(ECO_BUILD)/eco-synth.log 2>&1 & synth=$$!; \
-	jobs="$$start $$synth"; \
-	wait $$start || status=1; \
-	wait $$synth || status=1; \
-	tail -n 3 $(ECO_BUILD)/start-base.log $(ECO_BUILD)/eco-synth.log; \
-	setsid $(MAKE) signoff-outline ECO=1 SIGNOFF_CORES=$(SIGNOFF_SIDE_CORES) \
-	  > $(ECO_BUILD)/$(DESIGN)/signoff-outline.log 2>&1 & base=$$!; \
-	setsid $(MAKE) signoff-outline ECO=1 VARIANT=reduced SIGNOFF_CORES=$(SIGNOFF_SIDE_CORES) \
-	  > $(ECO_BUILD)/$(DESIGN)_reduced/signoff-outline.log 2>&1 & reduced=$$!; \
-	jobs="$$base $$reduced"; \
-	wait $$base || status=1; \
-	wait $$reduced || status=1; \
-	tail -n 40 $(ECO_BUILD)/$(DESIGN)/signoff-outline.log $(ECO_BUILD)/$(DESIGN)_reduced/signoff-outline.log; \
-	$(MAKE) check-pin-order ECO=1 || status=1; \
-	$(MAKE) check-pin-order-fails ECO=1 || status=1; \
-	echo "make signoff: exit status $$status"; \
-	exit $$status
-
-# ----------------------------------------------------------------------------
-# 1.2 GHz grade: both outlines laid out from the sources, then signed off,
-# each followed by the project's own checks, as jobs of their own as in
-# make signoff. The log ends with the exit status.
-# ----------------------------------------------------------------------------
-
-GRADE_FAST := 1200
-
 # The sub-makes go through a variable of their own, so that make -n prints
-# this recipe instead of running it and the sign-offs that it starts
+# the recipe instead of running it and the sign-offs that it starts
 grade_make = $(MAKE)
 
-grade-signoff:
+define grade_signoff
 	status=0; jobs=""; \
 	stop() { \
-	  echo "make grade-signoff: stopped by SIG$$1, stopping jobs $$jobs"; \
+	  echo "make $(1): stopped by SIG$$1, stopping jobs $$jobs"; \
 	  for job in $$jobs; do kill -TERM -- -$$job 2> /dev/null; done; \
 	  wait; \
-	  echo "make grade-signoff: exit status $$2"; \
+	  echo "make $(1): exit status $$2"; \
 	  exit $$2; \
 	}; \
 	trap 'stop TERM 143' TERM; trap 'stop INT 130' INT; trap 'stop HUP 129' HUP; \
-	mkdir -p build/grade-$(GRADE_FAST); \
-	setsid $(grade_make) global_place GRADE=$(GRADE_FAST) > build/grade-$(GRADE_FAST)/global-place.log 2>&1 & place=$$!; \
+	mkdir -p build/grade-$(2); \
+	setsid $(grade_make) global_place GRADE=$(2) > build/grade-$(2)/global-place.log 2>&1 & place=$$!; \
 	jobs="$$place"; \
 	wait $$place || status=1; \
-	tail -n 3 build/grade-$(GRADE_FAST)/global-place.log; \
-	setsid $(grade_make) signoff-outline GRADE=$(GRADE_FAST) SIGNOFF_CORES=$(SIGNOFF_SIDE_CORES) \
-	  > build/grade-$(GRADE_FAST)/signoff-base.log 2>&1 & base=$$!; \
-	setsid $(grade_make) signoff-outline GRADE=$(GRADE_FAST) VARIANT=reduced SIGNOFF_CORES=$(SIGNOFF_SIDE_CORES) \
-	  > build/grade-$(GRADE_FAST)/signoff-reduced.log 2>&1 & reduced=$$!; \
+	tail -n 3 build/grade-$(2)/global-place.log; \
+	setsid $(grade_make) signoff-outline GRADE=$(2) SIGNOFF_CORES=$(SIGNOFF_SIDE_CORES) \
+	  > build/grade-$(2)/signoff-base.log 2>&1 & base=$$!; \
+	setsid $(grade_make) signoff-outline GRADE=$(2) VARIANT=reduced SIGNOFF_CORES=$(SIGNOFF_SIDE_CORES) \
+	  > build/grade-$(2)/signoff-reduced.log 2>&1 & reduced=$$!; \
 	jobs="$$base $$reduced"; \
 	wait $$base || status=1; \
 	wait $$reduced || status=1; \
-	tail -n 40 build/grade-$(GRADE_FAST)/signoff-base.log build/grade-$(GRADE_FAST)/signoff-reduced.log; \
-	$(grade_make) check-pin-order GRADE=$(GRADE_FAST) || status=1; \
-	$(grade_make) check-pin-order-fails GRADE=$(GRADE_FAST) || status=1; \
-	echo "make grade-signoff: exit status $$status"; \
+	tail -n 40 build/grade-$(2)/signoff-base.log build/grade-$(2)/signoff-reduced.log; \
+	$(grade_make) check-pin-order GRADE=$(2) || status=1; \
+	$(grade_make) check-pin-order-fails GRADE=$(2) || status=1; \
+	echo "make $(1): exit status $$status"; \
 	exit $$status
+endef
 
-# The grade's release bars on both routed outlines, after make grade-signoff
-GRADE_RELEASE_OUT := build/signoff/fdu_$(GRADE_FAST)-release
+signoff:
+	$(call grade_signoff,signoff,1100)
+
+grade-signoff:
+	$(call grade_signoff,grade-signoff,$(GRADE_FAST))
+
+# The release bars of one grade's levels on both routed outlines, after
+# its sign-off has recorded their figures
+define grade_release
+	mkdir -p build/signoff/$(1)-release
+	status=0; \
+	signoff run signoff/$(1).toml --release --out build/signoff/$(1)-release/$(DESIGN) \
+	  -j $(SIGNOFF_SIDE_CORES) > build/signoff/$(1)-release/$(DESIGN).log 2>&1 & base=$$!; \
+	signoff run signoff/$(1)_reduced.toml --release --out build/signoff/$(1)-release/$(DESIGN)_reduced \
+	  -j $(SIGNOFF_SIDE_CORES) > build/signoff/$(1)-release/$(DESIGN)_reduced.log 2>&1 || status=1; \
+	wait $$base || status=1; \
+	tail -n 40 build/signoff/$(1)-release/$(DESIGN).log build/signoff/$(1)-release/$(DESIGN)_reduced.log; \
+	exit $$status
+endef
+
+release:
+	$(call grade_release,$(DESIGN))
 
 grade-release:
-	mkdir -p $(GRADE_RELEASE_OUT)
-	status=0; \
-	signoff run signoff/$(DESIGN)_$(GRADE_FAST).toml --release --out $(GRADE_RELEASE_OUT)/$(DESIGN) \
-	  -j $(SIGNOFF_SIDE_CORES) > $(GRADE_RELEASE_OUT)/$(DESIGN).log 2>&1 & base=$$!; \
-	signoff run signoff/$(DESIGN)_$(GRADE_FAST)_reduced.toml --release --out $(GRADE_RELEASE_OUT)/$(DESIGN)_reduced \
-	  -j $(SIGNOFF_SIDE_CORES) > $(GRADE_RELEASE_OUT)/$(DESIGN)_reduced.log 2>&1 || status=1; \
-	wait $$base || status=1; \
-	tail -n 40 $(GRADE_RELEASE_OUT)/$(DESIGN).log $(GRADE_RELEASE_OUT)/$(DESIGN)_reduced.log; \
-	exit $$status
+	$(call grade_release,$(DESIGN)_$(GRADE_FAST))
 
 # Endpoints under the closure margin by path group on a stage's layout:
 # estimated wires up to placement, global routes, or extracted wires
@@ -664,21 +547,6 @@ group-slack: $(BUILD)/$(SLACK_STAGE).odb | $(REPORTS)
 	  $(if $(SLACK_SPEF),SPEF_FILE=$(SLACK_SPEF)) $(if $(filter 6_global_route,$(SLACK_STAGE)),GLOBAL_ROUTED=1) \
 	  $(call pnr_script,scripts/group_slack.tcl) 2>&1 | tee $(LOGS)/$(SLACK_STAGE)_groups.log
 	cat $(REPORTS)/$(SLACK_STAGE)_groups.txt
-
-# The release bars on both routed outlines, after make signoff has recorded
-# their figures
-RELEASE_OUT := build/signoff/$(RELEASE)-release
-
-release:
-	mkdir -p $(RELEASE_OUT)
-	status=0; \
-	signoff run signoff/$(RELEASE)/$(DESIGN).toml --release --out $(RELEASE_OUT)/$(DESIGN) -j $(SIGNOFF_SIDE_CORES) \
-	  > $(RELEASE_OUT)/$(DESIGN).log 2>&1 & base=$$!; \
-	signoff run signoff/$(RELEASE)/$(DESIGN)_reduced.toml --release --out $(RELEASE_OUT)/$(DESIGN)_reduced \
-	  -j $(SIGNOFF_SIDE_CORES) > $(RELEASE_OUT)/$(DESIGN)_reduced.log 2>&1 || status=1; \
-	wait $$base || status=1; \
-	tail -n 40 $(RELEASE_OUT)/$(DESIGN).log $(RELEASE_OUT)/$(DESIGN)_reduced.log; \
-	exit $$status
 
 # Hold buffers of the routed layout by the class of pin that they pad, with
 # each class's hold slack at the fast corner without them
@@ -795,7 +663,7 @@ check-spare-flops-fails: $(BUILD)/8_final.def | $(LOGS)
 # ----------------------------------------------------------------------------
 
 image: $(BUILD)/8_final.def
-	$(PYTHON_EXE) scripts/floorplan_image.py --def $< --regions $(if $(ECO),$(FLOW_BASE)$(SUFFIX),$(BUILD))/4_place.def \
+	$(PYTHON_EXE) scripts/floorplan_image.py --def $< --regions $(BUILD)/4_place.def \
 	  $(addprefix --lef ,$(LEFS)) --out $(BUILD)/floorplan.png
 	DEF_FILE=$< IMAGE_FILE=$(BUILD)/layout.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit scripts/layout_image.tcl

@@ -3,9 +3,10 @@
 # ----------------------------------------------------------------------------
 
 include = ["signoff/fdu.limits.toml", "signoff/fdu_setup.toml"]
-design  = "design.json"
+design  = "build/grade-1100/source/design_root.json"
 
+# Release 1.6's sources, synthesized and laid out at 909 ps
 [files]
-synth = "build/fdu/1_synth.v"
-def   = "build/fdu/8_final.def"
-gds   = "build/fdu/8_final.gds"
+synth = "build/grade-1100/fdu/1_synth.v"
+def   = "build/grade-1100/fdu/8_final.def"
+gds   = "build/grade-1100/fdu/8_final.gds"
