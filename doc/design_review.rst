@@ -946,3 +946,105 @@ checked in full before the sign-off run.
        with the macros at 6.6 and 4.4 mW is unchecked. The workload's
        period is U1.
      - Run r15: power, Run r15: ir
+
+Release 1.6 review
+==================
+
+The release 1.6 change, the guards that the tracker keeps for applied changes
+at a link reset, was reviewed by a reviewer with no part in it, before its
+layout. The review read the plan's section Resent owner changes and section
+Backplane, the interface specification's sections on owner changes, resets,
+status registers and the outcomes where requests meet, and the integration
+guide's system rules, and read the RTL of the tracker and the backplane to
+confirm cases. No simulation was run for the review. The findings are
+numbered R1 to R9. A fix marked open is not in the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 30 30
+
+   * - Finding
+     - Case
+     - Fix
+     - Covering check or run
+   * - R1
+     - Both resets together. A change g1 of flow F is lost with the tracker,
+       its resend comes during the clear and is discarded, and newer changes
+       (g2 of F, then four changes to F's set that evict F) are taken after
+       the clear, applied and acknowledged once the resync has left. The
+       far end then resends g1 for the resync, leaving out g2 whose
+       acknowledgement has arrived. No guard exists after a core reset, F
+       is absent, and g1 installs its older owner. The same holds for a core
+       reset alone.
+     - Open. The resync does not mark where the far end's resends begin, so
+       the unit cannot tell a change sent before the far end saw the resync
+       from one of its resends. A fix needs the far end to mark its resends
+       or to act on the resync at a stated cycle, which is a change of the
+       link protocol.
+     - None
+   * - R2
+     - A core reset loses g1 of F. Before the resync leaves, g2 of F and four
+       changes that evict F are applied, and their acknowledgements wait
+       behind the resync. A link reset then loses the resync and makes
+       guards of the five. The far end resends g1 first. It does not match
+       the oldest guard g2, which is released as seen, and the others are
+       released the same way. g1 then installs its older owner, and g2's
+       resend restores F after a spell on g1's owner.
+     - Open, with R1. The guards' order rests on every change older than
+       the oldest guard having been seen acknowledged, which a core reset
+       breaks. The specification states this in section Link reset.
+     - None
+   * - R3
+     - The rule that the far end resends in the order in which it first sent
+       and before any other change is needed: with g1 and g2 of F both
+       guards and F evicted, a far end that resends g2 first releases g1's
+       guard, and g1's resend then undoes g2. Release 1.5's rule 3 did not
+       ask for this order.
+     - The integration guide states the order in rule 3 and records it as
+       an interface change from release 1.5 for the far end's owner to
+       accept, and the release notes list it.
+     - Bench, link_reset run (the far end resends in first-sent order)
+   * - R4
+     - Section Link reset still said that tracker entries are kept and
+       applied and their acknowledgements leave after the link reset, which
+       outcomes 2 and 3 contradict.
+     - The sentence states that entries are dropped or kept as guards.
+     - Documents only
+   * - R5
+     - Section Link reset alone in mid-traffic said that the far end's first
+       message after the link reset is taken and applied like any other, but
+       a resend of a guard is dropped without reading its set.
+     - The section says that it is first compared with the oldest guard.
+     - Documents only
+   * - R6
+     - With four delay stages an entry could be freed 3.26 bp_clk cycles
+       after its acknowledgement was transferred at 909 ps, and 2.9 at
+       833 ps, not the plan's 4, and the specification's two clauses on the
+       outcomes near the port edge overlapped.
+     - Eight stages, so an entry is freed at least 10 clk periods after the
+       read, 6.1 bp_clk cycles after the transfer at 909 ps and 5.5 at
+       833 ps. Rule 2 asks the ends to assert the link reset in the same
+       bp_clk cycle, and the outcomes are stated once.
+     - Bench, link_reset run (released guard, credit granted 0 to 10 bp_clk
+       cycles before the link reset)
+   * - R7
+     - With credits withheld while guards remain, the acknowledgement of a
+       matched resend waits at the acknowledgement pointer, which is also
+       the compare point, so changes stop although entries are free.
+     - The specification states that while guards remain changes stop once
+       the transmit FIFO is full. Lookups never stop.
+     - Bench, changes and link_reset runs (full tracker with credits
+       withheld)
+   * - R8
+     - A packet held by a change that a link reset drops before its issue
+       is released and sees the old owner, which sections Owner change
+       against packets of its flow, Two changes to one flow and Order of
+       operations did not allow.
+     - Each section states the drop.
+     - Bench, link_reset run (changes lost unissued)
+   * - R9
+     - The plan gave the entry state as 48 flip-flops, which holds at 16
+       entries only, and said that the far end resends every guarded change.
+     - Three flip-flops per entry, and every guarded change whose
+       acknowledgement the far end has not seen.
+     - Documents only

@@ -1086,8 +1086,16 @@ received change is compared with the oldest guard.
 * Otherwise the oldest guard is released, because the far end has seen its
   acknowledgement, and the change is compared with the next guard.
 
-Once no guard remains, a change is taken into a free entry like any other. A
-guard never holds a packet and keeps its entry taken. A link reset that comes
+Each comparison takes two clk cycles. Once no guard remains, a change is
+taken into a free entry like any other. A guard never holds a packet and
+keeps its entry taken, and a released guard frees its entry when the entries
+taken before it have been freed. The guards are released in the far end's
+order only if the far end has seen every change older than the oldest guard
+acknowledged. A change lost by a core reset whose resync had not yet left
+when the link reset came breaks this, because its resend comes ahead of the
+guards and releases them, and a change resent after that is judged by its
+flow's way as in section `Applying a change`_. The same holds after a core
+reset without a link reset, where no guards exist. A link reset that comes
 while guards remain makes guards of them again, with every other entry whose
 change has been applied and whose acknowledgement has not left.
 
