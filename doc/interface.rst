@@ -1096,8 +1096,10 @@ when the link reset came breaks this, because its resend comes ahead of the
 guards and releases them, and a change resent after that is judged by its
 flow's way as in section `Applying a change`_. The same holds after a core
 reset without a link reset, where no guards exist. A link reset that comes
-while guards remain makes guards of them again, with every other entry whose
-change has been applied and whose acknowledgement has not left.
+while guards remain makes guards of them again, with every other entry not
+yet freed whose change has been issued, except guards already released. A
+guard of a change whose acknowledgement the far end has seen stays until
+the far end's next change releases it, however long the link is idle.
 
 Outcomes where requests meet
 ============================

@@ -8,8 +8,11 @@ cycle by cycle, with the tracker, the write queue and the verdict queue. The
 message model (murphi/messages.m) follows owner changes, acknowledgements,
 credits and both resets between the unit and the far end. ``make model``
 builds every run with the model checker and runs it, outside CI. Each run of
-the specified rules ends without error, and each run with one rule taken out
-finds a counterexample, which becomes a test case in section `Test cases`_.
+the specified rules ends without error, except the runs that show the open
+findings R1 and R2 of the design review (section `Release 1.6 guards`_), and
+each run with one rule taken out finds a counterexample. The counterexamples
+of the first message and pipeline runs become test cases in section
+`Test cases`_.
 
 Pipeline model
 --------------
@@ -221,7 +224,8 @@ error search on four threads, and the others on one, so that they find the
 same counterexample every time. Times leave out the generation and
 compilation of the verifier, which take about 32 s for a run of the pipeline
 model and 7 s for one of the message model. All of ``make model`` takes
-about 10 minutes.
+about 14 minutes. The runs of resent changes are listed in sections
+`Release 1.6 guards`_ and `Rejected rules for resent changes`_.
 
 .. list-table::
    :header-rows: 1
@@ -613,6 +617,338 @@ unready behind a stopped verdict link, so that the core reset surely loses
 it. TC-7 sweeps 32 offsets instead of 16, because it also locates the cycle
 in which the change is taken, on which the other sweeps centre.
 
+Release 1.6 guards
+------------------
+
+Release 1.6 keeps in the tracker every applied change whose acknowledgement
+the far end may not have seen (implementation plan, section Resent owner
+changes, and interface specification, section Link reset). The message model
+holds these rules with resend_rule 6. An entry is pending until its change is
+applied, then waits for the transmit FIFO to take its acknowledgement, and is
+freed at any later step once the acknowledgement has been transferred and
+every entry ahead of it has been freed. A link reset drops the pending
+entries, which releases a packet that waits for them, and makes a guard of
+every other entry not yet freed.
+
+While guards remain, the change at the head of the receiver is compared with
+the oldest guard once the acknowledgement pointer has reached that guard. A
+change with the guard's flow and epoch is popped into the guard's entry. It
+writes nothing to the cache, and the entry acknowledges it with applied 0 in
+its turn. Any other change releases the guard, which sends no
+acknowledgement and is freed in order, and the change is then compared with
+the next guard. Once no guard remains, a change is taken into a free entry.
+A second link reset makes guards of every entry not yet freed, in entry
+order. A core reset clears the tracker and the cache and queues the resync,
+as for the earlier rules.
+
+The far end keeps rule 3 of the integration guide (section Clocks, resets
+and system rules) with far_order 2. It logs its changes in the order in
+which it first sent them, and after a link reset or a resync it resends the
+changes that it has not seen acknowledged in that order over all flows,
+ahead of every new change. An acknowledgement is seen when it is
+transferred. Far end A settles each change by its own acknowledgement and
+chooses the resends when the link reset or the resync comes. Far end B also
+leaves out a queued resend once its acknowledgement arrives. The cache loses
+a moved entry at any time, to a stale hit that rewrites it with moved 0 and
+epoch 0 or to an eviction (cache_rule 3).
+
+Besides the properties of section `Message model`_, the runs check that no
+change is written over a newer change of its flow written since the last
+core reset. A guard whose acknowledgement was transferred before the link
+reset, while its entry had not yet been freed, is one that the far end has
+seen, and it stays until the far end's next change releases it. The drain
+check therefore counts a tracker that holds guards alone as idle. Otherwise
+the model checker reports such a guard as a deadlock after one change, its
+acknowledgement and a link reset.
+
+The sizes of the release 1.6 runs are listed below against those of the
+design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - Design
+     - Model
+   * - Tracker entries
+     - TRACKER_DEPTH (16 to 48)
+     - 2
+   * - Receiver and transmit FIFO
+     - 8 entries each
+     - 2 entries each, 1 with two flows
+   * - Credits held by each end
+     - 0 to 8
+     - 0 to 2, 0 to 1 with two flows
+   * - Unacknowledged changes per flow at the far end
+     - set by the far end
+     - 2
+   * - Epoch values
+     - 256, newer by 1 to 127
+     - 8, newer by 1 to 3
+   * - Flows
+     - any
+     - 1 or 2
+   * - Packets between P3 and the verdict queue
+     - up to 4
+     - 1
+   * - Acknowledgement transfer to the free of its entry
+     - 4 bp_clk cycles or more
+     - any number of steps
+   * - Comparison with the oldest guard
+     - two clk cycles
+     - one step
+
+The runs are listed below with their result lines. Each sets cache_rule 3,
+resend_rule 6 and undo_check 1. Far end A is far_rule 1 and far end B is
+far_rule 2, and the runs with two flows set FLOWS to 2 and RX_DEPTH, TX_DEPTH
+and FAR_DEPTH to 1. Runs that must end without error search on four threads
+and the others on one. Times leave out the generation and compilation of the
+verifier.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 28 22 12 8
+
+   * - Run
+     - Far end and settings
+     - Result
+     - States
+     - Time (s)
+   * - messages_release16_a
+     - A, far_order 2, core_resets 0
+     - No error found.
+     - 133,000
+     - 1
+   * - messages_release16_b
+     - B, far_order 2, core_resets 0
+     - No error found.
+     - 133,000
+     - 0
+   * - messages_release16_two_flows_a
+     - A, far_order 2, core_resets 0, two flows
+     - No error found.
+     - 39,062,028
+     - 141
+   * - messages_release16_two_flows_b
+     - B, far_order 2, core_resets 0, two flows
+     - No error found.
+     - 39,062,028
+     - 148
+   * - messages_release16_core_reset_a
+     - A, far_order 2
+     - change written over a newer one of its flow
+     - 9,301
+     - 0
+   * - messages_release16_core_reset_b
+     - B, far_order 2
+     - change written over a newer one of its flow
+     - 9,251
+     - 0
+   * - messages_release16_match_released
+     - A, far_order 2, core_resets 0, removed_guard_rule 1 (a match releases
+       the guard)
+     - change written over a newer one of its flow
+     - 8,076
+     - 0
+   * - messages_release16_freed_at_fifo
+     - A, far_order 2, core_resets 0, removed_guard_rule 2 (entry freed when
+       the transmit FIFO takes its acknowledgement)
+     - change written over a newer one of its flow
+     - 4,587
+     - 0
+   * - messages_release16_new_change_first
+     - A, far_order 0, core_resets 0, two flows
+     - change written over a newer one of its flow
+     - 269,863
+     - 3
+
+The runs with two flows take about 2.1 GB each. Without core resets, far
+ends A and B reach the same states, because no acknowledgement of a guard is
+sent after a link reset, and an acknowledgement therefore never meets a
+queued resend.
+
+With core resets the rules fail as findings R1 and R2 of the design review
+(section Release 1.6 review) state. Both runs find the shortest form of R1, a
+core reset alone, with the same steps for A and B.
+
+1. The far end sends C1 (epoch 1) and C2 (epoch 2) of flow F.
+2. C1 is taken into the tracker, and C2 stays in the receiver.
+3. A core reset clears C1 with the tracker. The clear ends before C2 is
+   discarded, so C2 is taken, applied with applied 1 and written to the
+   cache.
+4. F is evicted.
+5. The resync is queued and transferred, ahead of C2's acknowledgement. The
+   far end has seen neither change acknowledged and queues C1 and C2 again.
+6. C1 is resent. No guard exists after the core reset and F has no way, so
+   C1 is taken, applied with applied 1 and installed over C2.
+
+C2's resend follows and moves F back, after a spell on C1's owner. The
+earlier rules give the same trace (run messages_resync_undoes), so release
+1.6 leaves this case as it was. The R2 form, in which a link reset also
+loses the resync and the resend of C1 releases the guards of newer changes,
+is longer and is not searched for by a run of its own.
+
+Each run with a rule taken out fails on a cache that has lost F.
+
+* messages_release16_match_released. C1 and C2 of F are applied, F is
+  evicted, and a link reset makes guards of both entries. The resend of C1
+  releases the guard of C1 instead of taking its entry, releases the guard
+  of C2 as a miss, and is then taken and installed over C2.
+* messages_release16_freed_at_fifo. C1 and C2 are applied, and their entries
+  are freed as the transmit FIFO takes their acknowledgements. F is evicted,
+  and the link reset empties the FIFO. No guard remains, and the resend of C1
+  installs over C2.
+* messages_release16_new_change_first. The far end orders its resends only
+  within a flow, which releases up to 1.5 allowed. C1 and C2 of flow F are
+  guards after a link reset, and F is evicted. The far end sends a change of
+  flow G before the resends of F. That change releases both guards and is
+  taken, and the resend of C1 is then taken as an ordinary change and
+  installs over C2. Rule 3 asks for every resend ahead of any other change,
+  of any flow, which prevents this.
+
+The release 1.6 runs leave out the owner and tag that a matched entry takes
+from the resend, status register 5, the stop of received changes while
+guards remain and the transmit FIFO is full (finding R7 of the design
+review), and the 200-cycle acknowledgement bound. A far end that resends
+out of its first-sent order within a flow (finding R3) is not modelled.
+
+Rejected rules for resent changes
+---------------------------------
+
+Before release 1.6 the model was run with the earlier rules and five other
+defences against resent changes, with far ends A and B and the check on
+writes over newer changes. Each defence was rejected on the counterexample
+listed. The runs are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 36 18 12
+
+   * - Run
+     - Rule and settings
+     - Result
+     - States
+   * - messages_own_acks_a
+     - resend_rule 0, A
+     - No error found.
+     - 3,234,930
+   * - messages_own_acks_b
+     - resend_rule 0, B
+     - No error found.
+     - 2,598,338
+   * - messages_resend_undoes
+     - resend_rule 0, B, stale rewrite, core_resets 0
+     - change written over a newer one
+     - 5,290
+   * - messages_resend_undoes_evicted
+     - resend_rule 0, B, eviction, core_resets 0
+     - change written over a newer one
+     - 5,595
+   * - messages_resync_undoes
+     - resend_rule 0, B, eviction
+     - change written over a newer one
+     - 9,264
+   * - messages_acks_dropped_a
+     - resend_rule 1, A, stale rewrite
+     - No error found.
+     - 4,716,258
+   * - messages_acks_dropped_b
+     - resend_rule 1, B, stale rewrite
+     - No error found.
+     - 3,791,922
+   * - messages_acks_dropped_evicted
+     - resend_rule 1, B, eviction, core_resets 0
+     - change written over a newer one
+     - 3,303
+   * - messages_guards_in_tracker
+     - resend_rule 2, A, cache_rule 3, core_resets 0
+     - deadlock
+     - 4,138
+   * - messages_guard_table_link_a
+     - resend_rule 3, A, cache_rule 3, core_resets 0
+     - No error found.
+     - 105,298
+   * - messages_guard_table_link_b
+     - resend_rule 3, B, cache_rule 3, core_resets 0
+     - No error found.
+     - 105,298
+   * - messages_guard_table_resync
+     - resend_rule 3, B, eviction
+     - change written over a newer one
+     - 8,919
+   * - messages_guard_table_stale
+     - resend_rule 3, A
+     - deadlock
+     - 26,907
+   * - messages_guard_table_a
+     - resend_rule 4, A, cache_rule 3
+     - No error found.
+     - 188,706
+   * - messages_guard_table_b
+     - resend_rule 4, B, cache_rule 3
+     - No error found.
+     - 188,706
+   * - messages_guard_table_new_ahead
+     - resend_rule 4, A, far_order 1, UNACKED 3, GUARDS 3, EPOCHS 16
+     - No error found.
+     - 3,089,778
+   * - messages_guard_table_reordered
+     - resend_rule 4, A, far_order 1, stale rewrite
+     - change written over a newer one
+     - 7,030
+   * - messages_guard_table_two_flows
+     - resend_rule 4, A, eviction, core_resets 0, two flows, ENTRIES 1,
+       GUARDS 4
+     - No error found.
+     - 7,258,112
+   * - messages_guard_table_overflow
+     - resend_rule 4, A, core_resets 0, two flows, GUARDS 3
+     - guard table overflow
+     - 93,437
+   * - messages_guard_limit
+     - resend_rule 5, A, cache_rule 3
+     - No error found.
+     - 93,074
+   * - messages_guard_limit_two_flows
+     - resend_rule 5, A, core_resets 0, two flows
+     - deadlock
+     - 32,128
+
+The rules and their counterexamples are as follows.
+
+* resend_rule 0, the epoch compare with moved entries only, as up to release
+  1.5. C1 and C2 of F are applied, and a stale hit rewrites F with moved 0,
+  or F is evicted. A link reset loses C1's acknowledgement in the transmit
+  FIFO, the far end resends C1, and C1 is applied over C2. A core reset gives
+  the same result (R1).
+* resend_rule 1. A link reset drops the acknowledgement of every tracker
+  entry, and a stale rewrite keeps the epoch for the compare. This holds
+  against stale hits, but an eviction takes the epoch with the way, and the
+  resend of C1 installs over C2.
+* resend_rule 2, guards in tracker entries, each freed by the drop of its
+  resend. With both entries guards, the resends find no free entry, and the
+  unit stops.
+* resend_rule 3, guards moved to a table of GUARDS entries once applied.
+  This holds against link resets alone. A core reset gives the case of R1
+  (run messages_guard_table_resync), and a guard whose acknowledgement the
+  far end has seen is never freed, which keeps the unit from idle (run
+  messages_guard_table_stale).
+* resend_rule 4, as 3 with received changes discarded until the resync has
+  left. It holds with one flow and core resets only because the model's far
+  end acts on the resync as it is transferred, so no change sent before the
+  far end saw the resync can arrive after it. With a far end that sends a
+  new change ahead of its resends (far_order 1), C1 is lost by a core reset,
+  C2 leaves ahead of the resend of C1 and is applied, a stale hit rewrites
+  F, and C1 is applied over C2. With two flows the guards of successive link
+  resets overflow a table of 3 entries, so the table would have to hold
+  every change that the far end can leave unacknowledged over all flows.
+* resend_rule 5, as 4 with a change taken only while the guards and the
+  tracker entries fit the table, or when it equals a guard. With two flows
+  the table fills with guards of one flow. The change of the other flow at
+  the head of the receiver can then be neither taken nor dropped, and the
+  resends behind it never arrive.
+
 Left out
 --------
 
@@ -625,9 +961,11 @@ timing. The receiver and the transmit FIFO are free inputs.
 
 The message model has one flow, because two flows give more than 80 million
 states within 5 minutes. The order of changes of different flows in the
-tracker is covered by the pipeline model. It reduces the pipeline to one
-packet between P3 and the verdict queue, applies credit pulses at once, lets
-the far end take each message as it arrives, and leaves out evictions,
-unknown message types and the 16-cycle rule. It reports a deadlock only when
+tracker is covered by the pipeline model. The runs of resent changes add
+stale rewrites and evictions, and two flows at smaller depths. The model
+reduces the pipeline to one packet between P3 and the verdict queue, applies
+credit pulses at once, lets the far end take each message as it arrives, and
+leaves out unknown message types and the 16-cycle rule. The first runs also
+leave out evictions. It reports a deadlock only when
 no action at all remains possible, so a cycle of actions that never finishes
 would not be found.

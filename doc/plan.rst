@@ -297,23 +297,23 @@ the cache. The rules are listed below.
        it leaves out a resend whose acknowledgement has arrived.
    * - Received change while guards remain
      - The acknowledgement pointer stops at the oldest guard, and the head
-       change is compared with it (signature and epoch) in one cycle. A match
-       drops the change as a resend. The guard's entry takes its owner and
+       change is compared with it (signature and epoch), which takes two
+       clk cycles. A match drops the change as a resend. The guard's entry takes its owner and
        tag, is marked done with applied = 0 and is acknowledged in its turn,
        and status register 5 counts it. A miss releases the guard, which the
        far end has then seen acknowledged, and the next guard is compared.
    * - No guard
      - A change is taken into a free entry as before.
 
-Guards can be released in order only because the far end resends in the
-order in which it first sent its changes and before any new change
-(integration rule 3). A guard left by an acknowledgement that left in the
-last cycles before a link reset, which the far end has seen, is released by
-the first resend or change that does not match it. A second link reset makes
-guards of every entry not yet freed again, and since a matched resend stays
-in its guard's entry, the entries keep the far end's order. Every received
-change either matches the oldest guard or releases one, so the tracker
-cannot fill with guards and stop.
+Guards can be released in order only because the far end resends in the order
+in which it first sent its changes and before any new change (integration
+rule 3). A guard left by an acknowledgement that left in the last cycles
+before a link reset, which the far end has seen, is released by the first
+resend or change that does not match it. A second link reset makes guards of
+every entry not yet freed again, guards already released aside, and since a
+matched resend stays in its guard's entry, the entries keep the far end's
+order. Every received change either matches the oldest guard or releases one,
+so the tracker cannot fill with guards and stop.
 
 The change costs three flip-flops of entry state per tracker entry (held,
 guard and skipped, 48 at 16 entries), two counts, a 40-bit compare at the

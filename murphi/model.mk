@@ -63,6 +63,63 @@ $(eval $(call model_run,messages_no_resync,messages,removed_rule=6,deadlock))
 $(eval $(call model_run,messages_resync_at_reset,messages,removed_rule=7,deadlock))
 
 # ----------------------------------------------------------------------------
+# Resent changes against a lost cache entry
+# ----------------------------------------------------------------------------
+
+# Far end settling each change by its own acknowledgement, resending all (a)
+# or leaving out those acknowledged in time (b)
+FAR_RESEND_ALL := far_rule=1 undo_check=1
+FAR_LEAVE_OUT  := far_rule=2 undo_check=1
+
+# Present rules
+$(eval $(call model_run,messages_own_acks_a,messages,$(FAR_RESEND_ALL),No error found))
+$(eval $(call model_run,messages_own_acks_b,messages,$(FAR_LEAVE_OUT),No error found))
+$(eval $(call model_run,messages_resend_undoes,messages,$(FAR_LEAVE_OUT) cache_rule=1 core_resets=0,change written over a newer one))
+$(eval $(call model_run,messages_resend_undoes_evicted,messages,$(FAR_LEAVE_OUT) cache_rule=2 core_resets=0,change written over a newer one))
+$(eval $(call model_run,messages_resync_undoes,messages,$(FAR_LEAVE_OUT) cache_rule=2,change written over a newer one))
+
+# Tracker acknowledgements dropped at a link reset, epoch kept by a stale
+# rewrite
+$(eval $(call model_run,messages_acks_dropped_a,messages,$(FAR_RESEND_ALL) cache_rule=1 resend_rule=1,No error found))
+$(eval $(call model_run,messages_acks_dropped_b,messages,$(FAR_LEAVE_OUT) cache_rule=1 resend_rule=1,No error found))
+$(eval $(call model_run,messages_acks_dropped_evicted,messages,$(FAR_LEAVE_OUT) cache_rule=2 resend_rule=1 core_resets=0,change written over a newer one))
+
+# Guards in tracker entries
+$(eval $(call model_run,messages_guards_in_tracker,messages,$(FAR_RESEND_ALL) cache_rule=3 resend_rule=2 core_resets=0,deadlock))
+
+# Guards in a table
+$(eval $(call model_run,messages_guard_table_link_a,messages,$(FAR_RESEND_ALL) cache_rule=3 resend_rule=3 core_resets=0,No error found))
+$(eval $(call model_run,messages_guard_table_link_b,messages,$(FAR_LEAVE_OUT) cache_rule=3 resend_rule=3 core_resets=0,No error found))
+$(eval $(call model_run,messages_guard_table_resync,messages,$(FAR_LEAVE_OUT) cache_rule=2 resend_rule=3,change written over a newer one))
+$(eval $(call model_run,messages_guard_table_stale,messages,$(FAR_RESEND_ALL) resend_rule=3,deadlock))
+
+# Guards in a table, changes discarded until the resync leaves
+$(eval $(call model_run,messages_guard_table_a,messages,$(FAR_RESEND_ALL) cache_rule=3 resend_rule=4,No error found))
+$(eval $(call model_run,messages_guard_table_b,messages,$(FAR_LEAVE_OUT) cache_rule=3 resend_rule=4,No error found))
+$(eval $(call model_run,messages_guard_table_new_ahead,messages,$(FAR_RESEND_ALL) far_order=1 resend_rule=4 UNACKED=3 GUARDS=3 EPOCHS=16,No error found))
+$(eval $(call model_run,messages_guard_table_reordered,messages,$(FAR_RESEND_ALL) far_order=1 cache_rule=1 resend_rule=4,change written over a newer one))
+$(eval $(call model_run,messages_guard_table_two_flows,messages,$(FAR_RESEND_ALL) cache_rule=2 resend_rule=4 core_resets=0 FLOWS=2 GUARDS=4 RX_DEPTH=1 TX_DEPTH=1 FAR_DEPTH=1 ENTRIES=1,No error found))
+$(eval $(call model_run,messages_guard_table_overflow,messages,$(FAR_RESEND_ALL) resend_rule=4 core_resets=0 FLOWS=2 GUARDS=3 RX_DEPTH=1 TX_DEPTH=1 FAR_DEPTH=1,guard table overflow))
+
+# Guards in a table, changes taken only while it has room
+$(eval $(call model_run,messages_guard_limit,messages,$(FAR_RESEND_ALL) cache_rule=3 resend_rule=5,No error found))
+$(eval $(call model_run,messages_guard_limit_two_flows,messages,$(FAR_RESEND_ALL) resend_rule=5 core_resets=0 FLOWS=2 RX_DEPTH=1 TX_DEPTH=1 FAR_DEPTH=1,deadlock))
+
+# Release 1.6, guards in tracker entries released in the far end's order
+RELEASE16 := cache_rule=3 resend_rule=6
+TWO_FLOWS := FLOWS=2 RX_DEPTH=1 TX_DEPTH=1 FAR_DEPTH=1
+
+$(eval $(call model_run,messages_release16_a,messages,$(FAR_RESEND_ALL) $(RELEASE16) far_order=2 core_resets=0,No error found))
+$(eval $(call model_run,messages_release16_b,messages,$(FAR_LEAVE_OUT) $(RELEASE16) far_order=2 core_resets=0,No error found))
+$(eval $(call model_run,messages_release16_two_flows_a,messages,$(FAR_RESEND_ALL) $(RELEASE16) far_order=2 core_resets=0 $(TWO_FLOWS),No error found))
+$(eval $(call model_run,messages_release16_two_flows_b,messages,$(FAR_LEAVE_OUT) $(RELEASE16) far_order=2 core_resets=0 $(TWO_FLOWS),No error found))
+$(eval $(call model_run,messages_release16_core_reset_a,messages,$(FAR_RESEND_ALL) $(RELEASE16) far_order=2,change written over a newer one))
+$(eval $(call model_run,messages_release16_core_reset_b,messages,$(FAR_LEAVE_OUT) $(RELEASE16) far_order=2,change written over a newer one))
+$(eval $(call model_run,messages_release16_match_released,messages,$(FAR_RESEND_ALL) $(RELEASE16) far_order=2 core_resets=0 removed_guard_rule=1,change written over a newer one))
+$(eval $(call model_run,messages_release16_freed_at_fifo,messages,$(FAR_RESEND_ALL) $(RELEASE16) far_order=2 core_resets=0 removed_guard_rule=2,change written over a newer one))
+$(eval $(call model_run,messages_release16_new_change_first,messages,$(FAR_RESEND_ALL) $(RELEASE16) far_order=0 core_resets=0 $(TWO_FLOWS),change written over a newer one))
+
+# ----------------------------------------------------------------------------
 # Summary
 # ----------------------------------------------------------------------------
 
