@@ -929,14 +929,24 @@ descriptor is accepted in every cycle, and each descriptor accepted in that
 time has a latency of 8 cycles. The first cycle without a transfer on the
 descriptor link empties the skid buffer, and the latency returns to 7.
 
-The latency bound applies to every packet during which verdict_ready stays 1,
-no configuration descriptor is in the unit, no owner change lies between its
-transfer on bp_rx and its acknowledgement, and the pipeline does not hold for
-want of a write-queue slot. For every such packet the latency is at most 10
-cycles. Write-queue holds come only from writes in quick succession, such as
-new flows offered in consecutive cycles, and the latency of the packets behind
-them is not bounded by this rule. Configuration replies have no latency bound
-of their own.
+The latency bound applies to every packet during which verdict_ready stays 1
+and no configuration descriptor is in the unit, when the descriptors before
+it keep the write rule below. For every such packet the latency is at most
+10 cycles.
+
+The write rule looks at the descriptors accepted since the descriptor link
+last carried no transfer for 32 cycles, or since the clear sequence ended,
+up to and including the packet. Among any three consecutive descriptors of
+them at most one writes the cache, and no owner change is received on bp_rx
+from the start of that idle period until the packet's verdict. A packet
+writes the cache when it is a miss or a stale hit whose director slot is
+valid, unless step 4 of section `Packet lookup`_ applies, and a configuration
+cache write also writes it. The rule holds whatever the sets and banks of
+the descriptors, and traffic confined to one bank can reach the bound under
+it. Writes in closer succession, such as a new flow in every cycle, hold the
+pipeline for want of a write-queue slot, and the latency of the packets
+behind them is not bounded by this rule. Configuration replies have no
+latency bound of their own.
 
 The throughput figures are listed below, each with verdict_ready held at 1.
 
