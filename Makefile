@@ -445,7 +445,7 @@ misses-fails: | $(CHANGE_BUILD)
 	grep -q "no_row: no row in tests/cases/misses/pending" $(CHANGE_BUILD)/misses-fails.log
 	grep -q "closed: .* passes, so the miss has closed" $(CHANGE_BUILD)/misses-fails.log
 	grep -q "moved: .* failed without printing" $(CHANGE_BUILD)/misses-fails.log
-	! python3 scripts/latency_target.py tests/cases/misses/no_figure.log > $(CHANGE_BUILD)/latency-fails.log
+	! python3 scripts/latency_target.py tests/cases/misses/no_figure.txt > $(CHANGE_BUILD)/latency-fails.log
 	grep -q "no burst_latency_cycles figure" $(CHANGE_BUILD)/latency-fails.log
 
 $(CHANGE_BUILD):
