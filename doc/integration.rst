@@ -9,8 +9,13 @@ Block
 
 The flow owner and director unit (FDU) is delivered as one flat hard block,
 ``fdu``, in ASAP7, for a 909 ps clock (clk) and a 1280 ps backplane clock
-(bp_clk), and as release 1.5 for an 833 ps clk in the chip's faster grade
-(section `Speed grade at 1.2 GHz`_). It holds about 62,000 standard cells in the base outline and
+(bp_clk), and for an 833 ps clk in the chip's faster grade (section `Speed
+grade at 1.2 GHz`_). Release 1.6 lays out both grades anew from its own
+sources, with the pins, outlines, macro places, power grid and spare plan of
+release 1.4 (section `Resent owner changes of release 1.6`_). Figures in this
+guide name the run that measured them, and those of runs before r16 describe
+the layouts of earlier releases. The run record r16 gives release 1.6's
+clock, chain, spare and IR figures. It holds about 62,000 standard cells in the base outline and
 64,000 in the reduced one, clock tree and buffers included, and 10 SRAM macros
 (fakeram_256x128 and fakeram7_64x256). Its function, ports and formats are
 given in the interface specification, and its implementation in the
@@ -21,12 +26,12 @@ section `Status`_.
 Hand-off views
 ==============
 
-``make views ECO=1`` builds the views below from release 1.3's routed
-layout into build/release-1.3/fdu/views, and ``make views ECO=1
+``make views`` builds the views below from release 1.6's routed layout of
+the 1.1 GHz grade into build/grade-1100/fdu/views, and ``make views
 VARIANT=reduced`` those of the reduced outline into
-build/release-1.3/fdu_reduced/views. Both are checked against their layout,
-and none is kept in the repository. The views of release 1.3 are those that
-``make signoff`` built in run r13 from the released layouts.
+build/grade-1100/fdu_reduced/views. Both are checked against their layout,
+and none is kept in the repository. The views of release 1.6 are those that
+``make signoff`` built in run r16 from the released layouts.
 
 .. list-table::
    :header-rows: 1
@@ -265,11 +270,8 @@ pin, at the smallest input slew and output load of their tables: for each
 input the worst setup at the slow corner and the worst hold at the fast one,
 and for each output the latest clock-to-output at the slow corner and the
 earliest at the fast one. Each figure is the worst over the group's pins,
-from the views of release 1.3 (run r13, written by ``make port-timing``).
-The block's insertion delay is in every arc. Against release 1.2 (run r12)
-no figure moved by more than 1.6 ps. In release 1.2, verdict_valid's
-clock-to-output became 12.8 ps (base) and 14.0 ps (reduced) later at the
-slow corner than in release 1.1.
+from the views of release 1.6 (run r16, written by ``make port-timing``).
+The block's insertion delay is in every arc.
 
 .. list-table::
    :header-rows: 1
@@ -283,82 +285,82 @@ slow corner than in release 1.1.
      - Reduced output SS / FF
    * - desc_valid
      - clk
-     - 81.2 / 138.7
+     - 128.9 / 133.8
      -
-     - 135.7 / 115.0
+     - 116.2 / 132.2
      -
    * - desc_key
      - clk
-     - 87.2 / 147.9
+     - -29.8 / 145.0
      -
-     - -36.6 / 139.1
+     - -39.0 / 145.6
      -
    * - desc_meta
      - clk
-     - 70.5 / 149.2
+     - 109.5 / 147.5
      -
-     - 143.1 / 135.0
+     - 53.8 / 145.8
      -
    * - desc_ready
      - clk
      -
-     - 615.3 / 327.4
+     - 653.3 / 353.6
      -
-     - 578.2 / 287.2
+     - 609.7 / 319.6
    * - verdict_ready
      - clk
-     - 59.9 / 154.4
+     - 96.6 / 148.3
      -
-     - 110.4 / 134.2
+     - 120.7 / 138.3
      -
    * - verdict_valid
      - clk
      -
-     - 444.3 / 260.5
+     - 453.6 / 265.4
      -
-     - 425.2 / 245.2
+     - 436.2 / 255.0
    * - verdict_data
      - clk
      -
-     - 432.8 / 222.8
+     - 435.4 / 217.7
      -
-     - 502.5 / 200.7
+     - 454.6 / 212.3
    * - bp_rx_valid
      - bp_clk
-     - 45.6 / 121.8
+     - 50.6 / 109.4
      -
-     - 3.6 / 110.1
+     - 50.8 / 105.8
      -
    * - bp_rx_data
      - bp_clk
-     - -27.5 / 126.1
+     - -20.9 / 117.2
      -
-     - -31.9 / 109.4
+     - -25.8 / 106.8
      -
    * - bp_tx_credit
      - bp_clk
-     - -56.2 / 112.8
+     - -58.2 / 109.2
      -
-     - -43.9 / 102.8
+     - -65.3 / 105.6
      -
    * - bp_rx_credit
      - bp_clk
      -
-     - 393.9 / 225.9
+     - 370.7 / 208.1
      -
-     - 378.2 / 188.2
+     - 358.3 / 182.8
    * - bp_tx_valid
      - bp_clk
      -
-     - 358.1 / 218.0
+     - 348.3 / 211.6
      -
-     - 301.9 / 187.2
+     - 324.8 / 193.3
    * - bp_tx_data
      - bp_clk
      -
-     - 374.2 / 206.0
+     - 355.3 / 195.9
      -
-     - 321.8 / 186.1
+     - 331.5 / 181.3
 
 Inside the block, hold at the fast corner keeps +9.0 ps in the base and
 +7.9 ps in the reduced outline after the sign-off's extraction (run r13). No flat
@@ -455,7 +457,7 @@ r13.
 Release 1.4 uses seven spares in each outline (the record of run r14 lists
 them with their nets). The spares left free and the largest distance from
 a standard cell to a free spare of each type after that change are listed
-below (spare report, make check-spares ECO=1). The 20 um bound of the plan
+below (spare report of run r14). The 20 um bound of the plan
 holds for the spares as placed; after release 1.4 the free OAI22 lies up
 to 21.7 um from a cell of the reduced outline.
 
@@ -608,9 +610,9 @@ analysed only with every strap fed.
 Speed grade at 1.2 GHz
 ======================
 
-The chip's faster grade takes the block as release 1.5: release 1.4's
-function, pins, outlines, macro places, power grid and spare plan, laid out
-anew for a 833 ps clk (implementation plan, section Speed grade at 1.2 GHz).
+The chip's faster grade takes the block as release 1.6 laid out for a
+833 ps clk, with the same function, pins, outlines, macro places, power grid
+and spare plan as the 1.1 GHz grade (implementation plan, section Speed grade at 1.2 GHz).
 Its levels are fdu_1200 (base) and fdu_1200_reduced. Everything in this
 guide holds for the grade but for the items below, which differ.
 
@@ -627,7 +629,7 @@ guide holds for the grade but for the items below, which differ.
    ``make views GRADE=1200`` (and ``VARIANT=reduced``) into
    build/grade-1200/fdu/views, and carry the grade's constraints
    fdu_1200_func.sdc with fdu_shift.sdc. The port timing of the grade's
-   views is listed below (``make port-timing GRADE=1200``, run r15).
+   views is listed below (``make port-timing GRADE=1200``, run r16).
 
 .. list-table::
    :header-rows: 1
@@ -641,82 +643,82 @@ guide holds for the grade but for the items below, which differ.
      - Reduced output SS / FF
    * - desc_valid
      - clk
-     - 72.0 / 129.2
+     - 77.4 / 136.9
      -
-     - 91.3 / 116.1
+     - 81.5 / 126.1
      -
    * - desc_key
      - clk
-     - 108.7 / 140.0
+     - 42.7 / 145.6
      -
-     - 103.0 / 129.9
+     - -38.3 / 145.7
      -
    * - desc_meta
      - clk
-     - 91.8 / 126.8
+     - 80.5 / 144.4
      -
-     - 11.0 / 133.8
+     - 32.0 / 146.1
      -
    * - desc_ready
      - clk
      -
-     - 533.0 / 296.0
+     - 561.6 / 314.8
      -
-     - 537.3 / 255.3
+     - 580.7 / 320.1
    * - verdict_ready
      - clk
-     - 45.7 / 149.7
+     - 48.7 / 143.0
      -
-     - 64.8 / 130.1
+     - 52.4 / 136.8
      -
    * - verdict_valid
      - clk
      -
-     - 440.1 / 261.3
+     - 452.4 / 264.6
      -
-     - 425.5 / 250.9
+     - 433.1 / 250.3
    * - verdict_data
      - clk
      -
-     - 439.5 / 219.4
+     - 424.6 / 216.6
      -
-     - 407.5 / 197.5
+     - 454.4 / 208.8
    * - bp_rx_valid
      - bp_clk
-     - 53.1 / 115.9
+     - 84.8 / 118.0
      -
-     - 11.0 / 110.8
+     - 7.7 / 119.5
      -
    * - bp_rx_data
      - bp_clk
-     - -26.4 / 114.4
+     - -24.0 / 117.3
      -
-     - -21.7 / 108.1
+     - -29.2 / 116.2
      -
    * - bp_tx_credit
      - bp_clk
-     - -63.8 / 112.0
+     - -60.6 / 113.2
      -
-     - -53.3 / 105.4
+     - -58.0 / 113.4
      -
    * - bp_rx_credit
      - bp_clk
      -
-     - 355.7 / 203.1
+     - 405.4 / 222.1
      -
-     - 351.7 / 184.8
+     - 392.5 / 202.0
    * - bp_tx_valid
      - bp_clk
      -
-     - 329.5 / 200.5
+     - 356.5 / 216.7
      -
-     - 308.8 / 187.8
+     - 336.7 / 207.8
    * - bp_tx_data
      - bp_clk
      -
-     - 348.9 / 195.7
+     - 365.9 / 196.2
      -
-     - 331.3 / 184.8
+     - 342.6 / 196.1
 
 4. The clock arrivals of the grade's trees, built anew, are listed below
    in ps, the mean over the registers and the earliest and latest sink
@@ -807,14 +809,33 @@ guide holds for the grade but for the items below, which differ.
    the reduced outline at the workload's power (run r15), so the chip's grid down to the block's M9 pins
    may drop the rest of the 3% per rail.
 
+Resent owner changes of release 1.6
+===================================
+
+Release 1.6 changes what the far end sees around a link reset, and rules 2
+and 3 of section `Clocks, resets and system rules`_ state what it must do.
+Both ends assert bp_rst_n in the same bp_clk cycle. After a link reset the
+far end resends the changes whose acknowledgements it has not seen, in the
+order in which it first sent them and before any other change, which
+releases up to 1.5 did not ask. The block then sends no acknowledgement of
+a change that it had applied before the link reset. It drops that change's
+resend without touching the cache and acknowledges it with applied = 0 and
+the resend's tag, and status register 5 counts it. A change that waited
+unissued in the tracker is lost at the link reset, like one still in the
+receiver, and the packets that waited for it go on with the old owner. A
+tracker entry stays taken until its acknowledgement has left on bp_tx, so a
+far end that withholds credits stops further changes after 16 taken entries
+(25 with the receiver), or once the transmit FIFO is full while resends are
+being matched, but never stops lookups (interface specification, sections
+Acknowledgements and Link reset). A change lost by a core reset can still
+come back after a newer change of its flow and undo it (interface
+specification, section Link reset; design review, findings R1 and R2).
+
 Status
 ======
 
-Release 1.4 is the stub-disable change of section Stub disable of release
-1.4, made in metal on release 1.3's layouts. Its sign-off, the frozen
-check against release 1.3 (base layers, placement, ports, pins, pin order,
-outline and clock tree, with the new register as the only added sink) and
-the project's own checks are given in the record of run r14, with its
-release bars. Release 1.5, the 1.2 GHz grade, passed the sign-off of both
-levels and the project's own checks in run r15. The run records in runs/
-give the figures of each run, and the README the items still open.
+Release 1.6 is the change of section `Resent owner changes of release 1.6`_
+in both clock grades, laid out anew from its sources. Both outlines of each
+grade passed their whole sign-off and the project's own checks in run r16.
+The run records in runs/ give the figures of each run, and the README the
+items still open.

@@ -10,8 +10,57 @@ one layout run. Releases 1.0 and 1.1 were laid out from the RTL frozen at
 commit 5794ea4. Release 1.2 changes the logic as a functional ECO on release
 1.1's routed layouts, release 1.3 adds spare cells to release 1.2's, and
 release 1.4 changes the logic in metal alone through release 1.3's spares.
+Release 1.5 is the 1.2 GHz grade, laid out anew from release 1.4's sources,
+and release 1.6 lays out both clock grades anew from its own sources.
 Each figure below gives the run that measured it, and the run records give
 the figures in full.
+
+Release 1.5
+===========
+
+Release 1.5 is the unit for the chip's 1.2 GHz grade, at a clk period of
+833 ps: release 1.4's function, pins, outlines, macro places, power grid
+and spare plan, synthesized and laid out anew from release 1.4's sources
+(implementation plan, section Speed grade at 1.2 GHz; integration guide,
+section Speed grade at 1.2 GHz). Its levels are fdu_1200 and
+fdu_1200_reduced, configured in signoff/fdu_1200.toml and
+signoff/fdu_1200_reduced.toml with the grade's constraints
+constraints/fdu_1200_func.sdc. Release 1.4 and its 1.1 GHz configurations,
+constraints and make targets were unchanged.
+
+Closed:
+
+* Both levels passed their whole sign-off with ``--record`` (SIGNOFF PASS)
+  and the project's own checks, from ``make grade-signoff`` on commit
+  385afae in an empty build folder, which ended by itself with exit status
+  0 after 2 h 18 min (run r15). ``make grade-release`` then passed the release bars of both levels on the same commit (2 h 3 min).
+* The grade closed in its first layout run with the plan's second means
+  alone, synthesis at 833 ps, and the flow's own repair: the 65 (base) and
+  70 (reduced) ends under the 20 ps margin at global placement fell to 0
+  and 2 on the final layouts, with SLVT at 6.7% of the cells (run record
+  r15, section Trials and path groups).
+* The pins are release 1.4's, placed from its pin order file, and the pin
+  order check passes on both outlines; utilization stays under 48% and 55%
+  with spares and hold cells.
+* The design review of the grade (findings U1 to U8, with G1 to G4) was
+  made before the sign-off run; U1, U2, U5, U6 and U8 are fixed.
+* The leakage report no longer halves each cell's leakage (r13 and r14
+  recorded half the figure).
+
+Open:
+
+* The director index into the director macros' address pins carries a
+  macro-input hold pad on its last stretch. It is the worst setup path of
+  both outlines (+25.4 and +22.2 ps at sign-off), and the reduced
+  outline's stands at +16.0 ps on the flow's extraction, under its 20 ps
+  margin (design review, finding U3).
+* The per-group report groups ends by endpoint, so a group that is known
+  only by its start (the input ports) is counted in its end's unit
+  (finding U7), and ``make signoff`` and signoff-outline, which the
+  1.1 GHz grade shares, must not be given to ``make -n`` (finding U6).
+* The open items of releases 1.4, 1.3 and 1.1 that concern the sources and
+  views stand: typical-only SRAM views, no ATPG, 8 rtl compare points on
+  random cycles and two equivalent surviving mutants.
 
 Release 1.4
 ===========
