@@ -319,8 +319,8 @@ The change costs three flip-flops of entry state per tracker entry (held,
 guard and skipped, 48 at 16 entries), two counts, a 40-bit compare at the
 acknowledgement multiplexer and an eight-stage delay of the transmit read
 count. Synthesis of release 1.6's sources at
-833 ps gave 8,424.2 um2 of cells against 8,352.0 um2 for release 1.4's, 0.9%
-more.
+833 ps gave 8,436.6 um2 of cells against 8,352.0 um2 for release 1.4's, 1.0%
+more (run r16).
 
 Units
 =====

@@ -14,13 +14,15 @@ and hold at the fast corner, with scan flip-flops, clock gates, 5% derates,
 and r02 it is on ideal clocks and placement parasitics, and from r03 on it is
 the sign-off's, on extracted wires. Overflow is that of global routing, and
 DRC that of the sign-off's router check and rule deck. Global routing of
-every run from r03 on left 85 to 317 tracks (r15 135 and 173) over the 25% derated capacity,
+every run from r03 on left 85 to 317 tracks (r15 135 and 173, r16 151 to 205) over the 25% derated capacity,
 all on edges with free tracks, so no edge was short of tracks, and detailed
 routing ended with no violation. r08 and r09 were timed by the sign-off's
 timing checks alone, r10 is release 1.0, r11 release 1.1, r12 release
 1.2, the functional ECO on r11's routed layouts, and r13 release 1.3, the
 spare cells on r12's, r14 release 1.4, the metal-only ECO on r13's, and
-r15 release 1.5, the 1.2 GHz grade laid out anew and timed at 833 ps. For
+r15 release 1.5, the 1.2 GHz grade laid out anew and timed at 833 ps, and
+r16 release 1.6, both grades laid out anew from its sources, whose sign-off
+had not ended (WNS and hold by the sign-off's timer). For
 r12 to r14 the overflow column is the ECO stage's incremental global
 routing, whose log reports no overflow.
 
@@ -163,6 +165,24 @@ routing, whose log reports no overflow.
      - +8.4
      - 0
      - 10,371
+   * - r16
+     - GDS, sign-off not ended, 909 ps
+     - 16
+     - +36.6
+     - 0
+     - 151
+     - +8.7
+     - not checked
+     - 10,404
+   * - r16
+     - GDS, sign-off not ended, 833 ps
+     - 16
+     - +28.6
+     - 0
+     - 205
+     - +8.9
+     - not checked
+     - 10,461
 
 The reduced outline's runs are listed below with the same figures.
 
@@ -260,6 +280,24 @@ The reduced outline's runs are listed below with the same figures.
      - +9.0
      - 0
      - 10,504
+   * - r16
+     - GDS, sign-off not ended, 909 ps
+     - reduced
+     - +60.8
+     - 0
+     - 177
+     - +9.0
+     - not checked
+     - 10,517
+   * - r16
+     - GDS, sign-off not ended, 833 ps
+     - reduced
+     - +17.5 (flow)
+     - 0
+     - 170
+     - +8.7
+     - not checked
+     - 10,577
 
 Records
 =======
@@ -302,3 +340,7 @@ Records
   global placement, make grade-signoff from an empty build folder, the
   whole sign-offs and the release runs; pictures r15_routing.png and
   r15_floorplan.png.
+- `r16_release.rst`: release 1.6, the guards for applied owner changes at a
+  link reset, both clock grades laid out anew from release 1.6's sources,
+  the latency of new flows offered back to back, and the sign-off runs as
+  far as they got; picture r16_routing.png.
