@@ -292,7 +292,7 @@ The reduced outline's runs are listed below with the same figures.
    * - r16
      - GDS, sign-off not ended, 833 ps
      - reduced
-     - +17.5 (flow)
+     - +25.6
      - 0
      - 170
      - +8.7
