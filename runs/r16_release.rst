@@ -213,7 +213,7 @@ cores, as runs r14 and r15 did, or run the grades one after the other.
    * - fdu_reduced
      - lock, design, size, structure, frozen, equiv, rtl, crossings,
        placement, grid, routing, lvs, parasitics, electrical, slack,
-       corners, power, ir
+       corners, clocks, sdc, constrained, exceptions, power, ir
    * - fdu_1200
      - lock, design, size, structure, crossings, equiv, placement, grid,
        lvs, parasitics, electrical, slack, corners
