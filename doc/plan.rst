@@ -2091,24 +2091,20 @@ The other checks are listed below.
 Open items
 ==========
 
-Release 1.3 is signed off: in run r13 the whole sign-off of the base layout
-and of the reduced layout, both built by the ECO stage with spare cells on
-release 1.2's routed layouts, each ended SIGNOFF PASS, and the project's own
-checks on both passed. The items below are still open; the README lists
-those of the current release.
+Release 1.6 is signed off: in run r17 the whole sign-off of both outlines
+of both clock grades, laid out anew from release 1.6's sources, ended
+SIGNOFF PASS on all four levels, and the project's own checks on all four
+passed. The items below are still open; the README lists those of the
+current release.
 
-* The router rerouted 134 (base) and 149 (reduced) nets of release 1.2
-  beside the spares' tie nets (run r13), and no check holds the wires of
-  untouched nets.
-* The ECO stage has no metal-only mode for the next functional ECO (section
-  Spare cells), and no fix has been timed through a spare.
-
-* In the base the two director macros and the two macros of bank 0 still
-  take their clock from one BUFx8 net of 127 um. Their arrivals are within
-  15 ps of the registers' mean (run r11), so the shape no longer binds.
+* In the 1.1 GHz base the clk arrivals at the two director macros and the
+  two macros of bank 0 are 38 to 39 ps later than the registers' mean at
+  SS (326.8 ps at the latest, 23 ps under the insertion limit; own clock
+  check, run r17).
 * Two surviving mutants, whose difference reaches no output (section
   Mutants). The check's proof did not finish on them.
-* The rtl check rests 8 of 40,434 compare points on random cycles.
+* The rtl check rests 7 (1.1 GHz) or 8 (1.2 GHz) of 40,776 compare points on
+  random cycles (run r17).
 * The timing views leave out the clock-crossing bounds, and their SRAM arcs
   rest on typical-only views.
 * The views are written from a session that reads the constraints before the

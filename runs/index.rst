@@ -21,8 +21,8 @@ timing checks alone, r10 is release 1.0, r11 release 1.1, r12 release
 1.2, the functional ECO on r11's routed layouts, and r13 release 1.3, the
 spare cells on r12's, r14 release 1.4, the metal-only ECO on r13's, and
 r15 release 1.5, the 1.2 GHz grade laid out anew and timed at 833 ps, and
-r16 release 1.6, both grades laid out anew from its sources, whose sign-off
-had not ended (WNS and hold by the sign-off's timer). For
+r16 release 1.6, both grades laid out anew from its sources, and r17 the
+sign-off of r16's layouts, built again with the same bytes. For
 r12 to r14 the overflow column is the ECO stage's incremental global
 routing, whose log reports no overflow.
 
@@ -166,22 +166,22 @@ routing, whose log reports no overflow.
      - 0
      - 10,371
    * - r16
-     - GDS, sign-off not ended, 909 ps
+     - GDS, sign-off PASS in r17, 909 ps
      - 16
      - +36.6
      - 0
      - 151
      - +8.7
-     - not checked
+     - 0
      - 10,404
    * - r16
-     - GDS, sign-off not ended, 833 ps
+     - GDS, sign-off PASS in r17, 833 ps
      - 16
      - +28.6
      - 0
      - 205
      - +8.9
-     - not checked
+     - 0
      - 10,461
 
 The reduced outline's runs are listed below with the same figures.
@@ -281,22 +281,22 @@ The reduced outline's runs are listed below with the same figures.
      - 0
      - 10,504
    * - r16
-     - GDS, sign-off not ended, 909 ps
+     - GDS, sign-off PASS in r17, 909 ps
      - reduced
      - +60.8
      - 0
      - 177
      - +9.0
-     - not checked
+     - 0
      - 10,517
    * - r16
-     - GDS, sign-off not ended, 833 ps
+     - GDS, sign-off PASS in r17, 833 ps
      - reduced
      - +25.6
      - 0
      - 170
      - +8.7
-     - not checked
+     - 0
      - 10,577
 
 Records
@@ -342,5 +342,8 @@ Records
   r15_floorplan.png.
 - `r16_release.rst`: release 1.6, the guards for applied owner changes at a
   link reset, both clock grades laid out anew from release 1.6's sources,
-  the latency of new flows offered back to back, and the sign-off runs as
-  far as they got; picture r16_routing.png.
+  the latency of new flows offered back to back, and the first sign-off
+  runs, which did not end; picture r16_routing.png.
+- `r17_signoff.rst`: the sign-off of release 1.6's four layouts, make
+  signoff and make grade-signoff from empty build folders, SIGNOFF PASS on
+  all four levels with the figures recorded.

@@ -15,8 +15,10 @@ fdu_1200_reduced) ran side by side on commit 3e401fd in a clean clone with
 an empty build folder, each signing off its two outlines side by side with
 ``--record`` on four cores each, followed by the project's own checks and
 the pin order check. Commits after 3e401fd change documents, the protocol
-model and a fault case's file name, none of the run's inputs.The sign-off runs
-had not ended when this record was written (section Sign-off).
+model and a fault case's file name, none of the run's inputs. This run's
+sign-off runs did not end (section Sign-off). Run r17 built the same four
+layouts again, with the same bytes, and signed them off: SIGNOFF PASS on all
+four levels (runs/r17_signoff.rst).
 
 The checksums of the four routed DEFs are below (paths under build/). A
 build of the same inputs in another folder earlier in the session gave the
@@ -198,8 +200,8 @@ had passed the checks below and no check had failed. The gate-level
 simulations of the synthesized and final netlists were still compiling,
 single-threaded, behind the bench and mutant builds, so the runs could not
 end before the session did, and the project's own checks after them and the
-figures' record did not run. The next sign-off should give each level seven
-cores, as runs r14 and r15 did, or run the grades one after the other.
+figures' record did not run. Run r17 gave each level seven cores, as runs
+r14 and r15 did, and ended.
 
 .. list-table::
    :header-rows: 1
@@ -280,7 +282,7 @@ Unchecked
 =========
 
 The whole sign-off of release 1.6, its record and the release bars were not
-completed in this run, and the own checks ran in the second build folder,
+completed in this run (run r17 completed the sign-off and its record), and the own checks ran in the second build folder,
 not after the sign-off in the same make signoff. The hand-off views were
 built and checked in another build folder of the same inputs, whose routed
 DEFs have the same bytes, and gave the port timing of the integration
