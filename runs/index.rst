@@ -346,4 +346,4 @@ Records
   runs, which did not end; picture r16_routing.png.
 - `r17_signoff.rst`: the sign-off of release 1.6's four layouts, make
   signoff and make grade-signoff from empty build folders, SIGNOFF PASS on
-  all four levels with the figures recorded.
+  all four levels with the figures recorded, and the release bars passed.

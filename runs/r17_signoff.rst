@@ -194,9 +194,23 @@ which ran on layouts with the same bytes: clk insertion / skew at SS 326.8 /
 1,560, 2,192 and 1,774; spare shares 1.91, 1.90, 1.98 and 1.84% of cell
 area.
 
-Not run
-=======
+Release bars
+============
 
-``make release`` and ``make grade-release`` were started in the same clones
-on the recorded figures as soon as each make ended, and had not ended when
-this record was written.
+``make release`` and ``make grade-release`` started in the same clones, on
+the same commit and with the figures that the sign-off had just recorded
+(runs/signoff.csv as the sign-off wrote it in each clone, whose rows for
+the clone's two levels are the committed ones), as soon as each make had
+ended. They ended
+with exit status 0 after 9,151 s (2 h 32 min) and 9,623 s (2 h 40 min). The last
+line of each level's log:
+
+.. code-block:: text
+
+   SIGNOFF PASS fdu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS fdu_reduced: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS fdu_1200: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS fdu_1200_reduced: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The record check passed on every level (25 of 25 items within its bounds of
+runs/signoff.csv), so the record was not renewed.
