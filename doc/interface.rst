@@ -931,14 +931,20 @@ descriptor link empties the skid buffer, and the latency returns to 7.
 
 The latency bound applies to every packet during which verdict_ready stays 1
 and no configuration descriptor is in the unit, when the descriptors before
-it keep the write rule below. For every such packet the latency is at most
-10 cycles.
+it keep the write rule below and no owner change is in flight around it.
+For every such packet the latency is at most 10 cycles.
+
+An owner change is in flight around a packet when, at any time from 30
+cycles before the packet is accepted until its verdict, the change lies
+between its transfer on bp_rx and the transfer of its acknowledgement on
+bp_tx. A change that a core reset discards lies there until it is
+discarded, and a change that a link reset drops, or whose acknowledgement a
+link reset drops, until that link reset.
 
 The write rule looks at the descriptors accepted since the descriptor link
 last carried no transfer for 32 cycles, or since the clear sequence ended,
 up to and including the packet. Among any three consecutive descriptors of
-them at most one writes the cache, and no owner change is received on bp_rx
-from the start of that idle period until the packet's verdict. A packet
+them at most one writes the cache. A packet
 writes the cache when it is a miss or a stale hit whose director slot is
 valid, unless step 4 of section `Packet lookup`_ applies, and a configuration
 cache write also writes it. The rule holds whatever the sets and banks of
