@@ -177,18 +177,30 @@ The chip must keep the rules below. The interface specification, sections
 Backplane links and Resets and the clear sequence, gives their timing.
 
 1. Each reset port is held low for at least 8 cycles of every clock that it
-   resets, and both clocks run while it is low.
+   resets, and both clocks run while it is low. At power-up rst_n and
+   bp_rst_n are asserted together and are both low for at least 8 cycles
+   of each clock.
 2. bp_rst_n is asserted at both ends of a backplane link in the same bp_clk
    cycle, and the two ends release it within 16 bp_clk cycles of each other.
-3. The far end sends an owner change only while it holds a credit. After a
-   link reset or a resync message it resends every change that it has not
-   seen acknowledged, in the order in which it first sent them and before
-   any other change. An acknowledgement is seen once it has been transferred
-   on the link. The far end may leave out a change whose acknowledgement
-   arrives before its resend leaves. Releases up to 1.5 did not ask for the
-   order of the resends, and release 1.6 needs it, because it releases the
-   guards of a link reset in that order (interface specification, section
-   Link reset).
+3. The far end sends an owner change only while it holds a credit. It
+   answers every resync message that it receives, whatever its number, with
+   a resync answer (type 8'h04) that echoes the number, and transfers the
+   answer ahead of every owner change that it transfers after it has
+   received the resync. At a link reset it drops every answer not yet
+   transferred, and it answers no resync received before its link reset
+   ends. After a link reset or a resync message it resends every change that
+   it has not seen acknowledged, changes still in its own transmit path
+   included, in the order in which it first sent them and before any other
+   change. A resync that comes while it resends starts the resends again,
+   after the answer, from the oldest change not seen acknowledged. An
+   acknowledgement is seen once it has been transferred on the link. The far
+   end may leave out a change whose acknowledgement arrives before its
+   resend leaves. Releases up to 1.5 did not ask for the order of the
+   resends, and release 1.6 needs it, because it releases the guards of a
+   link reset in that order (interface specification, section Link reset).
+   Releases up to 1.6 did not ask for the answer, and release 1.7 needs it,
+   because it discards every received message from a core reset until the
+   answer (interface specification, section Resync).
 4. The epochs of one flow's changes advance by less than 128 between a
    change and the last one applied, so that the modulo-256 comparison
    orders them.
@@ -827,9 +839,26 @@ tracker entry stays taken until its acknowledgement has left on bp_tx, so a
 far end that withholds credits stops further changes after 16 taken entries
 (25 with the receiver), or once the transmit FIFO is full while resends are
 being matched, but never stops lookups (interface specification, sections
-Acknowledgements and Link reset). A change lost by a core reset can still
-come back after a newer change of its flow and undo it (interface
-specification, section Link reset; design review, findings R1 and R2).
+Acknowledgements and Link reset).
+
+Resync answer of release 1.7
+============================
+
+Release 1.7 adds one message to the receive link, and rule 3 of section
+`Clocks, resets and system rules`_ states what the far end must do. Each
+resync now carries a 16-bit number in bits [79:64], and the far end answers
+it with a resync answer (type 8'h04) that echoes the number, ahead of every
+owner change that it sends after it has received the resync. From a core
+reset until that answer arrives, the block takes every received message and
+discards it without acknowledgement. The far end has seen no acknowledgement
+of the changes that it sent before the answer, so it resends them after the
+answer, in the order in which it first sent them. A far end that does not
+answer leaves the block discarding every change after a core reset, and no
+owner change is applied until an answer comes. A link reset that ends while
+the block waits makes it send the resync again, with the next number. At
+power-up both resets must be asserted together (rule 1), which sets the
+first resync's number to 1. The block serves lookups throughout (interface
+specification, section Resync).
 
 Status
 ======

@@ -656,9 +656,9 @@ Messages
 --------
 
 Every backplane message is 128 bits with its type in bits [127:120]. The
-receive link carries owner changes, and the transmit link carries
-acknowledgements and resync messages. The formats are listed below. Bits not
-listed are 0 in every message the unit sends.
+receive link carries owner changes and resync answers, and the transmit link
+carries acknowledgements and resync messages. The formats are listed below.
+Bits not listed are 0 in every message the unit sends.
 
 .. list-table::
    :header-rows: 1
@@ -676,14 +676,18 @@ listed are 0 in every message the unit sends.
        from the change, and [48] applied
    * - Resync (sent)
      - 8'h03
-     - No fields
+     - [79:64] resync number
+   * - Resync answer (received)
+     - 8'h04
+     - [79:64] resync number, echoed from the resync
 
 The unit decodes the type from bits [127:120] alone. Of an owner change it
 reads only the fields listed, so bits [119:80], [63:48] and [39:37] are
-ignored and a change with any of them set is applied as if they were 0. A
-received message of any type other than 8'h01 is taken from the receiver,
-discarded and counted in status register 6. It is counted once every message
-received before it has left the receiver, and it gets no acknowledgement.
+ignored and a change with any of them set is applied as if they were 0. Of a
+resync answer it reads only the resync number. A received message of any
+type other than 8'h01 and 8'h04 is taken from the receiver, discarded and
+counted in status register 6. It is counted once every message received
+before it has left the receiver, and it gets no acknowledgement.
 
 Epochs
 ------
@@ -762,21 +766,57 @@ FIFO is full, but never stops lookups.
 
 The bound on acknowledgement time is as follows. While verdict_ready is 1,
 transmit credits are available and changes arrive at no more than one per 16
-clk cycles on average, every change's acknowledgement is transferred on
-bp_tx within 200 clk cycles of the change's transfer on bp_rx.
+clk cycles on average, every change transferred on bp_rx after the unit
+stopped waiting for a resync answer (section `Resync`_) has its
+acknowledgement transferred on bp_tx within 200 clk cycles of the change's
+transfer.
 
 Resync
 ------
 
-The unit sends one resync message after every clear sequence that ends, so a
-core reset during the clear of an earlier one gives one resync. It is queued
-when the clear sequence ends, or when the link reset ends if that comes later. It
+The unit sends one resync message after every clear sequence that ends. It
+is queued when the clear sequence ends, or when the link reset ends if that
+comes later, once the transmit FIFO has room. A core reset that comes
+before the resync of an earlier one has been queued, such as one during the
+earlier clear, leaves one resync for both. A link reset that ends while the
+unit waits for a resync answer queues one more, as given below. A resync
 asks the far end to resend every change that it has not seen acknowledged.
 The resync leaves after every message that was in the transmit FIFO when the
-core reset came, and ahead of every acknowledgement queued after it. A link
-reset that comes after the resync has been queued and before it has been sent
-loses it, and no other resync replaces it, because the far end resends every
-change not acknowledged after a link reset in any case.
+core reset came, and ahead of every acknowledgement queued after it.
+
+Each resync carries a 16-bit resync number. The first resync after both
+resets have been asserted together, as at power-up, has number 1, and each
+resync queued after it has the next number, modulo 65,536. A core reset
+alone or a link reset alone leaves the count as it is, so no two resyncs
+between two such power-up resets have the same number unless 65,536 more
+have been queued between them. The far end answers every resync with a
+resync answer that echoes its number (integration guide, section Clocks,
+resets and system rules, rule 3).
+
+From a core reset until the answer to its last resync arrives, the unit
+waits for the answer. It takes every received message from the receiver and
+discards it, returning its credit, and acknowledges none. An answer ends the
+wait when no resync is still to be queued and its number equals that of the
+resync queued last. An answer in the head register when a link reset is
+asserted is lost with it. Every other answer is discarded, whether the unit
+waits or not, and none is counted in status register 6. An answer to a
+resync queued before a later core reset or link reset therefore never ends
+the wait. The count runs on over either reset alone, and at a link reset,
+alone or with a core reset, the far end drops every answer that it has not
+yet transferred.
+
+The wait orders the changes after a core reset. Every change transferred on
+bp_rx before the answer is discarded unacknowledged, so the far end resends
+it after the answer. The changes taken after the answer therefore come in
+the order in which the far end first sent them, each flow's older changes
+before its newer ones, and a change lost by the core reset never comes
+after a newer change of its flow has been applied, whatever that flow's way
+then holds.
+
+A link reset that comes after the resync has been queued and before it has
+been sent loses it. When a link reset ends while the unit waits for an
+answer, the unit queues a resync again, with the next number, and the wait
+goes on. A link reset while the unit does not wait queues no resync.
 
 Configuration
 =============
@@ -1024,13 +1064,14 @@ and is handled like any other. A packet then gets a no-owner verdict,
 because M is 0 and both tables are invalid.
 
 On the backplane side, the receiver's entries are taken and discarded from
-the assertion until the clear ends, and each returns its credit. Changes in
-the tracker are lost with their acknowledgements. Discarded messages of
-unknown type are not counted. Messages already in the transmit FIFO are
-still sent. The transmit FIFO takes no acknowledgement from clk edge 3 (4)
-of the assertion until the resync has been queued, so acknowledgements still
-waiting in tracker entries are lost. When the clear ends, the resync message
-is queued.
+the assertion until the answer to the resync arrives, and each returns its
+credit. Changes in the tracker are lost with their acknowledgements.
+Discarded messages of unknown type are not counted. Messages already in the
+transmit FIFO are still sent. The transmit FIFO takes no acknowledgement
+from clk edge 3 (4) of the assertion until the resync has been queued, so
+acknowledgements still waiting in tracker entries are lost. When the clear
+ends, the resync message is queued, and the unit waits for its answer
+(section `Resync`_).
 
 Link reset
 ----------
@@ -1107,11 +1148,10 @@ taken into a free entry like any other. A guard never holds a packet and
 keeps its entry taken, and a released guard frees its entry when the entries
 taken before it have been freed. The guards are released in the far end's
 order only if the far end has seen every change older than the oldest guard
-acknowledged. A change lost by a core reset whose resync had not yet left
-when the link reset came breaks this, because its resend comes ahead of the
-guards and releases them, and a change resent after that is judged by its
-flow's way as in section `Applying a change`_. The same holds after a core
-reset without a link reset, where no guards exist. A link reset that comes
+acknowledged. They are, because a change that a core reset lost comes again
+only after the resync answer, ahead of every change taken after the core
+reset, and no change is taken and no guard made while the unit waits for
+the answer (section `Resync`_). A link reset that comes
 while guards remain makes guards of them again, with every other entry not
 yet freed whose change has been issued, except guards already released. A
 guard of a change whose acknowledgement the far end has seen stays until
@@ -1130,12 +1170,14 @@ every descriptor that passed P3 before it was taken from the receiver, and
 before every packet of its flow that passed P3 after that. Its place among
 other descriptors that passed P3 after it was taken is free. Because the
 moment a change is taken depends on the synchronizers, its place is free
-between two bounds at the ports. It stands after every descriptor whose verdict
-was transferred before the change's transfer on bp_rx, and before every
-descriptor accepted after its acknowledgement was transferred on bp_tx. A
-change that a link reset drops before it is issued has no place in the
-order, and its resend takes the place of a change received then. The
-install counter and the status counters advance in the same order.
+between two bounds at the ports. It stands after every descriptor whose
+verdict was transferred before the change's transfer on bp_rx, and before
+every descriptor accepted after its acknowledgement was transferred on
+bp_tx. A change that a link reset drops before it is issued has no place in
+the order, and its resend takes the place of a change received then. A
+change discarded while the unit waits for a resync answer has no place in
+the order either. The install counter and the status counters advance in the
+same order.
 
 Lookup against install on one set
 ---------------------------------
@@ -1241,30 +1283,28 @@ The descriptors lost, the verdict lost and the timing are those of section
 `Core reset`_. No verdict after the reset comes from a descriptor accepted
 before it, even with verdict_ready at 0 and the pipeline full at the
 assertion. The link keeps running, the credit count of the far end is never
-exceeded, and every change in the receiver at the assertion or sent by the far
-end after it is discarded without acknowledgement until the clear ends.
-A change transferred on bp_rx more than 6 clk cycles before the first edge
-at which desc_ready is 1 is discarded, and a change transferred 3 clk cycles
-or less before that edge, or later, is taken. In between, either is free,
-because the message crosses into the core clock domain through
-synchronizers. The first access after the reset is
-the descriptor accepted at edge 261 (262), which behaves as in a unit that was
+exceeded, and every change in the receiver at the assertion or sent by the
+far end after it is discarded without acknowledgement until the answer to
+the resync arrives (section `Resync`_). Every change transferred on bp_rx
+after that answer is taken in its turn, because the answer passes the
+receiver in order with the changes. The first access after the reset is the
+descriptor accepted at edge 261 (262), which behaves as in a unit that was
 never used: the local card and the stub-disable bit are 0, so a packet whose
 slot names another card installs its stub again once the first table is
-active. The first change taken after the clear is applied normally, before
-or after the resync has been sent.
+active. The first change taken after the answer is applied normally.
 
 Link reset alone in mid-traffic
 -------------------------------
 
 Descriptors and verdicts flow without a pause, and the timing is that of
 section `Link reset`_. The local card and the stub-disable bit keep their
-values. Packets of a flow whose change was lost keep the old owner until
-the far end resends the change. The first access after the link reset is
-the far end's first message after it has received credits. While guards
-remain it is compared with the oldest guard, and it is otherwise taken and
-applied like any other (section `Link reset`_). The unit's first message
-after the link reset leaves once the far end's first credit has been
+values. Packets of a flow whose change was lost keep the old owner until the
+far end resends the change. The first access after the link reset is the far
+end's first message after it has received credits. While the unit still
+waits for the answer to a resync it is discarded (section `Resync`_). While
+guards remain it is compared with the oldest guard, and it is otherwise
+taken and applied like any other (section `Link reset`_). The unit's first
+message after the link reset leaves once the far end's first credit has been
 counted.
 
 Both resets together
@@ -1272,9 +1312,9 @@ Both resets together
 
 When both resets are asserted, each acts as given for it. The resync is
 queued when the clear ends, or when the link reset ends if that is later,
-and leaves once the transmit link has credits. A link reset asserted after
-the resync has been queued and before it has been sent loses it, as given
-in section `Resync`_.
+and leaves once the transmit link has credits. The unit discards received
+messages until the answer to its last resync arrives, and a link reset that
+ends while it waits queues a resync again, as given in section `Resync`_.
 
 Modes
 =====

@@ -251,8 +251,13 @@ clear are not counted in status register 6.
 A resync flag is set by the core reset and queues the resync once the
 discard ends and the link reset is released. A link reset after the resync
 has been queued and before it leaves loses it, because the transmit FIFO is
-emptied. The transmit FIFO refuses acknowledgements while the core reset is
-asserted. A change can be applied and its acknowledgement lost by a link
+emptied, so a link reset during the wait for the answer sets the flag
+again. The resync carries a 16-bit number in its tag field, cleared only
+while both resets are asserted and advanced when a resync is queued. A
+wait flag, set by the core reset, discards every received message until
+the head register holds an answer whose number equals the last resync's,
+with the flag clear and the link out of reset. The transmit FIFO refuses
+acknowledgements while the core reset is asserted. A change can be applied and its acknowledgement lost by a link
 reset. The tracker keeps such a change as a guard, and drops its resend
 (section Resent owner changes).
 
@@ -315,10 +320,22 @@ matched resend stays in its guard's entry, the entries keep the far end's
 order. Every received change either matches the oldest guard or releases one,
 so the tracker cannot fill with guards and stop.
 
+Release 1.6's guards rest on every change older than the oldest guard
+having been seen acknowledged by the far end. A core reset broke that,
+because a change that it lost was resent after changes that the far end had
+sent before it saw the resync, and a change so resent after a newer change
+of its flow was judged by the flow's way alone. From release 1.7 the unit
+discards every received message from a core reset until the far end
+answers the resync (interface specification, section Resync). Every change
+sent before the answer is then resent after it, in the order first sent,
+so after a core reset changes arrive in each flow's epoch order, and no
+guard is made from a change taken before the answer.
+
 The change costs three flip-flops of entry state per tracker entry (held,
 guard and skipped, 48 at 16 entries), two counts, a 40-bit compare at the
 acknowledgement multiplexer and an eight-stage delay of the transmit read
-count. Synthesis of release 1.6's sources at
+count. Release 1.7 adds a 16-bit resync number, its compare with the head
+register's tag field, and the wait flag. Synthesis of release 1.6's sources at
 833 ps gave 8,436.6 um2 of cells against 8,352.0 um2 for release 1.4's, 1.0%
 more (run r16).
 

@@ -14,7 +14,9 @@ module fdu_xcheck_tb;
   localparam logic [319:0] KEY      = 320'h0000010600000000000000000000ffff0a00000101bb00000000000000000000ffff0a000002c350;
   localparam logic [63:0]  META     = 64'h0123456789abcdef;
   localparam logic [127:0] VERDICT  = {META, 3'd2, 29'h0, 32'h73ed5842};
-  localparam logic [127:0] RESYNC   = {8'h03, 120'h0};
+
+  // First resync after a link reset, number 1
+  localparam logic [127:0] RESYNC   = {8'h03, 40'h0, 16'd1, 64'h0};
 
   // ----------------------------------------------------------------------------
   // Unit in functional mode

@@ -1,0 +1,1 @@
+latency-target	latency-target	over the 10-cycle target
