@@ -13,18 +13,18 @@ DESIGN   := fdu
 VARIANT  ?= base
 SUFFIX   := $(if $(filter reduced,$(VARIANT)),_reduced)
 
-# The sources of release 1.6: the frozen RTL and bench with the patches of
-# releases 1.2, 1.4 and 1.6 applied in order to a copy. Each clock grade
+# The sources of release 1.7: the frozen RTL and bench with the patches of
+# releases 1.2, 1.4, 1.6 and 1.7 applied in order to a copy. Each clock grade
 # synthesizes and lays them out anew on release 1.4's outlines and pins,
 # with release 1.3's spare plan: GRADE=1100 (the default, clk at 909 ps) or
 # GRADE=1200 (833 ps). The last change is the release's own, whose directed
 # tests and mutants the release names.
-CHANGES         := eco/release-1.2 eco/release-1.4 eco/release-1.6
+CHANGES         := eco/release-1.2 eco/release-1.4 eco/release-1.6 eco/release-1.7
 CHANGE_DIR      := $(lastword $(CHANGES))
 CHANGE_FAILS    := $(CHANGE_DIR)/fails.txt
-CHANGE_TESTS    := test=link_reset
-ECO_MUTANTS     ?= tests/cases/release-1.6-mutants
-ECO_MUTANT_RUNS ?= test=link_reset test=changes
+CHANGE_TESTS    := test=core_reset
+ECO_MUTANTS     ?= tests/cases/release-1.7-mutants
+ECO_MUTANT_RUNS ?= test=core_reset test=link_reset
 
 GRADE           ?= 1100
 GRADE_FAST      := 1200
@@ -363,7 +363,7 @@ ci-reduced: $(BUILD)/3_global_place.def
 # sources.
 # ----------------------------------------------------------------------------
 
-CHANGE_BUILD ?= build/release-1.6
+CHANGE_BUILD ?= build/release-1.7
 ECO_SRC      := $(CHANGE_BUILD)/source
 
 eco-source:
