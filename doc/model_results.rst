@@ -8,9 +8,10 @@ cycle by cycle, with the tracker, the write queue and the verdict queue. The
 message model (murphi/messages.m) follows owner changes, acknowledgements,
 credits and both resets between the unit and the far end. ``make model``
 builds every run with the model checker and runs it, outside CI. Each run of
-the specified rules ends without error, except the runs that show the open
-findings R1 and R2 of the design review (section `Release 1.6 guards`_), and
-each run with one rule taken out finds a counterexample. The counterexamples
+the specified rules ends without error, except the runs of release 1.6 that
+show findings R1 and R2 of the design review (section `Release 1.6 guards`_),
+which release 1.7 mends (section `Release 1.7 resync answer`_), and each run
+with one rule taken out finds a counterexample. The counterexamples
 of the first message and pipeline runs become test cases in section
 `Test cases`_.
 
@@ -224,8 +225,9 @@ error search on four threads, and the others on one, so that they find the
 same counterexample every time. Times leave out the generation and
 compilation of the verifier, which take about 32 s for a run of the pipeline
 model and 7 s for one of the message model. All of ``make model`` takes
-about 14 minutes. The runs of resent changes are listed in sections
-`Release 1.6 guards`_ and `Rejected rules for resent changes`_.
+about 15 minutes with two jobs. The runs of resent changes are listed in
+sections `Release 1.6 guards`_, `Release 1.7 resync answer`_ and `Rejected
+rules for resent changes`_.
 
 .. list-table::
    :header-rows: 1
@@ -785,9 +787,9 @@ core reset alone, with the same steps for A and B.
 
 C2's resend follows and moves F back, after a spell on C1's owner. The
 earlier rules give the same trace (run messages_resync_undoes), so release
-1.6 leaves this case as it was. The R2 form, in which a link reset also
-loses the resync and the resend of C1 releases the guards of newer changes,
-is longer and is not searched for by a run of its own.
+1.6 leaves this case as it was. The other forms of R1 and R2 are longer,
+and the runs of section `Release 1.7 resync answer`_ search for them on
+their own.
 
 Each run with a rule taken out fails on a cache that has lost F.
 
@@ -812,6 +814,247 @@ from the resend, status register 5, the stop of received changes while
 guards remain and the transmit FIFO is full (finding R7 of the design
 review), and the 200-cycle acknowledgement bound. A far end that resends
 out of its first-sent order within a flow (finding R3) is not modelled.
+
+Release 1.7 resync answer
+-------------------------
+
+Release 1.7 keeps the guards of release 1.6 and adds the resync answer
+(interface specification, section Resync). The message model holds these
+rules with resend_rule 7. Each resync carries a number, and each resync
+queued has the number after that of the one before. The count is cleared
+only while both resets are asserted together, as at power-up, and a core
+reset alone or a link reset alone keeps it. From a core reset until the
+answer to its last resync arrives, the unit waits. It pops every received
+change and discards it, which returns its credit, and takes no change into
+the tracker, so it sends no acknowledgement and makes no guard. An answer
+ends the wait when its number equals that of the last resync and that
+resync has been queued. Every other answer is discarded. A link reset
+during the wait, once the clear has ended, queues a resync again with the
+next number, and a link reset outside the wait queues none. An answer in
+the head register is lost with a link reset. The model takes an answer
+from the receiver in one step, so a link reset finds it either taken or in
+the receiver, which it empties. Link resets make and release guards as in
+release 1.6.
+
+The far end keeps rule 3 of the integration guide (section Clocks, resets
+and system rules) with far_order 2, as for release 1.6. It answers every
+resync that it receives, whatever its number, in the order received, and
+sends no change while an answer is still to be sent. At a link reset it
+drops every answer not yet sent. A resync sent to a far end in link reset
+is lost, so none received before its link reset ends is answered. On a
+resync it queues the resends of every change that it has not seen
+acknowledged, so they leave after the answer. Before it receives the
+resync it sends new changes as usual.
+
+The model has no event in which both resets are asserted together, and
+its start state stands for the power-up clear. The unit and the far end
+only compare resync numbers for equality, so the model counts them from the
+oldest number still in flight. Once no resync, owed answer or received
+answer carries a number below k, every number in flight and the count are
+lowered by k - 1, which changes no behaviour. The number of the next resync
+is bounded by RESYNCS. A core reset, or a link reset that queues a resync
+again, comes only while that number is at most RESYNCS and fewer than
+RESYNCS resyncs and owed answers are in flight, so the number never wraps.
+Every run sets RESYNCS to 2. A link reset with the far end of rule 3 leaves
+no number in flight, so the count of the model returns to 0 there, as it
+would after both resets. The sizes that differ from those of the release
+1.6 runs are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - Design
+     - Model
+   * - Resync numbers
+     - 16 bits, modulo 65,536, cleared by both resets together
+     - 1 and 2, counted from the oldest number in flight
+   * - Resync numbers in flight
+     - any
+     - 2
+   * - Tracker entries with two flows
+     - TRACKER_DEPTH (16 to 48)
+     - 1
+
+The runs are listed below with their result lines. Each sets cache_rule 3,
+far_order 2 and undo_check 1. The runs of release 1.6 set resend_rule 6, and
+those of release 1.7 set resend_rule 7. The runs with two flows set FLOWS to
+2, RX_DEPTH, TX_DEPTH, FAR_DEPTH and ENTRIES to 1. With two tracker entries
+they exceed the 300 s limit, even with RESYNCS 1 (88,087,050 states and no
+error found in 338 s for far end A).
+Runs that must end without error search on four threads and the others on
+one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 28 22 12 8
+
+   * - Run
+     - Far end and settings
+     - Result
+     - States
+     - Time (s)
+   * - messages_release16_left_out
+     - B, release 1.6, undo_case 1
+     - change written over a newer one of its flow
+     - 21,593
+     - 0
+   * - messages_release16_resync_cut
+     - A, release 1.6, undo_case 2
+     - change written over a newer one of its flow
+     - 26,902
+     - 1
+   * - messages_release17_a
+     - A, case_marks 1
+     - No error found.
+     - 752,374
+     - 2
+   * - messages_release17_b
+     - B, case_marks 1
+     - No error found.
+     - 752,374
+     - 2
+   * - messages_release17_two_flows_a
+     - A, two flows
+     - No error found.
+     - 22,771,834
+     - 73
+   * - messages_release17_two_flows_b
+     - B, two flows
+     - No error found.
+     - 22,771,834
+     - 75
+   * - messages_release17_answers_kept
+     - A, far_keeps_answers 1 (owed answers kept over a link reset)
+     - No error found.
+     - 525,172
+     - 1
+   * - messages_release17_link_restart_dropped
+     - A, removed_count_rule 2 (count restarted by a link reset)
+     - No error found.
+     - 216,720
+     - 1
+   * - messages_release17_no_wait
+     - B, removed_wait_rule 1 (no wait, changes discarded during the clear
+       only)
+     - change written over a newer one of its flow
+     - 17,582
+     - 0
+   * - messages_release17_any_answer
+     - A, removed_wait_rule 2 (any answer ends the wait once the last resync
+       is queued)
+     - change written over a newer one of its flow
+     - 49,122
+     - 0
+   * - messages_release17_answer_unqueued
+     - A, removed_wait_rule 3 (an answer with the last number ends the wait
+       before the resync is queued)
+     - change written over a newer one of its flow
+     - 56,937
+     - 1
+   * - messages_release17_no_resync_again
+     - A, removed_wait_rule 4 (no resync after a link reset during the wait)
+     - deadlock
+     - 2,362
+     - 0
+   * - messages_release17_core_restart
+     - A, removed_count_rule 1 (count restarted by a core reset)
+     - change written over a newer one of its flow
+     - 53,919
+     - 0
+   * - messages_release17_link_restart
+     - A, removed_count_rule 2 and far_keeps_answers 1
+     - change written over a newer one of its flow
+     - 98,835
+     - 1
+
+
+The two release 1.6 runs narrow the check to one form of a change lost by a
+core reset each (undo_case), so that the search does not stop at the
+shortest form of section `Release 1.6 guards`_. Both fail.
+
+1. Core reset alone, with a resend left out (messages_release16_left_out).
+   C1 and C2 of flow F are sent, and C1 is taken and lost by a core reset.
+   C2 was sent before the far end saw the resync. It is taken after the clear
+   and applied, and F is evicted. The resync leaves ahead of C2's
+   acknowledgement, and the far end queues C1 and C2. C1 is resent and
+   taken, C2's acknowledgement then arrives, and far end B leaves out the
+   resend of C2. C1 is installed over C2.
+2. Link reset before the resync leaves (messages_release16_resync_cut). C1
+   is lost as above, and C2 is taken after the clear and applied. F is
+   evicted, and a link reset comes while the resync is still due, which
+   makes a guard of C2. The resend of C1 releases that guard as a miss, is
+   taken and is installed over C2.
+
+With release 1.7, C2 arrives during the wait in both forms and is discarded,
+so the far end resends it after the answer and behind C1. The runs of
+release 1.7 keep every behaviour of the two forms and find no error. The
+one-flow runs also keep marks of both forms, and two cover properties fail
+the run unless every release 1.7 run with marks reaches them: a change
+discarded during the wait after the clear has ended, and a wait that ended
+after a link reset came before the resync had left. Both are reached. The
+marks take about 3.5 times the states (216,720 without them), and the runs
+with two flows leave them out.
+
+Far ends A and B reach the same states with release 1.7. No acknowledgement
+arrives while the far end holds a queued resend of its change, because
+every change taken after a core reset was sent after the far end received
+the last resync, and a link reset loses every acknowledgement still in the
+unit. Far end B therefore never leaves out a resend.
+
+Each run with a rule taken out fails as follows, which shows that the rule
+is needed.
+
+* messages_release17_no_wait. Without the wait the trace of R1 comes back.
+  C2 is taken after the clear and installed, F is evicted, and the resend of
+  C1 after the answer is installed over C2.
+* messages_release17_any_answer. A first core reset loses nothing, and its
+  resync 1 is answered. C1 of F is sent behind the answer. A second core
+  reset queues resync 2, and answer 1 then ends the wait. C1 and C2 are
+  taken and applied, F is evicted, and resync 2 makes the far end resend C1
+  and C2. The resend of C1 is installed over C2. The number compare is
+  needed.
+* messages_release17_answer_unqueued. As above, but answer 1 arrives after
+  the second clear and before resync 2 is queued, while the count still
+  holds 1. The wait must not end before the last resync has been queued.
+* messages_release17_no_resync_again. A core reset queues resync 1, and a
+  link reset empties the transmit FIFO. No resync follows, so no answer
+  comes and the unit waits for good.
+* messages_release17_core_restart. A first core reset queues resync 1,
+  which is answered, and C1 of F is sent behind the answer. A second core
+  reset comes before answer 1 is taken and restarts the count, so the
+  resync that follows has number 1 as well, and the stale answer 1 ends the
+  wait. C1 and C2 are taken and applied, F is evicted, and the second resync
+  makes the far end resend C1, which is installed over C2. The count must
+  run on over a core reset.
+* messages_release17_link_restart. A core reset queues resync 1, which
+  reaches the far end, and a link reset follows. The far end keeps the
+  answer that it owes, and the restarted count gives the resync queued
+  again number 1 as well. The kept answer leaves ahead of the resend of C1
+  and ends the wait. C1 and C2 are taken and applied, F is evicted, and the
+  second resync makes the far end resend C1 after its answer, which is
+  installed over C2.
+
+Each of the two defences against a stale answer after a link reset suffices
+alone. With the count of the design, an answer that the far end keeps over
+its link reset carries an older number than the resync queued again, and
+is discarded (messages_release17_answers_kept). With a far end that drops
+its owed answers, a count restarted at every link reset reaches the same
+216,720 states as the count of the design, because such a link reset leaves
+no number in flight (messages_release17_link_restart_dropped).
+
+The release 1.7 runs leave out the 16-bit wrap of the resync number, more
+than two numbers in flight, the clear of the count when both resets are
+asserted together after power-up, the count of unknown messages in status
+register 6 (the model has no unknown types), and the 200-cycle
+acknowledgement bound. A core reset therefore never comes while a resync or
+an answer of each of two numbers is still in flight. The far end takes each
+resync as it is transferred, and a far end that sends a change ahead of an
+answer, or answers no resync, is not modelled. A far end that keeps its
+owed answers over a link reset is modelled only in the two runs that set
+far_keeps_answers. With two flows the tracker has one entry, so at most one
+guard exists at a time.
 
 Rejected rules for resent changes
 ---------------------------------

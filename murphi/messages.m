@@ -73,8 +73,16 @@ const
   --   guards of the others, and while guards remain the head change is
   --   compared with the oldest one, a match taking the guard's entry and a
   --   miss releasing the guard
+  -- 7 release 1.7: as 6, and from a core reset until the answer to its last
+  --   resync the unit discards every received message
   resend_rule  : 0;
   GUARDS       : 2;
+
+  -- Resync numbers 1 to RESYNCS. With resend_rule 7 a core reset, or a link
+  -- reset that queues a resync again, comes only while the next number stays
+  -- within them, so the number never wraps. Numbers are counted from the
+  -- oldest one still in flight, see renumber().
+  RESYNCS      : 2;
 
   -- Release 1.6 rule under test, with resend_rule 6
   -- 0 all rules kept
@@ -82,12 +90,43 @@ const
   -- 2 an entry is freed once the transmit FIFO takes its acknowledgement
   removed_guard_rule : 0;
 
+  -- Release 1.7 rule under test, with resend_rule 7
+  -- 0 all rules kept
+  -- 1 no wait after a core reset, received changes discarded until the
+  --   clear ends only
+  -- 2 any answer ends the wait once the last resync has been queued
+  -- 3 an answer with the last resync's number ends the wait, queued or not
+  -- 4 no resync queued again when a link reset ends during the wait
+  removed_wait_rule : 0;
+
+  -- Resync count under test, with resend_rule 7
+  -- 0 kept over a core reset alone and over a link reset alone
+  -- 1 restarted at 1 by every core reset
+  -- 2 restarted at 1 by every link reset
+  removed_count_rule : 0;
+
+  -- Answers that the far end still owes at its link reset are dropped (0),
+  -- or kept and sent once the link is up again (1)
+  far_keeps_answers : 0;
+
   -- Core resets come at any time (1) or never (0)
   core_resets  : 1;
 
   -- Check that no change is written over a newer one of its flow applied
   -- since the last core reset
   undo_check   : 0;
+
+  -- Write over a newer change counted by the check
+  -- 0 every one
+  -- 1 only with no link reset since the core reset, over a change whose
+  --   resend the far end left out
+  -- 2 only after a link reset that came before the resync of the core reset
+  --   left, and a guard released since
+  undo_case    : 0;
+
+  -- Marks kept for the covers of release 1.7 (1). They take about 3.5 times
+  -- the states.
+  case_marks   : 0;
 
 type
   flow_t  : scalarset(FLOWS);
@@ -138,12 +177,14 @@ type
   end;
 
   kind_t : enum { acknowledgement, resync };
+  number_t : 0..RESYNCS;
 
   message_r : record
     kind        : kind_t;
     change      : change_r;
     applied     : boolean;
     since_reset : boolean;
+    number      : number_t;
   end;
 
   packet_r : record
@@ -166,8 +207,14 @@ var
   far_log       : array [log_t] of change_r;
   far_log_count : 0..FLOWS * UNACKED;
 
-  -- Link
+  -- Numbers of the resyncs still to be answered, oldest first
+  far_owed       : array [0..RESYNCS - 1] of number_t;
+  far_owed_count : 0..RESYNCS;
+
+  -- Link. An entry of the receiver holds a resync answer when its number is
+  -- not 0.
   rx_fifo       : array [0..RX_DEPTH - 1] of change_r;
+  rx_answer     : array [0..RX_DEPTH - 1] of number_t;
   rx_count      : 0..RX_DEPTH;
   tx_fifo       : array [0..TX_DEPTH - 1] of message_r;
   tx_count      : 0..TX_DEPTH;
@@ -181,6 +228,8 @@ var
   packet        : packet_r;
   cache         : array [flow_t] of view_r;
   resync_due    : boolean;
+  resync_count  : number_t;
+  waiting       : boolean;
   guards        : array [guard_t] of change_r;
   guard_count   : 0..GUARDS;
 
@@ -190,6 +239,15 @@ var
   flow_view     : array [flow_t] of view_r;
   confirmed     : array [flow_t] of view_r;
   written       : array [flow_t] of view_r;
+
+  -- Marks since the last core reset: resends left out by the far end, a
+  -- link reset, a link reset before the resync left, a guard released and
+  -- a change discarded after the clear
+  left_out      : array [flow_t] of view_r;
+  relinked      : boolean;
+  resync_cut    : boolean;
+  guard_off     : boolean;
+  late_discard  : boolean;
 
   draining      : boolean;
 
@@ -240,6 +298,22 @@ end;
 function link_up() : boolean;
 begin
   return unit_link = linked & far_link = linked;
+end;
+
+-- Release 1.6 guards, kept by release 1.7
+function release16() : boolean;
+begin
+  return resend_rule = 6 | resend_rule = 7;
+end;
+
+function undo_marks() : boolean;
+begin
+  return undo_case != 0;
+end;
+
+function cover_marks() : boolean;
+begin
+  return resend_rule = 7 & case_marks = 1 & removed_wait_rule = 0;
 end;
 
 -- ----------------------------------------------------------------------------
@@ -311,6 +385,11 @@ var
   settled  : 0..UNACKED;
 begin
   if message.kind = resync then
+    if resend_rule = 7 then
+      assert far_owed_count < RESYNCS "far end owes too many answers";
+      far_owed[far_owed_count] := message.number;
+      far_owed_count := far_owed_count + 1;
+    end;
     for f : flow_t do
       if resync_rule >= 1 & far[f].moved then
         far[f].unacked[0] := true;
@@ -347,6 +426,10 @@ begin
         else
           far[flow].unacked[age] := false;
           if far_rule = 2 then
+            if undo_marks() & far[flow].queued[age] then
+              left_out[flow].present := true;
+              left_out[flow].epoch := message.change.epoch;
+            end;
             far[flow].queued[age] := false;
           end;
           if message.since_reset then
@@ -375,6 +458,7 @@ begin
   assert rx_count < RX_DEPTH "rx FIFO overflow";
   rx_fifo[rx_count].flow := flow;
   rx_fifo[rx_count].epoch := (far[flow].newest + EPOCHS - age) % EPOCHS;
+  rx_answer[rx_count] := 0;
   rx_count := rx_count + 1;
   far_tidy();
 end;
@@ -401,7 +485,7 @@ ruleset f : flow_t do
 
   -- Oldest queued change of the flow first
   rule "far end transmits a change"
-    far_link != in_reset & far_credits > 0 &
+    far_link != in_reset & far_credits > 0 & far_owed_count = 0 &
     exists a : age_t do far[f].queued[a] end & far_turn(f)
   ==>
   var
@@ -417,6 +501,7 @@ ruleset f : flow_t do
 
   rule "far end transmits a new change ahead of a resend"
     far_order = 1 & far_link != in_reset & far_credits > 0 &
+    far_owed_count = 0 &
     exists a : age_t do far[f].queued[a] & far[f].fresh[a] end &
     exists a : age_t do far[f].queued[a] & !far[f].fresh[a] end
   ==>
@@ -430,6 +515,24 @@ ruleset f : flow_t do
     end;
     far_transmit(f, oldest);
   end;
+end;
+
+-- Answers leave in the order of their resyncs, ahead of every change
+rule "far end answers a resync"
+  far_link != in_reset & far_credits > 0 & far_owed_count > 0
+==>
+begin
+  far_credits := far_credits - 1;
+  assert rx_count < RX_DEPTH "rx FIFO overflow";
+  rx_answer[rx_count] := far_owed[0];
+  rx_count := rx_count + 1;
+  for i : 0..RESYNCS - 1 do
+    if i + 1 < far_owed_count then
+      far_owed[i] := far_owed[i + 1];
+    end;
+  end;
+  undefine far_owed[RESYNCS - 1];
+  far_owed_count := far_owed_count - 1;
 end;
 
 -- A credit pulse that reaches an end in link reset is lost
@@ -474,7 +577,7 @@ end;
 -- Guards of the table and of tracker entries older than the one given
 function guard_drops(change : change_r; before : 0..ENTRIES) : boolean;
 begin
-  if resend_rule < 2 | resend_rule = 6 then
+  if resend_rule < 2 | release16() then
     return false;
   end;
   for g : guard_t do
@@ -548,19 +651,26 @@ begin
   for i : 0..RX_DEPTH - 1 do
     if i < RX_DEPTH - 1 then
       rx_fifo[i] := rx_fifo[i + 1];
+      if i + 1 < rx_count then
+        rx_answer[i] := rx_answer[i + 1];
+      else
+        undefine rx_answer[i];
+      end;
     end;
   end;
   undefine rx_fifo[RX_DEPTH - 1];
+  undefine rx_answer[RX_DEPTH - 1];
   rx_count := rx_count - 1;
   return_rx_credit();
 end;
 
 -- With resend_rule 4 and 5 every change received before the resync has left
 -- is discarded. A link reset that loses the queued resync ends the wait
--- too, because the far end then resends in any case.
+-- too, because the far end then resends in any case. With resend_rule 7 the
+-- wait lasts until the answer to the last resync.
 function discarding() : boolean;
 begin
-  return core = clearing |
+  return core = clearing | waiting |
          ((resend_rule = 4 | resend_rule = 5) &
           (resync_due | exists i : 0..TX_DEPTH - 1 do
                           i < tx_count & tx_fifo[i].kind = resync
@@ -573,6 +683,87 @@ begin
     g < guard_count & guards[g].flow = change.flow &
     guards[g].epoch = change.epoch
   end;
+end;
+
+-- Resync numbers are only compared for equality, so lowering every number
+-- in flight and the count by the same amount changes no behaviour. The
+-- oldest number in flight becomes 1, or the count 0 when none is left.
+procedure renumber();
+var
+  low : 0..RESYNCS + 1;
+begin
+  low := resync_count + 1;
+  for i : 0..TX_DEPTH - 1 do
+    if i < tx_count then
+      if tx_fifo[i].kind = resync then
+        if tx_fifo[i].number < low then
+          low := tx_fifo[i].number;
+        end;
+      end;
+    end;
+  end;
+  for i : 0..RESYNCS - 1 do
+    if i < far_owed_count then
+      if far_owed[i] < low then
+        low := far_owed[i];
+      end;
+    end;
+  end;
+  for i : 0..RX_DEPTH - 1 do
+    if i < rx_count then
+      if rx_answer[i] != 0 & rx_answer[i] < low then
+        low := rx_answer[i];
+      end;
+    end;
+  end;
+
+  if low > 1 then
+    resync_count := resync_count - (low - 1);
+    for i : 0..TX_DEPTH - 1 do
+      if i < tx_count then
+        if tx_fifo[i].kind = resync then
+          tx_fifo[i].number := tx_fifo[i].number - (low - 1);
+        end;
+      end;
+    end;
+    for i : 0..RESYNCS - 1 do
+      if i < far_owed_count then
+        far_owed[i] := far_owed[i] - (low - 1);
+      end;
+    end;
+    for i : 0..RX_DEPTH - 1 do
+      if i < rx_count then
+        if rx_answer[i] != 0 then
+          rx_answer[i] := rx_answer[i] - (low - 1);
+        end;
+      end;
+    end;
+  end;
+end;
+
+-- Room for one more resync: its number stays within RESYNCS, and so does the
+-- number of resyncs and owed answers in flight
+function resync_room() : boolean;
+var
+  flight : 0..RESYNCS + TX_DEPTH;
+begin
+  flight := far_owed_count;
+  for i : 0..TX_DEPTH - 1 do
+    if i < tx_count then
+      if tx_fifo[i].kind = resync then
+        flight := flight + 1;
+      end;
+    end;
+  end;
+  return resync_count < RESYNCS & flight < RESYNCS;
+end;
+
+-- A link reset during the wait, once the clear has ended, queues a resync
+-- again unless one is still to be queued
+function link_reset_queues() : boolean;
+begin
+  return resend_rule = 7 & waiting & core = running & !resync_due &
+         removed_wait_rule != 4;
 end;
 
 -- Oldest guard in the tracker, or ENTRIES
@@ -589,9 +780,9 @@ begin
 end;
 
 rule "change taken into the tracker"
-  !discarding() & rx_count > 0 & tracker_count < ENTRIES &
+  !discarding() & rx_count > 0 & rx_answer[0] = 0 & tracker_count < ENTRIES &
   (resend_rule != 5 | guard_count + tracker_count < GUARDS | guarded(rx_fifo[0])) &
-  (resend_rule != 6 | oldest_guard() = ENTRIES)
+  (!release16() | oldest_guard() = ENTRIES)
 ==>
 var
   result : boolean;
@@ -617,7 +808,8 @@ var
   index : 0..ENTRIES;
 begin
   index := oldest_guard();
-  return resend_rule = 6 & !discarding() & rx_count > 0 & index < ENTRIES &
+  return release16() & !discarding() & rx_count > 0 & rx_answer[0] = 0 &
+         index < ENTRIES &
          forall e : entry_t do
            e >= index | tracker[e].state = sending |
            tracker[e].state = transferred | tracker[e].state = skipped
@@ -658,13 +850,47 @@ begin
   index := oldest_guard();
   tracker[index].guard := false;
   tracker[index].state := skipped;
+  if undo_marks() then
+    guard_off := true;
+  end;
 end;
 
-rule "change discarded during the clear"
-  discarding() & rx_count > 0
+rule "change discarded"
+  discarding() & rx_count > 0 & rx_answer[0] = 0
 ==>
 begin
+  if cover_marks() & core = running then
+    late_discard := true;
+  end;
   rx_pop();
+end;
+
+-- The answer to the last resync, once that resync has been queued
+function answer_ends_wait(number : number_t) : boolean;
+begin
+  if !waiting | core = clearing then
+    return false;
+  end;
+  switch removed_wait_rule
+  case 2:
+    return !resync_due;
+  case 3:
+    return number = resync_count;
+  else
+    return !resync_due & number = resync_count;
+  end;
+end;
+
+-- Every other answer is discarded
+rule "resync answer taken"
+  rx_count > 0 & rx_answer[0] != 0
+==>
+begin
+  if answer_ends_wait(rx_answer[0]) then
+    waiting := false;
+  end;
+  rx_pop();
+  renumber();
 end;
 
 function oldest_pending() : 0..ENTRIES;
@@ -677,6 +903,19 @@ begin
     end;
   end;
   return ENTRIES;
+end;
+
+function counted(flow : flow_t) : boolean;
+begin
+  switch undo_case
+  case 1:
+    return !relinked & left_out[flow].present &
+           left_out[flow].epoch = written[flow].epoch;
+  case 2:
+    return resync_cut & guard_off;
+  else
+    return true;
+  end;
 end;
 
 -- Oldest pending change, once no counted packet is ahead of it
@@ -705,7 +944,8 @@ begin
   -- Write order
   if undo_check = 1 & tracker[index].result then
     assert !written[change.flow].present |
-           !newer(written[change.flow].epoch, change.epoch)
+           !newer(written[change.flow].epoch, change.epoch) |
+           !counted(change.flow)
       "change written over a newer one of its flow";
     written[change.flow].present := true;
     written[change.flow].epoch := change.epoch;
@@ -741,7 +981,7 @@ end;
 -- been transferred
 function held_to_transfer() : boolean;
 begin
-  return resend_rule >= 2 & !(resend_rule = 6 & removed_guard_rule = 2);
+  return resend_rule >= 2 & !(release16() & removed_guard_rule = 2);
 end;
 
 rule "acknowledgement queued"
@@ -782,7 +1022,7 @@ end;
 -- The transmit read count reaches the core domain some cycles after the
 -- transfer. A released guard waits for the entries ahead of it.
 rule "tracker entry freed"
-  resend_rule = 6 & tracker_count > 0 &
+  release16() & tracker_count > 0 &
   (tracker[0].state = transferred | tracker[0].state = skipped)
 ==>
 begin
@@ -907,10 +1147,15 @@ rule "resync queued"
   resync_due & unit_link != in_reset & tx_count < TX_DEPTH
 ==>
 begin
+  if resend_rule = 7 then
+    assert resync_count < RESYNCS "resync number beyond the model's bound";
+    resync_count := resync_count + 1;
+  end;
   tx_fifo[tx_count].kind := resync;
   undefine tx_fifo[tx_count].change;
   undefine tx_fifo[tx_count].applied;
   undefine tx_fifo[tx_count].since_reset;
+  tx_fifo[tx_count].number := resync_count;
   tx_count := tx_count + 1;
   resync_due := false;
 end;
@@ -943,7 +1188,7 @@ begin
       end;
     end;
     assert sent < ENTRIES "acknowledgement sent without its entry";
-    if resend_rule = 6 then
+    if release16() then
       tracker[sent].state := transferred;
     else
       free_entry(sent);
@@ -969,10 +1214,24 @@ end;
 -- ----------------------------------------------------------------------------
 
 rule "core reset"
-  !draining & core_resets = 1
+  !draining & core_resets = 1 & (resend_rule != 7 | resync_room())
 ==>
 begin
   core := clearing;
+  waiting := resend_rule = 7 & removed_wait_rule != 1;
+  if resend_rule = 7 & removed_count_rule = 1 then
+    resync_count := 0;
+  end;
+  if undo_marks() then
+    for f : flow_t do
+      undefine left_out[f];
+      left_out[f].present := false;
+    end;
+    relinked := false;
+    guard_off := false;
+  end;
+  resync_cut := false;
+  late_discard := false;
   undefine tracker;
   tracker_count := 0;
   undefine guards;
@@ -1004,6 +1263,7 @@ begin
   end;
   if removed_rule = 4 then
     undefine rx_fifo;
+    undefine rx_answer;
     rx_count := 0;
     for i := 1 to RX_DEPTH do
       return_rx_credit();
@@ -1085,12 +1345,26 @@ end;
 -- Both ends enter link reset together, and the far end then resends every
 -- change that it has not seen acknowledged
 rule "link reset"
-  !draining & link_up()
+  !draining & link_up() & (!link_reset_queues() | resync_room())
 ==>
+var
+  queues : boolean;
 begin
+  queues := link_reset_queues();
+  if undo_marks() | cover_marks() then
+    resync_cut := resync_cut | core = clearing | resync_due |
+                  exists i : 0..TX_DEPTH - 1 do
+                    i < tx_count & tx_fifo[i].kind = resync
+                  end;
+  end;
+  if undo_marks() then
+    relinked := true;
+  end;
+
   unit_link := in_reset;
   far_link := in_reset;
   undefine rx_fifo;
+  undefine rx_answer;
   rx_count := 0;
   far_credits := 0;
   undefine tx_fifo;
@@ -1101,10 +1375,25 @@ begin
   end;
   far_tidy();
 
-  if resend_rule = 6 then
+  if release16() then
     keep_guards();
   elsif resend_rule >= 1 then
     make_guards();
+  end;
+
+  -- The resync queued again stands for every resync lost with the link
+  if resend_rule = 7 then
+    if far_keeps_answers = 0 then
+      undefine far_owed;
+      far_owed_count := 0;
+    end;
+    if removed_count_rule = 2 then
+      resync_count := 0;
+    end;
+    if queues then
+      resync_due := true;
+    end;
+    renumber();
   end;
 end;
 
@@ -1156,10 +1445,10 @@ end;
 -- next change, and a tracker of guards alone is idle.
 function idle() : boolean;
 begin
-  return core = running & link_up() & !resync_due & !packet.valid &
+  return core = running & link_up() & !resync_due & !waiting & !packet.valid &
          rx_count = 0 & tx_count = 0 & guard_count = 0 &
          (tracker_count = 0 |
-          (resend_rule = 6 &
+          (release16() &
            forall e : entry_t do e >= tracker_count | tracker[e].guard end)) &
          far_credits = RX_DEPTH & tx_credits = FAR_DEPTH &
          forall f : flow_t do forall a : age_t do !far[f].unacked[a] end end;
@@ -1206,7 +1495,10 @@ begin
   end;
   far_credits := RX_DEPTH;
   far_link := linked;
+  undefine far_owed;
+  far_owed_count := 0;
   undefine rx_fifo;
+  undefine rx_answer;
   rx_count := 0;
   undefine tx_fifo;
   tx_count := 0;
@@ -1232,6 +1524,16 @@ begin
     written[f].present := false;
   end;
   resync_due := false;
+  resync_count := 0;
+  waiting := false;
+  for f : flow_t do
+    undefine left_out[f];
+    left_out[f].present := false;
+  end;
+  relinked := false;
+  resync_cut := false;
+  guard_off := false;
+  late_discard := false;
   draining := false;
 end;
 
@@ -1248,3 +1550,12 @@ invariant "acknowledged change kept until a core reset"
   forall f : flow_t do
     !confirmed[f].present | holds(cache[f], confirmed[f].epoch)
   end;
+
+-- Release 1.7 runs must reach both forms of a change lost by a core reset:
+-- a change that the far end sent before it saw the resync arrives after the
+-- clear, and a link reset comes before the resync has left
+cover "change discarded after the clear"
+  !cover_marks() | late_discard;
+
+cover "wait ended after a link reset cut the resync"
+  !cover_marks() | (resync_cut & !waiting);

@@ -119,6 +119,33 @@ $(eval $(call model_run,messages_release16_match_released,messages,$(FAR_RESEND_
 $(eval $(call model_run,messages_release16_freed_at_fifo,messages,$(FAR_RESEND_ALL) $(RELEASE16) far_order=2 core_resets=0 removed_guard_rule=2,change written over a newer one))
 $(eval $(call model_run,messages_release16_new_change_first,messages,$(FAR_RESEND_ALL) $(RELEASE16) far_order=0 core_resets=0 $(TWO_FLOWS),change written over a newer one))
 
+# Release 1.6 on the two forms of a change lost by a core reset, a resend
+# left out with no link reset (1) and a link reset ahead of the resync (2)
+$(eval $(call model_run,messages_release16_left_out,messages,$(FAR_LEAVE_OUT) $(RELEASE16) far_order=2 undo_case=1,change written over a newer one))
+$(eval $(call model_run,messages_release16_resync_cut,messages,$(FAR_RESEND_ALL) $(RELEASE16) far_order=2 undo_case=2,change written over a newer one))
+
+# Release 1.7, release 1.6 with the resync answer and the wait for it. Two
+# flows take one tracker entry, to stay within the time limit.
+RELEASE17 := cache_rule=3 resend_rule=7 far_order=2
+
+$(eval $(call model_run,messages_release17_a,messages,$(FAR_RESEND_ALL) $(RELEASE17) case_marks=1,No error found))
+$(eval $(call model_run,messages_release17_b,messages,$(FAR_LEAVE_OUT) $(RELEASE17) case_marks=1,No error found))
+$(eval $(call model_run,messages_release17_two_flows_a,messages,$(FAR_RESEND_ALL) $(RELEASE17) $(TWO_FLOWS) ENTRIES=1,No error found))
+$(eval $(call model_run,messages_release17_two_flows_b,messages,$(FAR_LEAVE_OUT) $(RELEASE17) $(TWO_FLOWS) ENTRIES=1,No error found))
+$(eval $(call model_run,messages_release17_no_wait,messages,$(FAR_LEAVE_OUT) $(RELEASE17) removed_wait_rule=1,change written over a newer one))
+$(eval $(call model_run,messages_release17_any_answer,messages,$(FAR_RESEND_ALL) $(RELEASE17) removed_wait_rule=2,change written over a newer one))
+$(eval $(call model_run,messages_release17_answer_unqueued,messages,$(FAR_RESEND_ALL) $(RELEASE17) removed_wait_rule=3,change written over a newer one))
+$(eval $(call model_run,messages_release17_no_resync_again,messages,$(FAR_RESEND_ALL) $(RELEASE17) removed_wait_rule=4,deadlock))
+
+# Release 1.7 resync count restarted by a core reset (a), or by a link reset
+# with a far end that keeps the answers it owes over its link reset (b)
+$(eval $(call model_run,messages_release17_core_restart,messages,$(FAR_RESEND_ALL) $(RELEASE17) removed_count_rule=1,change written over a newer one))
+$(eval $(call model_run,messages_release17_link_restart,messages,$(FAR_RESEND_ALL) $(RELEASE17) removed_count_rule=2 far_keeps_answers=1,change written over a newer one))
+
+# Either of the two suffices on its own
+$(eval $(call model_run,messages_release17_answers_kept,messages,$(FAR_RESEND_ALL) $(RELEASE17) far_keeps_answers=1,No error found))
+$(eval $(call model_run,messages_release17_link_restart_dropped,messages,$(FAR_RESEND_ALL) $(RELEASE17) removed_count_rule=2,No error found))
+
 # ----------------------------------------------------------------------------
 # Summary
 # ----------------------------------------------------------------------------
