@@ -976,12 +976,11 @@ numbered R1 to R9. A fix marked open is not in the design.
        acknowledgement has arrived. No guard exists after a core reset, F
        is absent, and g1 installs its older owner. The same holds for a core
        reset alone.
-     - Open. The resync does not mark where the far end's resends begin, so
-       the unit cannot tell a change sent before the far end saw the resync
-       from one of its resends. A fix needs the far end to mark its resends
-       or to act on the resync at a stated cycle, which is a change of the
-       link protocol.
-     - None
+          - Fixed in release 1.7. The far end answers each resync, and the unit
+       discards every received message from a core reset until the answer,
+       so g1's resend comes before every later change of F (section
+       Release 1.7 review).
+     - Bench, core_reset run, case 1 (stale hit and eviction)
    * - R2
      - A core reset loses g1 of F. Before the resync leaves, g2 of F and four
        changes that evict F are applied, and their acknowledgements wait
@@ -990,10 +989,11 @@ numbered R1 to R9. A fix marked open is not in the design.
        the oldest guard g2, which is released as seen, and the others are
        released the same way. g1 then installs its older owner, and g2's
        resend restores F after a spell on g1's owner.
-     - Open, with R1. The guards' order rests on every change older than
-       the oldest guard having been seen acknowledged, which a core reset
-       breaks. The specification states this in section Link reset.
-     - None
+          - Fixed in release 1.7, with R1. No change is taken and no guard made
+       before the answer, so every change older than the oldest guard has
+       been seen acknowledged, and the far end's resends after the link
+       reset are discarded until it answers the resync sent again.
+     - Bench, core_reset run, case 2 (stale hit and eviction)
    * - R3
      - The rule that the far end resends in the order in which it first sent
        and before any other change is needed: with g1 and g2 of F both
@@ -1048,3 +1048,81 @@ numbered R1 to R9. A fix marked open is not in the design.
      - Three flip-flops per entry, and every guarded change whose
        acknowledgement the far end has not seen.
      - Documents only
+
+Release 1.7 review
+==================
+
+The release 1.7 change, the resync answer and the wait for it after a core
+reset, was reviewed by a reviewer with no part in it, before its layout. The
+review read the interface specification's sections on owner changes,
+resets and the outcomes where requests meet, the integration guide's system
+rules, and the RTL of the backplane unit and the tracker, and ran directed
+simulations of the backplane unit alone and the four-state reset check on
+the RTL. The findings are numbered A1 to A7, and each was fixed before the
+layout run unless it is marked open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 30 30
+
+   * - Finding
+     - Case
+     - Fix
+     - Covering check or run
+   * - A1
+     - The synchronized link reset asserts in the clk cycle in which the
+       matching answer sits in the head register. The answer ended the wait
+       while the link reset queued the resync again, so the unit took
+       changes that the far end sent before it saw that resync, and a change
+       lost by the core reset could again come after a newer one of its
+       flow. Shown in a simulation of the backplane unit.
+     - The answer ends the wait only while the link is out of reset, so an
+       answer in the head register at a link reset is lost with it. The
+       specification says so.
+     - Bench, core_reset run, link resets swept around the answer (90
+       trials, 5 of them in the critical cycle); mutant
+       answer_at_link_reset caught
+   * - A2
+     - The resync number restarted at 1 at every link reset, so a far end
+       that answered a resync taken in its own reset window gave an answer 1
+       that ended the wait of the resync sent again after the link reset.
+     - The count is cleared only while both resets are asserted, and a
+       resync sent again after a link reset takes the next number. Rule 3
+       has the far end drop every answer not yet transferred at its link
+       reset and answer every resync whatever its number.
+     - Bench, core_reset run (numbers checked on every resync); mutants
+       number_restarted_by_link_reset and number_restarted_by_core_reset
+       caught
+   * - A3
+     - The four-state reset check expected a resync with no field set and
+       failed on the new RTL.
+     - It expects number 1, the first resync after both resets.
+     - Four-state reset check on the trial layouts' netlist
+   * - A4
+     - No power-up rule said that both resets are asserted, and the
+       resync number is cleared only by the two together.
+     - Integration rule 1 asks for both resets together at power-up.
+     - Documents only
+   * - A5
+     - What the far end must do was incomplete: which resyncs it answers,
+       its answers at a link reset, changes still in its transmit path, and
+       a resync that comes while it resends. The unit gives no sign that it
+       waits.
+     - Rule 3 states each point. No status of the wait was added: release
+       1.7 adds no register, and the integration guide states that a far
+       end that does not answer leaves the unit discarding every change.
+     - Documents only; the missing status is open
+   * - A6
+     - Sentences in the sections Resync, Core reset, Link reset alone in
+       mid-traffic, Order of operations, the integration guide's section on
+       the change and the plan's section Backplane no longer held.
+     - Rewritten.
+     - Documents only
+   * - A7
+     - The next resync number is formed by an adder in the transmit FIFO's
+       write path; a comment said sent for queued; the answer flag loads
+       from the receive FIFO's storage during reset.
+     - The adder is kept, since its path has slack at both periods; the
+       comment is corrected. The answer flag is read only with the head
+       register valid, which a reset clears.
+     - Sign-off timing of the release's layouts

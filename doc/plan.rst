@@ -335,7 +335,9 @@ The change costs three flip-flops of entry state per tracker entry (held,
 guard and skipped, 48 at 16 entries), two counts, a 40-bit compare at the
 acknowledgement multiplexer and an eight-stage delay of the transmit read
 count. Release 1.7 adds a 16-bit resync number, its compare with the head
-register's tag field, and the wait flag. Synthesis of release 1.6's sources at
+register's tag field, and the wait flag. Synthesis of release 1.7's sources
+at 833 ps gave 8,452.6 um2 of cells against 8,436.6 um2 for release 1.6's,
+0.2% more, and 8,439.7 against 8,412.8 um2 at 909 ps (run r18). Synthesis of release 1.6's sources at
 833 ps gave 8,436.6 um2 of cells against 8,352.0 um2 for release 1.4's, 1.0%
 more (run r16).
 
@@ -1944,9 +1946,11 @@ most in the simulator.
        32 cards with equal permutations, lookups and shadow reads during a
        rebuild
    * - test=core_reset
-     - Core reset alone in mid-traffic with the receive FIFO full, the
+          - Core reset alone in mid-traffic with the receive FIFO full, the
        pipeline full and verdict_ready low, reset asserted in a transfer
-       cycle, the first access after the clear, the resync
+       cycle, the first access after the clear, the resync; from release
+       1.7 its answer, the wait for it and changes lost by a core reset
+       against newer ones of their flow
    * - test=link_reset
      - Link reset alone in mid-traffic with descriptors flowing, credit
        start-up and skew between the ends, the first access after it

@@ -11,9 +11,85 @@ commit 5794ea4. Release 1.2 changes the logic as a functional ECO on release
 1.1's routed layouts, release 1.3 adds spare cells to release 1.2's, and
 release 1.4 changes the logic in metal alone through release 1.3's spares.
 Release 1.5 is the 1.2 GHz grade, laid out anew from release 1.4's sources,
-and release 1.6 lays out both clock grades anew from its own sources.
+and releases 1.6 and 1.7 lay out both clock grades anew from their own
+sources.
 Each figure below gives the run that measured it, and the run records give
 the figures in full.
+
+Release 1.6
+===========
+
+Release 1.6 lays out both clock grades anew from its own sources, the
+frozen RTL with the patches of releases 1.2, 1.4 and 1.6, on release 1.4's
+outlines, pins, macro places, power grid and spare plan. Its change is in
+the tracker: an applied owner change whose acknowledgement a link reset may
+have lost is kept as a guard, and its resend is dropped without reading its
+set, so that no resent change undoes a newer applied change of its flow
+(interface specification, section Link reset; implementation plan, section
+Resent owner changes). The levels are fdu and fdu_reduced at 909 ps and
+fdu_1200 and fdu_1200_reduced at 833 ps, configured in signoff/. The ECO
+stages of releases 1.2 to 1.4 are no longer part of the build; their
+scripts and patches stay in eco/, flow/ and scripts/ and run at commit
+84bcd0c.
+
+Closed:
+
+* The resend of an applied change is dropped whatever the flow's way holds:
+  cases 1 and 2 of the bench's link_reset run (stale hit and eviction, far
+  ends that resend all or leave out acknowledged resends, four repetitions
+  each) fail on release 1.4's RTL and pass on release 1.6's, with directed
+  tests of changes lost unissued, guards across two link resets, a guard
+  released at the boundary and a full tracker with credits withheld, and
+  nine directed mutants of the change all caught (run r16).
+* The message model holds the far ends of integration rule 3 and stale
+  rewrites and evictions; it finds the undo on the earlier rules, rejects
+  five candidate mends, and passes release 1.6's rules for one and two
+  flows without core resets (model results, section Release 1.6 guards).
+* The design review of the change (findings R1 to R9) was made before the
+  layout, and R3 to R9 are fixed in the design or the documents.
+* Both grades' four layouts were built from an empty build folder by make
+  signoff and make grade-signoff on commit 3e401fd, with the same bytes as
+  an earlier build of the same inputs; utilization stays under 48% and 55%
+  (47.21% and 54.28% at 1.1 GHz, 47.31% and 54.41% at 1.2 GHz).
+* All four levels are signed off. In run r17, make signoff and make
+  grade-signoff on commit 7b412ff, each in a clean clone with an empty build
+  folder, built the same four layouts again (same DEF bytes as r16) and
+  ended with SIGNOFF PASS fdu, fdu_reduced, fdu_1200 and fdu_1200_reduced
+  with ``--record``, the project's own checks and the pin order check all
+  passed, and exit status 0 (runs/r17_signoff.rst). runs/signoff.csv holds
+  the figures that they recorded.
+* The release bars passed on all four levels: ``make release`` and ``make
+  grade-release`` ran in the same clones on commit 7b412ff with the
+  recorded figures and ended with exit status 0 after 9,151 s and 9,623 s,
+  each level SIGNOFF PASS with the record check passed (run r17).
+* The interface specification names at the ports the traffic for which the
+  10-cycle latency holds, states the rebuild bound for any membership with
+  shadow reads included, and settles the points of resync, clear window,
+  unknown messages, head register, configuration latency and shadow reads;
+  the plan states the clock tree's non-default rule and clock-gate cells as
+  built.
+
+Open:
+
+* New flows offered in every cycle take up to 14 cycles from descriptor to
+  verdict, against the 10 cycles of the statement of work (bench, one_bank
+  run, run r16). The write queue holds the pipeline when cache writes follow
+  each other too closely, and the interface specification now names the
+  traffic for which 10 cycles holds. The miss stands in signoff/pending
+  under the key latency-target, whose check ``make latency-target`` fails.
+* A change lost by a core reset can come back after a newer change of its
+  flow has been applied and acknowledged, and undo it, after a core reset
+  alone or when a link reset follows it (design review, findings R1 and R2;
+  message model run messages_release16_core_reset_a). Release 1.7 closes
+  it with the resync answer.
+* Integration rule 3 now asks the far end to resend in the order in which
+  it first sent its changes and before any other change, which releases up
+  to 1.5 did not ask (design review, finding R3). The far end's owner must
+  accept it.
+* The open items of earlier releases that concern the sources and views
+  stand: typical-only SRAM views, no ATPG, the rtl compare points taken on
+  random cycles, and the director index's macro-input hold pad (design
+  review, finding U3).
 
 Release 1.5
 ===========
