@@ -14,15 +14,16 @@ and hold at the fast corner, with scan flip-flops, clock gates, 5% derates,
 and r02 it is on ideal clocks and placement parasitics, and from r03 on it is
 the sign-off's, on extracted wires. Overflow is that of global routing, and
 DRC that of the sign-off's router check and rule deck. Global routing of
-every run from r03 on left 85 to 317 tracks (r15 135 and 173, r16 151 to 205) over the 25% derated capacity,
+every run from r03 on left 85 to 317 tracks (r15 135 and 173, r16 151 to 205, r18 139 to 191) over the 25% derated capacity,
 all on edges with free tracks, so no edge was short of tracks, and detailed
 routing ended with no violation. r08 and r09 were timed by the sign-off's
 timing checks alone, r10 is release 1.0, r11 release 1.1, r12 release
 1.2, the functional ECO on r11's routed layouts, and r13 release 1.3, the
 spare cells on r12's, r14 release 1.4, the metal-only ECO on r13's, and
 r15 release 1.5, the 1.2 GHz grade laid out anew and timed at 833 ps, and
-r16 release 1.6, both grades laid out anew from its sources, and r17 the
-sign-off of r16's layouts, built again with the same bytes. For
+r16 release 1.6, both grades laid out anew from its sources, r17 the
+sign-off of r16's layouts, built again with the same bytes, and r18
+release 1.7, both grades laid out anew and signed off. For
 r12 to r14 the overflow column is the ECO stage's incremental global
 routing, whose log reports no overflow.
 
@@ -183,6 +184,24 @@ routing, whose log reports no overflow.
      - +8.9
      - 0
      - 10,461
+   * - r18
+     - GDS, sign-off PASS, 909 ps
+     - 16
+     - +44.1
+     - 0
+     - 171
+     - +9.4
+     - 0
+     - 10,472
+   * - r18
+     - GDS, sign-off PASS, 833 ps
+     - 16
+     - +32.1
+     - 0
+     - 191
+     - +6.6
+     - 0
+     - 10,489
 
 The reduced outline's runs are listed below with the same figures.
 
@@ -298,6 +317,24 @@ The reduced outline's runs are listed below with the same figures.
      - +8.7
      - 0
      - 10,577
+   * - r18
+     - GDS, sign-off PASS, 909 ps
+     - reduced
+     - +38.9
+     - 0
+     - 139
+     - +8.8
+     - 0
+     - 10,563
+   * - r18
+     - GDS, sign-off PASS, 833 ps
+     - reduced
+     - +43.1
+     - 0
+     - 176
+     - +9.2
+     - 0
+     - 10,576
 
 Records
 =======
@@ -347,3 +384,7 @@ Records
 - `r17_signoff.rst`: the sign-off of release 1.6's four layouts, make
   signoff and make grade-signoff from empty build folders, SIGNOFF PASS on
   all four levels with the figures recorded, and the release bars passed.
+- `r18_release.rst`: release 1.7, the resync answer and the wait for it
+  after a core reset, both clock grades laid out anew from its sources and
+  signed off from empty build folders, SIGNOFF PASS on all four levels with
+  the figures recorded; picture r18_routing.png.
