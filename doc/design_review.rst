@@ -976,7 +976,7 @@ numbered R1 to R9. A fix marked open is not in the design.
        acknowledgement has arrived. No guard exists after a core reset, F
        is absent, and g1 installs its older owner. The same holds for a core
        reset alone.
-          - Fixed in release 1.7. The far end answers each resync, and the unit
+     - Fixed in release 1.7. The far end answers each resync, and the unit
        discards every received message from a core reset until the answer,
        so g1's resend comes before every later change of F (section
        Release 1.7 review).
@@ -989,7 +989,7 @@ numbered R1 to R9. A fix marked open is not in the design.
        the oldest guard g2, which is released as seen, and the others are
        released the same way. g1 then installs its older owner, and g2's
        resend restores F after a spell on g1's owner.
-          - Fixed in release 1.7, with R1. No change is taken and no guard made
+     - Fixed in release 1.7, with R1. No change is taken and no guard made
        before the answer, so every change older than the oldest guard has
        been seen acknowledged, and the far end's resends after the link
        reset are discarded until it answers the resync sent again.

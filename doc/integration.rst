@@ -863,10 +863,10 @@ specification, section Resync).
 Status
 ======
 
-Release 1.6 is the change of section `Resent owner changes of release 1.6`_
-in both clock grades, laid out anew from its sources in run r16. Both
-outlines of each grade passed their whole sign-off (SIGNOFF PASS fdu,
-fdu_reduced, fdu_1200 and fdu_1200_reduced) and the project's own checks in
-run r17, on layouts with the bytes of r16's.
+Release 1.7 is the change of section `Resync answer of release 1.7`_ in
+both clock grades, laid out anew from its sources and signed off in run
+r18. Both outlines of each grade passed their whole sign-off (SIGNOFF PASS
+fdu, fdu_reduced, fdu_1200 and fdu_1200_reduced) and the project's own
+checks. The release bars have not been run on release 1.7.
 The run records in runs/ give the figures of each run, and the README the
 items still open.

@@ -1946,7 +1946,7 @@ most in the simulator.
        32 cards with equal permutations, lookups and shadow reads during a
        rebuild
    * - test=core_reset
-          - Core reset alone in mid-traffic with the receive FIFO full, the
+     - Core reset alone in mid-traffic with the receive FIFO full, the
        pipeline full and verdict_ready low, reset asserted in a transfer
        cycle, the first access after the clear, the resync; from release
        1.7 its answer, the wait for it and changes lost by a core reset
@@ -2112,20 +2112,18 @@ The other checks are listed below.
 Open items
 ==========
 
-Release 1.6 is signed off: in run r17 the whole sign-off of both outlines
-of both clock grades, laid out anew from release 1.6's sources, ended
+Release 1.7 is signed off: in run r18 the whole sign-off of both outlines
+of both clock grades, laid out anew from release 1.7's sources, ended
 SIGNOFF PASS on all four levels, and the project's own checks on all four
 passed. The items below are still open; the README lists those of the
 current release.
 
-* In the 1.1 GHz base the clk arrivals at the two director macros and the
-  two macros of bank 0 are 38 to 39 ps later than the registers' mean at
-  SS (326.8 ps at the latest, 23 ps under the insertion limit; own clock
-  check, run r17).
+* The 1.2 GHz base's spares take 2.06% of its other standard cells' area,
+  over the 1% to 2% meant in section Spare cells (run r18).
 * Two surviving mutants, whose difference reaches no output (section
   Mutants). The check's proof did not finish on them.
-* The rtl check rests 7 (1.1 GHz) or 8 (1.2 GHz) of 40,776 compare points on
-  random cycles (run r17).
+* The rtl check rests 8 or 9 of 40,830 compare points on random cycles
+  (run r18).
 * The timing views leave out the clock-crossing bounds, and their SRAM arcs
   rest on typical-only views.
 * The views are written from a session that reads the constraints before the
