@@ -784,14 +784,15 @@ asks the far end to resend every change that it has not seen acknowledged.
 The resync leaves after every message that was in the transmit FIFO when the
 core reset came, and ahead of every acknowledgement queued after it.
 
-Each resync carries a 16-bit resync number. The first resync after both
-resets have been asserted together, as at power-up, has number 1, and each
-resync queued after it has the next number, modulo 65,536. A core reset
-alone or a link reset alone leaves the count as it is, so no two resyncs
-between two such power-up resets have the same number unless 65,536 more
-have been queued between them. The far end answers every resync with a
-resync answer that echoes its number (integration guide, section Clocks,
-resets and system rules, rule 3).
+Each resync carries a 16-bit resync number. The count restarts whenever both
+reset ports are low at the same time, as at power-up, and may restart when
+one is asserted within 2 clk cycles of the other's release. The first resync
+after a restart has number 1, and each resync queued after it has the next
+number, modulo 65,536. Any other core reset or link reset leaves the count
+as it is, so no two resyncs between two restarts have the same number unless
+65,536 more have been queued between them. The far end answers every resync
+with a resync answer that echoes its number (integration guide, section
+Clocks, resets and system rules, rule 3).
 
 From a core reset until the answer to its last resync arrives, the unit
 waits for the answer. It takes every received message from the receiver and
@@ -801,9 +802,9 @@ resync queued last. An answer in the head register when a link reset is
 asserted is lost with it. Every other answer is discarded, whether the unit
 waits or not, and none is counted in status register 6. An answer to a
 resync queued before a later core reset or link reset therefore never ends
-the wait. The count runs on over either reset alone, and at a link reset,
-alone or with a core reset, the far end drops every answer that it has not
-yet transferred.
+the wait. The count runs on over a reset that does not restart it, and at
+a link reset, alone or with a core reset, the far end drops every answer
+that it has not yet transferred.
 
 The wait orders the changes after a core reset. Every change transferred on
 bp_rx before the answer is discarded unacknowledged, so the far end resends
@@ -1065,13 +1066,14 @@ because M is 0 and both tables are invalid.
 
 On the backplane side, the receiver's entries are taken and discarded from
 the assertion until the answer to the resync arrives, and each returns its
-credit. Changes in the tracker are lost with their acknowledgements.
-Discarded messages of unknown type are not counted. Messages already in the
-transmit FIFO are still sent. The transmit FIFO takes no acknowledgement
-from clk edge 3 (4) of the assertion until the resync has been queued, so
-acknowledgements still waiting in tracker entries are lost. When the clear
-ends, the resync message is queued, and the unit waits for its answer
-(section `Resync`_).
+credit. Changes in the tracker are lost with their acknowledgements. Unknown
+messages discarded during the core reset and its clear are not counted, and
+those received after the clear, while the unit waits for the answer, are
+counted. Messages already in the transmit FIFO are still sent. The transmit
+FIFO takes no acknowledgement from clk edge 3 (4) of the assertion until the
+resync has been queued, so acknowledgements still waiting in tracker entries
+are lost. When the clear ends, the resync message is queued, and the unit
+waits for its answer (section `Resync`_).
 
 Link reset
 ----------
@@ -1310,11 +1312,12 @@ counted.
 Both resets together
 --------------------
 
-When both resets are asserted, each acts as given for it. The resync is
-queued when the clear ends, or when the link reset ends if that is later,
-and leaves once the transmit link has credits. The unit discards received
-messages until the answer to its last resync arrives, and a link reset that
-ends while it waits queues a resync again, as given in section `Resync`_.
+When both resets are asserted, each acts as given for it. The resync,
+numbered 1, is queued when the clear ends, or when the link reset ends if
+that is later, and leaves once the transmit link has credits. The unit
+discards received messages until the answer to its last resync arrives, and
+a link reset that ends while it waits queues a resync again, as given in
+section `Resync`_.
 
 Modes
 =====

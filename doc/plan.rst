@@ -246,18 +246,20 @@ returns its 8 credits on consecutive cycles. bp_tx_credit is registered at
 the port, so each credit counts one cycle later. The write side of the
 receive FIFO has no overflow guard, because the link rule forbids a message
 without a credit. Unknown messages discarded during a core reset and its
-clear are not counted in status register 6.
+clear are not counted in status register 6, and those taken during the
+wait for the answer are.
 
 A resync flag is set by the core reset and queues the resync once the
 discard ends and the link reset is released. A link reset after the resync
 has been queued and before it leaves loses it, because the transmit FIFO is
 emptied, so a link reset during the wait for the answer sets the flag
-again. The resync carries a 16-bit number in its tag field, cleared only
-while both resets are asserted and advanced when a resync is queued. A
-wait flag, set by the core reset, discards every received message until
-the head register holds an answer whose number equals the last resync's,
-with the flag clear and the link out of reset. The transmit FIFO refuses
-acknowledgements while the core reset is asserted. A change can be applied and its acknowledgement lost by a link
+again. The resync carries a 16-bit number in its tag field, cleared in
+every clk cycle in which both synchronized resets are low and advanced when
+a resync is queued. A wait flag, set by the core reset, discards every
+received message until the head register holds an answer whose number
+equals the last resync's, with the flag clear and the link out of reset.
+The transmit FIFO refuses acknowledgements while the core reset is
+asserted. A change can be applied and its acknowledgement lost by a link
 reset. The tracker keeps such a change as a guard, and drops its resend
 (section Resent owner changes).
 
@@ -265,18 +267,13 @@ Resent owner changes
 --------------------
 
 A link reset empties the transmit FIFO, so acknowledgements of applied
-changes are lost, and the far end resends those changes. Up to release 1.5
-the only defence against such a resend was the epoch compare with a way
-whose moved bit is 1. By the time the resend arrives, a stale hit may have
-rewritten the way with moved 0 and epoch 0, or an install may have evicted
-it. An acknowledgement still waiting in a tracker entry left after the link
-reset, so a far end that leaves out a resend whose acknowledgement has
-arrived resent an older change of a flow without the newer one. The older
-change was then applied again and undid the newer one.
-
-From release 1.6 the tracker itself holds every applied change whose
-acknowledgement the far end may not have seen, so no resend is judged by
-the cache. The rules are listed below.
+changes are lost, and the far end resends those changes. The epoch compare
+with the flow's way cannot judge such a resend, because by the time it
+arrives a stale hit may have rewritten the way with moved 0 and epoch 0, or
+an install may have evicted it, and a resent older change applied again
+would undo a newer one. The tracker therefore holds every applied change
+whose acknowledgement the far end may not have seen, so no resend is judged
+by the cache. The rules are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -320,16 +317,11 @@ matched resend stays in its guard's entry, the entries keep the far end's
 order. Every received change either matches the oldest guard or releases one,
 so the tracker cannot fill with guards and stop.
 
-Release 1.6's guards rest on every change older than the oldest guard
-having been seen acknowledged by the far end. A core reset broke that,
-because a change that it lost was resent after changes that the far end had
-sent before it saw the resync, and a change so resent after a newer change
-of its flow was judged by the flow's way alone. From release 1.7 the unit
-discards every received message from a core reset until the far end
-answers the resync (interface specification, section Resync). Every change
-sent before the answer is then resent after it, in the order first sent,
-so after a core reset changes arrive in each flow's epoch order, and no
-guard is made from a change taken before the answer.
+The guards rest on every change older than the oldest guard having been
+seen acknowledged by the far end. The wait for the resync answer keeps this
+after a core reset, because every change sent before the answer is resent
+after it in the order first sent (interface specification, section
+Resync).
 
 The change costs three flip-flops of entry state per tracker entry (held,
 guard and skipped, 48 at 16 entries), two counts, a 40-bit compare at the
@@ -337,9 +329,9 @@ acknowledgement multiplexer and an eight-stage delay of the transmit read
 count. Release 1.7 adds a 16-bit resync number, its compare with the head
 register's tag field, and the wait flag. Synthesis of release 1.7's sources
 at 833 ps gave 8,452.6 um2 of cells against 8,436.6 um2 for release 1.6's,
-0.2% more, and 8,439.7 against 8,412.8 um2 at 909 ps (run r18). Synthesis of release 1.6's sources at
-833 ps gave 8,436.6 um2 of cells against 8,352.0 um2 for release 1.4's, 1.0%
-more (run r16).
+0.2% more, and 8,439.7 against 8,412.8 um2 at 909 ps (run r18). Synthesis of
+release 1.6's sources at 833 ps gave 8,436.6 um2 of cells against 8,352.0
+um2 for release 1.4's, 1.0% more (run r16).
 
 Units
 =====
