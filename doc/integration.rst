@@ -10,13 +10,12 @@ Block
 The flow owner and director unit (FDU) is delivered as one flat hard block,
 ``fdu``, in ASAP7, for a 909 ps clock (clk) and a 1280 ps backplane clock
 (bp_clk), and for an 833 ps clk in the chip's faster grade (section `Speed
-grade at 1.2 GHz`_). Release 1.6 lays out both grades anew from its own
+grade at 1.2 GHz`_). Release 1.7 lays out both grades anew from its own
 sources, with the pins, outlines, macro places, power grid and spare plan of
-release 1.4 (section `Resent owner changes of release 1.6`_). Figures in this
-guide name the run that measured them, and those of runs before r16 describe
-the layouts of earlier releases. The run record r16 gives release 1.6's
-clock, chain, spare and IR figures. It holds about 62,000 standard cells in the base outline and
-64,000 in the reduced one, clock tree and buffers included, and 10 SRAM macros
+release 1.4, and run r18 signed off its four layouts. The figures in this
+guide are run r18's, from the sign-off or the project's own checks on those
+layouts. The block holds about 63,000 standard cells in the base outline and
+65,000 in the reduced one, clock tree and buffers included, and 10 SRAM macros
 (fakeram_256x128 and fakeram7_64x256). Its function, ports and formats are
 given in the interface specification, and its implementation in the
 implementation plan. This guide gives what the chip around the block must
@@ -26,12 +25,12 @@ section `Status`_.
 Hand-off views
 ==============
 
-``make views`` builds the views below from release 1.6's routed layout of
-the 1.1 GHz grade into build/grade-1100/fdu/views, and ``make views
+``make views`` builds the views below from the routed layout of the
+1.1 GHz grade into build/grade-1100/fdu/views, and ``make views
 VARIANT=reduced`` those of the reduced outline into
 build/grade-1100/fdu_reduced/views. Both are checked against their layout,
-and none is kept in the repository. The views of release 1.6 are those that
-``make signoff`` built in run r16 from the released layouts.
+and none is kept in the repository. The views of release 1.7 are those that
+``make signoff`` built in run r18 from the released layouts.
 
 .. list-table::
    :header-rows: 1
@@ -98,8 +97,7 @@ reply or an error stays part of its data field.
 A stale hit does not by itself prove a membership change, since an owner
 change to a card outside the membership leaves a stale entry too. A session
 engine that ignores both bits sees release 1.1's behaviour. No port, pin,
-register, clock or macro changed, and the abstract, pin order and clock
-arrivals of release 1.1 still hold.
+register, clock or macro changed.
 
 Stub disable of release 1.4
 ===========================
@@ -114,9 +112,7 @@ redirected by the director. A core reset clears it and a link reset leaves
 it. Up to release 1.3 operand bit 8 of opcode 3 was ignored, so software
 that sets it there now disables stubs; software that writes the local card
 alone must give the bit its present value. Verdict formats, ports, pins,
-clocks and macros are unchanged, and so are the abstract and the pin order
-of release 1.3. The change is made in metal and via layers M1 to M5 and V1
-to V4 only, on the spare cells of release 1.3.
+clocks and macros are unchanged.
 
 Physical interface
 ==================
@@ -195,12 +191,8 @@ Backplane links and Resets and the clear sequence, gives their timing.
    after the answer, from the oldest change not seen acknowledged. An
    acknowledgement is seen once it has been transferred on the link. The far
    end may leave out a change whose acknowledgement arrives before its
-   resend leaves. Releases up to 1.5 did not ask for the order of the
-   resends, and release 1.6 needs it, because it releases the guards of a
-   link reset in that order (interface specification, section Link reset).
-   Releases up to 1.6 did not ask for the answer, and release 1.7 needs it,
-   because it discards every received message from a core reset until the
-   answer (interface specification, section Resync).
+   resend leaves (interface specification, sections Link reset and
+   Resync).
 4. The epochs of one flow's changes advance by less than 128 between a
    change and the last one applied, so that the modulo-256 comparison
    orders them.
@@ -214,13 +206,10 @@ Clock insertion
 
 The chip's clock tree balances its registers at the block's ports against
 the block's mean clock arrival, since the port budgets count from it. The
-arrivals of release 1.1 (run r11) are listed below in ps, the mean as the
-sign-off measures it at the port registers and the earliest and latest sink
-as the project's clock check measures them over every flip-flop and SRAM
-clock pin of the domain, both on the sign-off's parasitics and without
-derates. The ECOs of releases 1.2 and 1.3 changed no clock cell, and in
-run r13 the latest sink of each domain and corner lies at most 0.2 ps from
-its figure below.
+arrivals are listed below in ps, the mean over the registers and the
+earliest and latest sink over every flip-flop and SRAM clock pin of the
+domain, from the project's clock check on the sign-off's parasitics without
+derates (run r18). The typical corner was not measured.
 
 .. list-table::
    :header-rows: 1
@@ -234,45 +223,33 @@ its figure below.
      - Reduced earliest to latest
    * - clk
      - SS
-     - 283.8
-     - 277.7 to 305.8
-     - 264.1
-     - 252.1 to 288.3
-   * - clk
-     - TT
-     - 224.2
-     - not measured
-     - 208.0
-     - not measured
+     - 297.4
+     - 280.6 to 316.4
+     - 276.6
+     - 261.2 to 292.3
    * - clk
      - FF
-     - 193.2
-     - 187.8 to 209.3
-     - 178.8
-     - 169.6 to 198.6
+     - 199.4
+     - 186.8 to 210.8
+     - 187.1
+     - 172.8 to 197.3
    * - bp_clk
      - SS
-     - 223.6
-     - 228.2 to 233.0
-     - 210.4
-     - 211.1 to 218.2
-   * - bp_clk
-     - TT
-     - 181.3
-     - not measured
-     - 169.2
-     - not measured
+     - 219.6
+     - 217.3 to 221.5
+     - 210.6
+     - 208.7 to 213.0
    * - bp_clk
      - FF
-     - 159.1
-     - 161.0 to 165.8
-     - 147.5
-     - 147.8 to 152.4
+     - 154.2
+     - 151.3 to 156.2
+     - 145.4
+     - 143.5 to 147.7
 
-The ten macros are clocked with the registers that read them, within 15 ps
-of the registers' mean in both outlines at both corners. The latest clk sink
-is u_director.u_table1.u_macro in the base at the slow corner (305.8 ps), and
-a register in the reduced outline.
+The ten macros are clocked with the registers that read them, within 18 ps
+of the registers' mean in both outlines at both corners. The latest clk
+sink at the slow corner is a register in both outlines, and the latest
+macro is u_director.u_table0.u_macro in the base (315.3 ps).
 
 Port timing
 ===========
@@ -282,7 +259,7 @@ pin, at the smallest input slew and output load of their tables: for each
 input the worst setup at the slow corner and the worst hold at the fast one,
 and for each output the latest clock-to-output at the slow corner and the
 earliest at the fast one. Each figure is the worst over the group's pins,
-from the views of release 1.6 (run r16, written by ``make port-timing``).
+from the views of release 1.7 (run r18, written by ``make port-timing``).
 The block's insertion delay is in every arc.
 
 .. list-table::
@@ -297,85 +274,85 @@ The block's insertion delay is in every arc.
      - Reduced output SS / FF
    * - desc_valid
      - clk
-     - 128.9 / 133.8
+     - 115.7 / 120.4
      -
-     - 116.2 / 132.2
+     - 114.2 / 124.9
      -
    * - desc_key
      - clk
-     - -29.8 / 145.0
+     - 82.9 / 141.5
      -
-     - -39.0 / 145.6
+     - 67.6 / 138.0
      -
    * - desc_meta
      - clk
-     - 109.5 / 147.5
+     - 112.7 / 150.4
      -
-     - 53.8 / 145.8
+     - -0.5 / 142.0
      -
    * - desc_ready
      - clk
      -
-     - 653.3 / 353.6
+     - 588.6 / 326.8
      -
-     - 609.7 / 319.6
+     - 602.3 / 303.0
    * - verdict_ready
      - clk
-     - 96.6 / 148.3
+     - 83.0 / 151.9
      -
-     - 120.7 / 138.3
+     - 112.7 / 143.4
      -
    * - verdict_valid
      - clk
      -
-     - 453.6 / 265.4
+     - 483.7 / 276.5
      -
-     - 436.2 / 255.0
+     - 429.3 / 250.7
    * - verdict_data
      - clk
      -
-     - 435.4 / 217.7
+     - 431.6 / 220.8
      -
-     - 454.6 / 212.3
+     - 470.0 / 218.7
    * - bp_rx_valid
      - bp_clk
-     - 50.6 / 109.4
+     - 56.1 / 114.4
      -
-     - 50.8 / 105.8
+     - 53.2 / 105.3
      -
    * - bp_rx_data
      - bp_clk
-     - -20.9 / 117.2
+     - -6.5 / 119.9
      -
-     - -25.8 / 106.8
+     - -22.2 / 104.9
      -
    * - bp_tx_credit
      - bp_clk
-     - -58.2 / 109.2
+     - -32.6 / 102.5
      -
-     - -65.3 / 105.6
+     - -43.1 / 97.3
      -
    * - bp_rx_credit
      - bp_clk
      -
-     - 370.7 / 208.1
+     - 386.2 / 199.2
      -
-     - 358.3 / 182.8
+     - 378.9 / 187.3
    * - bp_tx_valid
      - bp_clk
      -
-     - 348.3 / 211.6
+     - 372.2 / 223.6
      -
-     - 324.8 / 193.3
+     - 320.9 / 191.9
    * - bp_tx_data
      - bp_clk
      -
-     - 355.3 / 195.9
+     - 377.0 / 194.7
      -
-     - 331.5 / 181.3
+     - 360.7 / 178.9
 
-Inside the block, hold at the fast corner keeps +9.0 ps in the base and
-+7.9 ps in the reduced outline after the sign-off's extraction (run r13). No flat
+Inside the block, hold at the fast corner keeps +9.4 ps in the base and
++8.8 ps in the reduced outline on the sign-off's extraction (run r18). No flat
 timing of the block within a chip has been run. Coupling to the chip's
 wires over the block can take some of that margin, so the chip's hold
 repair should not count on it.
@@ -393,20 +370,17 @@ ASAP7's scan flip-flop has only an inverting output, so a chain may invert
 between flip-flops; a test program takes the inversions of each chain from
 the netlist.
 
-The spare flip-flops (spare_cNNN_sdfh_K) are outside every chain. Their
-clock, data, scan-in and scan-enable pins are tied low, so they are neither
-scanned nor clocked. Release 1.4 takes one of them into use as the
-stub-disable register (spare_c002_sdfh_0 in the base outline,
-spare_c002_sdfh_1 in the reduced outline) and stitches it into chain 4,
-which then holds 813 flip-flops and inverts, in both outlines. The other
-chains are those of release 1.2: chains 0 to 14 hold 811 or 812
-flip-flops and chain 15 holds 665.
+Chains 0 to 14 hold 820 or 821 flip-flops and chain 15 holds 665. Chains
+1, 4, 7, 10, 13 and 15 invert and the others do not, in both outlines
+(scan shift check, run r18). The spare flip-flops (spare_cNNN_sdfh_K) are
+outside every chain. Their clock, data, scan-in and scan-enable pins are
+tied low, so they are neither scanned nor clocked.
 
 Spare cells
 ===========
 
-From release 1.3 both outlines carry spare cells in clusters, so that a
-later fix can be made in the metal layers alone. Each cluster holds the
+Both outlines carry spare cells in clusters, so that a later fix can be
+made in the metal layers alone. Each cluster holds the
 cells listed below, all of the LVT flavour (_ASAP7_75t_L). Clusters over the
 control logic (decision, verdict queue, configuration, tracker, director and
 write queue) also hold the cells marked as extra.
@@ -463,97 +437,70 @@ write queue) also hold the cells marked as extra.
 Every input of a cluster's spares is on its net spare_cNNN_lo from the
 cluster's TIELO cell, and every output is unconnected. Every placed standard
 cell has a spare of each type within 20 um (Manhattan distance between cell
-centres). The counts and distances of each outline are in the record of run
-r13.
-
-Release 1.4 uses seven spares in each outline (the record of run r14 lists
-them with their nets). The spares left free and the largest distance from
-a standard cell to a free spare of each type after that change are listed
-below (spare report of run r14). The 20 um bound of the plan
-holds for the spares as placed; after release 1.4 the free OAI22 lies up
-to 21.7 um from a cell of the reduced outline.
+centres). The base outline has 125 clusters, whose spares take 1.96% of the
+other standard cells' area, and the reduced outline 127 clusters and 1.98%.
+No spare is used. The spares of each type and the largest distance from a
+standard cell to the nearest one are listed below (spare report, run r18).
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 14 14 14 14 14 14
+   :widths: 20 20 20 20 20
 
    * - Cell
      - Base spares
-     - Base used
-     - Base free, um
+     - Base largest distance, um
      - Reduced spares
-     - Reduced used
-     - Reduced free, um
+     - Reduced largest distance, um
    * - INVx2
-     - 234
-     - 1
-     - 18.0
-     - 242
-     - 1
+     - 250
+     - 17.6
+     - 254
      - 18.1
    * - BUFx4
-     - 145
-     - 0
-     - 17.7
-     - 150
-     - 0
-     - 17.3
+     - 153
+     - 17.6
+     - 156
+     - 18.1
    * - NAND2x1
-     - 234
-     - 0
-     - 17.4
-     - 242
-     - 0
-     - 16.7
-   * - NOR2x1
-     - 234
-     - 4
-     - 17.3
-     - 242
-     - 4
-     - 18.8
-   * - AOI22x1
-     - 117
-     - 0
-     - 17.8
-     - 121
-     - 0
-     - 18.3
-   * - OAI22x1
-     - 117
-     - 1
-     - 19.0
-     - 121
-     - 1
-     - 21.7
-   * - XOR2x2
-     - 145
-     - 0
-     - 18.2
-     - 150
-     - 0
+     - 250
      - 17.1
-   * - SDFHx1
-     - 145
-     - 1
-     - 18.4
-     - 150
-     - 1
+     - 254
      - 17.4
+   * - NOR2x1
+     - 250
+     - 16.7
+     - 254
+     - 17.2
+   * - AOI22x1
+     - 125
+     - 18.3
+     - 127
+     - 19.1
+   * - OAI22x1
+     - 125
+     - 18.7
+     - 127
+     - 18.8
+   * - XOR2x2
+     - 153
+     - 17.1
+     - 156
+     - 16.5
+   * - SDFHx1
+     - 153
+     - 17.4
+     - 156
+     - 17.5
    * - TIELOx1
-     - 117
-     - 0
-     - 18.0
-     - 121
-     - 0
-     - 17.8
+     - 125
+     - 17.3
+     - 127
+     - 17.0
    * - TIEHIx1
-     - 117
-     - 0
-     - 18.2
-     - 121
-     - 0
-     - 17.9
+     - 125
+     - 17.5
+     - 127
+     - 17.3
 
 A spare is free while all its inputs are on its cluster's tie net and its
 output has no net. The nearest free spare of a type to a point can be found
@@ -612,21 +559,22 @@ on the SRAMs' typical-only views and are estimates.
 The chip's static IR budget is 3% per rail from the bumps to the cells, and
 the block's own drop adds to that of the chip's grid. Fed with ideal
 supplies on its M9 power pins (16 VDD and 16 VSS straps in the base, 14 each
-in the reduced outline), the block drops 0.81% on VDD and 0.75% on VSS in
-the base and 0.82% and 0.76% in the reduced outline (run r13, at the
+in the reduced outline), the block drops 0.85% on VDD and 0.75% on VSS in
+the base and 0.82% and 0.75% in the reduced outline (run r18, at the
 workload's power of 107 mW). The chip's grid down to the block's M9 pins may
-therefore drop 2.18% per rail, and the plan's design figure leaves it 1.5%.
+therefore drop 2.15% per rail, and the plan's design figure leaves it 1.5%.
 The chip's grid must reach every M9 strap of the block, and the drop was
 analysed only with every strap fed.
 
 Speed grade at 1.2 GHz
 ======================
 
-The chip's faster grade takes the block as release 1.6 laid out for a
+The chip's faster grade takes the block as release 1.7 laid out for an
 833 ps clk, with the same function, pins, outlines, macro places, power grid
-and spare plan as the 1.1 GHz grade (implementation plan, section Speed grade at 1.2 GHz).
-Its levels are fdu_1200 (base) and fdu_1200_reduced. Everything in this
-guide holds for the grade but for the items below, which differ.
+and spare plan as the 1.1 GHz grade (implementation plan, section Speed
+grade at 1.2 GHz). Its levels are fdu_1200 (base) and fdu_1200_reduced.
+Everything in this guide holds for the grade but for the items below, which
+differ.
 
 1. clk runs at 833 ps. bp_clk (1280 ps), the scan shift (100 MHz) and the
    reset rules are unchanged. The reset and crossing bounds of the grade's
@@ -641,7 +589,9 @@ guide holds for the grade but for the items below, which differ.
    ``make views GRADE=1200`` (and ``VARIANT=reduced``) into
    build/grade-1200/fdu/views, and carry the grade's constraints
    fdu_1200_func.sdc with fdu_shift.sdc. The port timing of the grade's
-   views is listed below (``make port-timing GRADE=1200``, run r16).
+   views is listed below (``make port-timing GRADE=1200``, run r18).
+   Inside the block, hold at the fast corner keeps +6.6 ps in the base and
+   +9.2 ps in the reduced outline on the sign-off's extraction (run r18).
 
 .. list-table::
    :header-rows: 1
@@ -655,88 +605,88 @@ guide holds for the grade but for the items below, which differ.
      - Reduced output SS / FF
    * - desc_valid
      - clk
-     - 77.4 / 136.9
+     - 69.3 / 112.4
      -
-     - 81.5 / 126.1
+     - 81.3 / 117.3
      -
    * - desc_key
      - clk
-     - 42.7 / 145.6
+     - -37.3 / 149.8
      -
-     - -38.3 / 145.7
+     - 3.9 / 138.2
      -
    * - desc_meta
      - clk
-     - 80.5 / 144.4
+     - 29.1 / 147.9
      -
-     - 32.0 / 146.1
+     - 14.2 / 138.2
      -
    * - desc_ready
      - clk
      -
-     - 561.6 / 314.8
+     - 575.6 / 322.1
      -
-     - 580.7 / 320.1
+     - 576.1 / 303.8
    * - verdict_ready
      - clk
-     - 48.7 / 143.0
+     - 32.2 / 148.9
      -
-     - 52.4 / 136.8
+     - 55.6 / 128.5
      -
    * - verdict_valid
      - clk
      -
-     - 452.4 / 264.6
+     - 469.9 / 277.9
      -
-     - 433.1 / 250.3
+     - 424.5 / 245.2
    * - verdict_data
      - clk
      -
-     - 424.6 / 216.6
+     - 453.9 / 227.0
      -
-     - 454.4 / 208.8
+     - 439.3 / 199.6
    * - bp_rx_valid
      - bp_clk
-     - 84.8 / 118.0
+     - 61.2 / 111.6
      -
-     - 7.7 / 119.5
+     - 49.0 / 111.0
      -
    * - bp_rx_data
      - bp_clk
-     - -24.0 / 117.3
+     - -11.6 / 120.4
      -
-     - -29.2 / 116.2
+     - -23.4 / 109.7
      -
    * - bp_tx_credit
      - bp_clk
-     - -60.6 / 113.2
+     - -57.7 / 109.7
      -
-     - -58.0 / 113.4
+     - -58.0 / 107.5
      -
    * - bp_rx_credit
      - bp_clk
      -
-     - 405.4 / 222.1
+     - 384.5 / 206.9
      -
-     - 392.5 / 202.0
+     - 365.2 / 188.4
    * - bp_tx_valid
      - bp_clk
      -
-     - 356.5 / 216.7
+     - 356.1 / 215.4
      -
-     - 336.7 / 207.8
+     - 315.5 / 192.8
    * - bp_tx_data
      - bp_clk
      -
-     - 365.9 / 196.2
+     - 376.1 / 188.0
      -
-     - 342.6 / 196.1
+     - 332.5 / 183.5
 
 4. The clock arrivals of the grade's trees, built anew, are listed below
    in ps, the mean over the registers and the earliest and latest sink
    over every flip-flop and SRAM clock pin of the domain, from the
    project's clock check on the sign-off's parasitics without derates (run
-   r15).
+   r18).
 
 .. list-table::
    :header-rows: 1
@@ -750,76 +700,78 @@ guide holds for the grade but for the items below, which differ.
      - Reduced earliest to latest
    * - clk
      - SS
-     - 290.3
-     - 273.8 to 311.9
-     - 259.1
-     - 244.7 to 272.9
+     - 288.0
+     - 272.2 to 304.1
+     - 267.2
+     - 252.0 to 286.8
    * - clk
      - FF
-     - 195.4
-     - 185.9 to 207.7
-     - 173.4
-     - 161.3 to 182.4
+     - 197.8
+     - 186.3 to 211.2
+     - 178.9
+     - 166.4 to 189.7
    * - bp_clk
      - SS
-     - 218.4
-     - 212.3 to 219.7
-     - 216.0
-     - 212.5 to 218.1
+     - 223.2
+     - 220.0 to 226.0
+     - 218.9
+     - 215.5 to 221.7
    * - bp_clk
      - FF
-     - 153.2
-     - 149.6 to 154.6
-     - 149.8
-     - 148.4 to 152.0
+     - 156.8
+     - 155.1 to 158.9
+     - 152.5
+     - 150.8 to 155.1
 
-5. The scan chains are stitched anew by location: chains 0 to 14 hold 811
-   or 812 flip-flops and chain 15 holds 665. Chains 1, 3, 6, 8, 11, 13 and
-   15 invert and the others do not (scan shift check, run r15), and the
+5. The scan chains are stitched anew by location, with the lengths and
+   inversions of section `Test`_ (scan shift check, run r18), and the
    spare flip-flops are in no chain.
 6. The grade's spares are release 1.3's plan placed on the grade's layout:
-   121 clusters in the base and 127 in the reduced outline, 1.92% and
-   1.99% of the other cells' area, with a spare of each type within 18.9 um
-   and 18.6 um of every cell. No spare of the grade is used.
-7. Power and leakage are listed below, at TT on the workload at 833 ps
-   from the sign-off and as the sum of the Liberty leakage of the routed
-   cells (scripts/leakage.py), against release 1.4 (run r14).
+   132 clusters in the base and 122 in the reduced outline, 2.06% and
+   1.91% of the other cells' area, with a spare of each type within 18.2 um
+   and 18.1 um of every cell (spare report, run r18). No spare of the
+   grade is used. The base's share is over the 1% to 2% that the
+   implementation plan means the spares to take.
+7. Power and leakage are listed below against the 1.1 GHz grade, each at
+   TT on the workload at its own clock from the sign-off and as the sum of
+   the Liberty leakage of the routed cells (scripts/leakage.py), all from
+   run r18's layouts.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 15 15 15 15
 
    * - Figure
-     - Base r14
-     - Base r15
-     - Reduced r14
-     - Reduced r15
+     - Base 1.1 GHz
+     - Base 1.2 GHz
+     - Reduced 1.1 GHz
+     - Reduced 1.2 GHz
    * - Power at TT on the workload (mW)
      - 106.9
-     - 116.9
-     - 106.9
-     - 116.9
+     - 117.3
+     - 107.0
+     - 117.6
    * - Leakage at TT, macros included, sign-off (mW)
-     - 1.449
-     - 1.477
-     - 1.473
-     - 1.476
+     - 1.453
+     - 1.484
+     - 1.454
+     - 1.497
    * - Standard-cell leakage at TT by Liberty (uW)
-     - 190.4
-     - 222.6
-     - 218.1
-     - 220.4
+     - 195.7
+     - 232.6
+     - 193.6
+     - 245.6
    * - Standard-cell leakage at SS by Liberty (uW)
-     - 1,520.5
-     - 1,702.6
-     - 1,683.7
-     - 1,699.0
+     - 1,550.8
+     - 1,764.4
+     - 1,548.3
+     - 1,845.1
 
 8. The drop analysis takes 6.6 mW for each cache macro and 4.4 mW for
    each director macro. Fed with ideal supplies on its M9 straps, the block
-   drops 0.89% on VDD and 0.83% on VSS in the base and 0.98% and 0.88% in
-   the reduced outline at the workload's power (run r15), so the chip's grid down to the block's M9 pins
-   may drop the rest of the 3% per rail.
+   drops 0.89% on VDD and 0.83% on VSS in the base and 0.90% and 0.88% in
+   the reduced outline at the workload's power (run r18), so the chip's
+   grid down to the block's M9 pins may drop the rest of the 3% per rail.
 
 Resent owner changes of release 1.6
 ===================================
