@@ -271,7 +271,7 @@ order of both grades with its fault run. Their figures:
      - 2,130
      - 1,502
    * - Spare clusters, share, distance
-     - 123, 1.96%, 18.7 um
+     - 125, 1.96%, 18.7 um
      - 127, 1.98%, 19.1 um
      - 132, 2.06%, 18.2 um
      - 122, 1.91%, 18.1 um
@@ -285,7 +285,50 @@ The 1.2 GHz base's spares take 2.06% of its other standard cells' area,
 over the 1% to 2% that the implementation plan means them to take. The
 spare plan adds clusters until every cell lies within the distance bound,
 and on this layout it placed 132; the spare report prints the share and
-does not check it. The release bars were not run in this session.
+does not check it. The release bars have not been run on these layouts.
+
+The base of the 1.1 GHz grade has 125 spare clusters, as its spare report
+gives (125 tie-low cells). This record gave 123 at first, the count that
+the spare plan's log prints before the round that added two clusters.
+
+Figures for the integration guide
+=================================
+
+The integration guide's figures of release 1.7 were read from this run's
+build folders after it ended, without running any stage again:
+
+* Port timing of both grades: ``python3 scripts/port_timing.py`` (the
+  command of ``make port-timing``) on the four levels' views in
+  build/grade-1100 and build/grade-1200.
+* Clock arrivals: the mean over the registers and the earliest and latest
+  sink that the clock check printed at SS and FF for each level.
+* Scan chains: the scan shift check's chain list, the same on all four
+  levels (chains 0 to 14 of 820 or 821 flip-flops, chain 15 of 665;
+  chains 1, 4, 7, 10, 13 and 15 inverting).
+* Spares by type: each level's spare report.
+* Standard-cell leakage by Liberty: ``python3 scripts/leakage.py --def DEF
+  --libs "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_*_TT_*.lib*"`` on
+  each routed DEF, and SS in place of TT.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 19 19 19 19
+
+   * - Standard-cell leakage (uW)
+     - fdu
+     - fdu_reduced
+     - fdu_1200
+     - fdu_1200_reduced
+   * - TT
+     - 195.7
+     - 193.6
+     - 232.6
+     - 245.6
+   * - SS
+     - 1,550.8
+     - 1,548.3
+     - 1,764.4
+     - 1,845.1
 
 Limits of the checks
 ====================
